@@ -186,7 +186,7 @@ ignored as a whole.
 ==========  ============  ========================================================
 Opcode      Packet        Fields
 ==========  ============  ========================================================
-``0x01``    geometry      bits 63:32 ring base address (bits 37:32 are taken as zero), bits 12:8 ring length as a power of two of rows, 6 to 20
+``0x01``    geometry      bits 63:32 ring base address (bits 38:32 are taken as zero, so the base is a multiple of 128), bits 12:8 ring length as a power of two of rows, 6 to 20
 ``0x02``    window        bits 24:16 window length ``L``, a multiple of 8 from 8 to 256
 ``0x03``    epoch         bits 63:16 sample time of the next sample beat (bits 18:16 are taken as zero)
 ``0x04``    coefficient   bits 13:8 local beamlet ``k``, and for each lane ``j`` bits ``64*j+63`` to ``64*j+36`` the coefficient of global beamlet ``64*j + k``
@@ -208,7 +208,9 @@ Rules:
 - A window or coefficient packet affects only dumps whose trigger reaches the
   partitions after it.
 - The ring runs once a geometry packet and then an epoch packet have arrived
-  after a core reset, in either order as long as the epoch comes last.
+  after a core reset. An epoch before any geometry sets the beat count but
+  does not start the ring.
+- After a core reset the window length is 256 until a window packet arrives.
 
 Start times
 -----------

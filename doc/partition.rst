@@ -148,3 +148,28 @@ soon as a bank is full on the core side and drops it once the bank's 64 write
 bursts have been issued, so a bank waits behind at most 128 beats of reads.
 Reads issued after that are served after the writes, and their data follows
 the write group on the bus.
+
+Write path rules
+----------------
+
+- A geometry packet that takes effect at a bank boundary leaves the bank that
+  has just filled with the old geometry and generation. The new generation
+  starts with the next bank.
+- A geometry packet still pending when an epoch arrives takes effect with the
+  epoch.
+- An epoch or geometry packet that arrives during a clear takes effect at the
+  first bank boundary after the clear. ``ring_running`` stays low until then,
+  so a trigger in that gap gets a header-only dump.
+- ``write_generation``, ``issued_row`` and ``issued_valid`` follow the bank
+  descriptor as soon as the memory side takes it, a few cycles before the
+  bank's first write burst. ``complete_valid`` falls when the first descriptor
+  of a new generation is taken.
+- The write FIFO's Gray pointers count whole rows, so the memory side never
+  sees part of a row.
+- The core side of the clear handshake trusts an acknowledge only after its
+  request has been high for 15 ``clk`` cycles, which covers the round trip
+  through both synchronizers while the ``mem_clk`` period is below 2.5 ``clk``
+  periods (true in both modes).
+- A bank that fills while the other is still draining, or while the
+  descriptor FIFO is full, is dropped and the ring restarts. Neither happens at
+  full input against the benchmark memory.
