@@ -1,0 +1,435 @@
+Specification
+=============
+
+The snapshot buffer keeps the most recent stretch of every beamlet of the
+station beamformer in a ring in external memory, and dumps a dedispersed window
+of all 512 beamlets when a trigger arrives. It is the top level ``snapbuf`` and
+eight instances of the hardened partition ``snapbuf_part``. Each partition
+serves 64 beamlets and one LPDDR5X x16 channel over AXI4.
+
+The ports, packets, dump format, window rules and the outcome wherever two
+requests meet are given in the Interface note. The signals between the two
+paths of a partition, the clearing handshake and the return buffer layout are
+given in the Partition units note. This specification gives the data flow, the
+units, the rules that the two notes rest on, the floorplan, clocking and power,
+and the sizes and margins derived from them.
+
+Data flow
+---------
+
+The beamformer sends a 512-bit beat of eight 64-bit lanes on at most three core
+cycles in four, with no backpressure. Lane ``j`` belongs to partition ``j``, so
+every partition receives one sample per beat.
+
+- The south strip registers the beamformer port, decodes configuration packets
+  and sends each partition its lane as a lane transfer (sample, trigger or
+  decoded configuration) northward through one register stage in each
+  horizontal channel.
+- In a partition, ingest writes each sample into the filling bank of staging.
+  A bank holds one row of eight samples for each of the 64 beamlets. When a
+  bank is full, the drain moves it row by row into the write FIFO, and the AXI
+  write engine sends each row as one 4-beat burst on ``mem_clk``.
+- On a trigger, the window unit computes the 64 start times, one a cycle, and
+  classifies every window. The read engine reads the windows chunk by chunk in
+  groups of eight beamlets into the return buffer. The realigner builds
+  time-major beats, and the dump output sends each beat as two 256-bit
+  transfers.
+- Each column has a dump chain with one merge stage in the channel above each
+  partition. The north strip merges the two columns onto ``dump_*``.
+
+Units
+-----
+
+==========================  ===========  ===========================================================
+Unit                        Clock        Function
+==========================  ===========  ===========================================================
+south strip                 ``clk``      port register, configuration decode, trigger insertion, lane bus start
+lane stages                 ``clk``      one register stage per horizontal channel, northward
+trigger intake              ``clk``      holding register for one waiting trigger, ``trig_ready``
+dump chain stages           ``clk``      one merge stage above each partition, valid/ready with skid
+north merge                 ``clk``      takes the two columns in turn, one beat each
+ingest and configuration    ``clk``      beat and time-step counts, staging writes, geometry, epoch, generation
+drain                       ``clk``      full bank into the write FIFO, bank descriptor
+AXI write engine            ``mem_clk``  AW and W, write responses, progress to the read path
+clear controller            both         request and acknowledge after either reset
+window unit                 ``clk``      settings latch, 16x28 multiplier, start times, classification
+read engine and arbiter     ``mem_clk``  chunk walk, checks, AR issue, return buffer writes
+realigner and dump output   ``clk``      header, time-major beats, flagged lanes, slot release
+==========================  ===========  ===========================================================
+
+Clocks and crossings
+--------------------
+
+``clk`` runs at 1.1 GHz (0.909 ns) and ``mem_clk`` at 800 MHz (1.25 ns). They
+are asynchronous. In the ``shift`` mode both run at 100 MHz with ``scan_en``
+high. Scan chains stay within one clock domain.
+
+Every crossing of a partition is one of the following, and no multi-bit value
+is sampled across the domains without a qualifier.
+
+- The write FIFO and the return buffer are two-clock macros with pointers or
+  slot toggles passed through two-stage synchronizers.
+- The bank descriptor FIFO carries the absolute row, base, ring length and
+  generation of each bank, so the memory side never reads core configuration.
+- The dump settings are held in core registers and qualified by a toggle. The
+  memory side reports the end of its walk by a toggle.
+- ``write_pending``, the clear request and acknowledge, and the memory side's
+  stop status are single bits through synchronizers.
+
+Configuration and triggers
+--------------------------
+
+The south strip inserts every accepted trigger into the northward lane bus, in
+the same pipeline as the configuration packets. A trigger accepted at the north
+strip is carried south to the south strip first. Every partition therefore
+sees configuration packets and triggers in one order, and a packet that
+follows a trigger at the port can never reach a partition before that trigger.
+Had the trigger been broadcast southward from the north strip, a window packet
+leaving the south strip one cycle after the trigger left the north strip would
+reach the southern partitions before the trigger and the northern ones after
+it, and one dump would mix two window lengths.
+
+The trigger is held in the north strip until no dump is in progress, as the
+Interface note states. The trip south adds its channel stages to the trigger's
+latency, which no requirement bounds.
+
+Each partition latches, when the trigger reaches it, the window length, the
+ring geometry in force in the ring (not a pending geometry), the generation and
+the first valid row. The start times are computed from the coefficient memory
+over the next 64 cycles or more. A coefficient packet that arrives during the
+computation is handled by the window unit so that the unit computes that
+beamlet's start from the old coefficient before the write lands. The dump
+therefore uses exactly the coefficients in force at the trigger.
+
+Ordering over AXI
+-----------------
+
+Every transaction uses ID 0, so reads are returned in order and write responses
+in order, but the memory may serve reads and writes in any order between them.
+The rules below are checked by the message model. They hold for each chunk of
+16 samples (two rows) of a beamlet, with ``R`` the ring length in rows.
+
+- A row is read only after its write response has returned
+  (``complete_row``), never on the strength of its burst having been issued.
+- Before issue, a row whose slot has been issued again in this generation
+  (``issued_row >= row + R``) is flagged. A chunk whose two rows are both
+  flagged is not read, and its slot is marked full with both error bits.
+- After the last read beat returns, the same test is made again, since a write
+  issued after the read may have been served before it.
+- The memory side compares the dump's generation with ``write_generation``.
+  Until the two have been equal once, the chunk waits, because the first bank
+  of a freshly restarted ring may not have reached memory yet. Once they have
+  been equal, any change flags every later chunk of the dump and every chunk
+  still in flight (sticky for the dump).
+- The core side flags every sample of the open dump not yet sent once
+  ``ring_generation`` differs from the dump's generation. It keeps taking the
+  return buffer slots in order while it does, so that the memory side can end
+  its walk.
+- The next trigger is taken only after the memory side has reported the end of
+  the previous walk.
+- The wait bound counts ``mem_clk`` cycles in which no bank of the dump's
+  generation reaches memory, and is 4096. A new generation needs a full bank,
+  which takes at least 497 ``mem_clk`` cycles, so the 4-bit generation cannot
+  wrap back to the dump's value within the bound.
+
+Either of the two generation rules alone keeps stale data out of a dump (runs
+``core_flags_alone`` and ``memory_flags_alone`` below). We keep both, the core
+rule because it gives the outcome that the Interface note states and the memory
+rule because it stops reads into a ring whose geometry has changed.
+
+Resets and clearing
+-------------------
+
+Both resets are asynchronous at the pins and synchronized in each partition by
+``reset_sync``. Every flop has a synchronous reset or none. Each reset must be
+held low for at least 8 cycles of its own clock with that clock running. The
+synchronizer needs two of them to pass the assertion, the synchronous reset
+needs one edge to act, and the remaining five are margin for the synchronizer
+in the other domain to pass the stop before the reset is released. Nothing in
+the clearing depends on the length beyond that, because the handshake that
+clears the crossings continues after the release.
+
+A core reset alone does the following.
+
+- Every core-side register is reset, ingest stops until a geometry and then an
+  epoch packet arrive, and ``trig_ready`` is low until the clearing is done.
+- An open dump is lost without ``dump_last``, and the dump port is idle while
+  ``rst_n`` is low.
+- The memory side raises ``mem_draining``. It finishes any write burst it has
+  started, collects every write response, issues no read and drops read data
+  until no read is outstanding, then raises ``mem_clear`` and acknowledges.
+
+A memory reset alone does the following.
+
+- The AXI engines and their outstanding counts are reset, and so is the memory
+  controller, so transfers in flight are lost. The AXI valid and ready outputs
+  are low during the reset.
+- The core side sees the memory side stopped, ends an open dump with flagged
+  zero beats and ``dump_last``, and runs the same clearing handshake.
+- The partitions keep counting beats. The ring restarts at the first bank
+  boundary after the handshake, with a new generation, and its first valid row
+  is the first row of that bank. Rows from before the reset, and rows that
+  could not reach memory, are never read again.
+
+The handshake is the one of the Partition units note, with these rules.
+
+- The crossing state (FIFO pointers, slot toggles and the synchronizer flops
+  that carry them) is cleared only inside the handshake, while both sides are
+  stopped. It is not reset by the reset of its own domain alone, because a
+  memory reset that cleared the full toggles at once would let the core side
+  see slots turn full and read stale data before it has seen the stop.
+- The clear also empties the memory side's progress (``issued_valid``,
+  ``complete_valid`` and the meaning of ``write_generation``). Without this, a
+  core reset resets ``ring_generation`` and can repeat an old generation while
+  ``complete_row`` still describes the old ring (run ``clear_keeps_progress``).
+- ``mem_clear`` falls at least two ``mem_clk`` cycles before the acknowledge
+  falls, so the core side never sees a stale stop status after the
+  acknowledge has fallen.
+- The core side resumes on the fall of the acknowledge alone. A memory reset
+  during the handshake drops the acknowledge, the core side resumes, sees the
+  memory side stopped, and starts the handshake again. Waiting for the stop
+  status to fall as well deadlocks in this case (found by the message model).
+
+Both resets together behave as a core reset followed by a memory reset, with
+one handshake for both.
+
+Return buffer
+-------------
+
+The return buffer holds 128 entries of 128 bits in 16 slots of eight entries,
+two chunk rows of the eight beamlets of a group. Its use is given in the
+Partition units note.
+
+- Every read burst is 8 beats (one chunk of 16 samples) whatever
+  ``OUTSTANDING_READS`` is. The parameter only bounds the bursts in flight, and
+  the 16 slots bound them too, so the read beats in flight never exceed 128.
+- A slot is reserved when its burst is issued and released by the realigner
+  when it has passed the chunk's last sample. ``rready`` therefore stays high.
+- At any output offset a group needs at most two adjacent chunk rows, so the
+  in-order walk over two rows of slots never deadlocks. A 16-beat burst would
+  leave one chunk row of slots, and an unaligned group deadlocks
+  (run ``bursts_16_one_row``).
+
+Derived sizes and margins
+-------------------------
+
+Rates and deadlines
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================================================
+Figure                                 Derivation
+=====================================  ==========================================================
+Bank fill                              64 beamlets x 8 time steps = 512 beats, at 3 in 4 cycles 683 core cycles
+Bank drain                             64 rows x 4 beats = 256 beats of 128 bits
+Write share                            683 core cycles = 497 mem cycles, so 256 / 497 = 52% of the bus
+Drain deadline                         a bank must reach memory before the other bank is full, 683 core cycles
+Worst wait of a bank                   80 latency + 128 read beats + 8 turnaround + 256 write beats = 472 mem cycles
+Margin                                 472 + about 4 of crossing = 476 mem cycles, under 497
+=====================================  ==========================================================
+
+The worst wait holds because ``write_pending`` rises as soon as a bank is full
+and no read is issued while it is high, so a bank waits behind at most the 128
+read beats already in flight.
+
+Dump time
+~~~~~~~~~
+
+We derive the dump time from a beat-level model of one partition
+(``model/dump_time.py``). It has the bench's memory (one beat per memory cycle,
+80 cycles of latency, 8 cycles per turnaround, AW and AR in one in-order queue
+of 32), a bank every 683 core cycles at a random phase, the read engine's
+in-order chunk walk with the 16 slots reserved at issue, toggles seen after
+three edges of the receiving clock, and a realigner that takes at most one beat
+per 4 core cycles. The dump time counts from the trigger to the last data beat,
+with 80 core cycles allowed for the start times.
+
+::
+
+   $ python3 model/dump_time.py
+   window 256, 8 runs, seed 1, 128 return buffer entries, read beats per dump 8680 (first run)
+   outstanding         min       mean        max bank to memory
+   8                 44715      45819      47092            556
+   16                44109      45215      46284            620
+   32                44109      45215      46284            620
+   dump limit 48000 core cycles, bank to memory limit 683 core cycles
+
+The dump of unaligned windows takes about 45,000 core cycles, within 48,000 by
+a small margin. The earlier estimate of about 32,000 does not hold for
+unaligned windows. At every output offset a group needs two adjacent chunk
+rows, so the two rows of slots leave no room to fetch ahead, and each chunk row
+exposes the full read latency. Windows that all start on a chunk boundary
+(``--aligned``) take about 30,400 core cycles, and a return buffer of four
+chunk rows (``--halves 4``, 256 entries) takes about 26,000. Above 8,
+``OUTSTANDING_READS`` changes nothing, because the slots bound the reads in
+flight. The bench measures the figure in its workload run.
+
+Latencies
+~~~~~~~~~
+
+The beamformer port to the staging write of the farthest partition takes 8
+core cycles, against 9 allowed: port register, decode, three channel stages,
+partition input register, ingest, macro write. The fixed timestamp offset of
+the dump header rests on this bound.
+
+Floorplan
+---------
+
+The outline is about 254 um by 508 um, twice as tall as wide. The partitions
+sit in two columns of four, ``u_part0`` at the southwest and numbered
+row-major. The west column is placed R0 and the east column MY, so every
+memory port lies on the die edge.
+
+- Channels between partitions are at most 12 um wide. They hold the lane bus
+  register stages and the dump chain merge stages.
+- The south and north strips are about 20 um tall. The south strip holds the
+  port registers and the decoder, the north strip the trigger intake and the
+  north merge.
+- Top-level buses cross the partitions on M7.
+- Partition origins keep the horizontal tracks (M4, M6 and the reserved M6
+  phase) on the top's grid. North and south partition pins are on M5 alone,
+  and the east column's origin is chosen so that its M5 tracks match. The top
+  does not route to M1 or M3 of the east column.
+
+=================  ========================================================
+Edge               Pins
+=================  ========================================================
+West (outer, R0)   ``axi_*``
+South              lane input
+North              dump output
+East (inner, R0)   clocks, resets, scan, ``part_id``, ``part_ready``
+=================  ========================================================
+
+At the top, ``bf_*`` pins sit along the south edge under the column of their
+lane, ``dump_*`` pins are grouped at the middle of the north edge where the
+two column chains meet, ``trig_*`` pins are on the north edge, and each
+``axi<p>_*`` group is on the outer edge beside its partition.
+
+Partition size
+~~~~~~~~~~~~~~
+
+21,000 cells of about 0.13 um2 is 2,730 um2, and the nine macros (four
+``fakeram_256x64``, two ``fakeregfile_64x64``, two ``fakeregfile_128x64``, one
+``fakeram7_64x28``) are 3,930 um2. At 54% utilization the partition is about
+12,300 um2, about 114 um by 108 um. Two columns and one channel give 240 um of
+width, and four rows, three channels and two strips give 508 um of height. The
+first synthesis replaces the cell estimate.
+
+Inside a partition the staging macros lie along the south, the write FIFO,
+return buffer and AXI engines at the outer edge, the realigner and the dump
+pins at the north, and the coefficient macro near the trigger logic. Macro pins
+face the standard cells.
+
+Clocking
+--------
+
+Both clocks enter at the southwest corner. Each runs east along the south
+strip to the central channel and north to the middle of the die, and then
+through a balanced H-tree in the central and horizontal channels to a clock pin
+at the middle of each partition's inner edge.
+
+=============================  ================================================
+Budget                         Value
+=============================  ================================================
+Insertion delay, per domain    at most 600 ps through the hierarchy
+Top trunk                      about 300 ps
+Partition tree                 at most 200 ps, LVT buffers
+Skew, per domain               at most 100 ps through the hierarchy
+Trunk layers                   M6 and M7 in the top, M5 and M6 in partitions
+=============================  ================================================
+
+Port budgets count from the mean clock arrival at the port registers, and
+ASAP7 allows those registers about 30 ps from that mean. The port registers of
+the south and north strips therefore hang on balanced branches of their own,
+matched to the partitions' flops.
+
+Power
+-----
+
+The top grid is M8 and M9, fed from the bumps above the block, modeled as feed
+points on M9. The partition grid uses M1 and M2 rails and M5 and M6 straps,
+with supply pins on M6 under the top's M8 straps. Supply straps avoid the
+reserved tracks.
+
+==========================  ==========  =========  ==========
+Macro                       Power       Count      Total
+==========================  ==========  =========  ==========
+``fakeram_256x64``          6 mW        4          24 mW
+two-clock macros            3 mW        4          12 mW
+``fakeram7_64x28``          1 mW        1          1 mW
+==========================  ==========  =========  ==========
+
+The static IR drop limit of 2.5% per rail is shared as 1.0% inside a partition
+and 1.5% in the top, since the drops of the two levels add.
+
+Manufacturability rules
+-----------------------
+
+These are set by script from the installed kit, at both levels.
+
+- One M6 and M7 track in four stays free over the whole outline, reserved by
+  routing blockages in the die's track phase.
+- Scan flops, clock gates and cells with four or more inputs get one site of
+  padding on each side.
+- Clock trunks above the leaf level use M5 and M6 in partitions and M6 and M7
+  in the top.
+
+The project's rule report, made from the routed databases, shows zero padding
+violations, no block wire on reserved tracks and all trunk wire on its layers.
+
+Ordering models
+---------------
+
+Two Murphi models check the ordering before the AXI engines are trusted.
+``model/run_models.sh`` builds each configuration with rumur and runs it, and
+each configuration must end as stated. A configuration that must fail has one
+rule of this specification taken out, which shows that the checks can see it.
+
+The message model (``ring_messages.m``) has one memory with a write and a read
+queue that it may serve in any order between them, in-order write responses
+and read data, the write engine, the read engine, a ring of four rows (two
+after a geometry change) in two chunks, six rows per ring start and one
+beamlet. It checks that a delivered, unflagged row is exactly the row written
+for it in the dump's ring start, that chunks are delivered in order, that a
+message no state expects is an error, and that from every state every dump can
+end, the channel can empty and both sides can run again.
+
+The slot model (``return_slots.m``) runs the read engine and the realigner
+edge by edge on their own clocks, with full and free toggles through two-stage
+synchronizers, reservation at issue and the in-order walk. It is scaled to two
+beamlets, two groups, chunks of 4 samples, windows of 16 and every start
+offset. It checks that the realigner never reads a slot holding another chunk
+and that every dump ends.
+
+============================  =========  ===========  ==============================================
+Configuration                 Outcome    States       Shows
+============================  =========  ===========  ==============================================
+restart_and_memory_reset      pass       4,301,053    a ring restart and a memory reset in one run
+restart_and_core_reset        pass       5,512,778    a ring restart and a core reset
+both_resets                   pass       1,104,134    both resets in any order and overlap
+read_before_response          fail       7,895        reading on issue returns a row not yet written
+no_check_after_read           fail       72,128       a write served before the read is missed
+no_generation_check           fail       36,392       a geometry restart sends new rows as old ones
+core_flags_alone              pass       707,310      the core generation rule alone is enough
+memory_flags_alone            pass       636,494      the memory generation rule alone is enough
+no_restart_after_reset        fail       37,364       rows lost to a memory reset are sent as good
+clear_keeps_progress          fail       91,341       stale progress after a core reset
+bursts_8_outstanding_2        pass       207,756      8-beat bursts, two bursts in flight
+bursts_8_outstanding_4        pass       214,672      8-beat bursts, four bursts in flight
+bursts_8_outstanding_1        pass       182,360      8-beat bursts, one burst in flight
+bursts_16_one_row             fail       203,792      16-beat bursts deadlock on an unaligned group
+============================  =========  ===========  ==============================================
+
+The three passing message runs take under 90 seconds each, and the whole script about
+five minutes on one core.
+
+What the models leave out:
+
+- A ring restart, a memory reset and a core reset all in one run take more
+  than five minutes, so each pair is checked instead.
+- Bursts are atomic in the message model, and the beat order within a burst
+  is not modeled. The arbiter and its timing are not modeled, since they do not
+  change order.
+- The message model abstracts the synchronizer delays of the handshake to
+  interleavings. The rule that ``mem_clear`` falls two cycles before the
+  acknowledge comes from the synchronizer skew and is not model-checked.
+- The slot model does not flag chunks without a read and has no reset.
