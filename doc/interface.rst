@@ -74,11 +74,22 @@ Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 
 ``trig_ready`` is high when the trigger holding register is empty, every
-partition has finished its reset clearing, and ``rst_n`` has been released. A
-trigger is held until no dump is in progress and is then forwarded, so one
-trigger can wait while a dump runs. A dump is in progress from the cycle its
-trigger is forwarded until the beat with ``dump_last`` of the last of the eight
-partitions has been taken at the dump port.
+partition has finished its reset clearing, and ``rst_n`` has been released. It
+falls from the second ``clk`` edge after ``rst_n`` falls, follows the
+partitions' readiness two cycles late, and is low for at least one cycle after
+each accepted trigger. A trigger is held until no dump is in progress and every
+partition is ready, and is then forwarded, so one trigger can wait while a dump
+runs. A dump is in progress from the cycle its trigger is forwarded until the
+beat with ``dump_last`` of the last of the eight partitions has been taken at
+the dump port.
+
+A forwarded trigger enters the beamformer's stream in the south strip. When
+no dump is in progress, every beat that is on ``bf_`` in the cycle of the
+trigger handshake or in the six cycles after it goes ahead of the trigger, and
+the trigger takes the next cycle without a beat. So a configuration packet up
+to six cycles after the handshake still applies to the dump, and any later
+one does not. A trigger that waits behind a dump counts the same seven cycles
+from its forwarding.
 
 Dump output (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~
