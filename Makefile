@@ -1,0 +1,24 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_JOBS ?= 4
+
+help:
+	@echo "make ci          checks that run on every landing"
+	@echo "make model       ordering models (rumur), outside CI"
+	@echo "make part-place  partition through global placement"
+	@echo "make top-place   top through global placement"
+
+# FLOW STAGES
+-include flow/flow.mk
+-include flow/top.mk
+
+# ORDERING MODELS
+model:
+	bash model/run_models.sh
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci_checks.sh
+
+.PHONY: help model ci

@@ -1,0 +1,103 @@
+# MODE
+# Sign-off sets SIGNOFF_MODE to func or shift. The layout flow times the functional mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set part_mode $::env(SIGNOFF_MODE)
+} else {
+  set part_mode func
+}
+if {$part_mode ni {func shift}} {
+  error "snapbuf_part.sdc: unknown mode $part_mode"
+}
+
+if {$part_mode eq "func"} {
+  set core_period 909
+  set memory_period 1250
+  set core_budget 430
+  set memory_budget 500
+} else {
+  set core_period 10000
+  set memory_period 10000
+  set core_budget 4950
+  set memory_budget 4950
+}
+
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name mem_clk -period $memory_period [get_ports mem_clk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -setup 35 [get_clocks mem_clk]
+set_clock_uncertainty -hold 10 [get_clocks {clk mem_clk}]
+
+# SCAN ENABLE
+if {$part_mode eq "func"} {
+  # Scan flops and clock gates take scan_en on SE, and it is low in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan shift holds scan_en high, so every scan flop takes SI and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory macros have a typical view only, so they get 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x64 */fakeregfile_128x64}]
+
+# PORT BUDGETS
+# Every core port meets a register of the top in the channel next to the partition, so the top and the
+# partition take about half the period each, less the uncertainty.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set memory_reference [at_mean_arrival mem_clk]
+
+# Lane input, dump handshake, partition number
+set core_inputs [get_ports {scan_en in_valid in_kind[*] in_data[*] dump_ready part_id[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core_reference -max $core_budget $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+
+# Dump output, ready
+set core_outputs [get_ports {dump_valid dump_data[*] dump_err[*] dump_hdr dump_last part_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core_reference -max $core_budget $core_outputs
+set_output_delay {*}$core_reference -min 0 $core_outputs
+
+# Memory channel
+set memory_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid scan_in[6] scan_in[7]}]
+set_input_delay {*}$memory_reference -max $memory_budget $memory_inputs
+set_input_delay {*}$memory_reference -min 0 $memory_inputs
+
+set memory_outputs [get_ports {axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready scan_out[6] scan_out[7]}]
+set_output_delay {*}$memory_reference -max $memory_budget $memory_outputs
+set_output_delay {*}$memory_reference -min 0 $memory_outputs
+
+# RESETS
+set_input_delay {*}$core_reference $core_budget [get_ports rst_n]
+set_input_delay {*}$memory_reference $memory_budget [get_ports mem_rst_n]
+
+# rst_n is asserted asynchronously and reaches only its reset synchronizer, bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on rst_n, because the synchronizer resolves either arrival.
+set_false_path -hold -from [get_ports rst_n]
+# mem_rst_n likewise reaches only its synchronizer, bounded to one memory period.
+set_max_delay $memory_period -ignore_clock_latency -from [get_ports mem_rst_n]
+# No hold check on mem_rst_n, for the same reason.
+set_false_path -hold -from [get_ports mem_rst_n]
+
+# CLOCK CROSSINGS
+# Every path from clk to mem_clk ends in a two-stage synchronizer or in a word that a synchronized toggle
+# or Gray pointer qualifies. One core period keeps the word settled before the synchronizer passes it on.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mem_clk]
+# The clocks are asynchronous, so hold from clk to mem_clk has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mem_clk]
+# The same bound and reason apply from mem_clk to clk.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks clk]
+# The clocks are asynchronous, so hold from mem_clk to clk has no meaning.
+set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks clk]

@@ -1,0 +1,50 @@
+{
+  "top": "snapbuf_part",
+  "files": [
+    "rtl/snapbuf_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x28.sv",
+    "rtl/regfile_64x128.sv",
+    "rtl/regfile_128x128.sv",
+    "rtl/part_ingest.sv",
+    "rtl/part_drain.sv",
+    "rtl/part_write_fifo.sv",
+    "rtl/part_descriptor_fifo.sv",
+    "rtl/part_axi_write.sv",
+    "rtl/part_clear_core.sv",
+    "rtl/part_clear_memory.sv",
+    "rtl/part_write_path.sv",
+    "rtl/part_multiplier.sv",
+    "rtl/part_window.sv",
+    "rtl/part_arbiter.sv",
+    "rtl/part_read_engine.sv",
+    "rtl/part_realigner.sv",
+    "rtl/part_dump_output.sv",
+    "rtl/part_read_path.sv",
+    "rtl/snapbuf_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "mem_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "mem_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "part_tb",
+    "files": ["models/fakeram_256x64.sv", "models/fakeram7_64x28.sv", "models/fakeregfile_64x64.sv", "models/fakeregfile_128x64.sv", "tb/axi_memory.sv", "tb/part_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 20,
+    "plusargs": ["+test=basic"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/snapbuf_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/snapbuf_part/config.mk", "sdc": ["constraints/snapbuf_part.sdc"]},
+  "goal": {"figure": "bench_dump_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

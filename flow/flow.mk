@@ -1,0 +1,93 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+PART_WORK    = $(PROJECT_ROOT)/build/snapbuf_part
+PART_RESULTS = $(PART_WORK)/results/asap7/snapbuf_part/base
+PART_REPORTS = $(PART_WORK)/reports/asap7/snapbuf_part/base
+PART_LOGS    = $(PART_WORK)/logs/asap7/snapbuf_part/base
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/snapbuf_part/config.mk \
+  PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(PART_WORK) \
+  NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 \
+  DONT_USE_CELLS='$(PART_DONT_USE)' \
+  $(if $(PART_VERILOG_FILES),VERILOG_FILES='$(PART_VERILOG_FILES)')
+
+# Stage checks run in the flow's own environment. A warning while the SDC is read fails them too.
+part_check = $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/stage_check.tcl \
+  CHECK_STAGE=$(1) RUN_LOG_NAME_STEM=stage_check_$(1) && \
+  ! sed -n '/CHECK sdc begin/,/CHECK sdc end/p' $(PART_LOGS)/stage_check_$(1).log | grep -E 'WARNING|ERROR'
+
+# STAGE INPUTS
+# A stage runs again only when the content of its inputs or of the stage before it has changed.
+PART_RTL = $(or $(PART_VERILOG_FILES),$(PROJECT_ROOT)/rtl/snapbuf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/part_*.sv) \
+  $(PROJECT_ROOT)/rtl/snapbuf_part.sv $(PROJECT_ROOT)/rtl/sram_256x64.sv $(PROJECT_ROOT)/rtl/sram_64x28.sv \
+  $(PROJECT_ROOT)/rtl/regfile_64x128.sv $(PROJECT_ROOT)/rtl/regfile_128x128.sv \
+  $(PROJECT_ROOT)/rtl/reset_sync.sv $(PROJECT_ROOT)/rtl/sync_bit.sv)
+PART_SETTINGS = $(PROJECT_ROOT)/flow/flow.mk $(PROJECT_ROOT)/flow/snapbuf_part/config.mk \
+  $(PROJECT_ROOT)/constraints/snapbuf_part.sdc $(PROJECT_ROOT)/flow/common/parasitics.tcl
+PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SETTINGS) $(PROJECT_ROOT)/flow/common/synth.tcl
+PART_FLOORPLAN_INPUTS = $(PART_WORK)/synth.hash $(PROJECT_ROOT)/flow/snapbuf_part/pins.tcl \
+  $(PROJECT_ROOT)/flow/snapbuf_part/floorplan.tcl $(PROJECT_ROOT)/flow/snapbuf_part/macros.tcl \
+  $(PROJECT_ROOT)/flow/snapbuf_part/pdn.tcl $(PROJECT_ROOT)/flow/snapbuf_part/post_pdn.tcl \
+  $(PROJECT_ROOT)/flow/common/scan_swap.tcl \
+  $(PROJECT_ROOT)/flow/common/reserved_tracks.tcl
+PART_PLACE_INPUTS = $(PART_WORK)/floorplan.hash $(PROJECT_ROOT)/flow/common/padding.tcl \
+  $(PROJECT_ROOT)/flow/common/supply_connect.tcl
+
+# $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
+# after each stage run every time.
+define part_stage
+	@mkdir -p $(PART_WORK)
+	@hash=$$( (echo "$(subst ',,$(PART_ORFS))"; cat $(2)) | sha256sum | cut -c1-16); \
+	if [ -f $(PART_WORK)/$(1).hash ] && [ "$$(cat $(PART_WORK)/$(1).hash)" = "$$hash" ] && [ -f $(3) ]; then \
+	  echo "part-$(1): inputs unchanged, $(notdir $(3)) reused"; \
+	else \
+	  rm -f $(PART_WORK)/$(1).hash && \
+	  $(4) && \
+	  echo $$hash > $(PART_WORK)/$(1).hash; \
+	fi
+endef
+
+.PHONY: part-synth part-floorplan part-place
+
+part-synth:
+	$(call part_stage,synth,$(PART_SYNTH_INPUTS),$(PART_RESULTS)/1_synth.odb,\
+	  $(PART_ORFS) clean_synth && $(PART_ORFS) synth && \
+	  cp $(PART_RESULTS)/1_2_yosys.v $(PART_WORK)/snapbuf_part.synth.v)
+	$(call part_check,synth)
+
+part-floorplan: part-synth
+	$(call part_stage,floorplan,$(PART_FLOORPLAN_INPUTS),$(PART_RESULTS)/2_floorplan.odb,\
+	  $(PART_ORFS) do-floorplan && \
+	  cp $(PART_RESULTS)/2_floorplan.odb $(PART_WORK)/snapbuf_part.floorplan.odb)
+	$(call part_check,floorplan)
+
+part-place: part-floorplan
+	$(call part_stage,place,$(PART_PLACE_INPUTS),$(PART_RESULTS)/3_place.odb,\
+	  $(PART_ORFS) do-place && \
+	  cp $(PART_RESULTS)/3_place.odb $(PART_WORK)/snapbuf_part.placed.odb)
+	$(call part_check,place)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk part-check-floorplan
+
+# The placed partition against the floorplan and scan targets. CHECK_DESIGN names another database.
+CHECK_DESIGN ?= $(PART_RESULTS)/3_place.odb
+.PHONY: part-check-floorplan
+part-check-floorplan:
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DESIGN=$(CHECK_DESIGN)
+
+# Picture of the placed partition for the run records
+PART_IMAGE ?= $(PROJECT_ROOT)/runs/snapbuf_part_placed.png
+.PHONY: part-image
+part-image:
+	printf 'read_db %s\nwrite_def %s\n' $(PART_RESULTS)/3_place.odb $(PART_WORK)/snapbuf_part.placed.def \
+	  > $(PART_WORK)/image.tcl
+	openroad -exit -no_init $(PART_WORK)/image.tcl > $(PART_WORK)/image.log
+	IMAGE_DEF=$(PART_WORK)/snapbuf_part.placed.def IMAGE_FILE=$(PART_IMAGE) FLOW_HOME=$(FLOW_HOME) \
+	  IMAGE_MACROS="fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28" \
+	  $(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/common/layout_image.py

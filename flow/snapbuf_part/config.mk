@@ -1,0 +1,75 @@
+export DESIGN_NAME     = snapbuf_part
+export DESIGN_NICKNAME = snapbuf_part
+export PLATFORM        = asap7
+
+PART_FLOW = $(PROJECT_ROOT)/flow/snapbuf_part
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+MACRO_NAMES = fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/snapbuf_pkg.sv \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/part_*.sv)) \
+  $(PROJECT_ROOT)/rtl/snapbuf_part.sv \
+  $(PROJECT_ROOT)/rtl/sram_256x64.sv \
+  $(PROJECT_ROOT)/rtl/sram_64x28.sv \
+  $(PROJECT_ROOT)/rtl/regfile_64x128.sv \
+  $(PROJECT_ROOT)/rtl/regfile_128x128.sv \
+  $(PROJECT_ROOT)/rtl/reset_sync.sv \
+  $(PROJECT_ROOT)/rtl/sync_bit.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/snapbuf_part.sdc
+export SYNTH_SCRIPT    = $(COMMON_FLOW)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Slow corner for mapping, LVT first so that flops and clock buffers are LVT
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# The stock adder map and ABC's own pass in synth gave slow arithmetic at this size.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+
+# MACROS
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS FOR REPAIR
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# 2112 sites by 400 rows. Width and height are multiples of the 0.054 um site, the 0.27 um row
+# and the 0.048 um M4 and M5 pitch, so the top can place the partition on its grid and mirror it.
+export DIE_AREA        = 0 0 114.048 108.0
+export CORE_AREA       = 0.54 0.54 113.508 107.46
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export FOOTPRINT_TCL   = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export PDN_TCL         = $(PART_FLOW)/pdn.tcl
+export POST_PDN_TCL    = $(PART_FLOW)/post_pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+# Density follows the cells' own lower bound, so that placement runs whatever the synthesized area.
+# The floorplan check holds the utilization to its target.
+export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export PRE_CTS_TCL     = $(COMMON_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
+
+# RESERVED TRACKS
+# Partitions end on M6. The top reserves M7 as well.
+export RESERVED_TRACK_LAYERS = M6

@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl
+

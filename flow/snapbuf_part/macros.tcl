@@ -1,0 +1,69 @@
+# MACRO PLACEMENT
+# Lane samples enter from the south into staging along the lower part, banks drain west into the write
+# FIFO, the AXI engines sit between the two-clock macros at the west (outer) edge, and the return buffer
+# feeds the read path above. Every macro's pin edge faces a channel of standard cells. All pins of these
+# macros are on one edge, west in R0, so MY turns them east.
+proc macros_of {master_name count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "macros.tcl: expected $count $master_name, found [llength $found]"
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# Sizes in um. Positions are on the 0.054 um site and the 2.16 um grid that holds both the 0.27 um
+# row and the 0.048 um M4 pitch of the macro pins.
+set margin 1.08
+set channel 8.64
+set bottom 6.48
+set fifo_width 8.36
+set staging_width 16.72
+
+# Write FIFO and return buffer, halves across a channel from each other
+lassign [macros_of fakeregfile_64x64 2] fifo_low fifo_high
+lassign [macros_of fakeregfile_128x64 2] return_low return_high
+set west_x $margin
+set east_x [expr {$margin + $fifo_width + $channel}]
+place $fifo_low $west_x $bottom MY
+place $fifo_high $east_x $bottom R0
+place $return_low $west_x 38.88 MY
+place $return_high $east_x 38.88 R0
+
+# Staging, two pairs that face each other across a channel
+set staging_x [expr {$east_x + $fifo_width + 0.54}]
+set staging_x [expr {round($staging_x / 0.054) * 0.054}]
+set pair_pitch [expr {2 * $staging_width + $channel + 0.54}]
+set pair_pitch [expr {round($pair_pitch / 0.054) * 0.054}]
+set index 0
+foreach name [macros_of fakeram_256x64 4] {
+  set pair [expr {$index / 2}]
+  set x [expr {$staging_x + $pair * $pair_pitch}]
+  if {$index % 2 == 0} {
+    place $name $x $bottom MY
+  } else {
+    set x [expr {round(($x + $staging_width + $channel) / 0.054) * 0.054}]
+    place $name $x $bottom R0
+  }
+  incr index
+}
+
+# Coefficients against the inner edge, pins west toward the window unit
+set die [[ord::get_db_block] getDieArea]
+set coefficient [macros_of fakeram7_64x28 1]
+set coefficient_x [expr {floor(([$die xMax] / 1000.0 - $margin - 14.63) / 0.054) * 0.054}]
+place $coefficient $coefficient_x 75.6 R0
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,43 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# M1 and M2 rails, M5 straps, and M6 straps that are the supply pins under the top's M8 grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Offsets count from the core's edge to a strap's centre, which must sit on a track of its layer.
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {[$core xMin] / 1000.0}]
+set core_bottom [expr {[$core yMin] / 1000.0}]
+
+# M5 straps of 0.12 um carry the current. The kit's M5 to M6 via fits only a 0.024 um M5 wire, so
+# narrow M5 straps halfway between them take the vias to M6.
+set m5_pitch 0.048
+set m5_offset [expr {0.012 + $m5_pitch * ceil(($core_left + 0.2) / $m5_pitch) - $core_left}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
+  -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
+  -offset [expr {$m5_offset + 28 * $m5_pitch}]
+
+# M6 straps are single-width wires on tracks 4n+1 and 4n+2 of the die's M6 grid, a pair every 32
+# tracks. A wider strap would need 0.072 um to the chip wires on the reserved tracks 4n, which leaves
+# no room between two of them.
+set m6_pitch 0.064
+set first_track [expr {4 * int(ceil(($core_bottom + 0.1) / (4 * $m6_pitch))) + 1}]
+set m6_offset [expr {0.016 + $first_track * $m6_pitch - $core_bottom}]
+add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 0.032 -pitch [expr {32 * $m6_pitch}] \
+  -offset $m6_offset -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRIDS
+# Macro supply pins are M4 bars, reached from the M5 straps above.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

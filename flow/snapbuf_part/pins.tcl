@@ -1,0 +1,34 @@
+# PIN SIDES
+# The memory channel faces the die edge (west), lanes come from the south strip side, the dump leaves
+# north, and clocks, resets and test enter from the inner edge (east). North and south pins are on M5
+# alone, so that the mirrored east column of the top keeps them on its tracks.
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "pins.tcl: no port matches $patterns"
+  }
+  return $names
+}
+
+set die [[ord::get_db_block] getDieArea]
+set height [expr {[$die dy] / 1000.0}]
+set middle [expr {$height / 2}]
+
+set_io_pin_constraint -pin_names [port_names {axi_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {in_*}] -region bottom:*
+set_io_pin_constraint -pin_names [port_names {dump_*}] -region top:*
+
+# Clocks at the middle of the inner edge, where the top's tree ends
+set_io_pin_constraint -pin_names [port_names {clk mem_clk}] -region right:[expr {$middle - 2}]-[expr {$middle + 2}]
+set_io_pin_constraint -pin_names [port_names {rst_n mem_rst_n scan_* part_id* part_ready}] -region right:*
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 2
