@@ -243,7 +243,8 @@ partition, the newest sample is the last sample stored before it, and the
 oldest valid row is the later of the ring's first row (set by the epoch, a
 geometry restart or the recovery from a memory reset) and the newest row less
 the ring length plus one. Comparisons use signed 48-bit differences, so a start
-time that wrapped below zero counts as far in the future.
+time that wrapped below zero lies before the oldest valid row and its window
+is wholly old.
 
 A window is sent as zeros, with every ``dump_err`` bit set and no read issued,
 when it lies wholly before the oldest valid row (status bit 1) or when it ends

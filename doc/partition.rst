@@ -128,9 +128,11 @@ eight. Chunk rows of a dump are numbered across groups, and chunk row ``q``
 uses half ``h = q mod 2``. Beamlet ``i`` of a group needs chunks
 ``S/16`` to ``(S + L - 1)/16``, where ``S`` is its start time.
 
-The read engine issues chunk row by chunk row and, within a row, beamlet by
-beamlet, skipping chunks that a beamlet does not need. A burst waits until its
-slot is free. The memory side marks a slot full, with one error bit per row of
+The read engine issues chunk row by chunk row, skipping chunks that a beamlet
+does not need. Within a row it issues the chunks in order of falling start
+phase (start time mod 16, ties by lane), which is the order in which the
+realigner frees their slots. A burst waits until its slot is free, which means
+that no read into it is in flight and its full and free toggles are equal. The memory side marks a slot full, with one error bit per row of
 the chunk, when the burst's last beat has been written or when the chunk is
 flagged without a read. The core side frees it once the realigner has passed
 the chunk's last sample. Full and free are toggles, one pair per slot, each
@@ -173,3 +175,34 @@ Write path rules
 - A bank that fills while the other is still draining, or while the
   descriptor FIFO is full, is dropped and the ring restarts. Neither happens at
   full input against the benchmark memory.
+
+Read path rules
+---------------
+
+- The memory side compares ``write_generation`` with the dump's generation.
+  Equal, the chunk is checked normally. Behind (never matched yet, distance of
+  8 or more modulo 16), its rows count as not written and the wait bound
+  applies. Ahead, or changed after it had matched, the rest of the dump is
+  flagged. So a trigger just after an epoch waits for the first bank of the
+  new generation instead of being flagged.
+- The core side flags every sample it assembles after ``ring_generation``
+  changes during a dump. Up to two beats already assembled leave unchanged.
+- The newest sample is ``next_time - 1``, and the oldest valid row is the
+  later of ``valid_from_row`` and the newest row less ``2^log2`` plus one.
+- Rows that are old or overwritten are flagged one by one, and a chunk is read
+  if either of its rows is usable. Unwritten, timed-out, generation and
+  whole-window flags cover both rows.
+- The overwrite check after the last beat compares the low 24 bits of the row
+  threshold, which is exact while a dump lasts less than 2^24 rows.
+- Bursts are always eight beats. ``OUTSTANDING_READS`` above 16 acts as 16,
+  because the 16 slots bound the reads in flight.
+- A coefficient write during the start-time computation parks its value in the
+  start register of its beamlet and reaches the memory after the scan has read
+  the old value. It never stalls, and the computation can stretch from about
+  70 cycles to about 500 under the heaviest write traffic.
+- Under ``core_clear`` the header waits for the start-time computation, so its
+  status is final.
+- ``dump_last`` waits for the memory side's done toggle, so a new trigger never
+  finds the memory side still walking the previous dump.
+- ``arvalid`` rises only while ``write_pending`` is low, and an address already
+  offered stays until it is taken.

@@ -1,0 +1,52 @@
+// Read address channel of the partition, held back while a bank waits to be written.
+module part_arbiter (
+  input  logic        mem_clk,
+  input  logic        mem_reset,
+  input  logic        mem_clear,
+  input  logic        mem_draining,
+  input  logic        write_pending,
+
+  // REQUESTS FROM THE READ ENGINE
+  input  logic        request_valid,
+  input  logic [31:0] request_address,
+  output logic        request_taken,
+
+  // AXI READ ADDRESS AND READY
+  output logic [31:0] axi_araddr,
+  output logic        axi_arvalid,
+  input  logic        axi_arready,
+  output logic        axi_rready
+);
+
+  // GRANT
+  // A read starts only with no bank waiting, and an address once offered stays until taken.
+  assign request_taken = request_valid && !write_pending && !mem_draining && !mem_clear
+                      && (!axi_arvalid || axi_arready);
+
+  always_ff @(posedge mem_clk) begin
+    if (mem_reset) begin
+      axi_arvalid <= 1'b0;
+    end else if (request_taken) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (request_taken) begin
+      axi_araddr <= request_address;
+    end
+  end
+
+  // READ DATA READY
+  // Space is reserved before a burst is issued, so rready stays high out of reset.
+  always_ff @(posedge mem_clk) begin
+    if (mem_reset) begin
+      axi_rready <= 1'b0;
+    end else begin
+      axi_rready <= 1'b1;
+    end
+  end
+
+endmodule
