@@ -27,24 +27,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "mem_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "mem_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mem_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mem_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "part_tb",
-    "files": ["models/fakeram_256x64.sv", "models/fakeram7_64x28.sv", "models/fakeregfile_64x64.sv", "models/fakeregfile_128x64.sv", "tb/axi_memory.sv", "tb/part_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "models/fakeram_256x64.sv",
+      "models/fakeram7_64x28.sv",
+      "models/fakeregfile_64x64.sv",
+      "models/fakeregfile_128x64.sv",
+      "tb/snapbuf_tb_pkg.sv",
+      "tb/axi_memory.sv",
+      "tb/part_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=overwrite",
+      "+test=extremes",
+      "+test=config_race",
+      "+test=restart",
+      "+test=core_reset",
+      "+test=mem_reset",
+      "+test=both_resets",
+      "+test=reset_sweep",
+      "+test=deadline",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/snapbuf_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/snapbuf_part/config.mk", "sdc": ["constraints/snapbuf_part.sdc"]},
-  "goal": {"figure": "bench_dump_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/snapbuf_part/config.mk",
+    "sdc": [
+      "constraints/snapbuf_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dump_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
