@@ -20,99 +20,70 @@ module part_dump_output (
   output logic         dump_last
 );
 
-  // BEAT REGISTER
-  // The realigner holds at most two beats between its walk and the port, so a beat
-  // always finds this register free or leaving.
-  logic         waiting_valid;
-  logic [511:0] waiting_data;
-  logic [7:0]   waiting_err;
-  logic         waiting_header;
-  logic         waiting_last;
-
-  // SECOND HALF
-  logic         upper_valid;
-  logic [255:0] upper_data;
-  logic [3:0]   upper_err;
-  logic         upper_last;
-
-  logic         port_free;
-  logic         move_upper;
-  logic         take_beat;
+  // BEAT ENTRIES
+  // The realigner holds at most two beats between its walk and the port, so a beat always
+  // finds the entry under the write pointer free. The entries load on beat_valid alone,
+  // and dump_ready moves only the read pointer, the half and the entry flags, because the
+  // port's ready arrives late and would otherwise enable every data flop.
+  logic         entry_valid [2];
+  logic [511:0] entry_data [2];
+  logic [7:0]   entry_err [2];
+  logic         entry_header [2];
+  logic         entry_last [2];
+  logic         write_pointer;
+  logic         read_pointer;
   logic         second_half;
+  logic         transfer;
 
-  assign port_free  = !dump_valid || dump_ready;
-  assign move_upper = upper_valid && port_free;
-  assign take_beat  = waiting_valid && !upper_valid && port_free;
-  assign beat_done  = dump_valid && dump_ready && second_half;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      waiting_valid <= 1'b0;
-    end else if (beat_valid) begin
-      waiting_valid <= 1'b1;
-    end else if (take_beat) begin
-      waiting_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      waiting_data   <= beat_data;
-      waiting_err    <= beat_err;
-      waiting_header <= beat_header;
-      waiting_last   <= beat_last;
-    end
-  end
+  assign transfer  = dump_valid && dump_ready;
+  assign beat_done = transfer && second_half;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      upper_valid <= 1'b0;
-    end else if (take_beat) begin
-      upper_valid <= 1'b1;
-    end else if (move_upper) begin
-      upper_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      second_half   <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        entry_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (beat_valid) begin
+        write_pointer <= !write_pointer;
+      end
+      if (transfer) begin
+        second_half <= !second_half;
+      end
+      if (beat_done) begin
+        read_pointer <= !read_pointer;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (beat_valid && write_pointer == 1'(k)) begin
+          entry_valid[k] <= 1'b1;
+        end else if (beat_done && read_pointer == 1'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_beat) begin
-      upper_data <= waiting_data[511:256];
-      upper_err  <= waiting_err[7:4];
-      upper_last <= waiting_last;
+    for (int k = 0; k < 2; k++) begin
+      if (beat_valid && write_pointer == 1'(k)) begin
+        entry_data[k]   <= beat_data;
+        entry_err[k]    <= beat_err;
+        entry_header[k] <= beat_header;
+        entry_last[k]   <= beat_last;
+      end
     end
   end
 
-  // PORT REGISTER
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      dump_valid  <= 1'b0;
-      second_half <= 1'b0;
-    end else if (port_free) begin
-      dump_valid  <= move_upper || take_beat;
-      second_half <= move_upper;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      dump_hdr  <= 1'b0;
-      dump_last <= 1'b0;
-    end else if (move_upper) begin
-      dump_last <= upper_last;
-    end else if (take_beat) begin
-      dump_hdr  <= waiting_header;
-      dump_last <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move_upper) begin
-      dump_data <= upper_data;
-      dump_err  <= upper_err;
-    end else if (take_beat) begin
-      dump_data <= waiting_data[255:0];
-      dump_err  <= waiting_err[3:0];
-    end
-  end
+  // PORT
+  // Lanes 0 to 3 leave first. The flags are gated by the entry's valid so that they are
+  // known while the entries still hold nothing.
+  assign dump_valid = entry_valid[read_pointer];
+  assign dump_data  = second_half ? entry_data[read_pointer][511:256] : entry_data[read_pointer][255:0];
+  assign dump_err   = second_half ? entry_err[read_pointer][7:4] : entry_err[read_pointer][3:0];
+  assign dump_hdr   = dump_valid && entry_header[read_pointer];
+  assign dump_last  = dump_valid && second_half && entry_last[read_pointer];
 
 endmodule

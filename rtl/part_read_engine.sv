@@ -77,12 +77,36 @@ module part_read_engine #(
     );
   end
 
+  // DUMP SETTINGS ON THE MEMORY CLOCK
+  // The core side holds these words for the whole dump. They are registered here once the
+  // start toggle has been seen, so that no arithmetic of this clock starts from a register
+  // of the core clock.
+  logic        walk_start;
+  logic [31:0] held_base;
+  logic [4:0]  held_log2;
+  logic [3:0]  held_generation;
+  logic [44:0] held_valid_from_row;
+  logic [8:0]  held_length;
+  logic [43:0] held_chunk_base;
+
+  always_ff @(posedge mem_clk) begin
+    if (walk_start) begin
+      held_base           <= dump_base;
+      held_log2           <= dump_log2;
+      held_generation     <= dump_generation;
+      held_valid_from_row <= dump_valid_from_row;
+      held_length         <= dump_length;
+      held_chunk_base     <= dump_chunk_base;
+    end
+  end
+
   // RING SPAN
-  logic [44:0] span_rows;
+  // The ring holds at most 2^20 rows.
+  logic [20:0] span_rows_next;
+  logic [20:0] span_rows;
   logic [25:0] span_mask;
 
-  assign span_rows = 45'd1 << dump_log2;
-  assign span_mask = span_rows[25:0] - 26'd1;
+  assign span_rows_next = 21'd1 << held_log2;
 
   // CHUNK WALK
   // Chunk rows run across the groups, and chunk row q of the dump uses half q mod 2 of
@@ -91,6 +115,7 @@ module part_read_engine #(
   // need.
   typedef enum logic [3:0] {
     WALK_IDLE,
+    LOAD_SETTINGS,
     SETUP_STARTS,
     SETUP_CHUNKS,
     SETUP_ROWS,
@@ -118,6 +143,8 @@ module part_read_engine #(
   logic [27:4] chosen_offset;
   logic        chosen_flagged;
   logic [43:0] chunk;
+  logic [25:0] lane_ring_row;     // first ring row of the lane's beamlet
+  logic [31:0] lane_address;      // ring base plus the lane's first ring row
   logic        last_lane;
   logic        group_end;
   logic        lane_needs_chunk;
@@ -132,6 +159,7 @@ module part_read_engine #(
   assign group_end        = last_lane && chunk_row == group_rows - 5'd1;
   assign lane_needs_chunk = chunk_row < lane_chunks[lane];
   assign desc_load        = walk_state == DESCRIBE && (!desc_valid || desc_consume) && !frozen;
+  assign walk_start       = walk_state == WALK_IDLE && start_sync != start_seen && !frozen;
 
   // Rank of each lane among the lanes that start later in their chunk, ties by lane.
   logic [2:0] rank [8];
@@ -162,13 +190,15 @@ module part_read_engine #(
 
   always_ff @(posedge mem_clk) begin
     if (walk_state == SETUP_STARTS) begin
+      span_rows <= span_rows_next;
+      span_mask <= {5'b0, span_rows_next - 21'd1};
       for (int i = 0; i < 8; i++) begin
         lane_start[i] <= start_offsets[28*(8*group + i) +: 4];
       end
     end
     if (walk_state == SETUP_CHUNKS) begin
       for (int i = 0; i < 8; i++) begin
-        lane_chunks[i] <= 5'((9'(lane_start[i]) + dump_length - 9'd1) >> 4) + 5'd1;
+        lane_chunks[i] <= 5'((9'(lane_start[i]) + held_length - 9'd1) >> 4) + 5'd1;
         lane_rank[i]   <= rank[i];
       end
     end
@@ -183,7 +213,8 @@ module part_read_engine #(
       chosen_flagged <= window_flagged[{group, lane}];
     end
     if (walk_state == ADD_BASE) begin
-      chunk <= dump_chunk_base + {{20{chosen_offset[27]}}, chosen_offset[27:4]};
+      chunk        <= held_chunk_base + {{20{chosen_offset[27]}}, chosen_offset[27:4]};
+      lane_address <= held_base + {lane_ring_row, 6'b0};
     end
     if (walk_state == ADD_ROW) begin
       chunk <= chunk + 44'(chunk_row);
@@ -202,14 +233,15 @@ module part_read_engine #(
     end else if (!frozen) begin
       case (walk_state)
         WALK_IDLE: begin
-          if (start_sync != start_seen) begin
+          if (walk_start) begin
             start_seen <= start_sync;
             group      <= '0;
             half       <= 1'b0;
-            walk_state <= SETUP_STARTS;
+            walk_state <= LOAD_SETTINGS;
           end
         end
-        SETUP_STARTS: walk_state <= SETUP_CHUNKS;
+        LOAD_SETTINGS: walk_state <= SETUP_STARTS;
+        SETUP_STARTS:  walk_state <= SETUP_CHUNKS;
         SETUP_CHUNKS: walk_state <= SETUP_ROWS;
         SETUP_ROWS: begin
           turn       <= '0;
@@ -258,10 +290,9 @@ module part_read_engine #(
   logic [3:0]  desc_slot;
   logic        desc_flagged;
   logic [44:0] chunk_first_row;
-  logic [25:0] ring_row;
 
   assign chunk_first_row = {chunk, 1'b0};
-  assign ring_row        = (26'({group, lane}) << dump_log2) | (chunk_first_row[25:0] & span_mask);
+  assign lane_ring_row   = 26'({group, lane}) << held_log2;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset || mem_clear) begin
@@ -276,8 +307,8 @@ module part_read_engine #(
   always_ff @(posedge mem_clk) begin
     if (desc_load) begin
       desc_row       <= chunk_first_row;
-      desc_threshold <= chunk_first_row + span_rows;
-      desc_address   <= dump_base + {ring_row, 6'b0};
+      desc_threshold <= chunk_first_row + 45'(span_rows);
+      desc_address   <= lane_address + {chunk_first_row[25:0] & span_mask, 6'b0};
       desc_slot      <= {half ^ chunk_row[0], lane};
       desc_flagged   <= chosen_flagged;
     end
@@ -307,12 +338,12 @@ module part_read_engine #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  generation_difference;
 
-  assign old_first_difference   = desc_row - dump_valid_from_row;
-  assign old_second_difference  = {desc_row[44:1], 1'b1} - dump_valid_from_row;
+  assign old_first_difference   = desc_row - held_valid_from_row;
+  assign old_second_difference  = {desc_row[44:1], 1'b1} - held_valid_from_row;
   assign over_first_difference  = issued_row - desc_threshold;
   assign over_second_difference = issued_row - {desc_threshold[44:1], 1'b1};
   assign complete_difference    = complete_row - {desc_row[44:1], 1'b1};
-  assign generation_difference  = write_generation - dump_generation;
+  assign generation_difference  = write_generation - held_generation;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset || mem_clear) begin
@@ -356,7 +387,9 @@ module part_read_engine #(
 
   logic        tracking;
 
-  assign tracking    = walk_state != WALK_IDLE;
+  // The generation checks of the first cycle after the start still compare with the
+  // previous dump's settings, so tracking starts a cycle later.
+  assign tracking    = walk_state != WALK_IDLE && walk_state != LOAD_SETTINGS;
   assign stale_now   = stale || (tracking && (check_ahead || (generation_seen && !check_match)));
   assign row_flags   = {check_old_second || check_over_second, check_old_first || check_over_first};
   assign flag_chunk  = desc_flagged || stale_now || &row_flags;
@@ -380,7 +413,7 @@ module part_read_engine #(
   end
 
   always_ff @(posedge mem_clk) begin
-    if (mem_reset || mem_clear || walk_state == WALK_IDLE) begin
+    if (mem_reset || mem_clear || !tracking) begin
       generation_seen <= 1'b0;
       stale           <= 1'b0;
       timed_out       <= 1'b0;
@@ -499,7 +532,7 @@ module part_read_engine #(
 
   assign finish_first_difference  = issued_row[THRESHOLD_BITS-1:0] - head_threshold;
   assign finish_second_difference = issued_row[THRESHOLD_BITS-1:0] - (head_threshold | 24'd1);
-  assign burst_failed             = burst_error || beat_response != 2'b00 || write_generation != dump_generation;
+  assign burst_failed             = burst_error || beat_response != 2'b00 || write_generation != held_generation;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset) begin

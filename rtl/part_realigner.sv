@@ -193,16 +193,24 @@ module part_realigner (
     end
   end
 
+  // Both candidate positions are evaluated in full and advance picks one at the end,
+  // because advance comes from the issue decision late in the cycle.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      logic [8:1] next;
-      logic [3:0] next_slot;
-      next      = advance ? step_position[i][8:1] : position[i][8:1];
-      next_slot = {half ^ next[4], 3'(i)};
-      lane_slot_now[i]    <= next_slot;
-      lane_entry_now[i]   <= next[3:1];
-      lane_release_now[i] <= next[3:1] == 3'd7 || next == lane_end[i][8:1];
-      lane_full_now[i]    <= full_sync[next_slot] != slot_free_toggle[next_slot];
+      logic [8:1] stay;
+      logic [8:1] moved;
+      logic [3:0] stay_slot;
+      logic [3:0] moved_slot;
+      stay       = position[i][8:1];
+      moved      = step_position[i][8:1];
+      stay_slot  = {half ^ stay[4], 3'(i)};
+      moved_slot = {half ^ moved[4], 3'(i)};
+      lane_slot_now[i]    <= advance ? moved_slot : stay_slot;
+      lane_entry_now[i]   <= advance ? moved[3:1] : stay[3:1];
+      lane_release_now[i] <= advance ? moved[3:1] == 3'd7 || moved == lane_end[i][8:1]
+                                     : stay[3:1] == 3'd7 || stay == lane_end[i][8:1];
+      lane_full_now[i]    <= advance ? full_sync[moved_slot] != slot_free_toggle[moved_slot]
+                                     : full_sync[stay_slot] != slot_free_toggle[stay_slot];
     end
   end
 

@@ -110,11 +110,14 @@ module part_window (
 
   always_ff @(posedge clk) begin
     case (state)
+      // The span mask waits in bound_old, so the subtraction of the next state has no
+      // decoder in front of it.
       NEWEST: begin
         bound_new <= next_time_latched - 48'd1;
+        bound_old <= {3'b0, span_mask};
       end
       RING_OLDEST: begin
-        bound_old <= {3'b0, bound_new[47:3] - span_mask};
+        bound_old <= {3'b0, bound_new[47:3] - bound_old[44:0]};
       end
       COMPARE_OLDEST: begin
         ring_is_older <= oldest_difference[44];

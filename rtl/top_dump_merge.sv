@@ -131,23 +131,61 @@ module top_dump_merge (
     end
   end
 
-  // OUTPUT REGISTER
-  // dump_ready only enables the output register and ends a column's beat.
-  // The column readies stay flops.
-  assign out_space = ~dump_valid | dump_ready;
+  // OUTPUT ENTRIES
+  // Two entries hold the beats for the port. The columns see space while an entry is free,
+  // which is a registered condition, and dump_ready moves only the read pointer and the
+  // entry flags, because it arrives late and would otherwise enable every output flop.
+  // With one entry leaving and one filling in each cycle, the port still takes a beat a cycle.
+  logic                  entry_valid [2];
+  logic [BEAT_WIDTH-1:0] entry [2];
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  port_take;
+
+  assign out_space = !(entry_valid[0] && entry_valid[1]);
+  assign port_take = dump_valid && dump_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      dump_valid <= 1'b0;
-    end else if (out_space) begin
-      dump_valid <= beat_valid;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        entry_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (beat_valid) begin
+        write_pointer <= !write_pointer;
+      end
+      if (port_take) begin
+        read_pointer <= !read_pointer;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (beat_valid && write_pointer == 1'(k)) begin
+          entry_valid[k] <= 1'b1;
+        end else if (port_take && read_pointer == 1'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_space) begin
-      {dump_src, dump_last, dump_hdr, dump_err, dump_data} <= beat;
+    for (int k = 0; k < 2; k++) begin
+      if (beat_valid && write_pointer == 1'(k)) begin
+        entry[k] <= beat;
+      end
     end
   end
+
+  // PORT
+  // The flags are gated by the entry's valid so that they are known while the entries
+  // still hold nothing.
+  logic beat_hdr;
+  logic beat_last;
+
+  assign dump_valid = entry_valid[read_pointer];
+  assign {dump_src, beat_last, beat_hdr, dump_err, dump_data} = entry[read_pointer];
+  assign dump_hdr   = dump_valid && beat_hdr;
+  assign dump_last  = dump_valid && beat_last;
 
 endmodule

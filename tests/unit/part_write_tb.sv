@@ -431,11 +431,11 @@ module part_write_tb;
     end
     wait (ring_generation != generation_before);
     core_cycles(2);
-    if (valid_from_row != expected_row || ring_log2 != 5'd6 || ring_base != 32'h5000_0040) begin
+    if (valid_from_row != expected_row || ring_log2 != 5'd6 || ring_base != 32'h5000_0000) begin
       fail("geometry restart");
     end
     core_cycles(683 * 4);
-    check_ring("geometry change", 32'h5000_0040, 5'd6);
+    check_ring("geometry change", 32'h5000_0000, 5'd6);
 
     // memory too slow, banks are dropped and the ring restarts
     generation_before = ring_generation;
@@ -448,7 +448,7 @@ module part_write_tb;
     end
     memory_mode = FAST;
     core_cycles(683 * 4);
-    check_ring("after dropped banks", 32'h5000_0040, 5'd6);
+    check_ring("after dropped banks", 32'h5000_0000, 5'd6);
 
     // memory reset in the middle of a burst
     generation_before = ring_generation;
@@ -465,7 +465,7 @@ module part_write_tb;
       fail("no new generation after the memory reset");
     end
     core_cycles(683 * 4);
-    check_ring("after memory reset", 32'h5000_0040, 5'd6);
+    check_ring("after memory reset", 32'h5000_0000, 5'd6);
 
     // core reset in the middle of a burst
     wait_mid_burst();

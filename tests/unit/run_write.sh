@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/rtlw/unit"
+build=${BUILD_DIR:-$root/build/rtlw/unit}
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
