@@ -39,7 +39,11 @@ if {$part_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without a driver, because write_timing_model would count
+# its delay into every arc and the top adds its own.
+if {![info exists ::env(PART_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

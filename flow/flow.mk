@@ -2,7 +2,7 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
-PART_WORK    = $(PROJECT_ROOT)/build/snapbuf_part
+PART_WORK   ?= $(PROJECT_ROOT)/build/snapbuf_part
 PART_RESULTS = $(PART_WORK)/results/asap7/snapbuf_part/base
 PART_REPORTS = $(PART_WORK)/reports/asap7/snapbuf_part/base
 PART_LOGS    = $(PART_WORK)/logs/asap7/snapbuf_part/base
@@ -33,11 +33,13 @@ PART_SETTINGS = $(PROJECT_ROOT)/flow/flow.mk $(PROJECT_ROOT)/flow/snapbuf_part/c
 PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SETTINGS) $(PROJECT_ROOT)/flow/common/synth.tcl
 PART_FLOORPLAN_INPUTS = $(PART_WORK)/synth.hash $(PROJECT_ROOT)/flow/snapbuf_part/pins.tcl \
   $(PROJECT_ROOT)/flow/snapbuf_part/floorplan.tcl $(PROJECT_ROOT)/flow/snapbuf_part/macros.tcl \
+  $(PROJECT_ROOT)/flow/snapbuf_part/outline.tcl \
   $(PROJECT_ROOT)/flow/snapbuf_part/pdn.tcl $(PROJECT_ROOT)/flow/snapbuf_part/post_pdn.tcl \
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl \
   $(PROJECT_ROOT)/flow/common/reserved_tracks.tcl
-PART_PLACE_INPUTS = $(PART_WORK)/floorplan.hash $(PROJECT_ROOT)/flow/common/padding.tcl \
+PART_GPLACE_INPUTS = $(PART_WORK)/floorplan.hash $(PROJECT_ROOT)/flow/common/padding.tcl \
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl
+PART_PLACE_INPUTS = $(PART_WORK)/gplace.hash $(PROJECT_ROOT)/flow/snapbuf_part/place_repair.tcl
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
 # after each stage run every time.
@@ -53,7 +55,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-place
+.PHONY: part-synth part-floorplan part-gplace part-place
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_INPUTS),$(PART_RESULTS)/1_synth.odb,\
@@ -67,19 +69,33 @@ part-floorplan: part-synth
 	  cp $(PART_RESULTS)/2_floorplan.odb $(PART_WORK)/snapbuf_part.floorplan.odb)
 	$(call part_check,floorplan)
 
-part-place: part-floorplan
+# Global placement is where CI stops.
+part-gplace: part-floorplan
+	$(call part_stage,gplace,$(PART_GPLACE_INPUTS),$(PART_RESULTS)/3_3_place_gp.odb,\
+	  $(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  cp $(PART_RESULTS)/3_3_place_gp.odb $(PART_WORK)/snapbuf_part.gplace.odb)
+	$(call part_check,gplace)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk part-check-floorplan \
+	  CHECK_DESIGN=$(PART_WORK)/snapbuf_part.gplace.odb CHECK_STAGE=gplace
+
+# Detailed placement sources the platform's RC file again. The log must show that the M5 clock
+# estimate came back after it.
+part-place: part-gplace
 	$(call part_stage,place,$(PART_PLACE_INPUTS),$(PART_RESULTS)/3_place.odb,\
-	  $(PART_ORFS) do-place && \
+	  $(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  cp $(PART_RESULTS)/3_place.odb $(PART_WORK)/snapbuf_part.placed.odb)
+	grep -q FLW-0905 $(PART_LOGS)/3_5_place_dp.log
 	$(call part_check,place)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk part-check-floorplan
 
-# The placed partition against the floorplan and scan targets. CHECK_DESIGN names another database.
+# The placed partition against the floorplan and scan targets. CHECK_DESIGN names another database,
+# and CHECK_STAGE=gplace one that is globally placed.
 CHECK_DESIGN ?= $(PART_RESULTS)/3_place.odb
+CHECK_STAGE ?= place
 .PHONY: part-check-floorplan
 part-check-floorplan:
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DESIGN=$(CHECK_DESIGN)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) \
+	  CHECK_DESIGN=$(CHECK_DESIGN) CHECK_STAGE=$(CHECK_STAGE)
 
 # Picture of the placed partition for the run records
 PART_IMAGE ?= $(PROJECT_ROOT)/runs/snapbuf_part_placed.png
@@ -91,3 +107,17 @@ part-image:
 	IMAGE_DEF=$(PART_WORK)/snapbuf_part.placed.def IMAGE_FILE=$(PART_IMAGE) FLOW_HOME=$(FLOW_HOME) \
 	  IMAGE_MACROS="fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28" \
 	  $(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/common/layout_image.py
+
+# PARTITION VIEWS
+# LEF abstract and a Liberty model for each corner, from the placed partition until it is routed
+PART_VIEWS_DIR = $(PART_WORK)/views
+.PHONY: part-abstract
+part-abstract: part-place
+	mkdir -p $(PART_VIEWS_DIR)
+	for corner in slow typical fast; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=$(PART_WORK)/snapbuf_part.placed.odb VIEW_DIR=$(PART_VIEWS_DIR) \
+	    > /dev/null && \
+	  test -s $(PART_VIEWS_DIR)/snapbuf_part_$$corner.lib || exit 1; \
+	done
+	test -s $(PART_VIEWS_DIR)/snapbuf_part.lef

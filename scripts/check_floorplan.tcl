@@ -127,23 +127,36 @@ foreach inst $macros {
   puts "macro $name [[$inst getMaster] getName] [$inst getOrient] pins $side"
 }
 
+# Global placement leaves cells off the rows, so a globally placed database is judged by its rows,
+# which are the only places that detailed placement can put a cell.
+set occupants {}
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "gplace"} {
+  foreach row [$block getRows] {
+    lappend occupants "row [$row getName]" [$row getBBox]
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend occupants "cell [$inst getName]" [$inst getBBox]
+    }
+  }
+}
 set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set cell [$inst getBBox]
+foreach {occupant box} $occupants {
   foreach macro $macros {
-    set box [$macro getBBox]
-    set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    if {[overlaps $keepout $cell]} {
+    set macro_box [$macro getBBox]
+    set keepout [list [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMin] - $halo}] \
+      [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMax] + $halo}]]
+    if {[overlaps $keepout $box]} {
       incr intruders
       if {$intruders <= 10} {
-        fail "cell [$inst getName] inside the halo of [$macro getName]"
+        fail "$occupant inside the halo of [$macro getName]"
       }
     }
   }
 }
 if {$intruders > 10} {
-  fail "[expr {$intruders - 10}] more cells inside macro halos"
+  fail "[expr {$intruders - 10}] more cells or rows inside macro halos"
 }
 
 # PIN SIDES AND LAYERS

@@ -3,7 +3,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(CHECK_STAGE)
-set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb place 3_place.odb} $stage]
+set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb gplace 3_3_place_gp.odb place 3_place.odb} $stage]
 read_db $::env(RESULTS_DIR)/$design
 set block [ord::get_db_block]
 set failures {}
@@ -60,8 +60,8 @@ if {$stage ne "synth"} {
       }
     }
   }
-  # Before detailed placement, tie cells still sit off the rows at the macro pins they drive.
-  set floorplanning [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+  # Before detailed placement, cells sit off the rows, so only the grid itself is checked.
+  set floorplanning [expr {$stage in {floorplan gplace} ? "-floorplanning" : ""}]
   foreach name {VDD VSS} {
     if {[catch {check_power_grid -net $name {*}$floorplanning} message]} {
       lappend failures "check_power_grid $name: $message"
@@ -70,7 +70,7 @@ if {$stage ne "synth"} {
 }
 
 # TIMING AT THE SLOW CORNER
-if {$stage eq "place"} {
+if {$stage in {gplace place}} {
   estimate_parasitics -placement
   report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -corner slow -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1

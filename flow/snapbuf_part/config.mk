@@ -40,10 +40,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# 2112 sites by 400 rows. Width and height are multiples of the 0.054 um site, the 0.27 um row
-# and the 0.048 um M4 and M5 pitch, so the top can place the partition on its grid and mirror it.
-export DIE_AREA        = 0 0 114.048 108.0
-export CORE_AREA       = 0.54 0.54 113.508 107.46
+# The outline follows the synthesized area (outline.tcl sets DIE_AREA and CORE_AREA).
+export PRE_FLOORPLAN_TCL = $(PART_FLOW)/outline.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL   = $(PART_FLOW)/pins.tcl
@@ -58,7 +56,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Density follows the cells' own lower bound, so that placement runs whatever the synthesized area.
 # The floorplan check holds the utilization to its target.
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The routability loop took 893 of 1,227 global placement iterations and only lowered the weighted
+# congestion estimate from 1.165 to 1.119, at 54% utilization. Global routing judges congestion.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export POST_RESIZE_TCL = $(PART_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 export PRE_CTS_TCL     = $(COMMON_FLOW)/padding.tcl

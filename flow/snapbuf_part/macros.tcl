@@ -22,6 +22,7 @@ proc place {name x y orientation} {
 
 # Sizes in um. Positions are on the 0.054 um site and the 2.16 um grid that holds both the 0.27 um
 # row and the 0.048 um M4 pitch of the macro pins.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set margin 1.08
 set channel 8.64
 set bottom 6.48
@@ -35,8 +36,12 @@ set west_x $margin
 set east_x [expr {$margin + $fifo_width + $channel}]
 place $fifo_low $west_x $bottom MY
 place $fifo_high $east_x $bottom R0
-place $return_low $west_x 38.88 MY
-place $return_high $east_x 38.88 R0
+
+# Return buffer above the FIFO, one pin-access channel of 4.32 um between them
+set fifo_height [expr {[[[[ord::get_db_block] findInst $fifo_low] getMaster] getHeight] / double($micron)}]
+set return_y [expr {ceil(($bottom + $fifo_height + 4.32) / 2.16) * 2.16}]
+place $return_low $west_x $return_y MY
+place $return_high $east_x $return_y R0
 
 # Staging, two pairs that face each other across a channel
 set staging_x [expr {$east_x + $fifo_width + 0.54}]
@@ -56,11 +61,13 @@ foreach name [macros_of fakeram_256x64 4] {
   incr index
 }
 
-# Coefficients against the inner edge, pins west toward the window unit
+# Coefficients against the inner edge at 70% of the height, pins west toward the window unit
 set die [[ord::get_db_block] getDieArea]
 set coefficient [macros_of fakeram7_64x28 1]
-set coefficient_x [expr {floor(([$die xMax] / 1000.0 - $margin - 14.63) / 0.054) * 0.054}]
-place $coefficient $coefficient_x 75.6 R0
+set coefficient_width [expr {[[[[ord::get_db_block] findInst $coefficient] getMaster] getWidth] / double($micron)}]
+set coefficient_x [expr {floor(([$die xMax] / double($micron) - $margin - $coefficient_width) / 0.054) * 0.054}]
+set coefficient_y [expr {round(0.7 * [$die yMax] / double($micron) / 2.16) * 2.16}]
+place $coefficient $coefficient_x $coefficient_y R0
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

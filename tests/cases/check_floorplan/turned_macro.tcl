@@ -1,4 +1,4 @@
-# A placed partition with two faults that the floorplan check must catch: the first staging macro
+# A partition with two faults that the floorplan check must catch: the first staging macro
 # turned so that its pins face the die edge, and the dump valid pin moved to the east edge.
 read_db $::env(GOOD_DESIGN)
 set block [ord::get_db_block]
