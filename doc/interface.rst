@@ -106,8 +106,9 @@ Port              Dir    Width   Description
 ``dump_last``     out    1       last beat of that partition's dump
 ================  =====  ======  =====================================================
 
-``dump_src``, ``dump_hdr``, ``dump_last`` and ``dump_err`` are zero whenever
-``dump_valid`` is low. A beat offered stays unchanged until it is taken.
+``dump_hdr`` and ``dump_last`` are zero whenever ``dump_valid`` is low, and
+the other dump outputs are then of no meaning. A beat offered stays unchanged
+until it is taken.
 
 Each forwarded trigger gives one dump from each partition. A partition's dump is
 one header beat and then ``8*L`` data beats, where ``L`` is the window length
