@@ -199,8 +199,12 @@ module part_axi_write (
     end
   end
 
+  // The last flag is gated by the valid so that it is known before the first beat.
+  logic buffer_last;
+
   assign axi_wvalid = (data_count != 2'd0) && !mem_reset;
-  assign {axi_wlast, axi_wdata} = data_buffer[data_head];
+  assign {buffer_last, axi_wdata} = data_buffer[data_head];
+  assign axi_wlast  = axi_wvalid && buffer_last;
 
   // RESPONSES
   logic [7:0] writes_outstanding;

@@ -180,11 +180,13 @@ module top_dump_merge (
   // PORT
   // The flags are gated by the entry's valid so that they are known while the entries
   // still hold nothing.
-  logic beat_hdr;
-  logic beat_last;
+  logic [2:0] beat_src;
+  logic       beat_hdr;
+  logic       beat_last;
 
   assign dump_valid = entry_valid[read_pointer];
-  assign {dump_src, beat_last, beat_hdr, dump_err, dump_data} = entry[read_pointer];
+  assign {beat_src, beat_last, beat_hdr, dump_err, dump_data} = entry[read_pointer];
+  assign dump_src   = dump_valid ? beat_src : 3'd0;
   assign dump_hdr   = dump_valid && beat_hdr;
   assign dump_last  = dump_valid && beat_last;
 

@@ -1,0 +1,180 @@
+# SCAN CHAINS
+# Chain k runs from scan_in[first + k] through its flops to scan_out[first + k], on the clock that
+# SCAN_CHAIN_CLOCKS names for it. The SDFH has only QN, so every stage inverts.
+set block [ord::get_db_block]
+set chain_clocks {clk clk clk clk clk clk mem_clk mem_clk}
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+  set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+}
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc scan_clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_stitch.tcl: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan_stitch.tcl: clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+}
+
+# FLOPS BY CLOCK
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
+  if {$clock ni $chain_clocks} {
+    error "scan_stitch.tcl: [$inst getName] is clocked by $clock, which no chain serves"
+  }
+  dict lappend flops $clock $inst
+}
+
+# ORDER BY LOCATION
+# Each clock's flops are walked in horizontal bands, alternately east and west, and the walk is cut
+# into that clock's chains. A band height of sqrt(3 A / n) minimises the walk's length over an area A
+# with n flops.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set chains {}
+dict for {clock members} $flops {
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  set located {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+    lappend located [list $inst $x $y]
+  }
+  set count [llength $located]
+  set area [expr {double($x_max - $x_min + 1) * ($y_max - $y_min + 1)}]
+  set band [expr {max($row_height, int(sqrt(3.0 * $area / $count)))}]
+
+  set keyed {}
+  foreach entry $located {
+    lassign $entry inst x y
+    set band_index [expr {($y - $y_min) / $band}]
+    set along [expr {$band_index % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band_index $along $inst]
+  }
+  set walk [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  set indices [lsearch -all -exact $chain_clocks $clock]
+  set chain_count [llength $indices]
+  set start 0
+  set piece 0
+  foreach index $indices {
+    set length [expr {$count / $chain_count + ($piece < $count % $chain_count)}]
+    dict set chains $index [lrange $walk $start [expr {$start + $length - 1}]]
+    incr start $length
+    incr piece
+  }
+}
+
+# SYNCHRONIZER STAGES
+# A chain must not end on the first stage of a synchronizer, because scan_out would then be a second
+# load on that stage. The nearest other flop of the chain moves to the end.
+foreach index [dict keys $chains] {
+  set members [dict get $chains $index]
+  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+    if {![regexp {(^|\.)stage1(\$|$)} [[lindex $members $position] getName]]} break
+  }
+  if {$position < 0} {
+    error "scan_stitch.tcl: chain [expr {$first_chain + $index}] holds only synchronizer first stages"
+  }
+  set last [lindex $members $position]
+  dict set chains $index [linsert [lreplace $members $position $position] end $last]
+}
+
+# CONNECTIONS
+set longest 0
+foreach index [lsort -integer [dict keys $chains]] {
+  set chain [expr {$first_chain + $index}]
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$input_port eq "NULL" || $output_port eq "NULL"} {
+    error "scan_stitch.tcl: no scan_in\[$chain\] or scan_out\[$chain\] port"
+  }
+  set previous [$input_port getNet]
+  if {[llength [$previous getITerms]] > 0} {
+    error "scan_stitch.tcl: scan_in\[$chain\] already has loads, so the chains are stitched"
+  }
+
+  foreach inst [dict get $chains $index] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties each chain output low. The tie goes, and the port moves to the last flop's QN net.
+  set tie_net [$output_port getNet]
+  foreach iterm [$tie_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan_stitch.tcl: scan_out\[$chain\] is driven by [$tie getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  $output_port disconnect
+  $output_port connect $previous
+  odb::dbNet_destroy $tie_net
+
+  set length [llength [dict get $chains $index]]
+  set longest [expr {max($longest, $length)}]
+  utl::info FLW 951 "Scan chain $chain on [lindex $chain_clocks $index]: $length flops."
+}
+
+# Shifting at 100 MHz should take about 10 us.
+if {$longest > 1000} {
+  utl::warn FLW 952 "The longest scan chain has $longest flops, more than 1000."
+}
+
+# CHAIN ORDER
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+  set order_file $::env(SCAN_CHAIN_FILE)
+} else {
+  set order_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+}
+set stream [open $order_file w]
+puts $stream "# chain position clock instance"
+foreach index [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach inst [dict get $chains $index] {
+    puts $stream "[expr {$first_chain + $index}] $position [lindex $chain_clocks $index] [$inst getName]"
+    incr position
+  }
+}
+close $stream
+utl::info FLW 953 "Scan chain order written to $order_file."
