@@ -1,0 +1,663 @@
+// DELAY TABLES
+// Delays are in samples. Every start lies inside the valid region unless a test says otherwise.
+function automatic void small_delays(ref longint delays [512], input int spread);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'($urandom_range(0, spread));
+  end
+endfunction
+
+task automatic set_options(bit allow_flags, longint flag_below_row, int flag_from_group, longint deliver_from_row);
+  option_allow_flags      = allow_flags;
+  option_flag_below_row   = flag_below_row;
+  option_flag_from_group  = flag_from_group;
+  option_deliver_from_row = deliver_from_row;
+endtask
+
+task automatic wait_forwarded(int count);
+  while (dumps_forwarded < count) @(posedge clk);
+endtask
+
+// Geometry, window and coefficients again after a core reset, then the epoch.
+task automatic restart_after_core_reset(int length, longint delays [512], int dm);
+  logic [47:0] epoch;
+  load_delays(delays, dm);
+  send(geometry_packet(test_base, 6));
+  send(window_packet(length));
+  wait_sent();
+  epoch = {in_time[47:4] + 44'd2, 4'd0};
+  send(epoch_packet(epoch));
+  wait_sent();
+endtask
+
+// WORKLOAD
+// Later groups are read later, so their windows lie nearer the newest row.
+task automatic test_workload();
+  longint delays [512];
+  longint forward_cycle;
+  longint last_cycle;
+  int     dm;
+  cycle_limit = 200000;
+  dm = 777;
+  for (int b = 0; b < 512; b++) begin
+    int group;
+    group = (b % 64) / 8;
+    delays[b] = longint'(8 * (53 - (73 * group) / 10)) + longint'($urandom_range(0, 23));
+  end
+  power_up();
+  load_delays(delays, dm);
+  latency_watch = 1'b1;
+  start_ring(test_base, 6, 256, 48'h1_0000);
+  wait_rows(60);
+  trigger(0, 1'b1, 16'(dm));
+  wait_forwarded(1);
+  forward_cycle = accept_cycle;
+  wait_dumps(100000);
+  last_cycle = 0;
+  for (int p = 0; p < 8; p++) begin
+    if (monitor[p].last_beat_cycle > last_cycle) begin
+      last_cycle = monitor[p].last_beat_cycle;
+    end
+  end
+  if (TOP_BENCH) begin
+    $display("FIGURE dump_cycles %0d", last_cycle - forward_cycle);
+    $display("FIGURE bank_to_memory_cycles %0d", bank_latency_max);
+  end else begin
+    $display("partition dump cycles %0d, worst bank to memory %0d", last_cycle - forward_cycle, bank_latency_max);
+  end
+  if (banks_measured < 60) begin
+    fail($sformatf("only %0d banks measured", banks_measured));
+  end
+endtask
+
+// BASIC DUMPS
+task automatic test_basic();
+  longint delays [512];
+  cycle_limit = 120000;
+  power_up();
+
+  // header alone before the ring runs
+  trigger(48'h1234, 1'b0, 16'h0042);
+  wait_dumps(3000);
+
+  // aligned starts at DM 1000
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 16 * longint'(2 + b % 3);
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 16, 48'h100);
+  wait_rows(20);
+  trigger(longint'({newest_time[47:4], 4'd0}) - 16, 1'b0, 16'd1000);
+  wait_dumps(20000);
+
+  // In group g only lane g starts unaligned, so it alone needs a third chunk.
+  send(window_packet(32));
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = (b % 64) % 9 == 0 ? 16 * 3 + 5 : 16 * 3;
+  end
+  load_delays(delays, 1000);
+  wait_sent();
+  trigger(longint'({newest_time[47:4], 4'd0}) - 16, 1'b0, 16'd1000);
+  wait_dumps(20000);
+
+  // unaligned starts, shortest window
+  small_delays(delays, 90);
+  load_delays(delays, 2000);
+  send(window_packet(8));
+  wait_sent();
+  trigger(-3, 1'b1, 16'd2000);
+  wait_dumps(20000);
+
+  // window of 40 with backpressure, and a second trigger held behind the first
+  send(window_packet(40));
+  wait_sent();
+  dump_ready_mode = 2;
+  trigger(-5, 1'b1, 16'd2000);
+  trigger(-1, 1'b1, 16'd1999);
+  trigger(0, 1'b1, 16'd1998);
+  wait_dumps(60000);
+  dump_ready_mode = 1;
+endtask
+
+// E1 OVERWRITE
+// The output is held while the ring wraps over the window.
+task automatic test_overwrite();
+  longint delays [512];
+  longint window_row;
+  longint ready_row;
+  cycle_limit = 150000;
+  power_up();
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 0;
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 64, 48'h800);
+  wait_rows(10);
+  window_row = ring.first_row + 2;
+  dump_ready_mode = 0;
+  trigger(window_row * 8 + 3, 1'b0, 16'd1000);
+  wait_forwarded(1);
+  while (longint'(newest_time >> 3) < window_row + 64 + 6) @(posedge clk);
+  ready_row = longint'(newest_time >> 3);
+  // Rows below ready_row - 64 were rewritten before any read after group 0 could be issued.
+  for (int p = 0; p < 8; p++) begin
+    if (monitor[p].open) begin
+      monitor[p].current.flag_below_row  = ready_row - 64;
+      monitor[p].current.flag_from_group = 1;
+      monitor[p].current.allow_flags     = 1'b1;
+      monitor[p].current.deliver_to_row  = -1;
+    end
+    foreach (monitor[p].pending[i]) begin
+      monitor[p].pending[i].flag_below_row  = ready_row - 64;
+      monitor[p].pending[i].flag_from_group = 1;
+      monitor[p].pending[i].allow_flags     = 1'b1;
+      monitor[p].pending[i].deliver_to_row  = -1;
+    end
+  end
+  dump_ready_mode = 1;
+  wait_dumps(40000);
+endtask
+
+// E4 EXTREMES
+task automatic test_extremes();
+  longint      delays [512];
+  logic [27:0] table_values [512];
+  longint      stop_row;
+  cycle_limit = 150000;
+  power_up();
+
+  // DM 65535 with the largest coefficient wraps the start below zero
+  for (int b = 0; b < 512; b++) begin
+    case (b % 8)
+      0: table_values[b] = 28'hFFF_FFFF;
+      1: table_values[b] = coef_for_delay(8 * 100 + 5, 65535);
+      default: table_values[b] = coef_for_delay(longint'($urandom_range(0, 40)), 65535);
+    endcase
+  end
+  load_coefficients(table_values);
+  test_base = 32'hFFFF_0000;
+  start_ring(test_base, 6, 32, 48'h400);
+  wait_rows(12);
+  set_options(1'b0, -1, 0, -1);
+  trigger(0, 1'b1, 16'hFFFF);
+  wait_dumps(30000);
+
+  // the last beamlet alone lies wholly before the ring, so the status waits for its start time
+  for (int b = 0; b < 512; b++) begin
+    table_values[b] = (b % 64 == 63) ? coef_for_delay(8 * 100, 65535) : coef_for_delay(longint'(b % 32), 65535);
+  end
+  load_coefficients(table_values);
+  wait_sent();
+  trigger(0, 1'b1, 16'hFFFF);
+  wait_dumps(30000);
+  for (int b = 0; b < 512; b++) begin
+    case (b % 8)
+      0: table_values[b] = 28'hFFF_FFFF;
+      1: table_values[b] = coef_for_delay(8 * 100 + 5, 65535);
+      default: table_values[b] = coef_for_delay(longint'($urandom_range(0, 40)), 65535);
+    endcase
+  end
+  load_coefficients(table_values);
+  wait_sent();
+
+  // delays of millions of samples, with the trigger time that far ahead, use every
+  // bit of the product and still land inside the ring
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 200000000 + longint'($urandom_range(0, 60));
+  end
+  load_delays(delays, 16'hFFF1);
+  wait_sent();
+  trigger(200000000 - 1, 1'b1, 16'hFFF1);
+  wait_dumps(30000);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 3000000 + longint'($urandom_range(0, 60));
+  end
+  load_delays(delays, 16'h1357);
+  wait_sent();
+  trigger(3000000 - 1, 1'b1, 16'h1357);
+  wait_dumps(30000);
+  load_coefficients(table_values);
+  wait_sent();
+
+  // windows beyond the future bound
+  trigger(64 * 8 + 200, 1'b1, 16'hFFFF);
+  wait_dumps(30000);
+
+  // input stopped mid-bank while a dump waits for it
+  while (in_time[2:0] != 3'd3) @(posedge clk);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 20;
+  end
+  load_delays(delays, 1000);
+  wait_sent();
+  trigger(12, 1'b1, 16'd1000);
+  wait_forwarded(6);
+  input_on = 1'b0;
+  stop_row = longint'(newest_time >> 3);
+  for (int p = 0; p < 8; p++) begin
+    foreach (monitor[p].pending[i]) begin
+      monitor[p].pending[i].allow_flags      = 1'b1;
+      monitor[p].pending[i].deliver_to_row   = (stop_row & ~longint'(1)) - 1;
+    end
+    if (monitor[p].open) begin
+      monitor[p].current.allow_flags    = 1'b1;
+      monitor[p].current.deliver_to_row = (stop_row & ~longint'(1)) - 1;
+    end
+  end
+  wait_dumps(40000);
+  input_on = 1'b1;
+  wait_rows(2);
+endtask
+
+// E5 CONFIGURATION RACES
+task automatic test_config_race();
+  longint      delays [512];
+  logic [27:0] values [8];
+  logic [47:0] epoch;
+  cycle_limit = 200000;
+  power_up();
+  small_delays(delays, 60);
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 32, 48'h2000);
+  wait_rows(16);
+
+  // window packet one cycle before a trigger
+  send_then_trigger(window_packet(48), -2, 16'd1000);
+  wait_dumps(30000);
+
+  // coefficient packet one cycle before a trigger
+  for (int j = 0; j < 8; j++) begin
+    values[j] = coef_for_delay(77 + j, 1000);
+  end
+  send_then_trigger(coef_packet(5, values), -2, 16'd1000);
+  wait_dumps(30000);
+
+  // window and coefficients during a dump
+  dump_ready_mode = 2;
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(3);
+  wait_cycles(300);
+  send(window_packet(24));
+  // one packet every 40 cycles, so that they meet every state of the window unit
+  for (int k = 0; k < 64; k++) begin
+    for (int j = 0; j < 8; j++) begin
+      values[j] = coef_for_delay(longint'((33 + 2 * j + 5 * k) % 60), 1000);
+    end
+    send(coef_packet(k, values));
+    wait_cycles(40);
+  end
+  wait_sent();
+  wait_dumps(40000);
+  dump_ready_mode = 1;
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
+
+  // coefficient packets while the start times are computed
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(5);
+  wait_cycles(16);
+  // A whole table, highest index first, so that packets both lead and trail the scan.
+  for (int k = 63; k >= 0; k--) begin
+    foreach (values[j]) values[j] = coef_for_delay(longint'((k * 7 + j * 3) % 61), 1000);
+    send(coef_packet(k, values));
+  end
+  wait_sent();
+  wait_dumps(30000);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
+
+  // epoch during a dump restarts the ring under it
+  send(window_packet(64));
+  wait_sent();
+  dump_ready_mode = 2;
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(7);
+  wait_cycles(400);
+  epoch = {in_time[47:4] + 44'd100, 4'd0};
+  send(epoch_packet(epoch));
+  wait_sent();
+  flag_open_dumps_after(epoch_cycle);
+  wait_dumps(40000);
+  dump_ready_mode = 1;
+  wait_rows(12);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
+
+  // epoch one cycle before a trigger: the windows lie before the new ring
+  epoch = {in_time[47:4] + 44'd150, 4'd0};
+  send_then_trigger(epoch_packet(epoch), -1, 16'd1000);
+  wait_dumps(30000);
+  wait_rows(2);
+endtask
+
+// RING RESTART BY GEOMETRY
+task automatic test_restart();
+  longint delays [512];
+  cycle_limit = 200000;
+  power_up();
+  small_delays(delays, 60);
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 64, 48'h3000);
+  wait_rows(12);
+
+  // geometry one cycle before a trigger: the dump latches the geometry in force
+  wait_bank_start();
+  geometry_restart_cycle = -1;
+  send_then_trigger(geometry_packet(32'h5A5A_5A40, 9), -1, 16'd1000);
+  while (geometry_restart_cycle < 0) @(posedge clk);
+  flag_open_dumps_after(geometry_restart_cycle);
+  wait_dumps(60000);
+
+  // the new ring delivers
+  wait_rows(12);
+  send(window_packet(32));
+  wait_sent();
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
+
+  // geometry during a dump
+  send(window_packet(64));
+  wait_sent();
+  geometry_restart_cycle = -1;
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(3);
+  wait_cycles(1500);
+  send(geometry_packet(32'hA5A5_A580, 6));
+  wait_sent();
+  while (geometry_restart_cycle < 0) @(posedge clk);
+  flag_open_dumps_after(geometry_restart_cycle);
+  wait_dumps(60000);
+  wait_rows(12);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(60000);
+endtask
+
+// CORE RESET
+// The first cycle after each core reset carries a beat and offers a trigger.
+task automatic reset_core_then_offer(logic [15:0] dm);
+  core_reset_pulse(1'b1, dm);
+endtask
+
+task automatic test_core_reset();
+  longint delays [512];
+  cycle_limit = 150000;
+  power_up();
+  small_delays(delays, 40);
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 256, 48'h4000);
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(1);
+  wait_cycles(1000 + int'($urandom_range(0, 500)));
+  reset_core_then_offer(16'd77);
+  wait_dumps(5000);
+
+  // ring again, then a checked dump
+  restart_after_core_reset(64, delays, 1000);
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(40000);
+
+  // reset in mid-traffic without a dump
+  wait_cycles(int'($urandom_range(100, 600)));
+  reset_core_then_offer(16'd78);
+  wait_dumps(5000);
+  restart_after_core_reset(32, delays, 1000);
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(40000);
+endtask
+
+// MEMORY RESET
+task automatic test_mem_reset();
+  longint delays [512];
+  cycle_limit = 200000;
+  power_up();
+  small_delays(delays, 40);
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 64, 48'h5000);
+  wait_rows(8);
+
+  // during a dump
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(1);
+  wait_cycles(1500 + int'($urandom_range(0, 300)));
+  mem_reset_pulse();
+  wait_dumps(40000);
+  wait_rows(3);
+  memory_recovered();
+
+  // during a dump held at the output: the ring restarts only after that dump has ended
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(2);
+  dump_ready_mode = 0;
+  wait_cycles(600);
+  mem_reset_pulse();
+  wait_rows(3);
+  dump_ready_mode = 1;
+  wait_dumps(40000);
+  memory_recovered();
+  wait_rows(5);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(8 * (b % 10));
+  end
+  load_delays(delays, 1000);
+  send(window_packet(64));
+  wait_sent();
+  set_options(1'b1, -1, 0, -1);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(3);
+  // Each partition restarts its ring after its own held dump has ended.
+  for (int p = 0; p < 8; p++) begin
+    foreach (monitor[p].pending[i]) begin
+      monitor[p].pending[i].flag_below_row = dump_end_row[p];
+    end
+  end
+  wait_dumps(40000);
+  // in mid-traffic, then a window across the reset
+  wait_rows(4);
+  wait_cycles(int'($urandom_range(0, 600)));
+  mem_reset_pulse();
+  wait_rows(3);
+  memory_recovered();
+  wait_rows(6);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(8 * (b % 12));
+  end
+  load_delays(delays, 1000);
+  send(window_packet(64));
+  wait_sent();
+  set_options(1'b1, -1, 0, -1);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(40000);
+
+  // rows after the recovery are delivered without flags
+  set_options(1'b0, -1, 0, -1);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'($urandom_range(0, 20));
+  end
+  load_delays(delays, 1000);
+  wait_sent();
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(40000);
+endtask
+
+// BOTH RESETS
+task automatic test_both_resets();
+  longint delays [512];
+  cycle_limit = 150000;
+  power_up();
+  small_delays(delays, 40);
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 128, 48'h6000);
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(1);
+  wait_cycles(1200 + int'($urandom_range(0, 300)));
+  offer_after_reset  = 1'b1;
+  offer_dm           = 16'd79;
+  mem_reset_request  = RESET_LENGTH;
+  core_reset_request = RESET_LENGTH;
+  wait_core_reset_done();
+  wait_mem_reset_done();
+  wait_dumps(5000);
+  restart_after_core_reset(64, delays, 1000);
+  wait_rows(6);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(40000);
+endtask
+
+// RESET SWEEP
+// Each reset starts one cycle later after the end of a bank than the one before, which
+// moves it across the crossing of that bank's descriptor and first write.
+task automatic test_reset_sweep();
+  longint delays [512];
+  cycle_limit = 300000;
+  power_up();
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(b % 8);
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 8, 48'h7000);
+  wait_rows(3);
+  for (int offset = 0; offset < 8; offset++) begin
+    offer_after_reset = 1'b1;
+    offer_dm          = 16'd1;
+    sweep_core_offset = 6 + offset;
+    wait_bank_start();
+    wait_core_reset_done();
+    wait_dumps(5000);
+    restart_after_core_reset(8, delays, 1000);
+    wait_rows(2);
+    trigger(-1, 1'b1, 16'd1000);
+    wait_dumps(20000);
+  end
+  for (int offset = 0; offset < 8; offset++) begin
+    sweep_mem_offset = 6 + offset;
+    wait_bank_start();
+    wait_mem_reset_done();
+    memory_recovered();
+    wait_rows(4);
+    trigger(-1, 1'b1, 16'd1000);
+    wait_dumps(20000);
+  end
+  for (int offset = 0; offset < 3; offset++) begin
+    offer_after_reset = 1'b1;
+    offer_dm          = 16'd2;
+    sweep_core_offset = 6 + 2 * offset;
+    sweep_mem_offset  = 6 + 2 * offset;
+    wait_bank_start();
+    wait_core_reset_done();
+    wait_mem_reset_done();
+    wait_dumps(5000);
+    restart_after_core_reset(8, delays, 1000);
+    wait_rows(2);
+    trigger(-1, 1'b1, 16'd1000);
+    wait_dumps(20000);
+  end
+endtask
+
+// B2 DEADLINE
+// The output is released a little earlier before each bank boundary, so that reads
+// crowd the channel just as a bank becomes full.
+task automatic test_deadline();
+  longint delays [512];
+  cycle_limit = 150000;
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(8 * 18) + longint'($urandom_range(0, 23));
+  end
+  power_up();
+  load_delays(delays, 1000);
+  latency_watch = 1'b1;
+  start_ring(test_base, 6, 128, 48'h8000);
+  wait_rows(22);
+  dump_ready_mode = 0;
+  trigger(0, 1'b1, 16'd1000);
+  wait_forwarded(1);
+  for (int phase = 0; phase < 16; phase++) begin
+    wait_bank_start();
+    dump_ready_mode = 0;
+    wait_cycles(683 - 40 * phase - 20);
+    dump_ready_mode = 1;
+  end
+  dump_ready_mode = 1;
+  wait_dumps(60000);
+  $display("deadline: worst bank to memory %0d core cycles over %0d banks", bank_latency_max, banks_measured);
+  if (banks_measured < 16) begin
+    fail($sformatf("only %0d banks measured", banks_measured));
+  end
+endtask
+
+// SCENARIO FROM A FILE
+// Used with the reference model; the same file drives both.
+task automatic test_case();
+  string  path;
+  int     file;
+  string  line;
+  string  command;
+  longint a;
+  longint b;
+  longint v [8];
+  cycle_limit = 400000;
+  if (!$value$plusargs("case=%s", path)) begin
+    fail("+case=FILE missing");
+    return;
+  end
+  file = $fopen(path, "r");
+  if (file == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return;
+  end
+  power_up();
+  while ($fgets(line, file) != 0) begin
+    if (line.len() < 2 || line.substr(0, 0) == "#") begin
+      continue;
+    end
+    void'($sscanf(line, "%s", command));
+    case (command)
+      "geometry": begin
+        void'($sscanf(line, "%s %h %d", command, a, b));
+        send(geometry_packet(32'(a), int'(b)));
+        wait_sent();
+      end
+      "window": begin
+        void'($sscanf(line, "%s %d", command, a));
+        send(window_packet(int'(a)));
+        wait_sent();
+      end
+      "epoch": begin
+        void'($sscanf(line, "%s %h", command, a));
+        send(epoch_packet(48'(a)));
+        wait_sent();
+      end
+      "coef": begin
+        logic [27:0] values [8];
+        void'($sscanf(line, "%s %d %h %h %h %h %h %h %h %h", command, a, v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7]));
+        foreach (values[j]) values[j] = 28'(v[j]);
+        send(coef_packet(int'(a), values));
+        wait_sent();
+      end
+      "beats": begin
+        void'($sscanf(line, "%s %d", command, a));
+        beats_budget = a;
+        input_on     = 1'b1;
+        while (input_on) @(posedge clk);
+        beats_budget = -1;
+      end
+      "trigger": begin
+        void'($sscanf(line, "%s %h %h", command, a, b));
+        set_options(1'b1, -1, 0, -1);
+        trigger(a, 1'b0, 16'(b));
+        wait_forwarded(dumps_forwarded + 1);
+        wait_cycles(60);
+      end
+      "wait": begin
+        wait_dumps(200000);
+      end
+      default: begin
+        fail($sformatf("unknown scenario command: %s", line));
+      end
+    endcase
+  end
+  $fclose(file);
+  wait_dumps(200000);
+endtask
