@@ -3,58 +3,60 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
+# Each step's log is build/ci/NAME.log, and its result build/ci/NAME.result.
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" > "$logs/$name.result"
+  else
+    echo "fail $((SECONDS - start))" > "$logs/$name.result"
+  fi
+  echo "$name: $(cat "$logs/$name.result") s"
+}
+
+# FUNCTION, OWN TESTS
+function_steps() {
+  step lock signoff lock
+  step part-function signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-function --only lock,design,bench,mutants
+  step top-function signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-function --only lock,design,bench,mutants
+  step model-compare bash tests/model/run.sh
+  step port-latency bash tests/latency/run.sh
+  step four-state bash tests/four_state/run.sh
+  step floorplan-check-fails bash tests/cases/check_floorplan/run.sh
+}
+
+# PARTITION THROUGH GLOBAL PLACEMENT, TOP NETLIST
+layout_steps() {
+  step part-gplace make part-gplace NUM_CORES=4
+  step part-early signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-early --early build/snapbuf_part/snapbuf_part.gplace.odb
+  step top-synth make top-synth TOP_CORES=4
+  step top-early signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-early --early build/snapbuf/1_synth.v
+}
+
+function_steps > "$logs/function.out" 2>&1 &
+function_pid=$!
+layout_steps
+wait $function_pid
+cat "$logs/function.out"
+
+# SUMMARY
+passed=0
+failed=0
+for result in "$logs"/*.result; do
+  name=$(basename "$result" .result)
+  if grep -q '^pass' "$result"; then
     passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s"
+    echo "--- $name failed, last lines of build/ci/$name.log"
+    tail -n 15 "$logs/$name.log"
   fi
-}
-
-verdict() {
-  local report=$1
-  python3 - "$report" <<'PY'
-import json, sys
-data = json.load(open(sys.argv[1]))
-print("verdict:", data.get("verdict"))
-sys.exit(0 if data.get("verdict") in ("PASS", "PARTIAL", "OPEN") else 1)
-PY
-}
-
-# LOCKED LIMITS
-step lock signoff lock
-
-# FUNCTION
-step part-function signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-function --only lock,design,bench,mutants
-step top-function signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-function --only lock,design,bench,mutants
-
-# OWN TESTS
-step model-compare bash tests/model/run.sh
-step port-latency bash tests/latency/run.sh
-
-# PARTITION THROUGH GLOBAL PLACEMENT
-step part-place make part-place
-step part-floorplan-rules bash scripts/check_floorplan.sh build/snapbuf_part
-step part-early signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-early --early build/snapbuf_part/3_3_place_gp.odb
-
-# TOP NETLIST
-step top-synth make top-synth
-step top-early signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-early --early build/snapbuf/1_synth.v
-
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,7 @@ include = "signoff/snapbuf.limits.toml"
 design = "designs/snapbuf.json"
 
 [files]
-synth = "build/snapbuf/snapbuf.synth.v"
+synth = "build/snapbuf/1_synth.v"
 odb = "build/snapbuf/snapbuf.final.odb"
 gds = "build/snapbuf/snapbuf.final.gds"
 
