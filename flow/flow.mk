@@ -89,12 +89,13 @@ part-place: part-gplace
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk part-check-floorplan
 
 # The placed partition against the floorplan and scan targets. CHECK_DESIGN names another database,
-# and CHECK_STAGE=gplace one that is globally placed.
+# CHECK_STAGE=gplace one that is globally placed, and CHECK_LOG the log's name.
 CHECK_DESIGN ?= $(PART_RESULTS)/3_place.odb
 CHECK_STAGE ?= place
+CHECK_LOG ?= check_floorplan_$(CHECK_STAGE)
 .PHONY: part-check-floorplan
 part-check-floorplan:
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) \
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
 	  CHECK_DESIGN=$(CHECK_DESIGN) CHECK_STAGE=$(CHECK_STAGE)
 
 # Picture of the placed partition for the run records

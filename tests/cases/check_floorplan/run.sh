@@ -22,7 +22,8 @@ expect_failure() {
     design=$PWD/$work/check_floorplan_$name.odb
     GOOD_DESIGN=$good BAD_DESIGN=$design openroad -exit -no_init tests/cases/check_floorplan/$script > /dev/null || exit 1
   fi
-  if make -s -f flow/flow.mk part-check-floorplan CHECK_DESIGN=$design CHECK_STAGE=$stage > $log 2>&1; then
+  if make -s -f flow/flow.mk part-check-floorplan CHECK_DESIGN=$design CHECK_STAGE=$stage \
+    CHECK_LOG=check_floorplan_$name > $log 2>&1; then
     echo "FAIL: the floorplan check passed case $name"
     exit 1
   fi

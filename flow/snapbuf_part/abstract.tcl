@@ -1,0 +1,24 @@
+# Each corner is written in a session of its own. With several corners loaded, write_timing_model
+# gives every view the slow corner's clock-to-output, which hides hold at the top.
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(VIEW_DESIGN)
+
+# PART_TIMING_VIEW leaves set_driving_cell out of the SDC.
+set ::env(PART_TIMING_VIEW) 1
+read_sdc $::env(SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# The top times the partition's clock pins from its own tree.
+set_clock_latency -source 0 [all_clocks]
+report_checks -path_delay max -group_path_count 1 -format end
+write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
+  $::env(VIEW_DIR)/snapbuf_part_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/snapbuf_part.lef
+}
