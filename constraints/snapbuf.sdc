@@ -1,0 +1,139 @@
+# Sign-off sets SIGNOFF_MODE to func or shift. The layout flow reads this file
+# without it and times the functional clocks with scan_en left free.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "snapbuf.sdc: unknown mode $mode"
+}
+
+set_units -time ps -capacitance fF
+
+# CLOCKS
+if {$mode eq "shift"} {
+  set core_period 10000
+  set memory_period 10000
+} else {
+  set core_period 909
+  set memory_period 1250
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name mem_clk -period $memory_period [get_ports mem_clk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -setup 35 [get_clocks mem_clk]
+set_clock_uncertainty -hold 10 [get_clocks {clk mem_clk}]
+
+# MODE
+# Each sign-off mode holds scan_en. The flow leaves it free, so that its
+# fanout is buffered and the shift paths get hold repair.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set memory [at_mean_arrival mem_clk]
+
+# Beamformer input
+set beamformer_inputs [get_ports {bf_valid bf_cfg bf_data[*]}]
+set_input_delay {*}$core -max 320 $beamformer_inputs
+set_input_delay {*}$core -min 0 $beamformer_inputs
+
+# Trigger intake
+set trigger_inputs [get_ports {trig_valid trig_data[*]}]
+set_input_delay {*}$core -max 455 $trigger_inputs
+set_input_delay {*}$core -min 0 $trigger_inputs
+set_output_delay {*}$core -max 455 [get_ports trig_ready]
+set_output_delay {*}$core -min 0 [get_ports trig_ready]
+
+# Dump output
+set dump_outputs [get_ports {dump_valid dump_data[*] dump_err[*] dump_src[*] dump_hdr dump_last}]
+set_input_delay {*}$core -max 455 [get_ports dump_ready]
+set_input_delay {*}$core -min 0 [get_ports dump_ready]
+set_output_delay {*}$core -max 455 $dump_outputs
+set_output_delay {*}$core -min 0 $dump_outputs
+
+# Memory channels
+# The partitions tie the fields that the burst format fixes, so their timing
+# model has no arc to those pins. The values are stated at the partition pins,
+# from the memory channel table of the interface note.
+foreach {field value width} {
+  axi_awlen 3 8  axi_awsize 4 3  axi_awburst 1 2  axi_wstrb 65535 16  axi_awaddr 0 6
+  axi_arlen 7 8  axi_arsize 4 3  axi_arburst 1 2  axi_araddr 0 7
+} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    # Tied in the partition by the burst format
+    set_case_analysis [expr {($value >> $bit) & 1}] [get_pins "u_part*/$field\[$bit\]"]
+  }
+}
+
+set memory_inputs [get_ports -filter "direction == input" axi*]
+set memory_outputs [get_ports -filter "direction == output" axi*]
+set_input_delay {*}$memory -max 500 $memory_inputs
+set_input_delay {*}$memory -min 0 $memory_inputs
+set_output_delay {*}$memory -max 500 $memory_outputs
+set_output_delay {*}$memory -min 0 $memory_outputs
+
+# Scan enable, free in the flow alone
+if {$mode eq "flow"} {
+  set_input_delay {*}$core 0 [get_ports scan_en]
+  # scan_en changes only between shift and capture, with both clocks at the
+  # shift period, so the flow gives its paths that period.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  # Hold stays at the launch edge.
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
+
+# Scan chains
+# Chains 6 and 7 of each partition and top chains 70 and 71 shift on mem_clk,
+# the others on clk. Each scan port takes the memory channels' budget against
+# the clock of its chain.
+set core_chains {}
+set memory_chains {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain % 8 < 6} {
+    lappend core_chains $chain
+  } else {
+    lappend memory_chains $chain
+  }
+}
+foreach {clock_words chains} [list $core $core_chains $memory $memory_chains] {
+  set inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
+  set outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+  set_input_delay {*}$clock_words -max 500 $inputs
+  set_input_delay {*}$clock_words -min 0 $inputs
+  set_output_delay {*}$clock_words -max 500 $outputs
+  set_output_delay {*}$clock_words -min 0 $outputs
+}
+
+# RESETS
+# Both resets assert asynchronously at the pins and reach only synchronizer
+# first stages. A zero input delay gives the timer a start, and the bound is
+# the set_max_delay below.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$memory 0 [get_ports mem_rst_n]
+
+# rst_n must reach every first stage, in the strips and in the partitions,
+# within one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# A synchronizer resolves either arrival, so rst_n has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+# mem_rst_n feeds only the partitions' memory synchronizers, within one
+# memory period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports mem_rst_n]
+# No hold check on mem_rst_n, for the same reason.
+set_false_path -hold -from [get_ports mem_rst_n]

@@ -1,0 +1,57 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = snapbuf
+export DESIGN_NICKNAME  = snapbuf
+
+COMMON_FLOW = $(PROJECT_DIR)/flow/common
+TOP_FLOW    = $(PROJECT_DIR)/flow/snapbuf
+
+# SYNTHESIS
+# The partition is a hardened block, so synthesis reads only its port list.
+export VERILOG_FILES        = $(TOP_VERILOG)
+export SDC_FILE             = $(PROJECT_DIR)/constraints/snapbuf.sdc
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_BLACKBOXES     = snapbuf_part
+export SYNTH_SCRIPT         = $(COMMON_FLOW)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE       =
+export SYNTH_ARGS           = -noabc
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# PARTITION VIEWS
+export ADDITIONAL_LEFS  = $(PART_VIEWS)/snapbuf_part.lef
+export ADDITIONAL_LIBS  = $(PART_VIEWS)/snapbuf_part_slow.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/snapbuf_part_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/snapbuf_part_fast.lib
+
+# FLOORPLAN
+# Two columns of four partitions with a strip of about 20 um at each end.
+export DIE_AREA             = 0 0 254.016 508.032
+export CORE_AREA            = 1.08 1.08 252.936 506.952
+export POST_FLOORPLAN_TCL   = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/partitions.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.08
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/bumps.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.55
+# The timing-driven passes of global placement stop on the scan enable's
+# 8,700 loads (RSZ-2008), so setup is repaired after detailed placement.
+export GPL_TIMING_DRIVEN    = 0
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_CTS_TCL          = $(COMMON_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/supply_rc.tcl

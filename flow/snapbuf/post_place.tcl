@@ -1,0 +1,25 @@
+# SETUP REPAIR
+# Global placement ran without its timing passes, so the placed netlist is
+# repaired here and legalized again.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement
+
+# SUPPLIES
+source $::env(PROJECT_DIR)/flow/common/supply_connect.tcl
+
+# PLACED TIMING
+# Slow corner with placement parasitics and ideal clocks. The partitions are
+# timed by their Liberty views, so these are the top's own paths.
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_checks -path_delay max -scenes slow -format end -group_path_count 1 > $report
+foreach clock {clk mem_clk} {
+  report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 10 \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+}
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns

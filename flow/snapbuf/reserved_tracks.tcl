@@ -1,0 +1,25 @@
+# RESERVED TRACKS
+# One M6 and one M7 track in four stays free for chip routing over the whole
+# outline. Tracks 0, 4, 8 and so on from the die origin are blocked, which is
+# the phase that every partition reserves from its own origin. The blockages
+# go in after the grid, so that pdngen does not read them.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set blocked 0
+foreach {layer_name axis} {M6 Y M7 X} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPattern$axis 0] origin count pitch
+  set half [expr {[$layer getWidth] / 2}]
+  for {set track 0} {$track < $count} {incr track 4} {
+    set centre [expr {$origin + $track * $pitch}]
+    if {$axis eq "Y"} {
+      odb::dbObstruction_create $block $layer [$die xMin] [expr {$centre - $half}] [$die xMax] [expr {$centre + $half}]
+    } else {
+      odb::dbObstruction_create $block $layer [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] [$die yMax]
+    }
+    incr blocked
+  }
+}
+utl::info FLW 921 "$blocked reserved M6 and M7 tracks blocked"

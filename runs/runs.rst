@@ -1,0 +1,80 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at the slow corner
+with ideal clocks and estimated parasitics, hold at the fast corner. A dash
+means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first RTL
+     - partition
+     - detailed placement
+     - -153.1
+     - -6,821
+     - \-
+     - \-
+     - \-
+     - 12,079 core
+     - ``snapbuf_part_first_rtl.rst``
+   * - derived outline
+     - partition
+     - detailed placement
+     - -82.4
+     - -4,444
+     - \-
+     - \-
+     - \-
+     - 17,572 core
+     - ``snapbuf_part_outline.rst``
+   * - fixed RTL
+     - partition
+     - global placement
+     - -28.2
+     - -235.0
+     - \-
+     - \-
+     - \-
+     - 18,037 core
+     - ``snapbuf_part_timing.rst``
+   * - fixed RTL, setup repair
+     - partition
+     - detailed placement
+     - -0.9
+     - -0.9
+     - \-
+     - \-
+     - \-
+     - 18,037 core
+     - ``snapbuf_part_timing.rst``
+   * - stand-in partition views
+     - top
+     - detailed placement
+     - +34.0
+     - 0
+     - -3.1
+     - 0
+     - \-
+     - \-
+     - ``snapbuf_top_bringup.rst``
+   * - placed partition views
+     - top
+     - detailed placement
+     - +4.5
+     - 0
+     - -2.4
+     - \-
+     - \-
+     - 5,243 cells
+     - ``snapbuf_top_placed.rst``
