@@ -2,20 +2,27 @@ Design review
 =============
 
 The plan was reviewed twice by engineers who had no part in it, working
-concrete cases through it. Each row gives the failing case, its severity, the
-fix or the reason for none, and the bench run (``+test=NAME``) or flow run that
-covers it. Rows M1 to M3 come from the ordering models of the specification.
+concrete cases through it. Rows M1 to M4 come from the ordering models of the
+specification, and rows N1 to N6 from the implementation: the flow runs in
+``runs/`` and a reading of the RTL against the specification. Each row gives
+the failing case, its severity, its outcome, the fix or the reason for none,
+and the bench run (``+test=NAME``), model configuration or flow run that covers
+it. Flow runs are named by the title of their record.
+
+Every bench run except ``errors`` exists in both the partition bench and the
+top bench. ``errors`` is in the partition bench alone.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 10 32 18
+   :widths: 5 28 9 9 29 20
 
    * - Case
      - Failing case
      - Severity
+     - Outcome
      - Fix or reason for none
      - Covered by
    * - O1
@@ -24,16 +31,17 @@ First round
        took 43,000 to 82,000 core cycles in a beat-level model, against a
        planned 27,000.
      - serious
+     - fixed
      - Space reserved per burst at issue, reads issued during the write group,
-       dump figure derived from a beat-level model. The model gives about
-       45,000 for unaligned windows, inside 48,000 with little margin (see the
-       specification, Dump time).
+       dump figure derived from a beat-level model and measured by the bench
+       (see the specification, Dump time).
      - ``workload`` (``dump_cycles``), ``model/dump_time.py``
    * - O2
      - Group 7 of a window 480 rows back in a 512-row ring is read about
        23,600 cycles after the trigger, when its first rows are rewritten, yet
        the header said good.
      - serious
+     - fixed
      - As E1. The header carries only predicted status, and each sample
        carries its own flag.
      - ``overwrite``
@@ -42,6 +50,7 @@ First round
        later groups of a window, which were sent as good because the status
        had already gone out in the header.
      - serious
+     - fixed
      - ``dump_err`` per lane and beat. A row is flagged when its slot is
        written again before its last read beat returns, or already at issue,
        in which case no read is made.
@@ -50,6 +59,7 @@ First round
      - ``rst_n`` released at beat 37 stores beamlet 37 as beamlet 0, and
        partitions leaving reset a cycle apart count different first beats.
      - serious
+     - fixed
      - After a core reset ingest waits for geometry and an epoch packet, which
        precedes beat 0 and zeroes the beat count everywhere. Earlier triggers
        get a "not running" header.
@@ -59,71 +69,84 @@ First round
        a cleared buffer, separately reset pointers in two domains show stale
        entries, and a memory reset leaves a dump without ``dump_last``.
      - serious
+     - fixed, one weakness open (N6)
      - AXI engines reset only by ``mem_rst_n``. A request and acknowledge
-       drains the memory side and clears both sides of every crossing with
-       both stopped. A memory reset ends the open dump with flagged zeros and
-       ``dump_last``.
-     - ``core_reset``, ``mem_reset``, ``both_resets``, message model
+       drains the memory side and clears the write pointers of both
+       crossing FIFOs with both sides stopped. A memory reset ends the open
+       dump with flagged zeros and ``dump_last``.
+     - ``core_reset``, ``mem_reset``, ``both_resets``, ``reset_sweep``,
+       message model
    * - E4
      - DM 65,535 with coefficient 2^28 - 1 puts the start 253 days ahead, and
        a beamformer that stops mid-bank leaves rows never written, so a dump
        waits forever.
      - serious
+     - fixed
      - Signed 48-bit classification at acceptance, windows at most one ring
        span ahead, bounded wait of 4096 ``mem_clk`` cycles, then flagged
        zeros.
-     - ``extremes``
+     - ``extremes``, ``errors``
    * - E5
      - A ring length change without an epoch, a ``mem_clk`` read of core
        registers, and a window length reaching ``u_part0`` before the trigger
        and ``u_part7`` after it each give wrong or mixed dumps.
      - serious
+     - fixed
      - Settings latched at the trigger, geometry changes restart the ring at a
-       bank boundary, geometry crosses with each bank descriptor, triggers
-       follow earlier configuration (see R1).
-     - ``config_race``, crossing report
+       bank boundary, geometry crosses with each bank descriptor, and the
+       memory side registers the dump settings once their toggle is seen.
+       Triggers follow earlier configuration (see R1).
+     - ``config_race``, ``restart``, crossing bound in Partition timing after
+       the multiplier and crossing fixes
    * - B1
      - Insertion delay charged against the 455 ps dump budget gives -164 ps.
        Only part holds: port budgets count from the mean arrival, but port
        registers may sit only about 30 ps from it.
      - moderate
+     - fixed in the plan, not measured
      - Top trunk about 300 ps, partition tree at most 200 ps with LVT
-       buffers, strip port registers on balanced branches of their own.
-     - routed timing of the port paths at both corners, insertion and skew
-       script
+       buffers, strip port registers on balanced branches of their own. No
+       clock tree has been built yet, so insertion and skew are not measured.
+     - port paths at placement with ideal clocks in Top placement on views of
+       the placed partition
    * - B2
      - 32 outstanding bursts of 8 beats put 256 beats in flight against a
        128-entry buffer and push a bank drain to 520 memory cycles.
      - serious
+     - fixed
      - Read beats in flight never exceed the 128 entries. The burst length is
-       now fixed at 8 beats (see R4) and the deadline rule includes the
-       latency (see R5).
-     - ``deadline``, ``model/dump_time.py``
+       fixed at 8 beats (see R4) and the deadline rule includes the latency
+       (see R5). The values 8 and 32 run in the unit test only (see N2).
+     - ``deadline``, ``model/dump_time.py``, ``tests/unit/run_read.sh``
    * - B3
      - With ``dump_*`` pins spread along the north edge about 580 wires cross
        a 16 um strip with 390 usable tracks.
      - serious
+     - fixed
      - ``dump_*`` pins grouped at the middle of the north edge, strips about
-       20 um, outline about 254 um by 508 um.
-     - top global route congestion map
+       20 um. The global route leaves 11% of the tracks free at the middle of
+       the north strip. The overflow elsewhere is N3.
+     - global route in Top placement on views of the placed partition
    * - B4
      - Under MY, M1/M3 and M5 cannot all align, leaving about 480 M5 pins off
        the top's tracks.
      - moderate
+     - fixed in the floorplan, detailed route not run
      - North and south pins on M5 only, east-column origin chosen for M5, M1
        and M3 of the east column not used at the boundary.
-     - pin access check in the top's global and detailed route
+     - global route in Top placement on views of the placed partition
 
 Second round
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 10 32 18
+   :widths: 5 28 9 9 29 20
 
    * - Case
      - Failing case
      - Severity
+     - Outcome
      - Fix or reason for none
      - Covered by
    * - R1
@@ -131,8 +154,11 @@ Second round
        window packet one cycle after a trigger reached ``u_part0`` before it
        and ``u_part7`` after it, and one dump mixed two lengths.
      - serious
-     - Triggers are carried to the south strip and inserted into the lane bus,
-       so every partition sees configuration and triggers in one order.
+     - fixed
+     - The north strip sends the accepted trigger south through the central
+       channel's trigger stages, and ``top_south_strip`` inserts it into the
+       lane bus in the first cycle without a beat, so every partition sees
+       configuration and triggers in one order.
      - ``config_race``
    * - R2
      - Halving the ring during a dump makes the new rows of beamlet 63 land on
@@ -140,39 +166,49 @@ Second round
        good. A trigger between the packet and the bank boundary had no
        defined geometry.
      - serious
-     - Ring generation. After a restart every sample of the open dump not yet
-       sent is flagged, the memory side stops reading once the generation
-       changes, and triggers latch the geometry in force.
+     - fixed
+     - Ring generation in ``part_ingest``. After a restart the realigner flags
+       every sample of the open dump not yet assembled, the read engine flags
+       the rest of the walk once the generation changes, and triggers latch
+       the geometry in force while a pending one waits apart.
      - ``restart``, message model ``no_generation_check``
    * - R3
      - Rows lost in a memory reset still counted as valid, so a later dump
        sent the older row left in their slots as good.
      - serious
-     - The same clearing handshake after a memory reset, then a new
-       generation whose first valid row is the first bank written after it.
+     - fixed
+     - ``part_clear_memory`` raises ``memory_restarted``, the core side runs
+       the clear, and ``part_ingest`` drops the next full bank and restarts
+       the ring with a new generation whose first valid row is the bank after
+       it. The bench's memory keeps its contents through the reset.
      - ``mem_reset``, message model ``no_restart_after_reset``
    * - R4
      - With ``OUTSTANDING_READS`` at 8 the bursts were 16 beats, one chunk row
        filled the buffer, and an unaligned group deadlocked.
      - serious
-     - Every read burst is 8 beats whatever the parameter, which now only
-       bounds the bursts outstanding.
-     - ``workload``, slot model ``bursts_16_one_row``
+     - fixed
+     - ``arlen`` is 7 for every parameter value, and ``part_read_engine``
+       bounds the bursts in flight by the parameter and by the 16 slots.
+     - ``workload``, ``tests/unit/run_read.sh`` at 8 and 32, slot model
+       ``bursts_16_one_row``
    * - R5
      - The deadline rule left out the read latency, so reads issued just
        inside it pushed the last write beat to 512 or 560 memory cycles,
        against 497.
      - serious
-     - ``write_pending`` rises as soon as a bank is full, so a bank waits
-       behind at most the 128 beats in flight: 80 + 128 + 8 + 256 = 472
-       memory cycles plus about 4 of crossing.
-     - ``deadline``, ``model/dump_time.py``
+     - fixed
+     - ``part_axi_write`` raises ``write_pending`` as soon as a bank
+       descriptor arrives and ``part_arbiter`` issues no read while it is
+       high, so a bank waits behind at most the 128 beats in flight.
+     - ``deadline``, ``workload`` (``bank_to_memory_cycles``)
    * - R6
      - A coefficient written during the start-time computation changed the
        later beamlets of the current dump, with no flag.
      - serious
-     - A coefficient write during the computation makes the unit compute that
-       beamlet's start from the old value first.
+     - fixed
+     - ``part_window`` parks a write to a beamlet not yet read in that
+       beamlet's start register and writes it to the memory after the scan
+       has read the old value.
      - ``config_race``
 
 Model findings
@@ -180,11 +216,12 @@ Model findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 10 32 18
+   :widths: 5 28 9 9 29 20
 
    * - Case
      - Failing case
      - Severity
+     - Outcome
      - Fix or reason for none
      - Covered by
    * - M1
@@ -192,22 +229,109 @@ Model findings
        the acknowledge falls leaves the core waiting for the stop status to
        fall and the memory side waiting for a request.
      - serious
-     - The core side resumes on the fall of the acknowledge alone, sees the
-       memory side stopped and clears again. ``mem_clear`` falls two memory
-       cycles before the acknowledge.
-     - ``both_resets``, message model ``both_resets``
+     - fixed
+     - ``part_clear_core`` resumes on the fall of the acknowledge alone and
+       requests again when it sees ``memory_restarted``.
+     - ``both_resets``, ``reset_sweep``, message model ``both_resets``
    * - M2
      - After a core reset ``ring_generation`` starts again and can equal the
        memory side's old generation, whose ``complete_row`` then lets a
        trigger read the old ring.
      - serious
-     - The clearing handshake also empties ``issued_valid``,
-       ``complete_valid`` and ``write_generation``.
+     - fixed, ``write_generation`` kept (N6)
+     - The clear empties ``issued_valid`` and ``complete_valid`` in
+       ``part_axi_write``.
      - ``core_reset``, message model ``clear_keeps_progress``
    * - M3
      - A memory reset that cleared the slot toggles at once could show the
        core side slots turning full before it has seen the stop.
      - serious
-     - Crossing state is cleared only inside the handshake, never by the
-       reset of its own domain alone.
-     - ``mem_reset`` (not model-checked)
+     - fixed (N5)
+     - The full toggles and the walk's done toggle keep their values through
+       ``mem_rst_n`` and are cleared only while the clear is acknowledged.
+     - ``mem_reset`` passes, but no run places the reset on such a slot
+       (not model-checked)
+   * - M4
+     - A stop status still seen after the acknowledge has fallen would start
+       a second clear.
+     - minor
+     - not needed
+     - The core side watches ``memory_restarted``, which falls before the
+       acknowledge rises, not ``mem_clear``.
+     - ``both_resets``, ``reset_sweep``
+
+Implementation findings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - The partition synthesizes to about 38,000 cells against the 21,000 of
+       the plan, so the outline sized for the estimate ran at 79.7%.
+     - serious
+     - partition fixed, top outline open
+     - The partition outline follows the synthesized area at 54%. No function
+       is cut to reach the estimate. The top outline was sized for the
+       estimate and no longer holds two columns of four.
+     - Cell counts and the outstanding reads, Partition outline from the
+       synthesized area
+   * - N2
+     - ``OUTSTANDING_READS`` at 8 and 32 cannot run in a sign-off bench,
+       because a bench may not override parameters.
+     - minor
+     - accepted
+     - The read path's unit test builds the read path at 8 and 32 and runs a
+       dump at each.
+     - ``tests/unit/run_read.sh``
+   * - N3
+     - The global route of the top ends with 177 overflows, in the centre
+       channel and the upper channels beside the die edge. The router counts
+       M7 as full over a partition with an M6 obstruction, so the buses that
+       should cross the partitions on M7 crowd the channels.
+     - serious
+     - open
+     - None yet. The crossings must be made routable on M7 over the
+       partitions.
+     - global route and congestion map in Top placement on views of the
+       placed partition
+   * - N4
+     - The six ``clk`` chains of a partition hold 1,005 or 1,006 flops, so
+       the longest shift takes 10.06 us at 100 MHz against 10 us.
+     - minor
+     - open
+     - Fewer ``clk`` flops or a ninth chain.
+     - Scan chains and the project's own checks
+   * - N5
+     - A memory reset sets every full toggle of the return buffer to zero in
+       the cycle that raises ``memory_restarted``. A slot whose full and free
+       toggles were both high then looks full to the core side, whose clear
+       takes effect a cycle later, so one beat of old data can leave with
+       ``dump_err`` at 0. Found by reading the RTL.
+     - serious
+     - fixed, no directed test yet
+     - ``part_read_engine`` now holds the full toggles and the walk's done
+       toggle through ``mem_rst_n`` and clears them only while the clear
+       handshake is acknowledged (``crossing_clear``), when the core side
+       has stopped reading them.
+     - ``mem_reset`` and ``reset_sweep`` pass. A run that lands the reset
+       while a lane waits on such a slot is still to be written.
+   * - N6
+     - The clear keeps ``write_generation``, and a memory reset sets it to
+       zero. A trigger after either reset, before the first bank of the new
+       ring reaches memory, finds the dump's generation 1 to 7 behind it,
+       and the whole dump is flagged instead of waiting. Found by reading the
+       RTL.
+     - minor
+     - open
+     - None in the RTL. No stale data leaves, since ``complete_valid`` is
+       cleared.
+     - ``mem_reset`` should show it, with ``ring_generation`` at 8 to 14
+       before the reset

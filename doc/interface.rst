@@ -29,7 +29,9 @@ Port              Dir    Width   Description
 
 Chains 0 to 63 belong to the partitions (chain ``8*p + k`` is chain ``k`` of
 ``u_part<p>``) and chains 64 to 71 to the top. Chains 0 to 5 of a partition and
-64 to 69 of the top are clocked by ``clk``, the others by ``mem_clk``.
+64 to 69 of the top are clocked by ``clk``, chains 6 and 7 of a partition by
+``mem_clk``. The top has no ``mem_clk`` flops, so chains 70 and 71 are empty,
+``scan_out[71:70]`` is held low and ``scan_in[71:70]`` is not used.
 
 Beamformer input (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +77,7 @@ Port              Dir    Width   Description
 
 ``trig_ready`` is high when the trigger holding register is empty, every
 partition has finished its reset clearing, and ``rst_n`` has been released. It
-falls from the second ``clk`` edge after ``rst_n`` falls, follows the
+is low during a core reset as the Resets section states, follows the
 partitions' readiness two cycles late, and is low for at least one cycle after
 each accepted trigger. A trigger is held until no dump is in progress and every
 partition is ready, and is then forwarded, so one trigger can wait while a dump
@@ -142,7 +144,7 @@ Status bit    Meaning
 0             the ring was not running, so the header is the whole dump
 1             some window lies wholly before the oldest valid row and is sent as zeros
 2             some window ends more than one ring span after the newest sample and is sent as zeros
-3             some window starts before the oldest valid row
+3             some window starts before the oldest valid row without lying wholly before it
 ============  =======================================================================
 
 A sample with its ``dump_err`` bit set is zero. It could not be delivered
@@ -159,34 +161,34 @@ are no ID ports, and the slave returns reads in order and responses in order.
 Cache, protection, lock, QoS and region signals are not driven, and
 integration ties them to their defaults.
 
-=====================  =====  ======  ===============================================
-Port (after the prefix) Dir   Width   Value or use
-=====================  =====  ======  ===============================================
-``awaddr``             out    32      row address, a multiple of 64
-``awlen``              out    8       3, four beats
-``awsize``             out    3       4, 16 bytes a beat
-``awburst``            out    2       INCR
-``awvalid``            out    1
-``awready``            in     1
-``wdata``              out    128
-``wstrb``              out    16      all ones
-``wlast``              out    1
-``wvalid``             out    1
-``wready``             in     1
-``bvalid``             in     1       each response completes one write burst
-``bready``             out    1       high while the memory side is out of reset
-``araddr``             out    32      chunk address, a multiple of 128
-``arlen``              out    8       7, eight beats
-``arsize``             out    3       4
-``arburst``            out    2       INCR
-``arvalid``            out    1
-``arready``            in     1
-``rdata``              in     128
-``rresp``              in     2       a response other than OKAY flags the burst's samples
-``rlast``              in     1
-``rvalid``             in     1
-``rready``             out    1       high while the memory side is out of reset
-=====================  =====  ======  ===============================================
+========================  =====  ======  ================================================================
+Port (after the prefix)   Dir    Width   Value or use
+========================  =====  ======  ================================================================
+``awaddr``                out    32      row address, a multiple of 64
+``awlen``                 out    8       3, four beats
+``awsize``                out    3       4, 16 bytes a beat
+``awburst``               out    2       INCR
+``awvalid``               out    1
+``awready``               in     1
+``wdata``                 out    128
+``wstrb``                 out    16      all ones
+``wlast``                 out    1
+``wvalid``                out    1
+``wready``                in     1
+``bvalid``                in     1       each response completes one write burst
+``bready``                out    1       high while the memory side is out of reset (see Resets)
+``araddr``                out    32      chunk address, a multiple of 128
+``arlen``                 out    8       7, eight beats
+``arsize``                out    3       4
+``arburst``               out    2       INCR
+``arvalid``               out    1
+``arready``               in     1
+``rdata``                 in     128
+``rresp``                 in     2       a response other than OKAY flags the burst's samples
+``rlast``                 in     1
+``rvalid``                in     1
+``rready``                out    1       high while the memory side is out of reset (see Resets)
+========================  =====  ======  ================================================================
 
 There is no ``bresp`` port. A write is counted as done when its response
 arrives, whatever the response.
@@ -269,19 +271,19 @@ more than one ring span after the newest sample (status bit 2). Otherwise each
 Where requests meet
 -------------------
 
-================================================  ===========================================================================
-Case                                              Outcome
-================================================  ===========================================================================
-A ring row is read while its slot is written      The chunk is flagged. A read is issued only after the row's write response has returned.
-A trigger arrives while a dump is in progress     It waits in the top's holding register. A second waiting trigger is refused by ``trig_ready``.
-Configuration during a dump                       It takes effect for the next dump only.
-Configuration one cycle before a trigger          The top carries triggers in the same pipeline as configuration, so every partition applies the packet before the trigger.
-A coefficient packet while start times are computed  The dump uses the old coefficient, the next dump the new one.
-Two columns offer a beat in one cycle             The north merge takes them in turn, one beat each, so neither column waits more than one beat.
+================================================================  ===========================================================================
+Case                                                              Outcome
+================================================================  ===========================================================================
+A ring row is read while its slot is written                      The chunk is flagged. A read is issued only after the row's write response has returned.
+A trigger arrives while a dump is in progress                     It waits in the top's holding register. A second waiting trigger is refused by ``trig_ready``.
+Configuration during a dump                                       It takes effect for the next dump only.
+Configuration one cycle before a trigger                          The top carries triggers in the same pipeline as configuration, so every partition applies the packet before the trigger.
+A coefficient packet while start times are computed               The dump uses the old coefficient, the next dump the new one.
+Two columns offer a beat in one cycle                             The north merge takes them in turn, one beat each, so neither column waits more than one beat.
 A chain stage is offered a beat from below and its own partition  The stage alternates between them beat by beat.
-Partitions leave reset a cycle apart              No sample is stored until the epoch packet, which every partition sees at the same position in the stream.
-A trigger before the ring runs                    Every partition answers with a header whose status bit 0 is set.
-================================================  ===========================================================================
+Partitions leave reset a cycle apart                              No sample is stored until the epoch packet, which every partition sees at the same position in the stream.
+A trigger before the ring runs                                    Every partition answers with a header whose status bit 0 is set.
+================================================================  ===========================================================================
 
 Resets
 ------
@@ -303,10 +305,24 @@ stay high.
   reach memory, clear both sides of each crossing by the same acknowledge, and
   restart the ring at the next bank boundary after it. Rows from before the
   reset are no longer valid.
-- No port accepts a transfer while the logic behind it is in reset.
-  ``trig_ready`` is low during a core reset, and the AXI outputs ``awvalid``,
-  ``wvalid``, ``arvalid``, ``bready`` and ``rready`` are low during a memory
-  reset.
+- The memory keeps its contents through ``mem_rst_n``, and only the memory
+  controller's queues are dropped. A slot whose row was lost therefore still
+  holds an older row, which is why lost rows are flagged.
+- No port accepts a transfer while the logic behind it is in reset. Edges are
+  counted from the first edge of the reset's own clock that samples its pin
+  low, or high after the release.
+
+  ====================================================  ===============================================
+  Outputs                                               Held
+  ====================================================  ===============================================
+  ``trig_ready``, ``dump_valid``, ``part_ready``        low from the 4th ``clk`` edge of ``rst_n`` low
+                                                        until the 2nd edge after its release
+  ``awvalid``, ``wvalid``, ``arvalid``                  low from the 4th ``mem_clk`` edge of
+                                                        ``mem_rst_n`` low until its release
+  ``bready``, ``rready``                                low from the 4th ``mem_clk`` edge of
+                                                        ``mem_rst_n`` low, high from the 5th edge after
+                                                        its release
+  ====================================================  ===============================================
 
 Partition ports
 ---------------

@@ -86,6 +86,7 @@ Signal                 Width   Meaning
 =====================  ======  ==========================================================================
 ``mem_draining``       1       issue no read, keep ``rready`` high and drop read data
 ``mem_clear``          1       hold memory-side crossing state cleared and issue nothing
+``crossing_clear``     1       the clear is acknowledged, so the toggles to the core side may be cleared
 ``write_pending``      1       a full bank is waiting, or its write bursts are not all issued yet
 ``complete_row``       45      newest row whose 64 write responses have all returned
 ``complete_valid``     1       ``complete_row`` is meaningful (some bank of this generation is done)
@@ -108,14 +109,24 @@ Clearing
 After a core reset the write path holds ``core_clear`` high. The memory side
 raises ``mem_draining``, finishes the write burst it has started, collects the
 outstanding write responses, waits for ``read_idle``, then raises ``mem_clear``
-and acknowledges. The core side then clears its pointers and drops the request,
-and both ``core_clear`` and ``mem_clear`` fall once the acknowledge has fallen.
+and acknowledges. The core side then drops the request and holds its write
+pointers at zero. Once the memory side sees the request low and both write
+pointers at zero, ``mem_clear`` and the acknowledge fall together, and
+``core_clear`` falls once the core side has seen the acknowledge fall.
 
-After a memory reset the memory side starts with ``mem_clear`` high. The core
-side sees the memory side stopped and raises ``core_clear``. The read path ends
+After a memory reset the memory side starts with ``mem_clear`` high and raises
+``memory_restarted`` until it sees a request. The core side sees
+``memory_restarted`` and raises ``core_clear``. The read path ends
 any open dump with flagged zero beats and ``dump_last`` and raises
 ``read_quiet``. The same request and acknowledge then clear both sides, and the
 ring restarts at the next bank boundary with a new generation.
+
+The toggles that the memory side sends to the core side (the return buffer's
+full toggles and the end of the walk) keep their values through a memory reset.
+They are cleared only by ``crossing_clear``, which is the acknowledge, when the
+core side has stopped reading them. Cleared by the reset itself, a pair of
+toggles at one would look like a full slot to the core side in the cycles
+before its own clear takes effect.
 
 Return buffer
 -------------

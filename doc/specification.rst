@@ -64,6 +64,13 @@ Clocks and crossings
 are asynchronous. In the ``shift`` mode both run at 100 MHz with ``scan_en``
 high. Scan chains stay within one clock domain.
 
+- Each partition has six chains on ``clk`` of 1,005 or 1,006 flops and two on
+  ``mem_clk`` of about 960. The longest shift takes 10.06 us at 100 MHz (run
+  record Scan chains and the project's own checks).
+- The top's chains 64 to 69 are on ``clk``. The top has no ``mem_clk`` flops,
+  so chains 70 and 71 are empty, ``scan_out[71:70]`` is held low and
+  ``scan_in[71:70]`` is not used.
+
 Every crossing of a partition is one of the following, and no multi-bit value
 is sampled across the domains without a qualifier.
 
@@ -94,12 +101,23 @@ Interface note states. The trip south adds its channel stages to the trigger's
 latency, which no requirement bounds.
 
 Each partition latches, when the trigger reaches it, the window length, the
-ring geometry in force in the ring (not a pending geometry), the generation and
-the first valid row. The start times are computed from the coefficient memory
-over the next 64 cycles or more. A coefficient packet that arrives during the
-computation is handled by the window unit so that the unit computes that
-beamlet's start from the old coefficient before the write lands. The dump
-therefore uses exactly the coefficients in force at the trigger.
+ring geometry in force in the ring (not a pending geometry), the generation,
+the first valid row and the time of the next sample. The window unit then
+scans the coefficient memory, one beamlet a cycle, and computes each start
+time. The scan counts as running from the trigger.
+
+- A coefficient packet for a beamlet that the scan has already read is written
+  to the memory at once.
+- A packet for a beamlet not yet read is parked in that beamlet's start
+  register. When the scan reaches the beamlet it reads the old value, and the
+  parked value is written to the memory after that read. A later packet for
+  the same beamlet replaces the parked value.
+- Packets never stall. Each one takes the memory port for a cycle, so the scan
+  stretches from about 70 cycles to about 500 under the heaviest packet
+  traffic.
+
+The dump therefore uses exactly the coefficients in force at the trigger, and
+the next dump uses the new ones.
 
 Ordering over AXI
 -----------------
@@ -116,21 +134,23 @@ The rules below are checked by the message model. They hold for each chunk of
   flagged is not read, and its slot is marked full with both error bits.
 - After the last read beat returns, the same test is made again, since a write
   issued after the read may have been served before it.
-- The memory side compares the dump's generation with ``write_generation``.
-  Until the two have been equal once, the chunk waits, because the first bank
-  of a freshly restarted ring may not have reached memory yet. Once they have
-  been equal, any change flags every later chunk of the dump and every chunk
-  still in flight (sticky for the dump).
+- The memory side compares the dump's generation with ``write_generation``
+  modulo 16. Equal, the chunk is checked as above. Behind by 8 to 15, the
+  chunk waits, because the first bank of a freshly restarted ring may not have
+  reached memory yet. Ahead by 1 to 7, or changed after the two had been
+  equal once, every later chunk of the dump is flagged, and so is every read
+  that returns after the change (sticky for the dump).
 - The core side flags every sample of the open dump not yet sent once
   ``ring_generation`` differs from the dump's generation. It keeps taking the
   return buffer slots in order while it does, so that the memory side can end
   its walk.
 - The next trigger is taken only after the memory side has reported the end of
   the previous walk.
-- The wait bound counts ``mem_clk`` cycles in which no bank of the dump's
-  generation reaches memory, and is 4096. A new generation needs a full bank,
-  which takes at least 497 ``mem_clk`` cycles, so the 4-bit generation cannot
-  wrap back to the dump's value within the bound.
+- The wait bound counts ``mem_clk`` cycles in which a chunk waits and no bank
+  reaches memory, and is 4096. Once it has run out, every later chunk that is
+  not written yet is flagged without a wait. A new generation needs a full
+  bank, which takes at least 497 ``mem_clk`` cycles, so the 4-bit generation
+  cannot wrap back to the dump's value within the bound.
 
 Either of the two generation rules alone keeps stale data out of a dump (runs
 ``core_flags_alone`` and ``memory_flags_alone`` below). We keep both, the core
@@ -144,51 +164,77 @@ Both resets are asynchronous at the pins and synchronized in each partition by
 ``reset_sync``. Every flop has a synchronous reset or none. Each reset must be
 held low for at least 8 cycles of its own clock with that clock running. The
 synchronizer needs two of them to pass the assertion, the synchronous reset
-needs one edge to act, and the remaining five are margin for the synchronizer
-in the other domain to pass the stop before the reset is released. Nothing in
-the clearing depends on the length beyond that, because the handshake that
-clears the crossings continues after the release.
+needs one edge to act, and the remaining five are margin. Nothing in the
+clearing depends on the length beyond that, because the handshake that clears
+the crossings continues after the release. The cycles in which each port is
+held quiet are given in the Interface note, section Resets.
 
 A core reset alone does the following.
 
-- Every core-side register is reset, ingest stops until a geometry and then an
-  epoch packet arrive, and ``trig_ready`` is low until the clearing is done.
+- Every core-side control register is reset, except the write pointers of the
+  write FIFO and of the descriptor FIFO, because the memory side still reads
+  the rows already committed. Ingest stops until a geometry and then an epoch
+  packet arrive, and ``trig_ready`` is low until the clearing is done.
 - An open dump is lost without ``dump_last``, and the dump port is idle while
   ``rst_n`` is low.
-- The memory side raises ``mem_draining``. It finishes any write burst it has
-  started, collects every write response, issues no read and drops read data
-  until no read is outstanding, then raises ``mem_clear`` and acknowledges.
+- The memory side raises ``mem_draining``. It issues no new write address and
+  no read, sends the data of every write address already offered, collects
+  every write response, and drops read data until no read is outstanding.
+  Then it raises ``mem_clear`` and acknowledges.
 
 A memory reset alone does the following.
 
-- The AXI engines and their outstanding counts are reset, and so is the memory
-  controller, so transfers in flight are lost. The AXI valid and ready outputs
-  are low during the reset.
-- The core side sees the memory side stopped, ends an open dump with flagged
-  zero beats and ``dump_last``, and runs the same clearing handshake.
-- The partitions keep counting beats. The ring restarts at the first bank
-  boundary after the handshake, with a new generation, and its first valid row
-  is the first row of that bank. Rows from before the reset, and rows that
-  could not reach memory, are never read again.
+- The AXI engines and their outstanding counts are reset, and so are the
+  memory controller's queues, so transfers in flight are lost. The memory
+  keeps its contents, so a slot whose row never arrived still holds an older
+  row, and the rows lost must be flagged rather than read.
+- The memory side raises ``memory_restarted`` and holds ``mem_clear`` until
+  the handshake ends. The core side sees ``memory_restarted``, ends an open
+  dump with flagged zero beats and ``dump_last``, and requests the same clear.
+  The request is dropped only once the dump has closed, so a dump held at the
+  output also holds back the clear and the restart of the ring.
+- The partitions keep counting beats. At the first bank boundary after the
+  handshake the bank just filled is dropped and the ring restarts with a new
+  generation, its first valid row being the first row of the bank that starts
+  filling. Rows from before the reset, and rows that could not reach memory,
+  are never read again.
 
 The handshake is the one of the Partition units note, with these rules.
 
-- The crossing state (FIFO pointers, slot toggles and the synchronizer flops
-  that carry them) is cleared only inside the handshake, while both sides are
-  stopped. It is not reset by the reset of its own domain alone, because a
-  memory reset that cleared the full toggles at once would let the core side
-  see slots turn full and read stale data before it has seen the stop.
-- The clear also empties the memory side's progress (``issued_valid``,
-  ``complete_valid`` and the meaning of ``write_generation``). Without this, a
-  core reset resets ``ring_generation`` and can repeat an old generation while
-  ``complete_row`` still describes the old ring (run ``clear_keeps_progress``).
-- ``mem_clear`` falls at least two ``mem_clk`` cycles before the acknowledge
-  falls, so the core side never sees a stale stop status after the
-  acknowledge has fallen.
+- The core side raises its request at a core reset, or when it sees
+  ``memory_restarted`` while not requesting. It trusts an acknowledge only
+  after a dwell longer than a round trip through both synchronizers, and only
+  while no dump is open. It then drops the request and holds its write
+  pointers at zero. The memory side leaves the cleared state once it sees the
+  request low and both write pointers at zero, and drops ``mem_clear`` and the
+  acknowledge together.
 - The core side resumes on the fall of the acknowledge alone. A memory reset
-  during the handshake drops the acknowledge, the core side resumes, sees the
-  memory side stopped, and starts the handshake again. Waiting for the stop
-  status to fall as well deadlocks in this case (found by the message model).
+  during the handshake drops the acknowledge and raises
+  ``memory_restarted``, so the core side resumes, sees the memory side
+  stopped, and starts the handshake again. Waiting for the stop status to fall
+  as well deadlocks in this case (found by the message model).
+- The core side never reads ``mem_clear``. Its stop status is
+  ``memory_restarted``, which falls as soon as the memory side sees the
+  request, before the acknowledge rises. A stale stop status after the
+  acknowledge has fallen therefore cannot occur, and the plan's rule that
+  ``mem_clear`` falls two cycles ahead of the acknowledge is not needed.
+- The clear empties the memory side's progress (``issued_valid`` and
+  ``complete_valid``). Without this, a core reset resets ``ring_generation``
+  and can repeat an old generation while ``complete_row`` still describes the
+  old ring (run ``clear_keeps_progress``). ``write_generation`` keeps its
+  value through the clear, and a memory reset sets it to zero.
+- The write pointers of the write FIFO and of the descriptor FIFO are cleared
+  only inside the handshake. Every other piece of crossing state (read
+  pointers, slot toggles, the walk's done toggle and the synchronizer flops)
+  is also reset by the reset of its own domain, against the model's rule that
+  crossing state is cleared only inside the handshake.
+
+The last two rules leave two weaknesses, which the Design review note lists as
+open. A memory reset sets the return buffer's full toggles to zero at once, so
+the core side can see a slot turn full in the cycle before its clear takes
+effect and send one beat of stale data unflagged. After either reset a dump
+whose generation lies 1 to 7 behind the kept ``write_generation`` is flagged as
+a whole instead of waiting for the first bank of its ring.
 
 Both resets together behave as a core reset followed by a memory reset, with
 one handshake for both.
@@ -205,6 +251,11 @@ Partition units note.
   the 16 slots bound them too, so the read beats in flight never exceed 128.
 - A slot is reserved when its burst is issued and released by the realigner
   when it has passed the chunk's last sample. ``rready`` therefore stays high.
+- The read engine walks the chunk rows in order and, within a row, the lanes
+  in order of falling start phase (start time mod 16, ties by lane), skipping
+  chunks that a lane does not need. That is the order in which the realigner
+  frees the slots. A chunk waits at the head of the walk until its slot is
+  free, so no later chunk overtakes it.
 - At any output offset a group needs at most two adjacent chunk rows, so the
   in-order walk over two rows of slots never deadlocks. A 16-beat burst would
   leave one chunk row of slots, and an unaligned group deadlocks
@@ -238,7 +289,7 @@ We derive the dump time from a beat-level model of one partition
 (``model/dump_time.py``). It has the bench's memory (one beat per memory cycle,
 80 cycles of latency, 8 cycles per turnaround, AW and AR in one in-order queue
 of 32), a bank every 683 core cycles at a random phase, the read engine's
-in-order chunk walk with the 16 slots reserved at issue, toggles seen after
+chunk walk with the 16 slots reserved at issue, toggles seen after
 three edges of the receiving clock, and a realigner that takes at most one beat
 per 4 core cycles. The dump time counts from the trigger to the last data beat,
 with 80 core cycles allowed for the start times.
@@ -261,7 +312,21 @@ exposes the full read latency. Windows that all start on a chunk boundary
 (``--aligned``) take about 30,400 core cycles, and a return buffer of four
 chunk rows (``--halves 4``, 256 entries) takes about 26,000. Above 8,
 ``OUTSTANDING_READS`` changes nothing, because the slots bound the reads in
-flight. The bench measures the figure in its workload run.
+flight.
+
+The top bench's workload run (``+test=workload``) measures 39,545 core cycles
+from the trigger handshake to the last data beat of the last partition, with
+256-sample windows at random start phases and full input. The model walks each
+chunk row by lane, while the RTL issues each row in order of falling start
+phase (see Return buffer), which is the order in which the realigner frees the
+slots. Fewer chunks then wait behind a slot that is still held, and we take
+this difference as the reason that the measured figure lies under the model's.
+The model has not been changed to the RTL's order, so it stays a pessimistic
+estimate.
+
+The sign-off benches run the value 16 alone, because they may not override
+parameters. The read path's unit test (``tests/unit/run_read.sh``) runs 8 and
+32 as well.
 
 Latencies
 ~~~~~~~~~
@@ -311,8 +376,15 @@ Partition size
 ``fakeram_256x64``, two ``fakeregfile_64x64``, two ``fakeregfile_128x64``, one
 ``fakeram7_64x28``) are 3,930 um2. At 54% utilization the partition is about
 12,300 um2, about 114 um by 108 um. Two columns and one channel give 240 um of
-width, and four rows, three channels and two strips give 508 um of height. The
-first synthesis replaces the cell estimate.
+width, and four rows, three channels and two strips give 508 um of height.
+
+The first synthesis replaced the estimate. At ``OUTSTANDING_READS`` 16 the
+partition has 37,953 cells, about 1.8 times the estimate, and 8 or 32 move the
+count by less than 1% (run record Cell counts and the outstanding reads). We
+keep 16. The partition outline now follows the synthesized area at 54%, and is
+139.104 um by 131.760 um on the current RTL (run record Partition outline from
+the synthesized area). Two such columns and four such rows no longer fit the
+top outline above, which was sized for the estimate.
 
 Inside a partition the staging macros lie along the south, the write FIFO,
 return buffer and AXI engines at the outer edge, the realigner and the dump
@@ -430,6 +502,10 @@ What the models leave out:
   is not modeled. The arbiter and its timing are not modeled, since they do not
   change order.
 - The message model abstracts the synchronizer delays of the handshake to
-  interleavings. The rule that ``mem_clear`` falls two cycles before the
-  acknowledge comes from the synchronizer skew and is not model-checked.
+  interleavings. Its stop status is the memory side's cleared state, where
+  the RTL has ``memory_restarted``, so the RTL's handshake is close to the
+  model's but not the same.
+- The model keeps the crossing state through the reset of one domain, and
+  forgets ``write_generation`` at a clear. The RTL does neither, except for
+  the two write pointers (see Resets and clearing).
 - The slot model does not flag chunks without a read and has no reset.

@@ -5,6 +5,7 @@ module part_read_engine #(
   input  logic             mem_clk,
   input  logic             mem_reset,
   input  logic             mem_clear,
+  input  logic             crossing_clear,   // acknowledge of the clear handshake
   input  logic             mem_draining,
 
   // WRITE PROGRESS
@@ -225,7 +226,6 @@ module part_read_engine #(
     if (mem_reset || mem_clear) begin
       walk_state  <= WALK_IDLE;
       start_seen  <= 1'b0;
-      done_toggle <= 1'b0;
       group       <= '0;
       turn        <= '0;
       chunk_row   <= '0;
@@ -280,6 +280,9 @@ module part_read_engine #(
         end
         default: walk_state <= WALK_IDLE;
       endcase
+    end
+    if (crossing_clear) begin
+      done_toggle <= 1'b0;
     end
   end
 
@@ -564,9 +567,13 @@ module part_read_engine #(
   end
 
   // The error bits of a slot are written before its full toggle moves, and the core
-  // side reads them only after it has seen the toggle.
+  // side reads them only after it has seen the toggle. The toggles to the core side
+  // keep their values through a memory reset and are cleared only while the clear
+  // handshake is acknowledged, when the core side has stopped reading them. Cleared by
+  // the memory reset itself, a toggle pair at one would look like a full slot to the
+  // core side before its clear takes effect.
   always_ff @(posedge mem_clk) begin
-    if (mem_reset || mem_clear) begin
+    if (crossing_clear) begin
       slot_full_toggle <= '0;
     end else if (!mem_draining) begin
       for (int s = 0; s < SLOTS; s++) begin

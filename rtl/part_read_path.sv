@@ -27,6 +27,7 @@ module part_read_path #(
 
   // WRITE PATH, MEMORY DOMAIN
   input  logic         mem_clear,
+  input  logic         crossing_clear,
   input  logic         mem_draining,
   output logic         read_idle,
   input  logic         write_pending,
@@ -133,6 +134,7 @@ module part_read_path #(
     .mem_clk              (mem_clk),
     .mem_reset            (mem_reset),
     .mem_clear            (mem_clear),
+    .crossing_clear       (crossing_clear),
     .mem_draining         (mem_draining),
     .complete_row         (complete_row),
     .complete_valid       (complete_valid),

@@ -30,6 +30,7 @@ module part_write_path (
 
   // MEMORY DOMAIN, TO AND FROM THE READ PATH
   output logic         mem_clear,
+  output logic         crossing_clear,   // acknowledge held, both sides stopped
   output logic         mem_draining,
   input  logic         read_idle,
   output logic         write_pending,
@@ -276,5 +277,7 @@ module part_write_path (
     .mem_draining       (mem_draining),
     .mem_clear          (mem_clear)
   );
+
+  assign crossing_clear = acknowledge;
 
 endmodule

@@ -107,6 +107,7 @@ module snapbuf_part #(
   logic        core_clear;
   logic        read_quiet;
   logic        mem_clear;
+  logic        crossing_clear;
   logic        mem_draining;
   logic        read_idle;
   logic        write_pending;
@@ -141,6 +142,7 @@ module snapbuf_part #(
     .core_clear       (core_clear),
     .read_quiet       (read_quiet),
     .mem_clear        (mem_clear),
+    .crossing_clear   (crossing_clear),
     .mem_draining     (mem_draining),
     .read_idle        (read_idle),
     .write_pending    (write_pending),
@@ -184,6 +186,7 @@ module snapbuf_part #(
     .core_clear       (core_clear),
     .read_quiet       (read_quiet),
     .mem_clear        (mem_clear),
+    .crossing_clear   (crossing_clear),
     .mem_draining     (mem_draining),
     .read_idle        (read_idle),
     .write_pending    (write_pending),
