@@ -84,7 +84,8 @@
       "+test=mem_reset",
       "+test=both_resets",
       "+test=reset_sweep",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,15 +98,16 @@ end
 // Record a packet as it goes out on bf_.
 function automatic void apply_packet(logic [511:0] packet);
   case (packet[7:0])
+    // Packet bits 38:32 are taken as zero, so the base is a multiple of 128.
     OPCODE_GEOMETRY: begin
       if (ring.running) begin
         ring.pending_geometry = 1'b1;
-        ring.pending_base     = {packet[63:38], 6'd0};
+        ring.pending_base     = {packet[63:39], 7'd0};
         ring.pending_log2     = int'(packet[12:8]);
       end else begin
         previous_base      = ring.base;
         previous_log2      = ring.ring_log2;
-        ring.base          = {packet[63:38], 6'd0};
+        ring.base          = {packet[63:39], 7'd0};
         ring.ring_log2     = int'(packet[12:8]);
         ring.geometry_seen = 1'b1;
       end
@@ -146,10 +147,24 @@ function automatic void restart_latency_watch();
   bank_cycle_queue.delete();
 endfunction
 
+// PACKET BEHIND A TRIGGER
+// One configuration packet goes out a given number of stream slots after the slot that
+// the trigger takes, so that it meets the window unit in a chosen state.
+bit           follow_armed = 1'b0;
+int           follow_offset = 0;
+logic [511:0] follow_packet;
+longint       trigger_slot = -1;
+
 // INPUT STREAM
 task automatic input_step();
   emit_nothing();
   input_phase = (input_phase + 1) % 4;
+  if (follow_armed && trigger_slot >= 0 && core_cycle == trigger_slot + longint'(follow_offset)) begin
+    follow_armed = 1'b0;
+    emit_config(follow_packet);
+    apply_packet(follow_packet);
+    return;
+  end
   if (input_phase == 3) begin
     idle_slot();
     return;

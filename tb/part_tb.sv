@@ -216,6 +216,7 @@ module part_tb;
       in_data  <= trigger_data_waiting;
       trigger_waiting = 1'b0;
       accept_cycle    = core_cycle;
+      trigger_slot    = core_cycle;
       forward(trigger_data_waiting);
     end
   endtask
@@ -285,85 +286,6 @@ module part_tb;
       "errors": test_errors();
       default:  fail($sformatf("unknown test %s", name));
     endcase
-  endtask
-
-  // An error response flags its chunk, and a stalled channel drops a bank and restarts the ring.
-  task automatic test_errors();
-    longint delays [512];
-    longint error_row;
-    longint stall_row;
-    longint flagged_before;
-    cycle_limit = 150000;
-    power_up();
-    for (int b = 0; b < 512; b++) begin
-      delays[b] = 16;
-    end
-    load_delays(delays, 1000);
-    start_ring(test_base, 6, 32, 48'h9000);
-    wait_rows(8);
-
-    // error response on one chunk of beamlet 9
-    error_row = (longint'(newest_time >> 3) - 4) & ~longint'(1);
-    error_address = test_base + 32'((9 * 64 + (error_row % 64)) * 64);
-    error_enable  = 1'b1;
-    set_options(1'b1, -1, 0, longint'(1) << 46);
-    trigger(error_row * 8 + 16, 1'b0, 16'd1000);
-    wait_dumps(20000);
-    error_enable = 1'b0;
-    if (monitor[PARTITION].total_flagged != 16) begin
-      fail($sformatf("error response flagged %0d samples, expected the 16 of one chunk",
-                     monitor[PARTITION].total_flagged));
-    end
-
-    // stalled channel: a bank fills while the other cannot drain
-    stall_row = longint'(in_time >> 3);
-    memory_stall = 1'b1;
-    wait_rows(3);
-    memory_stall = 1'b0;
-    ring.first_row_known   = 1'b0;
-    ring.first_row         = stall_row;
-    ring.invalid_below_row = -1;
-    ring.deliver_from_row  = stall_row + 4;
-    wait_rows(5);
-    flagged_before = monitor[PARTITION].total_flagged;
-    set_options(1'b1, -1, 0, longint'(1) << 46);
-    trigger(stall_row * 8 + 16, 1'b0, 16'd1000);
-    wait_dumps(20000);
-    if (monitor[PARTITION].total_flagged == flagged_before) begin
-      fail("no sample flagged in a window across a dropped bank");
-    end
-
-    // the ring runs again
-    set_options(1'b0, -1, 0, -1);
-    trigger(-1, 1'b1, 16'd1000);
-    wait_dumps(20000);
-
-    // gaps on every channel during a dump: AR and W held back, R beats paused
-    send(window_packet(64));
-    wait_sent();
-    trigger(-1, 1'b1, 16'd1000);
-    wait_forwarded(4);
-    repeat (3000) begin
-      @(posedge mem_clk);
-      memory_stall <= ($urandom_range(0, 3) == 0);
-    end
-    @(posedge mem_clk);
-    memory_stall <= 1'b0;
-    wait_dumps(20000);
-
-    // a short stall after a bank ends fills the write FIFO without dropping the bank
-    wait_bank_start();
-    stall_row = longint'(in_time >> 3) - 1;
-    wait_cycles(20);
-    repeat (150) begin
-      @(posedge mem_clk);
-      memory_stall <= 1'b1;
-    end
-    @(posedge mem_clk);
-    memory_stall <= 1'b0;
-    wait_rows(9);
-    trigger(stall_row * 8 + 16, 1'b0, 16'd1000);
-    wait_dumps(20000);
   endtask
 
   // RESET WATCH

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 jobs=${JOBS:-3}
 period_ns=0.909

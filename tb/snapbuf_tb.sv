@@ -33,7 +33,7 @@
     .araddr(axi``P``_araddr), .arlen(axi``P``_arlen), .arsize(axi``P``_arsize), .arburst(axi``P``_arburst), \
     .arvalid(axi``P``_arvalid), .arready(axi``P``_arready), \
     .rdata(axi``P``_rdata), .rresp(axi``P``_rresp), .rlast(axi``P``_rlast), .rvalid(axi``P``_rvalid), .rready(axi``P``_rready), \
-    .stall(1'b0), .error_enable(1'b0), .error_address(32'd0), \
+    .stall(memory_stall), .error_enable(error_enable), .error_address(error_address), \
     .write_done(write_done[P]), .write_done_address(write_done_address[P]));
 
 `define MEMORY_PORTS(P) \
@@ -69,6 +69,9 @@ module snapbuf_tb;
   logic [71:0]  scan_out;
   logic [7:0]   write_done;
   logic [31:0]  write_done_address [8];
+  logic         memory_stall = 1'b0;      // every channel at once
+  logic         error_enable = 1'b0;
+  logic [31:0]  error_address = '0;
 
   `include "bench_common.svh"
 
@@ -160,7 +163,10 @@ module snapbuf_tb;
   endtask
 
   task automatic extra_test(string name);
-    fail($sformatf("unknown test %s", name));
+    case (name)
+      "errors": test_errors();
+      default:  fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // TRIGGERS
@@ -169,6 +175,9 @@ module snapbuf_tb;
       trig_valid <= 1'b0;
       accept_cycle = core_cycle;
       if (!dump_running) begin
+        // The handshake took the cycle before this edge, so with bf_ quiet the trigger
+        // takes the slot seven cycles after that one.
+        trigger_slot = core_cycle + 6;
         forward(trig_data);
       end else if (trigger_held) begin
         fail("trigger accepted while another one is held");

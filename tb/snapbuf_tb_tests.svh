@@ -305,12 +305,34 @@ task automatic test_config_race();
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(30000);
 
+  // A lone coefficient packet one to ten slots behind a trigger meets the window unit in
+  // each of its states. The dump keeps the old value, and the next dump checks the new one.
+  // The indices step down by three, so the parked writes land on scattered beamlets
+  // both before and after the scan has started.
+  send(window_packet(8));
+  wait_sent();
+  for (int slot = 1; slot <= 10; slot++) begin
+    foreach (values[j]) values[j] = coef_for_delay(longint'((slot * 7 + j * 5) % 50), 1000);
+    input_on = 1'b0;
+    wait_cycles(12);
+    follow_packet = coef_packet(63 - 3 * slot, values);
+    follow_offset = slot;
+    trigger_slot  = -1;
+    follow_armed  = 1'b1;
+    trigger(-1, 1'b1, 16'd1000);
+    while (follow_armed) @(posedge clk);
+    input_on = 1'b1;
+    wait_dumps(30000);
+  end
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
+
   // epoch during a dump restarts the ring under it
   send(window_packet(64));
   wait_sent();
   dump_ready_mode = 2;
   trigger(-1, 1'b1, 16'd1000);
-  wait_forwarded(7);
+  wait_forwarded(dumps_forwarded + 1);
   wait_cycles(400);
   epoch = {in_time[47:4] + 44'd100, 4'd0};
   send(epoch_packet(epoch));
@@ -479,6 +501,16 @@ task automatic test_mem_reset();
   wait_sent();
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(40000);
+
+  // Reset at a bank start, so that the ring restarts at the next boundary. A window just
+  // ahead of it then waits for the first bank of the new generation while the memory
+  // side still reports generation zero, several restarts behind.
+  wait_bank_start();
+  mem_reset_pulse();
+  wait_bank_start();
+  memory_recovered();
+  trigger(8 * 4 + 24, 1'b1, 16'd1000);
+  wait_dumps(40000);
 endtask
 
 // BOTH RESETS
@@ -585,6 +617,114 @@ task automatic test_deadline();
   if (banks_measured < 16) begin
     fail($sformatf("only %0d banks measured", banks_measured));
   end
+endtask
+
+// ERROR RESPONSES AND CHANNEL STALLS
+function automatic longint flagged_count();
+  longint total;
+  total = 0;
+  for (int p = FIRST_PARTITION; p <= LAST_PARTITION; p++) begin
+    total += monitor[p].total_flagged;
+  end
+  return total;
+endfunction
+
+// An error response flags its chunk, and a stalled channel drops a bank and restarts the ring.
+task automatic test_errors();
+  longint delays [512];
+  longint error_row;
+  longint stall_row;
+  longint flagged_before;
+  int     partitions;
+  cycle_limit = 150000;
+  partitions  = LAST_PARTITION - FIRST_PARTITION + 1;
+  power_up();
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 16;
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 32, 48'h9000);
+  wait_rows(8);
+
+  // error response on one chunk of beamlet 9
+  error_row = (longint'(newest_time >> 3) - 4) & ~longint'(1);
+  error_address = test_base + 32'((9 * 64 + (error_row % 64)) * 64);
+  error_enable  = 1'b1;
+  set_options(1'b1, -1, 0, longint'(1) << 46);
+  trigger(error_row * 8 + 16, 1'b0, 16'd1000);
+  wait_dumps(20000);
+  error_enable = 1'b0;
+  if (flagged_count() != 16 * partitions) begin
+    fail($sformatf("error response flagged %0d samples, expected the 16 of one chunk in each of %0d partitions",
+                   flagged_count(), partitions));
+  end
+
+  // stalled channel: a bank fills while the other cannot drain
+  stall_row = longint'(in_time >> 3);
+  memory_stall = 1'b1;
+  wait_rows(3);
+  memory_stall = 1'b0;
+  ring.first_row_known   = 1'b0;
+  ring.first_row         = stall_row;
+  ring.invalid_below_row = -1;
+  ring.deliver_from_row  = stall_row + 4;
+  wait_rows(5);
+  flagged_before = flagged_count();
+  set_options(1'b1, -1, 0, longint'(1) << 46);
+  trigger(stall_row * 8 + 16, 1'b0, 16'd1000);
+  wait_dumps(20000);
+  if (flagged_count() == flagged_before) begin
+    fail("no sample flagged in a window across a dropped bank");
+  end
+
+  // the ring runs again
+  set_options(1'b0, -1, 0, -1);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(20000);
+
+  // gaps on every channel during a dump: AR and W held back, R beats paused
+  send(window_packet(64));
+  wait_sent();
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(4);
+  repeat (3000) begin
+    @(posedge mem_clk);
+    memory_stall <= ($urandom_range(0, 3) == 0);
+  end
+  @(posedge mem_clk);
+  memory_stall <= 1'b0;
+  wait_dumps(20000);
+
+  // A short stall from the end of a bank fills the write FIFO before the first row has
+  // left it, so the drain waits on a full FIFO without dropping the bank.
+  wait_bank_start();
+  stall_row = longint'(in_time >> 3) - 1;
+  repeat (150) begin
+    @(posedge mem_clk);
+    memory_stall <= 1'b1;
+  end
+  @(posedge mem_clk);
+  memory_stall <= 1'b0;
+  wait_rows(9);
+  trigger(stall_row * 8 + 16, 1'b0, 16'd1000);
+  wait_dumps(20000);
+
+  // A stall longer than the wait bound holds back a chunk that is ready. That is no wait,
+  // so the next chunk row, not written until the input resumes, is still waited for.
+  wait_bank_start();
+  input_on = 1'b0;
+  wait_cycles(800);
+  set_options(1'b0, -1, 0, -1);
+  trigger(-7, 1'b1, 16'd1000);
+  wait_forwarded(dumps_forwarded + 1);
+  repeat (4400) begin
+    @(posedge mem_clk);
+    memory_stall <= 1'b1;
+  end
+  @(posedge mem_clk);
+  memory_stall <= 1'b0;
+  input_on = 1'b1;
+  wait_dumps(20000);
 endtask
 
 // SCENARIO FROM A FILE
