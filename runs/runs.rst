@@ -78,3 +78,13 @@ means the stage did not produce the figure.
      - \-
      - 5,243 cells
      - ``snapbuf_top_placed.rst``
+   * - derived top outline
+     - top
+     - detailed placement
+     - -9.1
+     - -17.0
+     - -1.5
+     - not run
+     - \-
+     - 5,472 cells
+     - ``snapbuf_top_outline.rst``

@@ -91,6 +91,8 @@ buffers, 4,246 of which buffer the ports. Taps, partitions and cells fill 82%
 of the core. The picture (``snapbuf_top_placed.png``) shows the south strip in
 blue, the lane stages in teal, the trigger stages in orange, the dump chain
 stages in green, the north merge in red and the bump feeds in purple.
+The picture has since been replaced by the placement on the outline derived
+from the larger partition (see "Top outline from the partition abstract").
 
 North strip crossing
 --------------------

@@ -2,6 +2,8 @@
 # The chip's bumps stand in a checkerboard, each rail on a 50 um pitch both
 # ways, with 16 um pads. Each bump feeds the nearest M9 strap of its rail, and
 # the part of that strap under the pad becomes a supply pin of the block.
+# The grid trims a strap after its last via, so near the north and south edges
+# a pad may cover only the end of its strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -29,7 +31,7 @@ foreach {net_name first_x first_y} [list VDD [expr {25 * $dbu}] [expr {25 * $dbu
       set distance [$die dx]
       foreach strap $straps {
         lassign $strap x0 x1 y0 y1
-        if {$y < $y0 || $y > $y1} continue
+        if {$y + $pad / 2 < $y0 || $y - $pad / 2 > $y1} continue
         set offset [expr {abs(($x0 + $x1) / 2 - $x)}]
         if {$offset < $distance} {
           set distance $offset
@@ -39,9 +41,9 @@ foreach {net_name first_x first_y} [list VDD [expr {25 * $dbu}] [expr {25 * $dbu
       if {$nearest eq ""} {
         utl::error FLW 931 "no M9 $net_name strap under the bump at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
       }
-      lassign $nearest x0 x1
+      lassign $nearest x0 x1 y0 y1
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $m9 $x0 [expr {max($y - $pad / 2, [$die yMin])}] $x1 [expr {min($y + $pad / 2, [$die yMax])}]
+      odb::dbBox_create $pin $m9 $x0 [expr {max($y - $pad / 2, $y0)}] $x1 [expr {min($y + $pad / 2, $y1)}]
       $pin setPlacementStatus FIRM
       incr count
     }

@@ -26,9 +26,8 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/snapbuf_part_slow.l
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/snapbuf_part_fast.lib
 
 # FLOORPLAN
-# Two columns of four partitions with a strip of about 20 um at each end.
-export DIE_AREA             = 0 0 254.016 508.032
-export CORE_AREA            = 1.08 1.08 252.936 506.952
+# The outline follows the partition abstract (outline.tcl sets DIE_AREA and CORE_AREA).
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/partitions.tcl
 export MACRO_ROWS_HALO_X    = 1.0
