@@ -12,14 +12,16 @@ Level        All modules            Control logic          Bench state
 top          25 of 30               15 of 20               before the stall and sweep tests
 top          26 of 30               16 of 20               with them, before ``errors`` ran at the top
 partition    28 of 30               15 of 20               before the stall and sweep tests
+top          27 of 30               18 of 20               final benches, CI run of 379cc82
+partition    29 of 30               16 of 20               final benches, CI run of 379cc82
 ===========  =====================  =====================  ===============================
 
 The tests added for the second top run were a sweep of coefficient packets 1
 to 10 slots after each trigger, a memory reset at the start of a bank, and
 channel stalls and error responses at the top (the ``errors`` run, which the
-top bench now runs too). The last bench edits were checked against single
-mutants in local simulation only. The CI run of the landing gives the figures
-of the final benches.
+top bench now runs too). A clean-clone run of ``.ci/run`` on commit 379cc82 gave
+the final figures, with the draw's other mutants proved equivalent (three at
+the top, one in the partition) and one set aside at the top.
 
 Survivors
 ---------
