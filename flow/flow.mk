@@ -1,6 +1,6 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 PART_WORK   ?= $(PROJECT_ROOT)/build/snapbuf_part
 PART_RESULTS = $(PART_WORK)/results/asap7/snapbuf_part/base
@@ -38,8 +38,14 @@ PART_FLOORPLAN_INPUTS = $(PART_WORK)/synth.hash $(PROJECT_ROOT)/flow/snapbuf_par
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl \
   $(PROJECT_ROOT)/flow/common/reserved_tracks.tcl
 PART_GPLACE_INPUTS = $(PART_WORK)/floorplan.hash $(PROJECT_ROOT)/flow/common/padding.tcl \
+  $(PROJECT_ROOT)/flow/snapbuf_part/post_global_place.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_PLACE_INPUTS = $(PART_WORK)/gplace.hash $(PROJECT_ROOT)/flow/snapbuf_part/place_repair.tcl
+PART_CTS_INPUTS = $(PART_WORK)/place.hash $(PROJECT_ROOT)/flow/snapbuf_part/clock_tree.mk \
+  $(PROJECT_ROOT)/flow/snapbuf_part/post_cts.tcl
+PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/routing.mk \
+  $(PROJECT_ROOT)/flow/common/padding.tcl
+PART_FINAL_INPUTS = $(PART_WORK)/route.hash
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
 # after each stage run every time.
@@ -55,7 +61,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-gplace part-place
+.PHONY: part-synth part-floorplan part-gplace part-place part-cts part-route part-final
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_INPUTS),$(PART_RESULTS)/1_synth.odb,\
@@ -87,6 +93,27 @@ part-place: part-gplace
 	grep -q FLW-0905 $(PART_LOGS)/3_5_place_dp.log
 	$(call part_check,place)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk part-check-floorplan
+
+# The tree step writes 4_cts.sdc, with the port delays referred to the built tree.
+part-cts: part-place
+	$(call part_stage,cts,$(PART_CTS_INPUTS),$(PART_RESULTS)/4_cts.odb,\
+	  $(PART_ORFS) do-cts && \
+	  cp $(PART_RESULTS)/4_cts.odb $(PART_WORK)/snapbuf_part.cts.odb)
+	$(call part_check,cts)
+
+# Global routing stops the stage on overflow, ahead of detailed routing.
+part-route: part-cts
+	$(call part_stage,route,$(PART_ROUTE_INPUTS),$(PART_RESULTS)/5_route.odb,\
+	  $(PART_ORFS) do-5_1_grt && \
+	  $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.routed.odb)
+	$(call part_check,route)
+
+part-final: part-route
+	$(call part_stage,final,$(PART_FINAL_INPUTS),$(PART_RESULTS)/6_final.gds,\
+	  $(PART_ORFS) do-finish && $(PART_ORFS) do-gds && \
+	  cp $(PART_RESULTS)/6_final.odb $(PART_WORK)/snapbuf_part.final.odb && \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_WORK)/snapbuf_part.final.gds)
 
 # The placed partition against the floorplan and scan targets. CHECK_DESIGN names another database,
 # CHECK_STAGE=gplace one that is globally placed, and CHECK_LOG the log's name.

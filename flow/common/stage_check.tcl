@@ -3,13 +3,18 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(CHECK_STAGE)
-set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb gplace 3_3_place_gp.odb place 3_place.odb} $stage]
+set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb gplace 3_3_place_gp.odb place 3_place.odb
+  cts 4_cts.odb route 5_route.odb} $stage]
 read_db $::env(RESULTS_DIR)/$design
 set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS AS WRITTEN
 # Read the committed SDC, not the flow's copy, so that a name which matches nothing still shows.
+# Once the tree is built, the SDC refers the port delays to the mean clock arrival.
+if {$stage in {cts route}} {
+  set ::clock_tree_built 1
+}
 puts "CHECK sdc begin"
 read_sdc $::env(SDC_FILE)
 puts "CHECK sdc end"
@@ -43,7 +48,7 @@ if {$stage ne "synth"} {
     }
     lappend placed [list [$inst getName] $box]
   }
-  if {$stage eq "place" && [catch {check_placement -verbose} message]} {
+  if {$stage in {place cts route} && [catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
   }
 }
@@ -70,12 +75,16 @@ if {$stage ne "synth"} {
 }
 
 # TIMING AT THE SLOW CORNER
-if {$stage in {gplace place}} {
+if {$stage in {gplace place cts}} {
   estimate_parasitics -placement
   report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -corner slow -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
   report_worst_slack -max -digits 1
   report_tns -digits 1
+  if {$stage eq "cts"} {
+    report_worst_slack -min -digits 1
+    report_clock_latency -digits 1
+  }
 }
 
 foreach failure $failures {

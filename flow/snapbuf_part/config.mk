@@ -60,7 +60,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # congestion estimate from 1.165 to 1.119, at 54% utilization. Global routing judges congestion.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(PART_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
@@ -76,3 +76,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 # RESERVED TRACKS
 # Partitions end on M6. The top reserves M7 as well.
 export RESERVED_TRACK_LAYERS = M6
+
+# CLOCK TREE AND ROUTING
+# These settings stand in files of their own, outside the inputs of synthesis, so that a change to
+# them reruns the flow from the clock tree on.
+include $(PART_FLOW)/clock_tree.mk
+include $(PART_FLOW)/routing.mk

@@ -1,0 +1,9 @@
+# CLOCK TREE
+# LVT clock buffers, as the partition's 200 ps share of the insertion delay assumes
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
+
+# The port delays follow the built tree, so the tree step's own repair is skipped and the hook after
+# it repairs against the constraints read again. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_SDC_FILE = $(PROJECT_ROOT)/constraints/snapbuf_part.sdc
