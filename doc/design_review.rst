@@ -303,12 +303,14 @@ Implementation findings
      - global route and congestion map in Top placement on views of the
        placed partition
    * - N4
-     - The six ``clk`` chains of a partition hold 1,005 or 1,006 flops, so
-       the longest shift takes 10.06 us at 100 MHz against 10 us.
+     - Stitched in the flow after global placement, the six ``clk`` chains
+       of a partition hold 1,018 or 1,019 flops and the two ``mem_clk``
+       chains 1,071, so the longest shift takes 10.71 us at 100 MHz against
+       10 us.
      - minor
      - open
-     - Fewer ``clk`` flops or a ninth chain.
-     - Scan chains and the project's own checks
+     - Fewer flops or more chains.
+     - Partition clock tree and global routing
    * - N5
      - A memory reset sets every full toggle of the return buffer to zero in
        the cycle that raises ``memory_restarted``. A slot whose full and free

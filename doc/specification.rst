@@ -64,9 +64,10 @@ Clocks and crossings
 are asynchronous. In the ``shift`` mode both run at 100 MHz with ``scan_en``
 high. Scan chains stay within one clock domain.
 
-- Each partition has six chains on ``clk`` of 1,005 or 1,006 flops and two on
-  ``mem_clk`` of about 960. The longest shift takes 10.06 us at 100 MHz (run
-  record Scan chains and the project's own checks).
+- Each partition has six chains on ``clk`` of 1,018 or 1,019 flops and two on
+  ``mem_clk`` of 1,071, stitched by location after global placement. The
+  longest shift takes 10.71 us at 100 MHz (run record Partition clock tree and
+  global routing).
 - The top's chains 64 to 69 are on ``clk``. The top has no ``mem_clk`` flops,
   so chains 70 and 71 are empty, ``scan_out[71:70]`` is held low and
   ``scan_in[71:70]`` is not used.

@@ -88,3 +88,13 @@ means the stage did not produce the figure.
      - \-
      - 5,472 cells
      - ``snapbuf_top_outline.rst``
+   * - clock tree and global route
+     - partition
+     - global route, overflowing
+     - -1.6
+     - -1.6
+     - -24.8
+     - 148 gcells
+     - \-
+     - 18,037 core
+     - ``snapbuf_part_global_route.rst``
