@@ -133,7 +133,7 @@ var
   r_queue       : array [0..QUEUE_DEPTH-1] of read_data_t;
   r_count       : 0..QUEUE_DEPTH;
 
--- HELPERS
+-- FUNCTIONS
 function next_gen(g : gen_t) : gen_t;
 begin
   return (g + 1) % GENERATIONS;

@@ -379,7 +379,7 @@ always @(posedge mem_clk) begin
   end
 end
 
-// STIMULUS HELPERS
+// STIMULUS TASKS
 task automatic wait_cycles(int cycles);
   repeat (cycles) @(posedge clk);
 endtask
