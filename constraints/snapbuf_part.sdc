@@ -30,12 +30,11 @@ set_clock_uncertainty -setup 35 [get_clocks mem_clk]
 set_clock_uncertainty -hold 10 [get_clocks {clk mem_clk}]
 
 # SCAN ENABLE
-if {$part_mode eq "func"} {
-  # Scan flops and clock gates take scan_en on SE, and it is low in functional mode.
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Scan shift holds scan_en high, so every scan flop takes SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
+# Scan flops and clock gates take scan_en on SE. Sign-off holds it low in functional mode and high in
+# shift. The layout flow leaves it free, so that repair buffers its 8,000 loads and hold repair covers
+# the shift paths too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$part_mode eq "shift"}] [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

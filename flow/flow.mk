@@ -42,7 +42,8 @@ PART_GPLACE_INPUTS = $(PART_WORK)/floorplan.hash $(PROJECT_ROOT)/flow/common/pad
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_PLACE_INPUTS = $(PART_WORK)/gplace.hash $(PROJECT_ROOT)/flow/snapbuf_part/place_repair.tcl
 PART_CTS_INPUTS = $(PART_WORK)/place.hash $(PROJECT_ROOT)/flow/snapbuf_part/clock_tree.mk \
-  $(PROJECT_ROOT)/flow/snapbuf_part/post_cts.tcl
+  $(PROJECT_ROOT)/flow/snapbuf_part/pre_cts.tcl $(PROJECT_ROOT)/flow/snapbuf_part/post_cts.tcl \
+  $(PROJECT_ROOT)/flow/common/padding.tcl $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/routing.mk \
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_FINAL_INPUTS = $(PART_WORK)/route.hash
@@ -137,14 +138,14 @@ part-image:
 	  $(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/common/layout_image.py
 
 # PARTITION VIEWS
-# LEF abstract and a Liberty model for each corner, from the placed partition until it is routed
+# LEF abstract and a Liberty model for each corner, from the routed partition
 PART_VIEWS_DIR = $(PART_WORK)/views
 .PHONY: part-abstract
-part-abstract: part-place
+part-abstract: part-final
 	mkdir -p $(PART_VIEWS_DIR)
 	for corner in slow typical fast; do \
 	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DESIGN=$(PART_WORK)/snapbuf_part.placed.odb VIEW_DIR=$(PART_VIEWS_DIR) \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=$(PART_WORK)/snapbuf_part.final.odb VIEW_DIR=$(PART_VIEWS_DIR) \
 	    > /dev/null && \
 	  test -s $(PART_VIEWS_DIR)/snapbuf_part_$$corner.lib || exit 1; \
 	done

@@ -23,8 +23,16 @@ if {$::env(MAX_ROUTING_LAYER) ne "M6"} {
 if {$::env(RESERVED_TRACK_LAYERS) ne "M6"} {
   fail "RESERVED_TRACK_LAYERS is $::env(RESERVED_TRACK_LAYERS), not M6"
 }
+# A hook applies the padding when it is padding.tcl or sources it.
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
-  if {![info exists ::env($hook)] || [file tail $::env($hook)] ne "padding.tcl"} {
+  if {![info exists ::env($hook)] || ![file exists $::env($hook)]} {
+    fail "$hook is not set"
+    continue
+  }
+  set hook_file [open $::env($hook)]
+  set hook_text [read $hook_file]
+  close $hook_file
+  if {[file tail $::env($hook)] ne "padding.tcl" && ![regexp -line {^source .*/padding\.tcl$} $hook_text]} {
     fail "$hook does not apply the placement padding"
   }
 }
@@ -270,8 +278,17 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN
-# Every flop is a scan flop, and every scan flop and clock gate takes scan_en on SE.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Every flop is a scan flop, and every scan flop and clock gate takes scan_en on SE, directly or
+# through the buffers that repair adds.
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
+  foreach iterm [[lindex $scan_enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -279,7 +296,7 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is a $master, not a scan flop"
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $scan_enable_nets} {
       fail "[$inst getName] does not take scan_en on SE"
     }
     if {[string match SDF* $master]} {

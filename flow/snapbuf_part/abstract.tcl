@@ -6,19 +6,56 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(VIEW_DESIGN)
+set block [ord::get_db_block]
 
-# PART_TIMING_VIEW leaves set_driving_cell out of the SDC.
+# TIMING VIEW
+# PART_TIMING_VIEW leaves set_driving_cell out of the SDC. The tree is built, so the clock pins'
+# arcs carry the partition's own insertion delay.
 set ::env(PART_TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[$block getWireCount] > 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top times the partition's clock pins from its own tree.
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
   $::env(VIEW_DIR)/snapbuf_part_$corner.lib
 
+# SUPPLY PINS
+# pdngen draws the M6 straps as special wires without pin shapes, so the abstract would carry empty
+# VDD and VSS pins. Each M6 strap becomes a pin shape of its net, in this session only.
 if {$corner eq "slow"} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+    }
+    set shapes 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $m6} continue
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m6 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr shapes
+      }
+    }
+    if {$shapes == 0} {
+      error "abstract.tcl: no M6 strap on $name"
+    }
+    utl::info FLW 970 "$name: $shapes M6 pin shapes."
+  }
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/snapbuf_part.lef
 }

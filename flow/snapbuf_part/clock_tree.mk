@@ -1,6 +1,7 @@
 # CLOCK TREE
 # LVT clock buffers, as the partition's 200 ps share of the insertion delay assumes
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 
 # The port delays follow the built tree, so the tree step's own repair is skipped and the hook after

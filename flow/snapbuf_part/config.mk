@@ -64,7 +64,6 @@ export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(PART_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
-export PRE_CTS_TCL     = $(COMMON_FLOW)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10

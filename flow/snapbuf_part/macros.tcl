@@ -25,6 +25,9 @@ proc place {name x y orientation} {
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set margin 1.08
 set channel 8.64
+# The two-clock macros' inputs need about 50 ps of hold at every corner, so hold repair puts four or
+# five buffers on each. At 8.64 um their channel overflowed in global routing with 1,156 of them.
+set buffer_channel 17.28
 set bottom 6.48
 set fifo_width 8.36
 set staging_width 16.72
@@ -33,7 +36,7 @@ set staging_width 16.72
 lassign [macros_of fakeregfile_64x64 2] fifo_low fifo_high
 lassign [macros_of fakeregfile_128x64 2] return_low return_high
 set west_x $margin
-set east_x [expr {$margin + $fifo_width + $channel}]
+set east_x [expr {$margin + $fifo_width + $buffer_channel}]
 place $fifo_low $west_x $bottom MY
 place $fifo_high $east_x $bottom R0
 
@@ -68,6 +71,14 @@ set coefficient_width [expr {[[[[ord::get_db_block] findInst $coefficient] getMa
 set coefficient_x [expr {floor(([$die xMax] / double($micron) - $margin - $coefficient_width) / 0.054) * 0.054}]
 set coefficient_y [expr {round(0.7 * [$die yMax] / double($micron) / 2.16) * 2.16}]
 place $coefficient $coefficient_x $coefficient_y R0
+
+# Soft blockage over the two-clock macros' channel, which keeps it for the hold buffers of their
+# pins. Global placement leaves it empty, and repair and legalization may still use it.
+set return_height [expr {[[[[ord::get_db_block] findInst $return_low] getMaster] getHeight] / double($micron)}]
+set blockage [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round(($west_x + $fifo_width + 1.08) * $micron)}] [expr {round($bottom * $micron)}] \
+  [expr {round(($east_x - 1.08) * $micron)}] [expr {round(($return_y + $return_height) * $micron)}]]
+$blockage setSoft
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -23,7 +23,13 @@ set die [[ord::get_db_block] getDieArea]
 set height [expr {[$die dy] / 1000.0}]
 set middle [expr {$height / 2}]
 
-set_io_pin_constraint -pin_names [port_names {axi_*}] -region left:*
+# The write FIFO and the return buffer stand against the west edge up to about 73 um (macros.tcl),
+# and pins beside them left only 1.08 um of routing. The memory channel takes the edge above them.
+proc master_height {name} {
+  expr {[[[ord::get_db] findMaster $name] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set macro_top [expr {ceil((6.48 + [master_height fakeregfile_64x64] + 4.32) / 2.16) * 2.16 + [master_height fakeregfile_128x64]}]
+set_io_pin_constraint -pin_names [port_names {axi_*}] -region left:[expr {$macro_top + 2.16}]-[expr {$height - 2}]
 set_io_pin_constraint -pin_names [port_names {in_*}] -region bottom:*
 set_io_pin_constraint -pin_names [port_names {dump_*}] -region top:*
 

@@ -1,94 +1,108 @@
 # MACRO CLOCK PINS
-# The tree builder gives the macros a tree of their own, clocked well before the flops. Each macro
-# clock pin moves to the leaf net of the nearest flop that its clock reaches through buffers alone,
-# so that no clock gate stops it, and the buffers left without loads go.
+# pre_cts.tcl took the macro clock pins off before the tree. Each goes back on the register tree of
+# its clock, near the nearest flop that its clock reaches through buffers alone, so that no clock
+# gate stops it. A macro clock pin put straight on a net of the tree loaded its branch and delayed
+# the flops behind it by up to 150 ps, so each macro gets a clock buffer of its own, fed from the net
+# one level above that flop's leaf net. The macro is then clocked about as early as the flops.
 set block [ord::get_db_block]
-set tree_nets {}
-set tree_buffers {}
-foreach port {clk mem_clk} {
-  set pending [list [[$block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    dict lappend tree_nets $port $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      # The tree builder's dummy loads drive nothing.
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      lappend pending $output
-      lappend tree_buffers [$inst getName]
-    }
-  }
-}
+set levels_early 1
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set moved 0
-dict for {port nets} $tree_nets {
-  set macro_pins {}
-  set flop_pins {}
-  foreach net $nets {
+proc clock_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# Flops on each clock's buffer-only nets
+set flop_pins {}
+foreach port {clk mem_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        lappend macro_pins $iterm
-      } elseif {[string match SDF* [$master getName]]} {
-        lappend flop_pins $iterm
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict lappend flop_pins $port $iterm
+      } elseif {[clock_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       }
     }
-  }
-  foreach iterm $macro_pins {
-    lassign [box_center [$iterm getBBox]] pin_x pin_y
-    set best NULL
-    set best_distance 1e18
-    foreach flop_pin $flop_pins {
-      lassign [box_center [[$flop_pin getInst] getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best [$flop_pin getNet]
-        set best_distance $distance
-      }
-    }
-    if {$best eq "NULL"} {
-      error "post_cts.tcl: no flop on an ungated branch of $port for [[$iterm getInst] getName]"
-    }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    utl::info FLW 962 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-      [format %.1f [expr {$best_distance / 1000.0}]] um from its flop."
   }
 }
 
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach name $tree_buffers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    if {[llength [$output getBTerms]] || [llength [$output getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-    set found 1
+set record_file [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
+set records [split [string trim [read $record_file]] \n]
+close $record_file
+set buffers 0
+foreach record $records {
+  lassign $record inst_name pin_name port
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [box_center [$iterm getBBox]] pin_x pin_y
+  set best NULL
+  set best_distance 1e18
+  foreach flop_pin [dict get $flop_pins $port] {
+    lassign [box_center [[$flop_pin getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best [$flop_pin getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "post_cts.tcl: no flop on an ungated branch of $port for $inst_name"
+  }
+  set net $best
+  for {set level 0} {$level < $levels_early} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  incr buffers
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$buffers]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block macro_clock_$buffers]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  utl::info FLW 962 "$inst_name/$pin_name on its own buffer from [$net getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from its flop."
+}
+utl::info FLW 963 "[llength $records] macro clock pins back on the register tree."
+
+# NON-DEFAULT RULES
+# The tree builder gave the root nets of its 140 trees rules of their own. Where three of them met,
+# global routing counted a usage of 204 tracks against a capacity of about 20, so the rules come off.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
   }
 }
-utl::info FLW 963 "$moved macro clock pins moved to the register tree, $removed clock buffers left without loads removed."
+utl::info FLW 967 "Non-default rule taken off $ruled clock nets."
 
 # TIMING AGAINST THE BUILT TREE
 set ::clock_tree_built 1
 source $::env(PART_SDC_FILE)
+# The flow leaves scan_en free, and after the tree its paths to the early clock gates missed setup by
+# 116 ps at the functional period. scan_en changes only under the 100 MHz shift clock, and sign-off
+# times it in shift mode, so the flow bounds it by the shift period.
+set_max_delay 10000 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

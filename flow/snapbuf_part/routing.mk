@@ -1,3 +1,4 @@
 # GLOBAL ROUTING
-# Clock nets above the leaf level take M5 and M6, the partition's trunk layers.
+# Clock nets take M5 and M6, the partition's trunk layers. global_route takes one range for every
+# clock net, so the leaf nets follow it too.
 export MIN_CLK_ROUTING_LAYER = M5
