@@ -1,11 +1,16 @@
 Scan chains and the project's own checks
 ========================================
 
-We added four scripts of our own: the scan stitching for the layout flow, a
-shift simulation of the stitched netlist, a four-state simulation of the top
-RTL and the rule report. Each was run on the partition as it stood after
-placement (7,951 scan flops, 143 clock gates, 39,268 instances), on a copy
-outside the flow's own build folder, and each was seen to fail on a bad input.
+Our own scripts cover what the signoff command does not measure: the scan
+stitching for the layout flow, a shift simulation of the stitched netlist, a
+four-state simulation of the top, the rule report, flat timing with the clock
+targets, the design targets, the two fixed latencies and the IR drop split.
+``make signoff`` runs them all after the two signoff runs. The first four were
+run on the partition as it stood after placement (7,951 scan flops, 143 clock
+gates, 39,268 instances), and the later ones on copies of the placed and clock
+tree databases of both levels, all outside the flow's own build folders. Each
+script prints a one-line verdict, exits with 1 when a target is missed or when
+it cannot run, and was seen to fail on a bad input.
 
 Scan stitching
 --------------
@@ -81,7 +86,7 @@ cycles. From the last reset cycle on, the testbench reports every control
 output of the top, and every control port of each partition instance, that is
 unknown or floating.
 
-The design as it stands fails::
+The first run failed::
 
   unknown: dump_src at 7264 ps
   unknown: axi0_wlast at 10000 ps
@@ -94,57 +99,286 @@ reset and is known only once the first beat has passed. ``axi_wlast`` is the
 top bit of the write engine's data buffer word and stays unknown until the
 first write. Both need a reset or a gate by their valid in the RTL. With the
 reset of the merge's read pointer removed from a copy of the RTL, the check
-adds ``dump_valid``, ``dump_hdr`` and ``dump_last`` (20 ports).
+adds ``dump_valid``, ``dump_hdr`` and ``dump_last`` (20 ports). The RTL now
+passes (``FOUR STATE PASS no control port unknown after reset``).
 
 Rule report
 -----------
 
-``scripts/rule_report.tcl`` reads the database named by ``RULE_DESIGN`` and
-exits with 1 on any violation. The level follows the block's name, with M6
-reserved and trunks on M5 and M6 in the partition, M6 and M7 for both in the
-top.
+``scripts/rule_report.tcl`` reads the database named by ``RULE_DESIGN`` at the
+level named by ``RULE_LEVEL`` and exits with 1 on any violation. A database of
+the other level, a missing file or a layer without tracks stops it with
+``RULE FAIL cannot run``.
+
+==========  ================  ===============  ================
+Level       ``RULE_LEVEL``    Reserved layers  Trunk layers
+==========  ================  ===============  ================
+partition   ``part``          M6               M5, M6
+top         ``top``           M6, M7           M6, M7
+==========  ================  ===============  ================
 
 - Padding. Every scan flop, clock gate and cell with four or more signal
   inputs needs a gap of one site (0.054 um) to the next cell in each row that
   it covers. Filler and decap cells are left out. Tap cells and macros count.
 - Reserved tracks. Every wire segment and via metal of a signal net, and every
   supply strap and via, on a reserved layer fails where it overlaps tracks 0,
-  4, 8 and so on of the die's grid, one wire width wide.
-- Clock trunks. The clock network runs from ``clk`` and ``mem_clk`` through
-  buffers, inverters and clock gates. A trunk net has a buffer or clock gate
-  that drives something among its loads, so leaf nets to flops and macros and
-  the tree builder's dummy loads are left out. Vias are left out, and so is
-  wire below the trunk layers that lies within 1 um of one of the net's pins,
-  which is counted as pin access. All other trunk wire must be on the trunk
-  layers.
+  4, 8 and so on of the die's grid, one wire width wide. The report counts the
+  offending shapes by supply or signal, wire or via, and layer.
+- Clock trunks. We follow the clock network from ``clk`` and ``mem_clk``
+  through buffers, inverters and clock gates. A net of that network is a trunk
+  when one of its loads is a buffer, inverter or clock gate that drives a
+  further net, or, at the top, a partition's clock pin. Leaf nets, which reach
+  only flops and macro clock pins, are left out, and so are the tree builder's
+  dummy loads. On a trunk net every wire segment counts. Vias are left out, and
+  so is wire below the trunk layers that lies within 1 um of one of the net's
+  pins, which we count as pin access and report as a total.
 - A database with any signal net of two or more pins and no wire is not
   routed, and the second and third parts then fail.
 
-On the placed partition::
+==========================  =========  ===========================  ============================
+Database                    Padding    Reserved tracks              Clock trunks
+==========================  =========  ===========================  ============================
+partition, placed           0          not routed, no M6 strap yet  2 trunk nets, not routed
+partition, clock tree       0          not routed, no M6 strap yet  412 trunk nets, 822 leaf nets
+top, placed                 0          not routed, 11,035 supply    2 trunk nets (``clk`` and
+                                       shapes on reserved tracks    ``mem_clk`` to the partitions)
+==========================  =========  ===========================  ============================
 
-  RULE padding: 12197 padded cells checked, site 0.054 um
-  RULE padding: 0 violations
-  RULE reserved tracks: not routed (37635 of 37635 signal nets have no wire), 0 supply shapes on reserved tracks so far
-  RULE clock trunks on M5, M6: 2 trunk nets, 143 leaf nets left out
-  RULE clock trunks: not routed (2 of 2 trunk nets have no wire)
-  RULE FAIL reserved_tracks, clock_trunks
+The placed top already shows supply metal on its reserved tracks::
 
-One flop moved against its right neighbour gives two padding violations, one
-on each cell. The grid of this database ends on M5, so no supply shape lies on
-M6 yet.
+  RULE reserved tracks: 8602 supply via M7 shapes on reserved tracks
+  RULE reserved tracks: 811 supply wire M6 shapes on reserved tracks
+  RULE reserved tracks: 1622 supply via M6 shapes on reserved tracks
+
+The M6 and M7 metal of the top's supply vias and its M6 straps cross the
+reserved phase, so the top's grid must keep them off those tracks, as the
+partition's grid does. ``tests/rule_report/run.sh`` checks that the placed
+partition fails as not routed, that it fails as ``cannot run`` when judged as
+the top, and that one scan flop moved against its right neighbour gives a
+padding violation (0, then 1).
+
+Flat timing and clock targets
+-----------------------------
+
+``scripts/flat_timing.sh TOP PART`` times the whole chip in ``sta`` from the
+two levels' signoff folders. Each session reads the kit's Liberty of one corner
+for every Vt and the macros' views, the partition's ``layout/final.v`` and the
+top's, and links ``snapbuf``, so the partitions are timed from their own cells.
+It reads the top's ``parasitics/CORNER.spef`` and the partition's once for each
+of ``u_part0`` to ``u_part7`` with ``-path``. Every driver that has a load must
+be annotated. Only the tree builder's dummy loads and unused ports may be left
+without parasitics. It then reads ``constraints/snapbuf.sdc`` in the session's
+mode, with the tree taken as built, and adds the partition's own crossing
+bounds between ``clk`` and ``mem_clk`` and the 10% derate of the memories,
+since the top's SDC sees the partition only as a view. There is one session
+for each of ``func`` and ``shift`` at SS and at FF, two at a time. Each
+reports setup and hold WNS, TNS and the count of violating endpoints, and any
+negative slack fails. Port budgets refer to the register nearest the mean
+clock arrival of both levels together, not of the top alone as in signoff's
+run of the top.
+
+``scripts/clock_targets.tcl`` is sourced by the ``func`` session at SS, so it
+shares its parasitics and propagated clocks. Its sinks are the clock pins of
+every flop and every memory macro in the top and the eight partitions, clock
+gates left out. For each domain it takes the late arrival of the rising edge
+at each sink, derates included. Insertion delay is the latest arrival (at
+most 600 ps) and skew is the latest less the earliest (at most 100 ps). It
+prints each level's range and its own verdict, which ``flat_timing.sh``
+repeats.
+
+No routed database exists, so we ran it on the partition's netlist after the
+clock tree and the top's netlist after placement, once without parasitics
+(``--dry-run``) and once with SPEF written by ``estimate_parasitics
+-placement`` in the folder layout of a signoff run. The top has no clock tree
+yet, so its clock nets are unbuffered and the figures only show that the
+scripts read, link, annotate and fail.
+
+======================  ======================  ======================
+Figure                  No parasitics           Placement estimate
+======================  ======================  ======================
+func SS setup WNS       -3,119.8 ps             -24,354.6 ps
+func FF hold WNS        -1,199.0 ps             -23,602.3 ps
+shift SS setup WNS      -3,154.4 ps             -19,769.5 ps
+shift FF hold WNS       -634.5 ps               -22,412.1 ps
+drivers without SPEF    not applicable          0 loaded, 5,184 unloaded
+``clk`` insertion       5,367.9 ps              39,737.4 ps
+``clk`` skew            2,323.7 ps              36,765.6 ps
+``mem_clk`` insertion   317.8 ps                3,320.8 ps
+``mem_clk`` skew        104.5 ps                1,435.0 ps
+one session             105 to 195 s            237 to 414 s
+======================  ======================  ======================
+
+A signoff folder without ``parasitics`` stops every session before it reads
+anything, and the clock targets are then missing too
+(``tests/cases/flat_timing/run.sh`` repeats this, and an empty folder)::
+
+  FLAT FAIL func SS cannot run: missing .../snapbuf/parasitics/SS.spef
+  CLOCK TARGETS FAIL not measured
+  FLAT TIMING FAIL, logs in .../flat_nospef
+
+Without parasitics the partitions' own trees spread ``clk`` over 114.7 ps
+(3,819.7 to 3,934.4 ps behind the top's unbuffered net) and ``mem_clk`` over
+104.5 ps. The 5,184 unloaded drivers are the 647 dummy loads of each
+partition's tree and the eight unused top scan inputs.
+
+Design targets
+--------------
+
+``scripts/design_targets.tcl`` runs in OpenROAD on one database, with
+``TARGET_LEVEL`` (``part`` or ``top``) and ``TARGET_STAGE`` (``floorplan`` or
+``final``).
+
+- SLVT share. Logic cells whose master ends in ``_ASAP7_75t_SL``, over all
+  logic cells of the level, at most 32%. Filler, decap, tap and end cells are
+  not counted, and tie cells are. The top does not count the cells inside the
+  partitions, so each level is held to the limit alone, which also holds the
+  chip. It is judged at ``final`` and printed at ``floorplan``.
+- Utilization. Standard cells (taps included) and macros over the core of the
+  partition's floorplan database, 54% within one point. It is judged at
+  ``floorplan`` and printed later.
+- Channels. At the top, the gap from each placed partition to its nearest
+  facing neighbour to the east and to the north, at most 12 um. Two columns
+  of four give ten channels, and another count fails.
+
+==========================  ====================================  ==========
+Database                    Figures                               Verdict
+==========================  ====================================  ==========
+partition floorplan         utilization 54.7% (5,933 um2 cells,   pass
+                            3,927 um2 macros, 18,037 um2 core),
+                            SLVT 7.9% of 38,416 cells
+partition after the tree    SLVT 4.1% of 49,634 cells,            pass
+                            utilization 60.5%
+top placed                  SLVT 5.3% of 32,537 cells, channels   pass
+                            11.880 um between the columns and
+                            11.808 um within them
+top, ``u_part7`` moved      channel ``u_part6`` to ``u_part7``    fail
+20 um east                  31.880 um
+partition judged as top     cannot run                            fail
+==========================  ====================================  ==========
+
+``tests/cases/design_targets/run.sh TOP_ODB PART_FLOORPLAN_ODB`` runs the
+last four rows.
+
+Latency targets
+---------------
+
+``scripts/latency_targets.sh LATENCY_LOG BENCH_LOG_DIR`` reads the two fixed
+latencies from the benches. The port to staging figure is the line
+``FIGURE port_to_staging_cycles`` of ``tests/latency/run.sh`` (at most 9 core
+cycles). The full bank to memory figure is the worst of the closing line of
+every top bench run (``run NAME: ... banks measured, worst bank to memory N``,
+at most 683 core cycles), and the workload and deadline runs must be among
+them. A missing log, a missing or unreadable line, or no measured bank fails.
+
+On the latency bench and a top bench run it gave::
+
+  port to staging: 8 core cycles (at most 9)
+  full bank to memory: deadline 556 core cycles over 57 banks
+  full bank to memory: workload 558 core cycles over 117 banks
+  LATENCY TARGETS PASS port to staging 8, bank to memory 558 core cycles
+
+``tests/cases/latency_targets/run.sh`` holds six bad inputs, each of which
+fails: a port figure of 10, no port figure, a deadline run at 702 cycles, no
+deadline run, a deadline log without its closing line, and no bench logs.
+
+IR drop split
+-------------
+
+``scripts/ir_split.py PART_REPORT TOP_REPORT`` reads the ``ir`` check of each
+level's ``report.json``. Its items ``drop/VDD`` and ``drop/VSS`` give each
+rail's drop as a share of the supply, and the check's figure
+``ir_drop_pct`` must equal the worst of them. The partition may take 1.0%,
+the top 1.5% and both together 2.5% of each rail. A report of the wrong level,
+an ``ir`` check that did not run, a rail without a figure or rails that differ
+between the levels fail.
+
+No signoff run has reached ``ir`` yet. ``tests/cases/ir_split/run.sh`` feeds
+it reports written in the same form: the good pair passes (1.880% together on
+the worse rail), and a partition at 1.04%, a top at 1.55%, a report without
+``ir``, a rail without a figure and two swapped reports fail.
+
+Sign-off and hand-off targets
+-----------------------------
+
+``flow/signoff.mk`` adds ``make signoff`` and ``make handoff``.
+``make signoff`` empties ``build/own_checks`` and runs every step below even
+when an earlier one fails. Each step writes ``NAME.log`` and ``NAME.result``
+there, and the verdict at the end lists every step with its own verdict line
+and fails if any failed.
+
+- Builds: ``part-final``, ``part-views`` and ``top-final``.
+- ``signoff run`` of the partition, then of the top. Only ``SIGNOFF PASS``
+  passes, so an open level fails the step.
+- Flat timing, the clock targets from its SS session, the design targets on
+  the partition's floorplan and final databases and the top's final one, the
+  latency bench and the latency targets on the top's signoff bench logs, the
+  IR split, the rule report at both levels, the scan shift simulation of the
+  partition's and the whole chip's final netlists, and the four-state bench on
+  both final netlists.
+
+``make handoff`` copies into ``build/handoff/snapbuf_part`` and
+``build/handoff/snapbuf`` each level's GDS, LEF, Liberty at slow, typical and
+fast, netlist and SPEF at SS, TT and FF from its signoff folder, and SDC. The
+top's LEF and Liberty come from ``scripts/top_views.tcl``, one OpenROAD
+session a corner, on signoff's SPEF of that corner and a copy of the top's SDC
+without ``set_driving_cell``.
+
+We ran ``make handoff`` with its folders pointed at copies of the partition's
+clock tree netlist and views, the placed top, and the placement estimate as
+every corner's SPEF. It filled both folders, and ``scripts/top_views.tcl``
+wrote ``snapbuf.lef`` (254.016 um by 508.032 um, 4,266 pins) and the three
+Liberty views of the top, in 1 min 51 s for the whole target.
+
+The scan shift simulation of the partition's netlist after the clock tree
+gives ``SCAN PASS 8 chains``, with chains of 1,018 and 1,019 flops on ``clk``
+(10.19 us) and 1,071 on ``mem_clk`` (10.71 us).
+
+The four-state bench on the final netlists is built from both netlists, each
+Vt read as its RVT twin, with ``scripts/four_state_sim.sh`` unchanged. On the
+partition's netlist after the clock tree and the top's after placement it
+fails, while the same bench on the RTL passes::
+
+  unknown: dut.u_part0.dump_hdr at 542984 ps
+  unknown: dut.u_part0.dump_valid at 542984 ps
+  unknown: dut.u_part0.dump_last at 543892 ps
+  FOUR STATE FAIL 36 control ports unknown after reset
+
+``dump_valid``, ``dump_hdr`` and ``dump_last`` of all eight partitions, their
+``dump_ready`` and the top's dump outputs become unknown in the second half of
+the run. We traced ``u_part0`` from 500 ns on and found two sources.
+
+- ``dump_valid`` follows ``entry_valid[0]`` of the output stage, which
+  follows ``operation_valid`` and ``lane_full_now[0]`` of the realigner. That
+  one compares ``position[0]``, a register without reset that is unknown from
+  before 500 ns. The bench sends no coefficient packet, so the coefficient
+  macro returns unknowns, which is one likely origin of the start positions.
+  We did not trace it further.
+- From 520.6 ns ``wait_cycles`` of the read engine counts unknown. Its
+  ``bank_event`` compares ``complete_row[0]`` with ``last_complete_parity``,
+  its copy one ``mem_clk`` later. ``complete_row`` is written in the AXI write
+  engine only when a bank completes, has no reset, and no bank completes in
+  this run. In silicon the two bits agree one cycle after reset.
+
+In both, the RTL takes an unknown condition as false and goes on, while the
+gates keep it unknown. The netlist check passes only once these registers get
+a reset or a qualifier, or the bench writes the coefficients before its
+trigger.
 
 What is not checked yet
 -----------------------
 
-- No routed database of this design exists, so the reserved tracks and the
-  trunk layers have not been judged on it. Both parts ran only on a small
-  block of the flow's own examples, routed outside this project. Routed with
-  stock settings it gave 33 padding violations, 12 supply shapes on reserved
-  M6 tracks and 6.5 um of trunk wire on M4. With our padding, reserved tracks
-  and clock layers it gave no padding or trunk violation (14.6 um on M5 and
-  M6, 1.6 um of pin access), and its signal wire kept off the reserved tracks
-  while the stock straps still lay on them.
-- The shift simulation has run on the placed netlist only, not on one after
-  the clock tree and hold repair.
-- The chain length of 1,006 flops is over the target of 1,000.
-- The four-state simulation fails on ``dump_src`` and ``axi_wlast``.
+- No routed database of either level exists, so neither make target has run
+  in full. The partition's views are built by ``part-abstract``, so the step
+  ``part-views`` fails until a target of that name exists.
+- Flat timing, the clock targets and the rule report's routing parts ran only
+  on placed or clock tree databases. Their figures above are not results of
+  the design.
+- The IR split ran only on written reports.
+- The top's scan chains are not stitched yet, and ``scan_shift_sim.sh``
+  refuses a chain that is not in the chain order. The top's chains 70 and 71
+  are empty by design, so the whole chip's shift simulation fails until the
+  script accepts empty chains.
+- The four-state bench passes on the RTL and fails on the netlists (see
+  above).
+- The longest chain now has 1,071 flops, and its shift takes 10.71 us against
+  the target of about 10 us.

@@ -1,15 +1,29 @@
+# LEVEL
+# The partition routes up to M6 and the top up to M7, so each level reserves its own part of the
+# M6 and M7 tracks and keeps its trunks on its own pair of layers.
+set levels {
+  part {name snapbuf_part reserved {M6} trunk {M5 M6}}
+  top  {name snapbuf      reserved {M6 M7} trunk {M6 M7}}
+}
+if {![info exists ::env(RULE_LEVEL)] || ![dict exists $levels $::env(RULE_LEVEL)]} {
+  puts "RULE FAIL cannot run: RULE_LEVEL must be part or top"
+  exit 1
+}
+set level [dict get $levels $::env(RULE_LEVEL)]
+set reserved_layers [dict get $level reserved]
+set trunk_layers [dict get $level trunk]
+if {![info exists ::env(RULE_DESIGN)] || ![file readable $::env(RULE_DESIGN)]} {
+  puts "RULE FAIL cannot run: RULE_DESIGN names no readable database"
+  exit 1
+}
 read_db $::env(RULE_DESIGN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set listed 20
 set failures {}
-
-if {[$block getName] eq "snapbuf"} {
-  set reserved_layers {M6 M7}
-  set trunk_layers {M6 M7}
-} else {
-  set reserved_layers {M6}
-  set trunk_layers {M5 M6}
+if {[$block getName] ne [dict get $level name]} {
+  puts "RULE FAIL cannot run: the database holds [$block getName], not the $::env(RULE_LEVEL) level [dict get $level name]"
+  exit 1
 }
 
 proc microns {value} {
@@ -40,7 +54,7 @@ proc via_boxes {via placed} {
   return $boxes
 }
 
-puts "RULE design [$block getName] from $::env(RULE_DESIGN)"
+puts "RULE design [$block getName] from $::env(RULE_DESIGN), reserved [join $reserved_layers {, }], trunks on [join $trunk_layers {, }]"
 
 # PADDING
 # Scan flops, clock gates and cells with four or more signal inputs, as in the flow's padding, need
@@ -173,7 +187,8 @@ foreach layer_name $reserved_layers {
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   if {$grid eq "NULL"} {
-    error "rule_report.tcl: $layer_name has no tracks"
+    puts "RULE FAIL cannot run: $layer_name has no tracks"
+    exit 1
   }
   if {[$layer getDirection] eq "HORIZONTAL"} {
     set coordinates [$grid getGridY]
@@ -248,6 +263,13 @@ foreach net [$block getNets] {
 }
 
 puts "RULE reserved tracks on [join $reserved_layers {, }]: $track_shapes shapes checked"
+set track_kinds {}
+foreach violation $track_violations {
+  dict incr track_kinds [join [lrange $violation 1 3]]
+}
+dict for {kind count} $track_kinds {
+  puts "RULE reserved tracks: $count $kind shapes on reserved tracks"
+}
 if {!$routed} {
   puts "RULE reserved tracks: not routed ($unrouted of $signal_nets signal nets have no wire), [llength $track_violations] supply shapes on reserved tracks so far"
   lappend failures reserved_tracks
@@ -263,8 +285,8 @@ foreach violation [lrange $track_violations 0 [expr {$listed - 1}]] {
 
 # CLOCK TRUNKS
 # The clock network runs from the clock ports through buffers, inverters and clock gates. A trunk
-# net is one of its nets with a buffer or clock gate among its loads, so the leaf nets that reach
-# only flops and macros are left out. Vias are left out, and so is wire below the trunk layers
+# net is one of its nets with a buffer or clock gate among its loads, or at the top a partition's
+# clock pin, so the leaf nets that reach only flops and macros are left out. Vias are left out, and so is wire below the trunk layers
 # within the pin access distance of one of the net's pins, which the way down to a pin needs.
 set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set clock_ports {clk mem_clk}
@@ -276,7 +298,8 @@ set pending {}
 foreach port_name $clock_ports {
   set port [$block findBTerm $port_name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "rule_report.tcl: no clock port $port_name"
+    puts "RULE FAIL cannot run: no clock port $port_name"
+    exit 1
   }
   lappend pending [$port getNet]
 }
@@ -298,6 +321,10 @@ while {[llength $pending] > 0} {
       set output [$inst findITerm GCLK]
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
       set output [$inst findITerm Y]
+    }
+    # A partition's clock pin at the top is the end of the top's trunk, not a leaf.
+    if {[[$inst getMaster] getName] eq "snapbuf_part"} {
+      set trunk 1
     }
     # The tree builder's dummy loads drive nothing and leave the net a leaf.
     if {$output ne "NULL" && [$output getNet] ne "NULL" &&
