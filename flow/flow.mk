@@ -45,6 +45,7 @@ PART_CTS_INPUTS = $(PART_WORK)/place.hash $(PROJECT_ROOT)/flow/snapbuf_part/cloc
   $(PROJECT_ROOT)/flow/snapbuf_part/pre_cts.tcl $(PROJECT_ROOT)/flow/snapbuf_part/post_cts.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/routing.mk \
+  $(PROJECT_ROOT)/flow/common/supply_connect.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_FINAL_INPUTS = $(PART_WORK)/route.hash
 

@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-if {[$block getWireCount] > 0} {
+if {[$block designIsRouted 0]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
@@ -29,33 +29,6 @@ report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
   $::env(VIEW_DIR)/snapbuf_part_$corner.lib
 
-# SUPPLY PINS
-# pdngen draws the M6 straps as special wires without pin shapes, so the abstract would carry empty
-# VDD and VSS pins. Each M6 strap becomes a pin shape of its net, in this session only.
 if {$corner eq "slow"} {
-  set m6 [[ord::get_db_tech] findLayer M6]
-  foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      set bterm [odb::dbBTerm_create $net $name]
-      $bterm setIoType INOUT
-      $bterm setSigType [$net getSigType]
-    }
-    set shapes 0
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [$wire getTechLayer] ne $m6} continue
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $m6 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
-        $pin setPlacementStatus FIRM
-        incr shapes
-      }
-    }
-    if {$shapes == 0} {
-      error "abstract.tcl: no M6 strap on $name"
-    }
-    utl::info FLW 970 "$name: $shapes M6 pin shapes."
-  }
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/snapbuf_part.lef
 }

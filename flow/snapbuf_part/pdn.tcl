@@ -5,8 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
-# M1 and M2 rails, M5 straps, and M6 straps that are the supply pins under the top's M8 grid.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# M1 and M2 rails and M5 straps. The M6 straps, which are the supply pins under the top's M8 grid,
+# follow in post_pdn.tcl.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
@@ -24,18 +25,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {56 
 add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
   -offset [expr {$m5_offset + 28 * $m5_pitch}]
 
-# M6 straps are single-width wires on tracks 4n+1 and 4n+2 of the die's M6 grid, a pair every 32
-# tracks. A wider strap would need 0.072 um to the chip wires on the reserved tracks 4n, which leaves
-# no room between two of them.
-set m6_pitch 0.064
-set first_track [expr {4 * int(ceil(($core_bottom + 0.1) / (4 * $m6_pitch))) + 1}]
-set m6_offset [expr {0.016 + $first_track * $m6_pitch - $core_bottom}]
-add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 0.032 -pitch [expr {32 * $m6_pitch}] \
-  -offset $m6_offset -extend_to_boundary
-
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
 # Macro supply pins are M4 bars, reached from the M5 straps above.

@@ -2,3 +2,7 @@
 # Clock nets take M5 and M6, the partition's trunk layers. global_route takes one range for every
 # clock net, so the leaf nets follow it too.
 export MIN_CLK_ROUTING_LAYER = M5
+
+# Repair at global routing and the filler step add cells without supply connections.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export POST_FILLCELL_TCL = $(COMMON_FLOW)/supply_connect.tcl
