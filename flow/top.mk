@@ -1,8 +1,12 @@
-# TOP LEVEL THROUGH PLACEMENT
+# TOP LEVEL
 FLOW_HOME  ?= /opt/orfs/flow
-TOP_BUILD  := $(CURDIR)/build/snapbuf
+TOP_BUILD  ?= $(CURDIR)/build/snapbuf
 PART_VIEWS ?= $(CURDIR)/build/snapbuf_part/views
-TOP_CORES  ?= 3
+TOP_CORES  ?= 4
+
+# The partition's GDS joins the top's once the partition is routed. Until then
+# the top's GDS holds an empty partition cell.
+PART_GDS ?= $(CURDIR)/build/snapbuf_part/snapbuf_part.final.gds
 
 # The top reads the partition as a port list without parameters, so the
 # partition's RTL need not elaborate for the top to synthesize, and the block
@@ -20,6 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=$(TOP_CORES) \
+  SKIP_REPORT_METRICS=1 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
 $(TOP_BUILD)/snapbuf_part_ports.sv: rtl/snapbuf_part.sv
@@ -29,19 +34,79 @@ $(TOP_BUILD)/snapbuf_part_ports.sv: rtl/snapbuf_part.sv
 	  skip { next } \
 	  { print } /^\);/ { print "endmodule"; exit }' $< > $@
 
-top-synth: $(TOP_BUILD)/snapbuf_part_ports.sv
-	$(TOP_ORFS) ADDITIONAL_LEFS= ADDITIONAL_LIBS= $(TOP_BUILD)/1_2_yosys.v
-	cp $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+# STAGE INPUTS
+# A stage runs again only when the content of its inputs or of the stage before
+# it has changed. The partition views count from the floorplan on.
+TOP_SETTINGS = flow/snapbuf/config.mk constraints/snapbuf.sdc flow/common/parasitics.tcl
+TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_SETTINGS) flow/common/synth.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/stages/synth.hash $(PART_VIEWS)/snapbuf_part.lef \
+  $(PART_VIEWS)/snapbuf_part_slow.lib $(PART_VIEWS)/snapbuf_part_fast.lib \
+  flow/snapbuf/outline.tcl flow/snapbuf/partitions.tcl flow/snapbuf/pins.tcl flow/snapbuf/pdn.tcl \
+  flow/snapbuf/bumps.tcl flow/snapbuf/reserved_tracks.tcl flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = $(TOP_BUILD)/stages/floorplan.hash flow/common/padding.tcl \
+  flow/snapbuf/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/supply_connect.tcl \
+  flow/snapbuf/post_place.tcl
+TOP_CTS_INPUTS = $(TOP_BUILD)/stages/place.hash flow/snapbuf/clock_tree.mk flow/snapbuf/post_cts.tcl \
+  flow/snapbuf/clock_wire_rc.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/snapbuf/pre_global_route.tcl \
+  flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
+TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
+
+# $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The
+# folder of the views is left out of the hash, so that new views in another folder rerun only the
+# stages that read them.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/stages
+	@hash=$$( (echo "$(subst ",,$(subst $(PART_VIEWS),,$(TOP_ORFS)))"; cat $(2)) | sha256sum | cut -c1-16); \
+	if [ -f $(TOP_BUILD)/stages/$(1).hash ] && [ "$$(cat $(TOP_BUILD)/stages/$(1).hash)" = "$$hash" ] && [ -f $(3) ]; then \
+	  echo "top-$(1): inputs unchanged, $(notdir $(3)) reused"; \
+	else \
+	  rm -f $(TOP_BUILD)/stages/$(1).hash && \
+	  $(4) && \
+	  echo $$hash > $(TOP_BUILD)/stages/$(1).hash; \
+	fi
+endef
+
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 
 top-views:
 	@test -f $(PART_VIEWS)/snapbuf_part.lef || { echo "no partition abstract in $(PART_VIEWS)"; exit 1; }
 	@test -f $(PART_VIEWS)/snapbuf_part_slow.lib || { echo "no partition Liberty in $(PART_VIEWS)"; exit 1; }
+	@test -f $(PART_VIEWS)/snapbuf_part_fast.lib || { echo "no partition Liberty in $(PART_VIEWS)"; exit 1; }
+
+# Synthesis reads no partition view.
+top-synth: $(TOP_BUILD)/snapbuf_part_ports.sv
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_BUILD)/1_synth.v,\
+	  $(TOP_ORFS) clean_synth && \
+	  $(TOP_ORFS) ADDITIONAL_LEFS= ADDITIONAL_LIBS= do-yosys-canonicalize do-yosys && \
+	  cp $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v)
 
 top-floorplan: top-synth top-views
-	$(TOP_ORFS) floorplan
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_BUILD)/2_floorplan.odb,\
+	  $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_BUILD)/3_place.odb,\
+	  $(TOP_ORFS) do-place)
+
+# The tree step writes 4_cts.sdc, with the port delays referred to the built tree.
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_BUILD)/4_cts.odb,\
+	  $(TOP_ORFS) do-cts && \
+	  cp $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/snapbuf.cts.odb)
+
+# Global routing and detailed routing run as separate steps.
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_BUILD)/5_route.odb,\
+	  $(TOP_ORFS) do-5_1_grt && \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.routed.odb)
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_BUILD)/6_final.gds,\
+	  $(TOP_ORFS) do-finish && $(TOP_ORFS) PART_GDS=$(wildcard $(PART_GDS)) do-gds && \
+	  cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/snapbuf.final.odb && \
+	  cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/snapbuf.final.gds)
 
 # The partition's stage check also holds the placed top: constraints as
 # written, fixed blocks, legal placement and connected supplies.
@@ -62,4 +127,19 @@ top-image: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 	$(PYTHON_EXE) flow/snapbuf/layout_image.py $(TOP_BUILD)/3_place.boxes $(TOP_BUILD)/snapbuf_place.png
 
-.PHONY: top-synth top-views top-floorplan top-place top-check top-congestion top-image
+.PHONY: top-check top-congestion top-image
+
+# Routed layout and congestion pictures for the run records
+top-pictures: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	$(PYTHON_EXE) flow/snapbuf/congestion_map.py $(TOP_BUILD)/reports/top_gcell_usage.txt \
+	  $(TOP_BUILD)/3_place.boxes $(TOP_BUILD)/snapbuf_routed_congestion.png
+	$(PYTHON_EXE) flow/snapbuf/routed_image.py $(TOP_BUILD)/snapbuf.final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TOP_BUILD)/snapbuf_routed.png
+
+# Bump feed points for power.sources of the sign-off configuration
+top-sources: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	  SOURCES_DESIGN=$(TOP_BUILD)/snapbuf.final.odb SOURCES_FILE=$(TOP_BUILD)/bump_sources.toml
+
+.PHONY: top-pictures top-sources

@@ -1,10 +1,170 @@
 include = "signoff/snapbuf.limits.toml"
 design = "designs/snapbuf.json"
+patience = 3
+
+# The make targets' build folders, which TOP_BUILD and PART_VIEWS move
+[vars]
+top_build = "build/snapbuf"
+part_views = "build/snapbuf_part/views"
 
 [files]
-synth = "build/snapbuf/1_synth.v"
-odb = "build/snapbuf/snapbuf.final.odb"
-gds = "build/snapbuf/snapbuf.final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/snapbuf.final.odb"
+gds = "$top_build/snapbuf.final.gds"
+
+# BUMP FEEDS
+# The chip's bumps stand in a checkerboard, each rail on a 50 um pitch both
+# ways, with pads of 16 um. Each bump feeds the nearest M9 strap of its rail,
+# here as five points along the strap under its pad (make top-sources).
+[power]
+sources.VDD = [
+  ["M9", 19.030, 19.000], ["M9", 19.030, 22.000], ["M9", 19.030, 25.000], ["M9", 19.030, 28.000], ["M9", 19.030, 31.000],
+  ["M9", 19.030, 69.000], ["M9", 19.030, 72.000], ["M9", 19.030, 75.000], ["M9", 19.030, 78.000], ["M9", 19.030, 81.000],
+  ["M9", 19.030, 119.000], ["M9", 19.030, 122.000], ["M9", 19.030, 125.000], ["M9", 19.030, 128.000], ["M9", 19.030, 131.000],
+  ["M9", 19.030, 169.000], ["M9", 19.030, 172.000], ["M9", 19.030, 175.000], ["M9", 19.030, 178.000], ["M9", 19.030, 181.000],
+  ["M9", 19.030, 219.000], ["M9", 19.030, 222.000], ["M9", 19.030, 225.000], ["M9", 19.030, 228.000], ["M9", 19.030, 231.000],
+  ["M9", 19.030, 269.000], ["M9", 19.030, 272.000], ["M9", 19.030, 275.000], ["M9", 19.030, 278.000], ["M9", 19.030, 281.000],
+  ["M9", 19.030, 319.000], ["M9", 19.030, 322.000], ["M9", 19.030, 325.000], ["M9", 19.030, 328.000], ["M9", 19.030, 331.000],
+  ["M9", 19.030, 369.000], ["M9", 19.030, 372.000], ["M9", 19.030, 375.000], ["M9", 19.030, 378.000], ["M9", 19.030, 381.000],
+  ["M9", 19.030, 419.000], ["M9", 19.030, 422.000], ["M9", 19.030, 425.000], ["M9", 19.030, 428.000], ["M9", 19.030, 431.000],
+  ["M9", 19.030, 469.000], ["M9", 19.030, 472.000], ["M9", 19.030, 475.000], ["M9", 19.030, 478.000], ["M9", 19.030, 481.000],
+  ["M9", 19.030, 519.000], ["M9", 19.030, 522.000], ["M9", 19.030, 525.000], ["M9", 19.030, 528.000], ["M9", 19.030, 531.000],
+  ["M9", 19.030, 569.000], ["M9", 19.030, 572.000], ["M9", 19.030, 575.000], ["M9", 19.030, 578.000], ["M9", 19.030, 581.000],
+  ["M9", 69.030, 19.000], ["M9", 69.030, 22.000], ["M9", 69.030, 25.000], ["M9", 69.030, 28.000], ["M9", 69.030, 31.000],
+  ["M9", 69.030, 69.000], ["M9", 69.030, 72.000], ["M9", 69.030, 75.000], ["M9", 69.030, 78.000], ["M9", 69.030, 81.000],
+  ["M9", 69.030, 119.000], ["M9", 69.030, 122.000], ["M9", 69.030, 125.000], ["M9", 69.030, 128.000], ["M9", 69.030, 131.000],
+  ["M9", 69.030, 169.000], ["M9", 69.030, 172.000], ["M9", 69.030, 175.000], ["M9", 69.030, 178.000], ["M9", 69.030, 181.000],
+  ["M9", 69.030, 219.000], ["M9", 69.030, 222.000], ["M9", 69.030, 225.000], ["M9", 69.030, 228.000], ["M9", 69.030, 231.000],
+  ["M9", 69.030, 269.000], ["M9", 69.030, 272.000], ["M9", 69.030, 275.000], ["M9", 69.030, 278.000], ["M9", 69.030, 281.000],
+  ["M9", 69.030, 319.000], ["M9", 69.030, 322.000], ["M9", 69.030, 325.000], ["M9", 69.030, 328.000], ["M9", 69.030, 331.000],
+  ["M9", 69.030, 369.000], ["M9", 69.030, 372.000], ["M9", 69.030, 375.000], ["M9", 69.030, 378.000], ["M9", 69.030, 381.000],
+  ["M9", 69.030, 419.000], ["M9", 69.030, 422.000], ["M9", 69.030, 425.000], ["M9", 69.030, 428.000], ["M9", 69.030, 431.000],
+  ["M9", 69.030, 469.000], ["M9", 69.030, 472.000], ["M9", 69.030, 475.000], ["M9", 69.030, 478.000], ["M9", 69.030, 481.000],
+  ["M9", 69.030, 519.000], ["M9", 69.030, 522.000], ["M9", 69.030, 525.000], ["M9", 69.030, 528.000], ["M9", 69.030, 531.000],
+  ["M9", 69.030, 569.000], ["M9", 69.030, 572.000], ["M9", 69.030, 575.000], ["M9", 69.030, 578.000], ["M9", 69.030, 581.000],
+  ["M9", 119.030, 19.000], ["M9", 119.030, 22.000], ["M9", 119.030, 25.000], ["M9", 119.030, 28.000], ["M9", 119.030, 31.000],
+  ["M9", 119.030, 69.000], ["M9", 119.030, 72.000], ["M9", 119.030, 75.000], ["M9", 119.030, 78.000], ["M9", 119.030, 81.000],
+  ["M9", 119.030, 119.000], ["M9", 119.030, 122.000], ["M9", 119.030, 125.000], ["M9", 119.030, 128.000], ["M9", 119.030, 131.000],
+  ["M9", 119.030, 169.000], ["M9", 119.030, 172.000], ["M9", 119.030, 175.000], ["M9", 119.030, 178.000], ["M9", 119.030, 181.000],
+  ["M9", 119.030, 219.000], ["M9", 119.030, 222.000], ["M9", 119.030, 225.000], ["M9", 119.030, 228.000], ["M9", 119.030, 231.000],
+  ["M9", 119.030, 269.000], ["M9", 119.030, 272.000], ["M9", 119.030, 275.000], ["M9", 119.030, 278.000], ["M9", 119.030, 281.000],
+  ["M9", 119.030, 319.000], ["M9", 119.030, 322.000], ["M9", 119.030, 325.000], ["M9", 119.030, 328.000], ["M9", 119.030, 331.000],
+  ["M9", 119.030, 369.000], ["M9", 119.030, 372.000], ["M9", 119.030, 375.000], ["M9", 119.030, 378.000], ["M9", 119.030, 381.000],
+  ["M9", 119.030, 419.000], ["M9", 119.030, 422.000], ["M9", 119.030, 425.000], ["M9", 119.030, 428.000], ["M9", 119.030, 431.000],
+  ["M9", 119.030, 469.000], ["M9", 119.030, 472.000], ["M9", 119.030, 475.000], ["M9", 119.030, 478.000], ["M9", 119.030, 481.000],
+  ["M9", 119.030, 519.000], ["M9", 119.030, 522.000], ["M9", 119.030, 525.000], ["M9", 119.030, 528.000], ["M9", 119.030, 531.000],
+  ["M9", 119.030, 569.000], ["M9", 119.030, 572.000], ["M9", 119.030, 575.000], ["M9", 119.030, 578.000], ["M9", 119.030, 581.000],
+  ["M9", 169.030, 19.000], ["M9", 169.030, 22.000], ["M9", 169.030, 25.000], ["M9", 169.030, 28.000], ["M9", 169.030, 31.000],
+  ["M9", 169.030, 69.000], ["M9", 169.030, 72.000], ["M9", 169.030, 75.000], ["M9", 169.030, 78.000], ["M9", 169.030, 81.000],
+  ["M9", 169.030, 119.000], ["M9", 169.030, 122.000], ["M9", 169.030, 125.000], ["M9", 169.030, 128.000], ["M9", 169.030, 131.000],
+  ["M9", 169.030, 169.000], ["M9", 169.030, 172.000], ["M9", 169.030, 175.000], ["M9", 169.030, 178.000], ["M9", 169.030, 181.000],
+  ["M9", 169.030, 219.000], ["M9", 169.030, 222.000], ["M9", 169.030, 225.000], ["M9", 169.030, 228.000], ["M9", 169.030, 231.000],
+  ["M9", 169.030, 269.000], ["M9", 169.030, 272.000], ["M9", 169.030, 275.000], ["M9", 169.030, 278.000], ["M9", 169.030, 281.000],
+  ["M9", 169.030, 319.000], ["M9", 169.030, 322.000], ["M9", 169.030, 325.000], ["M9", 169.030, 328.000], ["M9", 169.030, 331.000],
+  ["M9", 169.030, 369.000], ["M9", 169.030, 372.000], ["M9", 169.030, 375.000], ["M9", 169.030, 378.000], ["M9", 169.030, 381.000],
+  ["M9", 169.030, 419.000], ["M9", 169.030, 422.000], ["M9", 169.030, 425.000], ["M9", 169.030, 428.000], ["M9", 169.030, 431.000],
+  ["M9", 169.030, 469.000], ["M9", 169.030, 472.000], ["M9", 169.030, 475.000], ["M9", 169.030, 478.000], ["M9", 169.030, 481.000],
+  ["M9", 169.030, 519.000], ["M9", 169.030, 522.000], ["M9", 169.030, 525.000], ["M9", 169.030, 528.000], ["M9", 169.030, 531.000],
+  ["M9", 169.030, 569.000], ["M9", 169.030, 572.000], ["M9", 169.030, 575.000], ["M9", 169.030, 578.000], ["M9", 169.030, 581.000],
+  ["M9", 219.030, 19.000], ["M9", 219.030, 22.000], ["M9", 219.030, 25.000], ["M9", 219.030, 28.000], ["M9", 219.030, 31.000],
+  ["M9", 219.030, 69.000], ["M9", 219.030, 72.000], ["M9", 219.030, 75.000], ["M9", 219.030, 78.000], ["M9", 219.030, 81.000],
+  ["M9", 219.030, 119.000], ["M9", 219.030, 122.000], ["M9", 219.030, 125.000], ["M9", 219.030, 128.000], ["M9", 219.030, 131.000],
+  ["M9", 219.030, 169.000], ["M9", 219.030, 172.000], ["M9", 219.030, 175.000], ["M9", 219.030, 178.000], ["M9", 219.030, 181.000],
+  ["M9", 219.030, 219.000], ["M9", 219.030, 222.000], ["M9", 219.030, 225.000], ["M9", 219.030, 228.000], ["M9", 219.030, 231.000],
+  ["M9", 219.030, 269.000], ["M9", 219.030, 272.000], ["M9", 219.030, 275.000], ["M9", 219.030, 278.000], ["M9", 219.030, 281.000],
+  ["M9", 219.030, 319.000], ["M9", 219.030, 322.000], ["M9", 219.030, 325.000], ["M9", 219.030, 328.000], ["M9", 219.030, 331.000],
+  ["M9", 219.030, 369.000], ["M9", 219.030, 372.000], ["M9", 219.030, 375.000], ["M9", 219.030, 378.000], ["M9", 219.030, 381.000],
+  ["M9", 219.030, 419.000], ["M9", 219.030, 422.000], ["M9", 219.030, 425.000], ["M9", 219.030, 428.000], ["M9", 219.030, 431.000],
+  ["M9", 219.030, 469.000], ["M9", 219.030, 472.000], ["M9", 219.030, 475.000], ["M9", 219.030, 478.000], ["M9", 219.030, 481.000],
+  ["M9", 219.030, 519.000], ["M9", 219.030, 522.000], ["M9", 219.030, 525.000], ["M9", 219.030, 528.000], ["M9", 219.030, 531.000],
+  ["M9", 219.030, 569.000], ["M9", 219.030, 572.000], ["M9", 219.030, 575.000], ["M9", 219.030, 578.000], ["M9", 219.030, 581.000],
+  ["M9", 269.030, 19.000], ["M9", 269.030, 22.000], ["M9", 269.030, 25.000], ["M9", 269.030, 28.000], ["M9", 269.030, 31.000],
+  ["M9", 269.030, 69.000], ["M9", 269.030, 72.000], ["M9", 269.030, 75.000], ["M9", 269.030, 78.000], ["M9", 269.030, 81.000],
+  ["M9", 269.030, 119.000], ["M9", 269.030, 122.000], ["M9", 269.030, 125.000], ["M9", 269.030, 128.000], ["M9", 269.030, 131.000],
+  ["M9", 269.030, 169.000], ["M9", 269.030, 172.000], ["M9", 269.030, 175.000], ["M9", 269.030, 178.000], ["M9", 269.030, 181.000],
+  ["M9", 269.030, 219.000], ["M9", 269.030, 222.000], ["M9", 269.030, 225.000], ["M9", 269.030, 228.000], ["M9", 269.030, 231.000],
+  ["M9", 269.030, 269.000], ["M9", 269.030, 272.000], ["M9", 269.030, 275.000], ["M9", 269.030, 278.000], ["M9", 269.030, 281.000],
+  ["M9", 269.030, 319.000], ["M9", 269.030, 322.000], ["M9", 269.030, 325.000], ["M9", 269.030, 328.000], ["M9", 269.030, 331.000],
+  ["M9", 269.030, 369.000], ["M9", 269.030, 372.000], ["M9", 269.030, 375.000], ["M9", 269.030, 378.000], ["M9", 269.030, 381.000],
+  ["M9", 269.030, 419.000], ["M9", 269.030, 422.000], ["M9", 269.030, 425.000], ["M9", 269.030, 428.000], ["M9", 269.030, 431.000],
+  ["M9", 269.030, 469.000], ["M9", 269.030, 472.000], ["M9", 269.030, 475.000], ["M9", 269.030, 478.000], ["M9", 269.030, 481.000],
+  ["M9", 269.030, 519.000], ["M9", 269.030, 522.000], ["M9", 269.030, 525.000], ["M9", 269.030, 528.000], ["M9", 269.030, 531.000],
+  ["M9", 269.030, 569.000], ["M9", 269.030, 572.000], ["M9", 269.030, 575.000], ["M9", 269.030, 578.000], ["M9", 269.030, 581.000],
+]
+sources.VSS = [
+  ["M9", 56.530, 44.000], ["M9", 56.530, 47.000], ["M9", 56.530, 50.000], ["M9", 56.530, 53.000], ["M9", 56.530, 56.000],
+  ["M9", 56.530, 100.000], ["M9", 56.530, 103.000], ["M9", 56.530, 106.000], ["M9", 56.530, 94.000], ["M9", 56.530, 97.000],
+  ["M9", 56.530, 144.000], ["M9", 56.530, 147.000], ["M9", 56.530, 150.000], ["M9", 56.530, 153.000], ["M9", 56.530, 156.000],
+  ["M9", 56.530, 194.000], ["M9", 56.530, 197.000], ["M9", 56.530, 200.000], ["M9", 56.530, 203.000], ["M9", 56.530, 206.000],
+  ["M9", 56.530, 244.000], ["M9", 56.530, 247.000], ["M9", 56.530, 250.000], ["M9", 56.530, 253.000], ["M9", 56.530, 256.000],
+  ["M9", 56.530, 294.000], ["M9", 56.530, 297.000], ["M9", 56.530, 300.000], ["M9", 56.530, 303.000], ["M9", 56.530, 306.000],
+  ["M9", 56.530, 344.000], ["M9", 56.530, 347.000], ["M9", 56.530, 350.000], ["M9", 56.530, 353.000], ["M9", 56.530, 356.000],
+  ["M9", 56.530, 394.000], ["M9", 56.530, 397.000], ["M9", 56.530, 400.000], ["M9", 56.530, 403.000], ["M9", 56.530, 406.000],
+  ["M9", 56.530, 444.000], ["M9", 56.530, 447.000], ["M9", 56.530, 450.000], ["M9", 56.530, 453.000], ["M9", 56.530, 456.000],
+  ["M9", 56.530, 494.000], ["M9", 56.530, 497.000], ["M9", 56.530, 500.000], ["M9", 56.530, 503.000], ["M9", 56.530, 506.000],
+  ["M9", 56.530, 544.000], ["M9", 56.530, 547.000], ["M9", 56.530, 550.000], ["M9", 56.530, 553.000], ["M9", 56.530, 556.000],
+  ["M9", 56.530, 592.100], ["M9", 56.530, 592.290], ["M9", 56.530, 595.290], ["M9", 56.530, 598.290], ["M9", 56.530, 598.480],
+  ["M9", 106.530, 44.000], ["M9", 106.530, 47.000], ["M9", 106.530, 50.000], ["M9", 106.530, 53.000], ["M9", 106.530, 56.000],
+  ["M9", 106.530, 100.000], ["M9", 106.530, 103.000], ["M9", 106.530, 106.000], ["M9", 106.530, 94.000], ["M9", 106.530, 97.000],
+  ["M9", 106.530, 144.000], ["M9", 106.530, 147.000], ["M9", 106.530, 150.000], ["M9", 106.530, 153.000], ["M9", 106.530, 156.000],
+  ["M9", 106.530, 194.000], ["M9", 106.530, 197.000], ["M9", 106.530, 200.000], ["M9", 106.530, 203.000], ["M9", 106.530, 206.000],
+  ["M9", 106.530, 244.000], ["M9", 106.530, 247.000], ["M9", 106.530, 250.000], ["M9", 106.530, 253.000], ["M9", 106.530, 256.000],
+  ["M9", 106.530, 294.000], ["M9", 106.530, 297.000], ["M9", 106.530, 300.000], ["M9", 106.530, 303.000], ["M9", 106.530, 306.000],
+  ["M9", 106.530, 344.000], ["M9", 106.530, 347.000], ["M9", 106.530, 350.000], ["M9", 106.530, 353.000], ["M9", 106.530, 356.000],
+  ["M9", 106.530, 394.000], ["M9", 106.530, 397.000], ["M9", 106.530, 400.000], ["M9", 106.530, 403.000], ["M9", 106.530, 406.000],
+  ["M9", 106.530, 444.000], ["M9", 106.530, 447.000], ["M9", 106.530, 450.000], ["M9", 106.530, 453.000], ["M9", 106.530, 456.000],
+  ["M9", 106.530, 494.000], ["M9", 106.530, 497.000], ["M9", 106.530, 500.000], ["M9", 106.530, 503.000], ["M9", 106.530, 506.000],
+  ["M9", 106.530, 544.000], ["M9", 106.530, 547.000], ["M9", 106.530, 550.000], ["M9", 106.530, 553.000], ["M9", 106.530, 556.000],
+  ["M9", 106.530, 592.100], ["M9", 106.530, 592.290], ["M9", 106.530, 595.290], ["M9", 106.530, 598.290], ["M9", 106.530, 598.480],
+  ["M9", 156.530, 44.000], ["M9", 156.530, 47.000], ["M9", 156.530, 50.000], ["M9", 156.530, 53.000], ["M9", 156.530, 56.000],
+  ["M9", 156.530, 100.000], ["M9", 156.530, 103.000], ["M9", 156.530, 106.000], ["M9", 156.530, 94.000], ["M9", 156.530, 97.000],
+  ["M9", 156.530, 144.000], ["M9", 156.530, 147.000], ["M9", 156.530, 150.000], ["M9", 156.530, 153.000], ["M9", 156.530, 156.000],
+  ["M9", 156.530, 194.000], ["M9", 156.530, 197.000], ["M9", 156.530, 200.000], ["M9", 156.530, 203.000], ["M9", 156.530, 206.000],
+  ["M9", 156.530, 244.000], ["M9", 156.530, 247.000], ["M9", 156.530, 250.000], ["M9", 156.530, 253.000], ["M9", 156.530, 256.000],
+  ["M9", 156.530, 294.000], ["M9", 156.530, 297.000], ["M9", 156.530, 300.000], ["M9", 156.530, 303.000], ["M9", 156.530, 306.000],
+  ["M9", 156.530, 344.000], ["M9", 156.530, 347.000], ["M9", 156.530, 350.000], ["M9", 156.530, 353.000], ["M9", 156.530, 356.000],
+  ["M9", 156.530, 394.000], ["M9", 156.530, 397.000], ["M9", 156.530, 400.000], ["M9", 156.530, 403.000], ["M9", 156.530, 406.000],
+  ["M9", 156.530, 444.000], ["M9", 156.530, 447.000], ["M9", 156.530, 450.000], ["M9", 156.530, 453.000], ["M9", 156.530, 456.000],
+  ["M9", 156.530, 494.000], ["M9", 156.530, 497.000], ["M9", 156.530, 500.000], ["M9", 156.530, 503.000], ["M9", 156.530, 506.000],
+  ["M9", 156.530, 544.000], ["M9", 156.530, 547.000], ["M9", 156.530, 550.000], ["M9", 156.530, 553.000], ["M9", 156.530, 556.000],
+  ["M9", 156.530, 592.100], ["M9", 156.530, 592.290], ["M9", 156.530, 595.290], ["M9", 156.530, 598.290], ["M9", 156.530, 598.480],
+  ["M9", 206.530, 44.000], ["M9", 206.530, 47.000], ["M9", 206.530, 50.000], ["M9", 206.530, 53.000], ["M9", 206.530, 56.000],
+  ["M9", 206.530, 100.000], ["M9", 206.530, 103.000], ["M9", 206.530, 106.000], ["M9", 206.530, 94.000], ["M9", 206.530, 97.000],
+  ["M9", 206.530, 144.000], ["M9", 206.530, 147.000], ["M9", 206.530, 150.000], ["M9", 206.530, 153.000], ["M9", 206.530, 156.000],
+  ["M9", 206.530, 194.000], ["M9", 206.530, 197.000], ["M9", 206.530, 200.000], ["M9", 206.530, 203.000], ["M9", 206.530, 206.000],
+  ["M9", 206.530, 244.000], ["M9", 206.530, 247.000], ["M9", 206.530, 250.000], ["M9", 206.530, 253.000], ["M9", 206.530, 256.000],
+  ["M9", 206.530, 294.000], ["M9", 206.530, 297.000], ["M9", 206.530, 300.000], ["M9", 206.530, 303.000], ["M9", 206.530, 306.000],
+  ["M9", 206.530, 344.000], ["M9", 206.530, 347.000], ["M9", 206.530, 350.000], ["M9", 206.530, 353.000], ["M9", 206.530, 356.000],
+  ["M9", 206.530, 394.000], ["M9", 206.530, 397.000], ["M9", 206.530, 400.000], ["M9", 206.530, 403.000], ["M9", 206.530, 406.000],
+  ["M9", 206.530, 444.000], ["M9", 206.530, 447.000], ["M9", 206.530, 450.000], ["M9", 206.530, 453.000], ["M9", 206.530, 456.000],
+  ["M9", 206.530, 494.000], ["M9", 206.530, 497.000], ["M9", 206.530, 500.000], ["M9", 206.530, 503.000], ["M9", 206.530, 506.000],
+  ["M9", 206.530, 544.000], ["M9", 206.530, 547.000], ["M9", 206.530, 550.000], ["M9", 206.530, 553.000], ["M9", 206.530, 556.000],
+  ["M9", 206.530, 592.100], ["M9", 206.530, 592.290], ["M9", 206.530, 595.290], ["M9", 206.530, 598.290], ["M9", 206.530, 598.480],
+  ["M9", 256.530, 44.000], ["M9", 256.530, 47.000], ["M9", 256.530, 50.000], ["M9", 256.530, 53.000], ["M9", 256.530, 56.000],
+  ["M9", 256.530, 100.000], ["M9", 256.530, 103.000], ["M9", 256.530, 106.000], ["M9", 256.530, 94.000], ["M9", 256.530, 97.000],
+  ["M9", 256.530, 144.000], ["M9", 256.530, 147.000], ["M9", 256.530, 150.000], ["M9", 256.530, 153.000], ["M9", 256.530, 156.000],
+  ["M9", 256.530, 194.000], ["M9", 256.530, 197.000], ["M9", 256.530, 200.000], ["M9", 256.530, 203.000], ["M9", 256.530, 206.000],
+  ["M9", 256.530, 244.000], ["M9", 256.530, 247.000], ["M9", 256.530, 250.000], ["M9", 256.530, 253.000], ["M9", 256.530, 256.000],
+  ["M9", 256.530, 294.000], ["M9", 256.530, 297.000], ["M9", 256.530, 300.000], ["M9", 256.530, 303.000], ["M9", 256.530, 306.000],
+  ["M9", 256.530, 344.000], ["M9", 256.530, 347.000], ["M9", 256.530, 350.000], ["M9", 256.530, 353.000], ["M9", 256.530, 356.000],
+  ["M9", 256.530, 394.000], ["M9", 256.530, 397.000], ["M9", 256.530, 400.000], ["M9", 256.530, 403.000], ["M9", 256.530, 406.000],
+  ["M9", 256.530, 444.000], ["M9", 256.530, 447.000], ["M9", 256.530, 450.000], ["M9", 256.530, 453.000], ["M9", 256.530, 456.000],
+  ["M9", 256.530, 494.000], ["M9", 256.530, 497.000], ["M9", 256.530, 500.000], ["M9", 256.530, 503.000], ["M9", 256.530, 506.000],
+  ["M9", 256.530, 544.000], ["M9", 256.530, 547.000], ["M9", 256.530, 550.000], ["M9", 256.530, 553.000], ["M9", 256.530, 556.000],
+  ["M9", 256.530, 592.100], ["M9", 256.530, 592.290], ["M9", 256.530, 595.290], ["M9", 256.530, 598.290], ["M9", 256.530, 598.480],
+  ["M9", 281.530, 592.100], ["M9", 281.530, 592.290], ["M9", 281.530, 595.290], ["M9", 281.530, 598.290], ["M9", 281.530, 598.480],
+  ["M9", 300.356, 44.000], ["M9", 300.356, 47.000], ["M9", 300.356, 50.000], ["M9", 300.356, 53.000], ["M9", 300.356, 56.000],
+  ["M9", 300.356, 100.000], ["M9", 300.356, 103.000], ["M9", 300.356, 106.000], ["M9", 300.356, 94.000], ["M9", 300.356, 97.000],
+  ["M9", 300.356, 144.000], ["M9", 300.356, 147.000], ["M9", 300.356, 150.000], ["M9", 300.356, 153.000], ["M9", 300.356, 156.000],
+  ["M9", 300.356, 194.000], ["M9", 300.356, 197.000], ["M9", 300.356, 200.000], ["M9", 300.356, 203.000], ["M9", 300.356, 206.000],
+  ["M9", 300.356, 244.000], ["M9", 300.356, 247.000], ["M9", 300.356, 250.000], ["M9", 300.356, 253.000], ["M9", 300.356, 256.000],
+  ["M9", 300.356, 294.000], ["M9", 300.356, 297.000], ["M9", 300.356, 300.000], ["M9", 300.356, 303.000], ["M9", 300.356, 306.000],
+  ["M9", 300.356, 344.000], ["M9", 300.356, 347.000], ["M9", 300.356, 350.000], ["M9", 300.356, 353.000], ["M9", 300.356, 356.000],
+  ["M9", 300.356, 394.000], ["M9", 300.356, 397.000], ["M9", 300.356, 400.000], ["M9", 300.356, 403.000], ["M9", 300.356, 406.000],
+  ["M9", 300.356, 444.000], ["M9", 300.356, 447.000], ["M9", 300.356, 450.000], ["M9", 300.356, 453.000], ["M9", 300.356, 456.000],
+  ["M9", 300.356, 494.000], ["M9", 300.356, 497.000], ["M9", 300.356, 500.000], ["M9", 300.356, 503.000], ["M9", 300.356, 506.000],
+  ["M9", 300.356, 544.000], ["M9", 300.356, 547.000], ["M9", 300.356, 550.000], ["M9", 300.356, 553.000], ["M9", 300.356, 556.000],
+]
 
 # MODES
 [[mode]]
@@ -18,9 +178,9 @@ sdc = ["constraints/snapbuf.sdc"]
 # PARTITION
 [[macro]]
 name = "snapbuf_part"
-lef = "build/snapbuf_part/views/snapbuf_part.lef"
+lef = "$part_views/snapbuf_part.lef"
 gds = "build/snapbuf_part/snapbuf_part.final.gds"
-lib = { slow = "build/snapbuf_part/views/snapbuf_part_slow.lib", typical = "build/snapbuf_part/views/snapbuf_part_typical.lib", fast = "build/snapbuf_part/views/snapbuf_part_fast.lib" }
+lib = { slow = "$part_views/snapbuf_part_slow.lib", typical = "$part_views/snapbuf_part_typical.lib", fast = "$part_views/snapbuf_part_fast.lib" }
 
 # MEMORIES INSIDE THE PARTITION
 [[macro]]
@@ -92,3 +252,19 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# COVERAGE
+[[coverage.exclude]]
+module = "part_read_engine"
+text = ["default: walk_state <= WALK_IDLE;"]
+reason = "the walk state uses 11 of the 16 codes of its enum, resets to WALK_IDLE and is only ever assigned named states, so no input reaches another code"
+
+[[coverage.exclude]]
+module = "part_realigner"
+text = ["default: state <= IDLE;"]
+reason = "the dump state uses 7 of the 8 codes of its enum, resets to IDLE and is only ever assigned named states, so no input reaches the eighth"
+
+[[coverage.exclude]]
+module = "part_window"
+text = ["default: state <= IDLE;"]
+reason = "the window state uses 8 of the 16 codes of its enum, resets to IDLE and is only ever assigned named states, so no input reaches another code"

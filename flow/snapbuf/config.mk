@@ -45,12 +45,27 @@ export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_CTS_TCL          = $(COMMON_FLOW)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
+# SCAN
+# Top chains 64 to 69 shift on clk. Chains 70 and 71 would be the top's
+# mem_clk chains, and the top has no mem_clk flops.
+export SCAN_FIRST_CHAIN     = 64
+export SCAN_CHAIN_CLOCKS    = clk clk clk clk clk clk
+
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 
+include $(TOP_FLOW)/clock_tree.mk
+include $(TOP_FLOW)/routing.mk
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/supply_rc.tcl
+
+# GDS
+# Without the routed partition's GDS the partition cell stays empty.
+export ADDITIONAL_GDS  = $(PART_GDS)
+export GDS_ALLOW_EMPTY = $(if $(PART_GDS),fake.*,snapbuf_part|fake.*)
