@@ -75,8 +75,8 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=overwrite",
+      "+test=basic +memory=reorder",
+      "+test=overwrite +memory=reorder",
       "+test=extremes",
       "+test=config_race",
       "+test=restart",

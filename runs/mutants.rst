@@ -14,6 +14,8 @@ top          26 of 30               16 of 20               with them, before ``e
 partition    28 of 30               15 of 20               before the stall and sweep tests
 top          27 of 30               18 of 20               final benches, CI run of 379cc82
 partition    29 of 30               16 of 20               final benches, CI run of 379cc82
+top          27 of 30               19 of 20               reordering memory
+partition    29 of 30               16 of 20               reordering memory
 ===========  =====================  =====================  ===============================
 
 The tests added for the second top run were a sweep of coefficient packets 1
@@ -33,14 +35,66 @@ Survivor                                      Why it survives
 ``queue_head`` reset to 1 (top)               The two-entry response queue is only turned around, and no entry is read before it is written.
 write FIFO macro read enable stuck at 1       The model keeps its read data when not enabled, and the engine takes data only the cycle after a real read.
 realigner ``SETUP_ENDS`` (top)                The value is reloaded with the same length, which cannot change while a dump is open.
-``response_count[4]`` stuck at 1 (top)        A bank is reported complete about 17 responses early. The bench memory serves reads in order behind writes, so no read sees the missing rows. A model that lets reads pass writes would catch it.
-descriptor FIFO Gray bit (partition)          Shows only if a descriptor waits at a bank end, which needs a memory that holds back write responses.
+descriptor FIFO Gray bit (partition)          The core side reads one entry too many only while a descriptor waits at a bank end. The bank before it is then still draining, since the write FIFO holds 16 of its 64 rows, so the new bank is dropped whatever the FIFO reports.
 ``outstanding < READ_LIMIT`` (partition)      Redundant at 16, because the 16 return buffer slots already bound the reads in flight.
 descriptor pointer-zero check (partition)     Both pointers clear in one cycle through identical synchronizers, so a simulation without clock skew cannot tell them apart.
 ``walk_start`` loading every cycle            The core side holds the dump settings until the memory side reports the end of its walk.
 ``compute_in_flight`` (partition)             The windows are declared ready at most one cycle early, and every consumer samples them later.
 ============================================  ===============================================================
 
-Two weaknesses of the bench follow from this list and stay open: the memory
-model never lets a read pass an earlier write, and it never withholds write
-responses.
+Reordering memory
+-----------------
+
+Two survivors of the earlier runs rested on the bench memory, which served
+every burst in the order of its address and gave each write response in the
+cycle after the burst. One was ``response_count[4]`` stuck at 1 at the top,
+which reports a bank complete about 17 responses early, and the other the
+descriptor FIFO's Gray bit. The memory model now has a second mode, chosen with
+``+memory=reorder``, which the ``basic`` and ``overwrite`` runs use at both
+levels. In that mode the model
+
+- holds one write in eight for up to 100 cycles, and serves a read whose
+  latency has passed ahead of older writes that it does not overlap,
+- delays each write response by up to 16 cycles, and one in sixteen by up to
+  400, which holds back every later response too,
+- lets a write take effect only when its response is given, which is the latest
+  point that AXI allows.
+
+A read of a row whose response is still held back therefore returns the
+older contents. The other ten runs keep the benchmark memory. The
+``workload`` and ``deadline`` runs must, since they measure the dump time and
+the bank deadline against it, and against the slower channel a bank misses its
+683 core cycles. The ``basic`` run also gained a case in which
+groups 6 and 7 wait for a bank that is not written yet, so that their reads
+follow its write responses closely.
+
+With that, ``response_count[4]`` stuck at 1 fails ``basic`` at both levels,
+and the top's sign-off draw catches it::
+
+   110,control,caught,"test=basic,memory=reorder","rtl/part_axi_write.sv:226: u_part7.u_write.u_axi_write.response_count[4] stuck at 1 (Yosys's $dff, pin Q, bit 4 of 6)"
+
+The descriptor FIFO's Gray bit still survives, for the reason in the table,
+and no memory behaviour can change that. A run of the ``basic`` bench on a
+copy of the RTL with the counter bit forced to one showed the mutant in the
+partition bench too::
+
+   ERROR 57072000: partition 5 dump 8 beamlet 48 time 0000000003c8 (row 121): got 9386255e0df08730, expected abd143feb947ebdf
+
+Both draws used the default seed, as before.
+
+Memory reset on a slot at one
+-----------------------------
+
+The ``mem_reset`` run now ends with the case of review row N5. Right after the
+clear of a memory reset every slot toggle is zero, and a dump with aligned
+windows of 16 then sends group 2 to the slots that group 0 left with both
+toggles at one. The bench counts read addresses at the channel and stops
+taking them after the 23rd, so that lanes 0 to 6 of group 2 have their data
+and lane 7 waits on its slot when the memory reset comes. The run passes at
+both levels. On a copy of the RTL whose full toggles are cleared by the memory
+reset itself, as before the fix, the stale slot leaves unflagged::
+
+   ERROR 90193000: partition 5 dump 7 beamlet 23 time 000000005440 (row 2696): got eb12f1c701a9aad0, expected 7f5a1439bb854594
+
+The top bench fails the same way in ``u_part0``, whose read addresses it
+counts, and in ``u_part1``.

@@ -23,8 +23,8 @@ step() {
 # FUNCTION, OWN TESTS
 function_steps() {
   step lock signoff lock
-  step part-function signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-function --only lock,design,bench,mutants
-  step top-function signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-function --only lock,design,bench,mutants
+  step part-function signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-function --only lock,design,bench,coverage,mutants
+  step top-function signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-function --only lock,design,bench,coverage,mutants
   step model-compare bash tests/model/run.sh
   step port-latency bash tests/latency/run.sh
   step four-state bash tests/four_state/run.sh

@@ -30,12 +30,15 @@ module axi_memory (
 
   // bench controls
   input  logic         stall,               // hold every channel, as a busy controller would
+  input  logic         read_stall,          // take no read address
+  input  logic         reorder,             // reads pass older writes, responses are held back
   input  logic         error_enable,        // reads of error_address answer SLVERR
   input  logic [31:0]  error_address,
 
   // bench observation
   output logic         write_done,          // pulse: last W beat of a burst was taken
-  output logic [31:0]  write_done_address
+  output logic [31:0]  write_done_address,
+  output logic [31:0]  reads_accepted       // AR handshakes since power-up
 );
 
   import snapbuf_tb_pkg::*;
@@ -43,30 +46,59 @@ module axi_memory (
   localparam int QUEUE_DEPTH = 32;
   localparam int READ_LATENCY = 80;
   localparam int TURNAROUND = 8;
+  localparam int RESPONSE_DELAY_MAX = 16;
+  localparam int RESPONSE_HOLD_MAX = 400;     // now and then, which holds back every later response too
+  localparam int WRITE_HOLD_MAX = 100;        // one write in eight, which holds back the later writes too
 
   // STATE
+  typedef struct {
+    logic        write;
+    logic [31:0] address;
+    logic [7:0]  length;
+    longint      due;                  // first edge at which the burst may use the bus
+  } burst_t;
+
+  typedef struct {
+    longint            release_edge;
+    logic [31:0]       address;
+    logic [7:0]        length;
+    logic [3:0][127:0] data;
+  } response_t;
+
   logic [127:0] contents [longint];
-  logic         queue_write [QUEUE_DEPTH];
-  logic [31:0]  queue_address [QUEUE_DEPTH];
-  logic [7:0]   queue_length [QUEUE_DEPTH];
-  longint       queue_accepted [QUEUE_DEPTH];
-  int           head;
-  int           count;
-  int           bursts_pending;        // B responses not yet given
+  burst_t       queue [$];             // bursts accepted and not yet on the bus, oldest first
+  response_t    responses [$];         // B responses not yet given, oldest first
+  logic [3:0][127:0] write_beats;      // W beats of the burst on the bus
+  longint       release_last;          // release edge of the newest response
+  longint       write_due_last;        // due edge of the newest write
   longint       edge_count;
   longint       bus_last_edge;         // edge of the last beat on the data bus
   logic         bus_last_write;
   logic         bus_used;
-  int           beat;                  // beat of the burst at the head
+  int           beat;                  // beat of the burst on the bus
   int           aw_without_w;          // AWs taken whose W burst has not finished
   int           reset_edges;           // edges since mem_rst_n was last seen low
   int           low_edges;             // edges since mem_rst_n was last seen high
+  longint       reads_ahead;           // reads served ahead of an older write
+  longint       responses_held;        // responses given later than the cycle after the burst
+  longint       reads_before_response; // reads served over a write whose response is held back
 
-  // HEAD OF QUEUE
+  // BURST ON THE BUS
+  // Chosen at every edge while no burst is in progress, and kept until its last beat.
+  logic         chosen_valid;
+  int           chosen_index;
+  logic         chosen_write;
+  logic [31:0]  chosen_address;
+  logic [7:0]   chosen_length;
+  longint       chosen_due;
+  int           queue_count;
+  logic         response_waiting;
+  longint       response_release;
+
   logic         head_write;
   logic         head_read;
   logic         bus_ready;
-  logic         read_due;
+  logic         due;
   logic [31:0]  head_address;
   logic [7:0]   head_length;
 
@@ -74,28 +106,28 @@ module axi_memory (
     head_write   = 1'b0;
     head_read    = 1'b0;
     bus_ready    = 1'b0;
-    read_due     = 1'b0;
-    head_address = queue_address[head];
-    head_length  = queue_length[head];
-    if (count > 0) begin
-      head_write = queue_write[head];
-      head_read  = !queue_write[head];
-      if (!bus_used || (bus_last_write == queue_write[head])) begin
+    due          = 1'b0;
+    head_address = chosen_address;
+    head_length  = chosen_length;
+    if (chosen_valid) begin
+      head_write = chosen_write;
+      head_read  = !chosen_write;
+      if (!bus_used || (bus_last_write == chosen_write)) begin
         bus_ready = 1'b1;
       end else begin
         bus_ready = (edge_count + 1 - bus_last_edge) > TURNAROUND;
       end
-      read_due = (edge_count + 1 - queue_accepted[head]) >= READ_LATENCY;
+      due = (edge_count + 1) >= chosen_due;
     end
   end
 
   // HANDSHAKE OUTPUTS
   always_comb begin
-    awready = rst_n && !stall && (count < QUEUE_DEPTH);
-    arready = rst_n && !stall && ((count + ((awvalid && awready) ? 1 : 0)) < QUEUE_DEPTH);
-    wready  = rst_n && !stall && head_write && bus_ready;
-    rvalid  = rst_n && !stall && head_read && bus_ready && read_due;
-    bvalid  = rst_n && (bursts_pending > 0);
+    awready = rst_n && !stall && (queue_count < QUEUE_DEPTH);
+    arready = rst_n && !stall && !read_stall && ((queue_count + ((awvalid && awready) ? 1 : 0)) < QUEUE_DEPTH);
+    wready  = rst_n && !stall && head_write && bus_ready && due;
+    rvalid  = rst_n && !stall && head_read && bus_ready && due;
+    bvalid  = rst_n && response_waiting && (edge_count >= response_release);
     rlast   = rvalid && (beat == int'(head_length));
     rresp   = (rvalid && error_enable && head_address == error_address) ? 2'b10 : 2'b00;
     rdata   = '0;
@@ -110,76 +142,178 @@ module axi_memory (
     end
   end
 
-  // BUS AND QUEUE
+  // Byte ranges of two bursts meet.
+  function automatic bit overlaps(burst_t first, burst_t second);
+    longint first_start;
+    longint second_start;
+    first_start  = longint'(first.address);
+    second_start = longint'(second.address);
+    return first_start < second_start + 16 * (longint'(second.length) + 1)
+        && second_start < first_start + 16 * (longint'(first.length) + 1);
+  endfunction
+
+  // BUS, QUEUE AND RESPONSES
+  // In reorder mode writes wait a random time in the controller, a due read may be
+  // served ahead of older writes that it does not overlap, and a write takes effect
+  // only when its response is given, which is the latest point that AXI allows. A
+  // read of a row whose response is still held back therefore returns the older
+  // contents.
   always_ff @(posedge clk) begin
     write_done <= 1'b0;
     edge_count <= edge_count + 1;
     if (!rst_n) begin
-      head           <= 0;
-      count          <= 0;
-      bursts_pending <= 0;
-      bus_used       <= 1'b0;
-      beat           <= 0;
-      aw_without_w   <= 0;
+      queue.delete();
+      responses.delete();
+      bus_used         <= 1'b0;
+      beat             <= 0;
+      aw_without_w     <= 0;
+      chosen_valid     <= 1'b0;
+      queue_count      <= 0;
+      response_waiting <= 1'b0;
+      release_last     <= 0;
+      write_due_last   <= 0;
     end else begin
-      int pushed;
-      int popped;
-      int b_delta;
-      int tail;
-      pushed  = 0;
-      popped  = 0;
-      b_delta = (bvalid && bready) ? -1 : 0;
+      longint now;
+      int     next_beat;
+      int     index;
+      now       = edge_count + 1;
+      next_beat = beat;
 
       // data bus
       if (wvalid && wready) begin
-        contents[longint'((head_address >> 4) + 32'(beat))] = wdata;
+        write_beats[beat[1:0]] = wdata;
+        if (!reorder) begin
+          contents[longint'((head_address >> 4) + 32'(beat))] = wdata;
+        end
         bus_used       <= 1'b1;
         bus_last_write <= 1'b1;
-        bus_last_edge  <= edge_count + 1;
+        bus_last_edge  <= now;
+        next_beat      = beat + 1;
         if (beat == int'(head_length)) begin
+          response_t item;
+          longint    delay;
+          delay = 0;
+          if (reorder) begin
+            delay = ($urandom_range(0, 15) == 0) ? longint'($urandom_range(0, RESPONSE_HOLD_MAX))
+                                                 : longint'($urandom_range(0, RESPONSE_DELAY_MAX));
+          end
+          item.release_edge = (now + delay > release_last) ? now + delay : release_last;
+          item.address      = head_address;
+          item.length       = head_length;
+          item.data         = write_beats;
+          release_last      <= item.release_edge;
+          if (item.release_edge > now) begin
+            responses_held <= responses_held + 1;
+          end
+          responses.push_back(item);
           write_done         <= 1'b1;
           write_done_address <= head_address;
-          b_delta            = b_delta + 1;
-          popped             = 1;
-          beat               <= 0;
-        end else begin
-          beat <= beat + 1;
+          queue.delete(chosen_index);
+          next_beat = 0;
         end
       end
       if (rvalid && rready) begin
+        if (beat == 0 && chosen_index > 0) begin
+          reads_ahead <= reads_ahead + 1;
+        end
+        if (beat == 0) begin
+          burst_t served;
+          burst_t written;
+          served.address = head_address;
+          served.length  = head_length;
+          foreach (responses[i]) begin
+            written.address = responses[i].address;
+            written.length  = responses[i].length;
+            if (overlaps(served, written)) begin
+              reads_before_response <= reads_before_response + 1;
+            end
+          end
+        end
         bus_used       <= 1'b1;
         bus_last_write <= 1'b0;
-        bus_last_edge  <= edge_count + 1;
+        bus_last_edge  <= now;
+        next_beat      = beat + 1;
         if (beat == int'(head_length)) begin
-          popped = 1;
-          beat   <= 0;
-        end else begin
-          beat <= beat + 1;
+          queue.delete(chosen_index);
+          next_beat = 0;
         end
+      end
+      beat <= next_beat;
+
+      // write responses
+      if (bvalid && bready) begin
+        response_t item;
+        item = responses.pop_front();
+        if (reorder) begin
+          for (int i = 0; i <= int'(item.length) && i < 4; i++) begin
+            contents[longint'((item.address >> 4) + 32'(i))] = item.data[i];
+          end
+        end
+      end
+      response_waiting <= responses.size() > 0;
+      if (responses.size() > 0) begin
+        response_release <= responses[0].release_edge;
       end
 
       // address channels, AW first
-      tail = (head + count) % QUEUE_DEPTH;
       if (awvalid && awready) begin
-        queue_write[tail]    <= 1'b1;
-        queue_address[tail]  <= awaddr;
-        queue_length[tail]   <= awlen;
-        queue_accepted[tail] <= edge_count + 1;
-        tail   = (tail + 1) % QUEUE_DEPTH;
-        pushed = pushed + 1;
+        burst_t item;
+        longint hold;
+        hold         = (reorder && $urandom_range(0, 7) == 0) ? longint'($urandom_range(0, WRITE_HOLD_MAX)) : 0;
+        item.write   = 1'b1;
+        item.address = awaddr;
+        item.length  = awlen;
+        item.due     = (now + hold > write_due_last) ? now + hold : write_due_last;
+        write_due_last <= item.due;
+        queue.push_back(item);
       end
       if (arvalid && arready) begin
-        queue_write[tail]    <= 1'b0;
-        queue_address[tail]  <= araddr;
-        queue_length[tail]   <= arlen;
-        queue_accepted[tail] <= edge_count + 1;
-        pushed = pushed + 1;
+        burst_t item;
+        item.write   = 1'b0;
+        item.address = araddr;
+        item.length  = arlen;
+        item.due     = now + READ_LATENCY;
+        queue.push_back(item);
+        reads_accepted <= reads_accepted + 32'd1;
       end
+      queue_count  <= queue.size();
+      aw_without_w <= aw_without_w + ((awvalid && awready) ? 1 : 0) - ((wvalid && wready && wlast) ? 1 : 0);
 
-      head           <= (head + popped) % QUEUE_DEPTH;
-      count          <= count + pushed - popped;
-      bursts_pending <= bursts_pending + b_delta;
-      aw_without_w   <= aw_without_w + ((awvalid && awready) ? 1 : 0) - ((wvalid && wready && wlast) ? 1 : 0);
+      // next burst, once the bus is free
+      if (next_beat != 0) begin
+        index = chosen_index;
+      end else begin
+        index = 0;
+        if (reorder) begin
+          int read_index;
+          bit blocked;
+          read_index = -1;
+          for (int i = 0; i < queue.size() && read_index < 0; i++) begin
+            if (!queue[i].write) begin
+              read_index = i;
+            end
+          end
+          if (read_index > 0 && now + 1 >= queue[read_index].due) begin
+            blocked = 1'b0;
+            for (int i = 0; i < read_index; i++) begin
+              if (queue[i].write && overlaps(queue[i], queue[read_index])) begin
+                blocked = 1'b1;
+              end
+            end
+            if (!blocked) begin
+              index = read_index;
+            end
+          end
+        end
+      end
+      chosen_valid <= queue.size() > 0;
+      chosen_index <= index;
+      if (queue.size() > 0) begin
+        chosen_write    <= queue[index].write;
+        chosen_address  <= queue[index].address;
+        chosen_length   <= queue[index].length;
+        chosen_due      <= queue[index].due;
+      end
     end
   end
 
@@ -201,11 +335,22 @@ module axi_memory (
   endfunction
 
   initial begin
-    edge_count  = 0;
-    reset_edges = 0;
-    low_edges   = 0;
+    edge_count     = 0;
+    reset_edges    = 0;
+    low_edges      = 0;
     bus_last_edge  = 0;
     bus_last_write = 1'b0;
+    reads_accepted = 0;
+    reads_ahead    = 0;
+    responses_held = 0;
+    reads_before_response = 0;
+  end
+
+  final begin
+    if (reorder) begin
+      $display("%m: %0d reads served ahead of older writes, %0d write responses held back, %0d reads over a held write",
+               reads_ahead, responses_held, reads_before_response);
+    end
   end
 
   always_ff @(posedge clk) begin

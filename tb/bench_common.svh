@@ -21,6 +21,7 @@ end
 partition_checker monitor [8];
 ring_view         ring;
 string            test_name;
+string            memory_mode = "in_order";
 int               seed;
 longint           core_cycle = 0;
 longint           cycle_limit;
@@ -97,6 +98,9 @@ end
 
 // Record a packet as it goes out on bf_.
 function automatic void apply_packet(logic [511:0] packet);
+  if (!packet_in_range(packet)) begin
+    return;
+  end
   case (packet[7:0])
     // Packet bits 38:32 are taken as zero, so the base is a multiple of 128.
     OPCODE_GEOMETRY: begin
@@ -610,6 +614,13 @@ initial begin
     seed = 1;
   end
   void'($urandom(seed));
+  if ($value$plusargs("memory=%s", memory_mode)) begin
+    if (memory_mode == "reorder") begin
+      memory_reorder = 1'b1;
+    end else if (memory_mode != "in_order") begin
+      fail($sformatf("unknown memory mode %s", memory_mode));
+    end
+  end
   cycle_limit = 400000;
   case (test_name)
     "workload":    test_workload();

@@ -29,6 +29,7 @@ module part_tb;
   logic [7:0]   scan_out;
   logic [0:0]   write_done;
   logic [31:0]  write_done_address [1];
+  logic [31:0]  reads_accepted [1];
 
   `include "bench_common.svh"
 
@@ -60,6 +61,8 @@ module part_tb;
   logic         error_enable = 1'b0;
   logic [31:0]  error_address = '0;
   logic         memory_stall = 1'b0;
+  logic         memory_reorder = 1'b0;
+  logic         memory_read_stall = 1'b0;
 
   axi_memory u_memory (
     .clk                (mem_clk),
@@ -89,10 +92,13 @@ module part_tb;
     .rvalid             (axi_rvalid),
     .rready             (axi_rready),
     .stall              (memory_stall),
+    .read_stall         (memory_read_stall),
+    .reorder            (memory_reorder),
     .error_enable       (error_enable),
     .error_address      (error_address),
     .write_done         (write_done[0]),
-    .write_done_address (write_done_address[0])
+    .write_done_address (write_done_address[0]),
+    .reads_accepted     (reads_accepted[0])
   );
 
   snapbuf_part dut (
@@ -149,6 +155,10 @@ module part_tb;
   task automatic emit_config(logic [511:0] packet);
     logic [63:0] fields;
     logic [2:0]  kind;
+    if (!packet_in_range(packet)) begin
+      in_valid <= 1'b0;
+      return;
+    end
     fields = '0;
     kind   = KIND_SAMPLE;
     case (packet[7:0])

@@ -6,8 +6,6 @@ build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 jobs=${JOBS:-3}
 period_ns=0.909
-top_runs="workload basic overwrite extremes config_race restart core_reset mem_reset both_resets reset_sweep deadline"
-part_runs="workload basic overwrite extremes config_race restart core_reset mem_reset both_resets reset_sweep deadline errors"
 
 # BUILD
 package_rtl="rtl/snapbuf_pkg.sv"
@@ -25,23 +23,32 @@ verilate part_tb $package_rtl $part_rtl models/*.sv $bench_files tb/part_tb.sv
 verilate snapbuf_tb $package_rtl $top_rtl models/*.sv $bench_files tb/snapbuf_tb.sv
 
 # RUN
+# The runs are those of the sign-off benches, one line each: bench, then plusargs.
+runs() {
+  python3 -c '
+import json, sys
+for design, top in (("designs/snapbuf_part.json", "part_tb"), ("designs/snapbuf.json", "snapbuf_tb")):
+    for plusargs in json.load(open(design))["bench"]["plusargs"]:
+        print(top, plusargs)
+'
+}
+
 run_one() {
   local top=$1
-  local test=$2
-  local log="$build/logs/$top.$test.log"
+  shift
+  local name
+  name=$(echo "$*" | tr -d '+' | tr ' =' '._')
+  local log="$build/logs/$top.$name.log"
   local start=$(date +%s.%N)
-  "$build/$top/V$top" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/$top/V$top" "$@" "+period_ns=$period_ns" > "$log" 2>&1
   local end=$(date +%s.%N)
-  printf "%-11s %-12s %6.2f s  %s\n" "$top" "$test" "$(echo "$end - $start" | bc)" "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)"
+  printf "%-11s %-32s %6.2f s  %s\n" "$top" "$*" "$(echo "$end - $start" | bc)" "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)"
 }
 export -f run_one
 export build period_ns
 start=$(date +%s.%N)
-{
-  for test in $part_runs; do echo "part_tb $test"; done
-  for test in $top_runs; do echo "snapbuf_tb $test"; done
-} | xargs -P "$jobs" -L 1 bash -c 'run_one "$0" "$1"' | tee "$build/summary.txt"
+runs | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ | tee "$build/summary.txt"
 end=$(date +%s.%N)
 echo "wall time $(echo "$end - $start" | bc) s on $jobs jobs"
-grep "FIGURE" "$build/logs/snapbuf_tb.workload.log"
-! grep -qv "BENCH PASS" "$build/summary.txt"
+grep "FIGURE" "$build/logs/snapbuf_tb.test_workload.log"
+[ "$(wc -l < "$build/summary.txt")" -gt 0 ] && ! grep -qv "BENCH PASS" "$build/summary.txt"

@@ -33,8 +33,8 @@
     .araddr(axi``P``_araddr), .arlen(axi``P``_arlen), .arsize(axi``P``_arsize), .arburst(axi``P``_arburst), \
     .arvalid(axi``P``_arvalid), .arready(axi``P``_arready), \
     .rdata(axi``P``_rdata), .rresp(axi``P``_rresp), .rlast(axi``P``_rlast), .rvalid(axi``P``_rvalid), .rready(axi``P``_rready), \
-    .stall(memory_stall), .error_enable(error_enable), .error_address(error_address), \
-    .write_done(write_done[P]), .write_done_address(write_done_address[P]));
+    .stall(memory_stall), .read_stall(memory_read_stall), .reorder(memory_reorder), .error_enable(error_enable), .error_address(error_address), \
+    .write_done(write_done[P]), .write_done_address(write_done_address[P]), .reads_accepted(reads_accepted[P]));
 
 `define MEMORY_PORTS(P) \
   .axi``P``_awaddr(axi``P``_awaddr), .axi``P``_awlen(axi``P``_awlen), .axi``P``_awsize(axi``P``_awsize), \
@@ -69,7 +69,10 @@ module snapbuf_tb;
   logic [71:0]  scan_out;
   logic [7:0]   write_done;
   logic [31:0]  write_done_address [8];
+  logic [31:0]  reads_accepted [8];
   logic         memory_stall = 1'b0;      // every channel at once
+  logic         memory_reorder = 1'b0;
+  logic         memory_read_stall = 1'b0;
   logic         error_enable = 1'b0;
   logic [31:0]  error_address = '0;
 

@@ -56,6 +56,24 @@ package snapbuf_tb_pkg;
   endfunction
 
   // CONFIGURATION PACKETS
+  // A packet with an unknown opcode or a field out of range is ignored as a whole.
+  function automatic bit packet_in_range(logic [511:0] packet);
+    case (packet[7:0])
+      OPCODE_GEOMETRY: return packet[12:8] >= 5'd6 && packet[12:8] <= 5'd20;
+      OPCODE_WINDOW:   return packet[18:16] == 3'd0 && packet[24:16] != 9'd0 && packet[24:16] <= 9'd256;
+      OPCODE_EPOCH:    return 1'b1;
+      OPCODE_COEF:     return 1'b1;
+      default:         return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [511:0] unknown_packet(logic [7:0] opcode); /* verilator no_inline_task */
+    logic [511:0] packet;
+    packet = {8{64'h0123_4567_89AB_CDEF}};
+    packet[7:0] = opcode;
+    return packet;
+  endfunction
+
   function automatic logic [511:0] geometry_packet(logic [31:0] base, int ring_log2); /* verilator no_inline_task */
     logic [511:0] packet;
     packet = '0;

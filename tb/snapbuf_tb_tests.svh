@@ -116,6 +116,25 @@ task automatic test_basic();
   trigger(0, 1'b1, 16'd1998);
   wait_dumps(60000);
   dump_ready_mode = 1;
+
+  // The windows of groups 6 and 7 are the chunk whose first row is filling, so their
+  // reads wait for the next bank and then follow its write responses closely. Groups 0
+  // to 5 are read earlier, from older rows. Against a memory that holds responses back,
+  // a bank reported complete too early gives the older contents of its last rows.
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = ((b % 64) / 8 < 6) ? 48 : 0;
+  end
+  load_delays(delays, 1000);
+  send(window_packet(16));
+  wait_sent();
+  for (int round = 0; round < 2; round++) begin
+    wait_bank_start();
+    if (in_time[3]) begin
+      wait_bank_start();
+    end
+    trigger(longint'(in_time), 1'b0, 16'd1000);
+    wait_dumps(20000);
+  end
 endtask
 
 // E1 OVERWRITE
@@ -259,6 +278,19 @@ task automatic test_config_race();
   load_delays(delays, 1000);
   start_ring(test_base, 6, 32, 48'h2000);
   wait_rows(16);
+
+  // unknown opcodes and fields out of range change nothing
+  send(unknown_packet(8'h00));
+  send(unknown_packet(8'h05));
+  send(unknown_packet(8'hFF));
+  send(geometry_packet(32'h2000_0000, 5));
+  send(geometry_packet(32'h2000_0000, 21));
+  send(window_packet(0));
+  send(window_packet(12));
+  send(window_packet(264));
+  wait_sent();
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(30000);
 
   // window packet one cycle before a trigger
   send_then_trigger(window_packet(48), -2, 16'd1000);
@@ -448,8 +480,16 @@ task automatic test_mem_reset();
   wait_rows(3);
   memory_recovered();
 
-  // during a dump held at the output: the ring restarts only after that dump has ended
-  trigger(-1, 1'b1, 16'd1000);
+  // During a dump held at the output: the ring restarts only after that dump has ended.
+  // Even starts in every lane make every other beat one that needs no read, and the
+  // partition output stops right behind the first beat that reads, so the flush begins
+  // with such a beat.
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 2 * longint'($urandom_range(0, 20));
+  end
+  load_delays(delays, 1000);
+  wait_sent();
+  trigger(longint'({newest_time[47:1], 1'b0}) - 8, 1'b0, 16'd1000);
   wait_forwarded(2);
   dump_ready_mode = 0;
   wait_cycles(600);
@@ -510,6 +550,41 @@ task automatic test_mem_reset();
   wait_bank_start();
   memory_recovered();
   trigger(8 * 4 + 24, 1'b1, 16'd1000);
+  wait_dumps(40000);
+
+  // Reset while a lane waits on a slot whose full and free toggles are both at one. The
+  // clear after a memory reset sets every toggle to zero. With aligned windows of 16
+  // every lane then needs one chunk per group, and group g uses half g mod 2, so the
+  // reads of group 2 go to the slots that group 0 left at one. Read addresses stop
+  // after the first 7 of them, so that the realigner finishes group 1, reads lanes 0
+  // to 6 of the next beat, and waits on lane 7 when the reset comes. The old contents
+  // of that slot must not leave unflagged.
+  mem_reset_pulse();
+  wait_rows(3);
+  memory_recovered();
+  wait_rows(8);
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = 32;
+  end
+  load_delays(delays, 1000);
+  send(window_packet(16));
+  wait_sent();
+  set_options(1'b0, -1, 0, -1);
+  begin
+    logic [31:0] reads_before;
+    reads_before = reads_accepted[0];
+    trigger(longint'({newest_time[47:4], 4'd0}) - 16, 1'b0, 16'd1000);
+    while (reads_accepted[0] - reads_before < 32'd23) @(posedge mem_clk);
+  end
+  memory_read_stall = 1'b1;
+  repeat (300) @(posedge mem_clk);
+  mem_reset_pulse();
+  memory_read_stall = 1'b0;
+  wait_dumps(40000);
+  wait_rows(3);
+  memory_recovered();
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
   wait_dumps(40000);
 endtask
 
