@@ -9,8 +9,7 @@ the failing case, its severity, its outcome, the fix or the reason for none,
 and the bench run (``+test=NAME``), model configuration or flow run that covers
 it. Flow runs are named by the title of their record.
 
-Every bench run except ``errors`` exists in both the partition bench and the
-top bench. ``errors`` is in the partition bench alone.
+Every bench run exists in both the partition bench and the top bench.
 
 First round
 -----------
@@ -249,8 +248,8 @@ Model findings
      - fixed (N5)
      - The full toggles and the walk's done toggle keep their values through
        ``mem_rst_n`` and are cleared only while the clear is acknowledged.
-     - ``mem_reset`` passes, but no run places the reset on such a slot
-       (not model-checked)
+     - ``mem_reset``, which lands a memory reset on such a slot (not
+       model-checked)
    * - M4
      - A stop status still seen after the acknowledge has fallen would start
        a second clear.
@@ -292,16 +291,19 @@ Implementation findings
        dump at each.
      - ``tests/unit/run_read.sh``
    * - N3
-     - The global route of the top ends with 177 overflows, in the centre
-       channel and the upper channels beside the die edge. The router counts
-       M7 as full over a partition with an M6 obstruction, so the buses that
-       should cross the partitions on M7 crowd the channels.
+     - The global route of the top does not converge. On the derived outline
+       it ends with 311,564 overflows, and 19,809 of the 20,000 congested
+       gcells of its report lie over the partitions. The router gives M7 over
+       a partition no capacity, so the buses that should cross the
+       partitions on M7 go through them on blocked layers. The top's scan
+       chains and the partitions' scan ports on the outer edge add nets that
+       cross a partition.
      - serious
      - open
-     - None yet. The crossings must be made routable on M7 over the
-       partitions.
-     - global route and congestion map in Top placement on views of the
-       placed partition
+     - None yet. The cause of the missing M7 capacity is not found; it
+       stays with or without the partition's M6 obstruction, its supply pins
+       and the top's grid.
+     - Top through routing
    * - N4
      - Stitched in the flow after global placement, the six ``clk`` chains
        of a partition hold 1,018 or 1,019 flops and the two ``mem_clk``
@@ -309,8 +311,9 @@ Implementation findings
        10 us.
      - minor
      - open
-     - Fewer flops or more chains.
-     - Partition clock tree and global routing
+     - Fewer flops or more chains. The top's six chains hold 1,446 or 1,447
+       flops, about 14.5 us.
+     - Partition clock tree and global routing, Top through routing
    * - N5
      - A memory reset sets every full toggle of the return buffer to zero in
        the cycle that raises ``memory_restarted``. A slot whose full and free
@@ -318,13 +321,13 @@ Implementation findings
        takes effect a cycle later, so one beat of old data can leave with
        ``dump_err`` at 0. Found by reading the RTL.
      - serious
-     - fixed, no directed test yet
+     - fixed
      - ``part_read_engine`` now holds the full toggles and the walk's done
        toggle through ``mem_rst_n`` and clears them only while the clear
        handshake is acknowledged (``crossing_clear``), when the core side
        has stopped reading them.
-     - ``mem_reset`` and ``reset_sweep`` pass. A run that lands the reset
-       while a lane waits on such a slot is still to be written.
+     - ``mem_reset`` lands the reset while lane 7 waits on such a slot, and
+       fails on a copy of the RTL without the fix.
    * - N6
      - The clear keeps ``write_generation``, and a memory reset sets it to
        zero. A trigger after either reset, before the first bank of the new
@@ -337,3 +340,35 @@ Implementation findings
        cleared.
      - ``mem_reset`` should show it, with ``ring_generation`` at 8 to 14
        before the reset
+   * - N7
+     - In a four-state simulation of the partition's netlist, control
+       outputs go unknown after reset. ``complete_row`` in the AXI write
+       engine and the realigner's ``position`` have no reset, and the read
+       engine's ``bank_event`` compares ``complete_row[0]`` with its delayed
+       copy. Found by ``scripts/four_state_sim.sh`` on the netlists.
+     - minor
+     - open
+     - In silicon the first compare after reset can raise one extra bank
+       event, which only restarts the wait timer. The RTL simulation passes,
+       because it starts these registers at zero. A reset on both registers
+       would end the unknowns in the netlist run.
+     - ``scripts/four_state_sim.sh`` on the netlists (fails)
+   * - N8
+     - pdngen inserts no via from M5 to a 0.032 um M6 strap (PDN-0110 at all
+       1,001 crossings) and then drops the straps, so the partition had no
+       M6 supply pins and its abstract had empty supply ports.
+     - serious
+     - fixed
+     - ``post_pdn.tcl`` draws the M6 straps on tracks 32n+13 and 32n+14
+       with the kit's ``VIA56`` to the narrow M5 straps, and makes each a
+       supply pin. The reserved tracks allow no wider M6 strap.
+     - sign-off ``grid``, ``ir`` and ``lvs`` of the partition
+   * - N9
+     - With ``scan_en`` free in the layout flow, hold repair covers the scan
+       inputs, and 8,221 buffers go onto them, about a sixth of the partition's
+       cells.
+     - minor
+     - accepted
+     - Shift mode needs these paths to meet hold. A chain order that follows
+       the clock tree's branches would need fewer.
+     - Partition clock tree and routing fixes

@@ -81,8 +81,10 @@ is sampled across the domains without a qualifier.
   generation of each bank, so the memory side never reads core configuration.
 - The dump settings are held in core registers and qualified by a toggle. The
   memory side reports the end of its walk by a toggle.
-- ``write_pending``, the clear request and acknowledge, and the memory side's
-  stop status are single bits through synchronizers.
+- The clear request and acknowledge and the memory side's stop status are
+  single bits through synchronizers. ``write_pending`` is a ``mem_clk``
+  register built from the descriptor FIFO's synchronized write pointer, and
+  has no crossing of its own.
 
 Configuration and triggers
 --------------------------
@@ -224,18 +226,17 @@ The handshake is the one of the Partition units note, with these rules.
   and can repeat an old generation while ``complete_row`` still describes the
   old ring (run ``clear_keeps_progress``). ``write_generation`` keeps its
   value through the clear, and a memory reset sets it to zero.
-- The write pointers of the write FIFO and of the descriptor FIFO are cleared
-  only inside the handshake. Every other piece of crossing state (read
-  pointers, slot toggles, the walk's done toggle and the synchronizer flops)
-  is also reset by the reset of its own domain, against the model's rule that
-  crossing state is cleared only inside the handshake.
+- The write pointers of the write FIFO and of the descriptor FIFO, the return
+  buffer's full toggles and the walk's done toggle are cleared only inside
+  the handshake (``crossing_clear``). The read pointers, the free and start
+  toggles and the synchronizer flops are also reset by the reset of their
+  own domain, against the model's rule that crossing state is cleared only
+  inside the handshake.
 
-The last two rules leave two weaknesses, which the Design review note lists as
-open. A memory reset sets the return buffer's full toggles to zero at once, so
-the core side can see a slot turn full in the cycle before its clear takes
-effect and send one beat of stale data unflagged. After either reset a dump
-whose generation lies 1 to 7 behind the kept ``write_generation`` is flagged as
-a whole instead of waiting for the first bank of its ring.
+The kept ``write_generation`` leaves one weakness, which the Design review note
+lists as open (N6). After either reset a dump whose generation lies 1 to 7
+behind it is flagged as a whole instead of waiting for the first bank of its
+ring.
 
 Both resets together behave as a core reset followed by a memory reset, with
 one handshake for both.
@@ -392,6 +393,12 @@ return buffer and AXI engines at the outer edge, the realigner and the dump
 pins at the north, and the coefficient macro near the trigger logic. Macro pins
 face the standard cells.
 
+- The two halves of the write FIFO and of the return buffer face each other
+  across a 17.28 um channel under a soft placement blockage, which keeps room
+  for the hold buffers of their inputs.
+- The ``axi_*`` pins take the west edge above the return buffer, so that no
+  pin stands beside a macro.
+
 Clocking
 --------
 
@@ -415,6 +422,18 @@ ASAP7 allows those registers about 30 ps from that mean. The port registers of
 the south and north strips therefore hang on balanced branches of their own,
 matched to the partitions' flops.
 
+Inside a partition the tree builder makes one tree for each clock gate and one
+for the ungated flops, and balances them. Three steps around it keep the
+branches even.
+
+- A clock gate with more than 140 flops is cloned, and each clone drives the
+  flops of one region.
+- Macro clock pins come off before the tree. Afterwards each gets a clock
+  buffer of its own, fed one level above the leaf net of the nearest ungated
+  flop, so that its load does not slow a branch.
+- The builder's non-default rules come off the tree's root nets, which global
+  routing could not otherwise place.
+
 Power
 -----
 
@@ -422,6 +441,11 @@ The top grid is M8 and M9, fed from the bumps above the block, modeled as feed
 points on M9. The partition grid uses M1 and M2 rails and M5 and M6 straps,
 with supply pins on M6 under the top's M8 straps. Supply straps avoid the
 reserved tracks.
+
+The reserved tracks leave room for single-width M6 straps only, one pair on
+tracks 32n+13 (VDD) and 32n+14 (VSS) of the die's M6 grid. pdngen inserts no
+via from M5 to a strap that narrow, so the flow draws these straps itself,
+with the kit's ``VIA56`` where each crosses a 0.024 um M5 strap of its net.
 
 ==========================  ==========  =========  ==========
 Macro                       Power       Count      Total

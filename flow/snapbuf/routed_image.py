@@ -1,18 +1,31 @@
+import re
 import sys
 
 import klayout.lay as lay
 
 # ROUTED LAYOUT PICTURE
-# Arguments: the final GDS, the kit's layer properties and the picture. The
-# partitions are abstracts until their GDS is merged, so only the top's own
-# cells and wires show.
+# Arguments: the final GDS, the kit's layer properties and the picture. Only
+# the drawing layers of M2 to M9 are shown, since the kit's properties draw
+# the cell boundary over everything else.
 gds, properties, picture = sys.argv[1:4]
 
 view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.load_layout(gds, True)
 view.load_layer_props(properties)
 view.max_hier()
+
+shown = re.compile(r"^\d+\s*/\s*0\s+M[2-9] drawing$")
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    node.visible = bool(shown.match(node.name.strip()))
+    view.set_layer_properties(layers, node)
+    layers.next()
+
 view.zoom_fit()
-view.save_image(picture, 700, 1400)
+box = view.box()
+width = 900
+height = int(width * box.height() / box.width())
+view.save_image(picture, width, height)
