@@ -3,7 +3,9 @@ Runs
 
 One line for each run that decided something. Slack is at the slow corner
 with ideal clocks and estimated parasitics, hold at the fast corner. A dash
-means the stage did not produce the figure.
+means the stage did not produce the figure. For a run with a sign-off run,
+slack and hold are sign-off's, with extracted parasitics and the built tree,
+and area is the placed cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,43 @@ means the stage did not produce the figure.
      - \-
      - 18,037 core
      - ``snapbuf_part_global_route.rst``
+   * - clock tree fixes
+     - partition
+     - global route
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 48,490 cells
+     - ``snapbuf_part_clock_tree.rst``
+   * - routed, no M6 straps
+     - partition
+     - GDS, whole sign-off run
+     - -18.6
+     - -333
+     - +1.9
+     - 0
+     - 0
+     - 6,813
+     - ``snapbuf_part_routed.rst``
+   * - routed with M6 straps
+     - partition
+     - GDS, whole sign-off run
+     - -0.5
+     - -0.9
+     - +3.2
+     - 0
+     - 0
+     - 6,817
+     - ``snapbuf_part_routed.rst``
+   * - clock tree and global route
+     - top
+     - global route, not converging
+     - -642.1
+     - -621,002
+     - -12.3
+     - 311,564
+     - \-
+     - 43,833 cells
+     - ``snapbuf_top_routed.rst``

@@ -3,8 +3,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(CHECK_STAGE)
+# The route stage is judged before its fillers, which the flow writes before any hook can connect
+# them. The final step connects them.
 set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb gplace 3_3_place_gp.odb place 3_place.odb
-  cts 4_cts.odb route 5_route.odb} $stage]
+  cts 4_cts.odb route 5_2_route.odb} $stage]
 read_db $::env(RESULTS_DIR)/$design
 set block [ord::get_db_block]
 set failures {}

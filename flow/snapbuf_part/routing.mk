@@ -3,6 +3,5 @@
 # clock net, so the leaf nets follow it too.
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Repair at global routing and the filler step add cells without supply connections.
+# Repair at global routing adds cells without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
-export POST_FILLCELL_TCL = $(COMMON_FLOW)/supply_connect.tcl
