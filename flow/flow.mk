@@ -1,6 +1,6 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 10
 
 PART_WORK   ?= $(PROJECT_ROOT)/build/snapbuf_part
 PART_RESULTS = $(PART_WORK)/results/asap7/snapbuf_part/base
@@ -45,6 +45,7 @@ PART_CTS_INPUTS = $(PART_WORK)/place.hash $(PROJECT_ROOT)/flow/snapbuf_part/cloc
   $(PROJECT_ROOT)/flow/snapbuf_part/pre_cts.tcl $(PROJECT_ROOT)/flow/snapbuf_part/post_cts.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/routing.mk \
+  $(PROJECT_ROOT)/flow/snapbuf_part/pre_global_route.tcl \
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_FINAL_INPUTS = $(PART_WORK)/route.hash

@@ -8,7 +8,10 @@ module part_arbiter (
 
   // REQUESTS FROM THE READ ENGINE
   input  logic        request_valid,
+  // The low seven bits are zero on every chunk boundary and are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] request_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        request_taken,
 
   // AXI READ ADDRESS AND READY
@@ -33,11 +36,14 @@ module part_arbiter (
     end
   end
 
+  // Bursts start on a chunk boundary, so the low seven address bits are zero and have no flops.
   always_ff @(posedge mem_clk) begin
     if (request_taken) begin
-      axi_araddr <= request_address;
+      axi_araddr[31:7] <= request_address[31:7];
     end
   end
+
+  assign axi_araddr[6:0] = 7'd0;
 
   // READ DATA READY
   // Space is reserved before a burst is issued, so rready stays high out of reset.

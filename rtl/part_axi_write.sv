@@ -130,11 +130,14 @@ module part_axi_write (
   // channels are quiet in exactly the cycles the engine is in reset.
   assign axi_awvalid = address_valid && !mem_reset;
 
+  // Bursts start on a row boundary, so the low six address bits are zero and have no flops.
   always_ff @(posedge mem_clk) begin
     if (address_load) begin
-      axi_awaddr <= next_address;
+      axi_awaddr[31:6] <= next_address[31:6];
     end
   end
+
+  assign axi_awaddr[5:0] = 6'd0;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset || mem_clear) begin

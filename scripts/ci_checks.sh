@@ -28,6 +28,7 @@ function_steps() {
   step model-compare bash tests/model/run.sh
   step port-latency bash tests/latency/run.sh
   step four-state bash tests/four_state/run.sh
+  step power-up-state bash tests/power_up/run.sh
   step floorplan-check-fails bash tests/cases/check_floorplan/run.sh
 }
 

@@ -334,7 +334,10 @@ module axi_memory (
     fail($sformatf("%m %s", message));
   endfunction
 
+  // The bench samples write_done at the first edge, before this model has
+  // driven it, so it must not start from its power-up value.
   initial begin
+    write_done     = 1'b0;
     edge_count     = 0;
     reset_edges    = 0;
     low_edges      = 0;

@@ -113,6 +113,28 @@ foreach index [dict keys $chains] {
   dict set chains $index [linsert [lreplace $members $position $position] end $last]
 }
 
+# PORT BUFFERS
+# Every scan port meets a buffer of its own beside its pin. The buffer is kept from repair, which
+# otherwise removes it on the shift paths that the flow times with scan_en free.
+proc port_buffer {block port from to name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "scan_stitch.tcl: no BUFx2_ASAP7_75t_R"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $to
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $to
+}
+
 # CONNECTIONS
 set longest 0
 foreach index [lsort -integer [dict keys $chains]] {
@@ -126,6 +148,8 @@ foreach index [lsort -integer [dict keys $chains]] {
   if {[llength [$previous getITerms]] > 0} {
     error "scan_stitch.tcl: scan_in\[$chain\] already has loads, so the chains are stitched"
   }
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set previous [port_buffer $block $input_port $previous $buffered "scan_in_buffer_$chain"]
 
   foreach inst [dict get $chains $index] {
     set scan_input [$inst findITerm SI]
@@ -148,8 +172,10 @@ foreach index [lsort -integer [dict keys $chains]] {
     odb::dbInst_destroy $tie
   }
   $output_port disconnect
-  $output_port connect $previous
   odb::dbNet_destroy $tie_net
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $output_port connect $port_net
+  port_buffer $block $output_port $previous $port_net "scan_out_buffer_$chain"
 
   set length [llength [dict get $chains $index]]
   set longest [expr {max($longest, $length)}]

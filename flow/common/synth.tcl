@@ -2,13 +2,40 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Small arrays become flip-flops named array[word] before the memory passes, which would merge a
+# read register into the port or widen the words, and the equivalence check pairs registers by name.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
-set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# The steps of synth up to its fine stage, without state machine recoding and with -keepdc on every
+# opt. Recoding left the clear handshake's state without partners in the RTL comparison, and -keepdc
+# stops a register without reset from being merged with a twin or tied to a constant, which holds
+# only once it has been loaded.
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+opt_clean
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 select -assert-none t:\$dlatch t:\$adlatch t:\$_DLATCH_*
 
 # Keep the register names of the RTL for equivalence and reports
@@ -25,7 +52,7 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 log_cmd abc {*}$abc_args
 splitnets

@@ -1,6 +1,11 @@
 # CLOCK TREE
 # LVT clock buffers, as the partition's 200 ps share of the insertion delay assumes
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Leaf clusters of at most 16 sinks within 25 um. The builder's own choice, 20 sinks within 50 um,
+# left 33 clock pins over sign-off's 60 ps slew limit at TT, on leaf nets behind clock gates.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 

@@ -25,9 +25,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT RVT SLVT
 
-# The stock adder map and ABC's own pass in synth gave slow arithmetic at this size.
+# The stock adder map gave slow arithmetic at this size.
 export ADDER_MAP_FILE  =
-export SYNTH_ARGS      = -noabc
 
 # MACROS
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -64,8 +63,9 @@ export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(PART_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 5 ps past zero setup slack. With no margin the routed partition missed dump_data at
+# sign-off by 0.5 ps, where the flow had read a pass.
+export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 

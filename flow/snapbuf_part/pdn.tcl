@@ -17,13 +17,18 @@ set core_left [expr {[$core xMin] / 1000.0}]
 set core_bottom [expr {[$core yMin] / 1000.0}]
 
 # M5 straps of 0.12 um carry the current. The kit's M5 to M6 via fits only a 0.024 um M5 wire, so
-# narrow M5 straps halfway between them take the vias to M6.
+# narrow M5 straps take the vias to M6, two in each gap between wide ones. With a single narrow
+# strap in each gap, the single cuts over the register file macros carried too much current and the
+# static drop reached 1.3%. Doubling them costs M5 tracks but no M6 track. At 14 and 42 pitches a
+# narrow strap fell on the end of a staging macro's M4 bar, too close for a via (PDN-0110).
 set m5_pitch 0.048
 set m5_offset [expr {0.012 + $m5_pitch * ceil(($core_left + 0.2) / $m5_pitch) - $core_left}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
   -offset $m5_offset
-add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
-  -offset [expr {$m5_offset + 28 * $m5_pitch}]
+foreach narrow_offset {15 43} {
+  add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.072 -pitch [expr {56 * $m5_pitch}] \
+    -offset [expr {$m5_offset + $narrow_offset * $m5_pitch}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

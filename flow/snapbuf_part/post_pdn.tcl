@@ -28,7 +28,7 @@ foreach net_name {VDD VSS} phase {13 14} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getDX] != $narrow} continue
-      lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
     }
   }
   if {![llength $columns]} {
@@ -37,12 +37,17 @@ foreach net_name {VDD VSS} phase {13 14} {
 
   set swire [odb::dbSWire_create $net ROUTED]
   set straps 0
+  set vias 0
   set index 0
   foreach y $track_ys {
     if {$index % 32 == $phase && $y - $half >= [$core yMin] && $y + $half <= [$core yMax]} {
       odb::dbSBox_create $swire $m6 [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}] STRIPE
-      foreach x $columns {
-        odb::dbSBox_create $swire $via $x $y STRIPE
+      foreach column $columns {
+        lassign $column x bottom top
+        if {$y - $half >= $bottom && $y + $half <= $top} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+          incr vias
+        }
       }
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m6 [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
@@ -51,7 +56,7 @@ foreach net_name {VDD VSS} phase {13 14} {
     }
     incr index
   }
-  utl::info FLW 971 "$net_name: $straps M6 straps, [expr {$straps * [llength $columns]}] vias to M5."
+  utl::info FLW 971 "$net_name: $straps M6 straps, $vias vias to M5."
 }
 
 # The reserved tracks are blocked after the grid, so that pdngen does not trim straps against them.

@@ -1,7 +1,6 @@
 # GLOBAL ROUTING
-# Clock nets take M5 and M6, the partition's trunk layers. global_route takes one range for every
-# clock net, so the leaf nets follow it too.
-export MIN_CLK_ROUTING_LAYER = M5
+# The flow has no setting for the clock's layers, so the hook before global routing sets them.
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/pre_global_route.tcl
 
 # Repair at global routing adds cells without supply connections.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
