@@ -114,9 +114,10 @@ foreach index [dict keys $chains] {
 }
 
 # PORT BUFFERS
-# Every scan port meets a buffer of its own beside its pin. The buffer is kept from repair, which
-# otherwise removes it on the shift paths that the flow times with scan_en free.
-proc port_buffer {block port from to name} {
+# Every scan port meets a buffer of its own, kept from repair, which otherwise removes it on the
+# shift paths that the flow times with scan_en free. An input's buffer stands at its pin. An
+# output's stands at the chain's last flop, since repair cannot buffer a long net to a kept load.
+proc port_buffer {block port from to name {near NULL}} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   if {$master eq "NULL"} {
     error "scan_stitch.tcl: no BUFx2_ASAP7_75t_R"
@@ -124,8 +125,11 @@ proc port_buffer {block port from to name} {
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $from
   [$inst findITerm Y] connect $to
-  set pin [lindex [$port getBPins] 0]
-  set box [$pin getBBox]
+  if {$near ne "NULL"} {
+    set box [$near getBBox]
+  } else {
+    set box [[lindex [$port getBPins] 0] getBBox]
+  }
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
@@ -175,7 +179,8 @@ foreach index [lsort -integer [dict keys $chains]] {
   odb::dbNet_destroy $tie_net
   set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
   $output_port connect $port_net
-  port_buffer $block $output_port $previous $port_net "scan_out_buffer_$chain"
+  port_buffer $block $output_port $previous $port_net "scan_out_buffer_$chain" \
+    [lindex [dict get $chains $index] end]
 
   set length [llength [dict get $chains $index]]
   set longest [expr {max($longest, $length)}]
