@@ -68,6 +68,8 @@ high. Scan chains stay within one clock domain.
   ``mem_clk`` of 1,071, stitched by location after global placement. The
   longest shift takes 10.71 us at 100 MHz (run record Partition clock tree and
   global routing).
+- Every scan port meets a buffer of its own, which repair may not remove. An
+  input's buffer stands at its pin and an output's at the chain's last flop.
 - The top's chains 64 to 69 are on ``clk``. The top has no ``mem_clk`` flops,
   so chains 70 and 71 are empty, ``scan_out[71:70]`` is held low and
   ``scan_in[71:70]`` is not used.
@@ -434,6 +436,12 @@ branches even.
 - The builder's non-default rules come off the tree's root nets, which global
   routing could not otherwise place.
 
+Leaf clusters hold at most 16 sinks within 25 um, which keeps the slew at
+every clock pin under 60 ps at TT. Global routing keeps clock nets above the
+leaf level on M5 and M6. The router applies that range to every net that
+drives only clock buffers, inverters and gates, and leaves leaf nets on the
+signal layers.
+
 Power
 -----
 
@@ -446,6 +454,10 @@ The reserved tracks leave room for single-width M6 straps only, one pair on
 tracks 32n+13 (VDD) and 32n+14 (VSS) of the die's M6 grid. pdngen inserts no
 via from M5 to a strap that narrow, so the flow draws these straps itself,
 with the kit's ``VIA56`` where each crosses a 0.024 um M5 strap of its net.
+Each 2.688 um gap between two wide M5 straps of a net holds two of these
+narrow straps, so that every M6 strap lands on the grid through twice as many
+single-cut vias. With one narrow strap a gap, the vias over the register file
+macros carried too much current and the static drop read 1.28%.
 
 ==========================  ==========  =========  ==========
 Macro                       Power       Count      Total

@@ -274,10 +274,16 @@ module part_axi_write (
     end
   end
 
+  // The read engine compares complete_row's low bit with its last value, so it has a reset.
   always_ff @(posedge mem_clk) begin
-    if (bank_complete && (queue_generation[queue_head] == write_generation)) begin
+    if (mem_reset) begin
+      complete_row <= '0;
+    end else if (bank_complete && (queue_generation[queue_head] == write_generation)) begin
       complete_row <= queue_row[queue_head];
     end
+  end
+
+  always_ff @(posedge mem_clk) begin
     if (descriptor_pop) begin
       issued_row <= descriptor_row;
     end

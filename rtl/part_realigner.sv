@@ -406,9 +406,12 @@ module part_realigner (
   assign step    = lanes_next != 8'd0 || beat_offset == second_last_offset ? 9'd1 : 9'd2;
   assign advance = state == BEATS && issue && !flushing && completes_read && !group_done;
 
+  // Positions steer the dump's control outputs, so they have a reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (state == SETUP_ENDS) begin
+      if (core_reset) begin
+        position[i] <= '0;
+      end else if (state == SETUP_ENDS) begin
         position[i] <= 9'(lane_phase[i]);
       end else if (advance) begin
         position[i] <= step_position[i];
