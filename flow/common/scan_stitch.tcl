@@ -114,10 +114,10 @@ foreach index [dict keys $chains] {
 }
 
 # PORT BUFFERS
-# Every scan port meets a buffer of its own, kept from repair, which otherwise removes it on the
-# shift paths that the flow times with scan_en free. An input's buffer stands at its pin. An
-# output's stands at the chain's last flop, since repair cannot buffer a long net to a kept load.
-proc port_buffer {block port from to name {near NULL}} {
+# Every scan port meets a buffer of its own beside its pin. Repair removed such buffers on the shift
+# paths, which the flow times with scan_en free, so the short net between port and buffer is kept.
+# A kept buffer instead would stop repair from buffering the long net on its other side.
+proc port_buffer {block port from to name} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   if {$master eq "NULL"} {
     error "scan_stitch.tcl: no BUFx2_ASAP7_75t_R"
@@ -125,17 +125,15 @@ proc port_buffer {block port from to name {near NULL}} {
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $from
   [$inst findITerm Y] connect $to
-  if {$near ne "NULL"} {
-    set box [$near getBBox]
-  } else {
-    set box [[lindex [$port getBPins] 0] getBBox]
-  }
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set box [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
   return $to
 }
 
@@ -179,8 +177,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   odb::dbNet_destroy $tie_net
   set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
   $output_port connect $port_net
-  port_buffer $block $output_port $previous $port_net "scan_out_buffer_$chain" \
-    [lindex [dict get $chains $index] end]
+  port_buffer $block $output_port $previous $port_net "scan_out_buffer_$chain"
 
   set length [llength [dict get $chains $index]]
   set longest [expr {max($longest, $length)}]
