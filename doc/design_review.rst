@@ -347,12 +347,12 @@ Implementation findings
        engine's ``bank_event`` compares ``complete_row[0]`` with its delayed
        copy. Found by ``scripts/four_state_sim.sh`` on the netlists.
      - minor
-     - open
-     - In silicon the first compare after reset can raise one extra bank
-       event, which only restarts the wait timer. The RTL simulation passes,
-       because it starts these registers at zero. A reset on both registers
-       would end the unknowns in the netlist run.
-     - ``scripts/four_state_sim.sh`` on the netlists (fails)
+     - fixed
+     - Both registers reset now. In silicon the first compare after reset
+       could raise one extra bank event, which only restarted the wait timer.
+       The four-state run of the rerun's synthesized partition netlist with
+       the top's netlist passes.
+     - ``scripts/four_state_sim.sh`` on the netlists
    * - N8
      - pdngen inserts no via from M5 to a 0.032 um M6 strap (PDN-0110 at all
        1,001 crossings) and then drops the straps, so the partition had no

@@ -48,7 +48,8 @@ PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/rout
   $(PROJECT_ROOT)/flow/snapbuf_part/pre_global_route.tcl \
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl
-PART_FINAL_INPUTS = $(PART_WORK)/route.hash
+PART_ECO_INPUTS = $(PART_WORK)/route.hash $(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl
+PART_FINAL_INPUTS = $(PART_WORK)/eco.hash
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
 # after each stage run every time.
@@ -64,7 +65,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-gplace part-place part-cts part-route part-final
+.PHONY: part-synth part-floorplan part-gplace part-place part-cts part-route part-eco part-final
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_INPUTS),$(PART_RESULTS)/1_synth.odb,\
@@ -112,7 +113,16 @@ part-route: part-cts
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.routed.odb)
 	$(call part_check,route)
 
-part-final: part-route
+# The ECO round repairs on the routed layout's extracted parasitics and routes again what it changed.
+# It starts from the route stage's own copy, so that a rerun does not repair its own result.
+part-eco: part-route
+	$(call part_stage,eco,$(PART_ECO_INPUTS),$(PART_WORK)/snapbuf_part.eco.odb,\
+	  cp $(PART_WORK)/snapbuf_part.routed.odb $(PART_RESULTS)/5_route_pre_eco.odb && \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.eco.odb)
+	$(call part_check,eco)
+
+part-final: part-eco
 	$(call part_stage,final,$(PART_FINAL_INPUTS),$(PART_RESULTS)/6_final.gds,\
 	  $(PART_ORFS) do-finish && $(PART_ORFS) do-gds && \
 	  cp $(PART_RESULTS)/6_final.odb $(PART_WORK)/snapbuf_part.final.odb && \

@@ -4,9 +4,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(CHECK_STAGE)
 # The route stage is judged before its fillers, which the flow writes before any hook can connect
-# them. The final step connects them.
+# them. The final step connects them. The ECO round connects its own.
 set design [dict get {synth 1_synth.odb floorplan 2_floorplan.odb gplace 3_3_place_gp.odb place 3_place.odb
-  cts 4_cts.odb route 5_2_route.odb} $stage]
+  cts 4_cts.odb route 5_2_route.odb eco 5_route.odb} $stage]
 read_db $::env(RESULTS_DIR)/$design
 set block [ord::get_db_block]
 set failures {}
@@ -14,7 +14,7 @@ set failures {}
 # CONSTRAINTS AS WRITTEN
 # Read the committed SDC, not the flow's copy, so that a name which matches nothing still shows.
 # Once the tree is built, the SDC refers the port delays to the mean clock arrival.
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
   set ::clock_tree_built 1
 }
 puts "CHECK sdc begin"
@@ -50,7 +50,7 @@ if {$stage ne "synth"} {
     }
     lappend placed [list [$inst getName] $box]
   }
-  if {$stage in {place cts route} && [catch {check_placement -verbose} message]} {
+  if {$stage in {place cts route eco} && [catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
   }
 }

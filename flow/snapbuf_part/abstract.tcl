@@ -16,8 +16,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+# Extraction gives the cuts the platform's resistance from setRC.tcl, which the technology LEF lacks.
+# Its parasitics go through a SPEF, since timing read straight after extraction saw far less slew on
+# long nets than the same parasitics read back.
 if {[$block designIsRouted 0]} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(VIEW_DIR)/snapbuf_part_$corner.spef
+  read_spef $::env(VIEW_DIR)/snapbuf_part_$corner.spef
 } else {
   estimate_parasitics -placement
 }
