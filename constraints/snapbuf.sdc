@@ -81,12 +81,22 @@ foreach {field value width} {
   }
 }
 
-set memory_inputs [get_ports -filter "direction == input" axi*]
-set memory_outputs [get_ports -filter "direction == output" axi*]
-set_input_delay {*}$memory -max 500 $memory_inputs
-set_input_delay {*}$memory -min 0 $memory_inputs
-set_output_delay {*}$memory -max 500 $memory_outputs
-set_output_delay {*}$memory -min 0 $memory_outputs
+# The top has no mem_clk register, so at_mean_arrival gives the ideal clock.
+# Once the tree is built, each channel's budget counts from the clock at the
+# mem_clk pin of the partition that owns it, the top's last point on the way
+# to that partition's port registers.
+for {set index 0} {$index < 8} {incr index} {
+  set reference $memory
+  if {"-reference_pin" in $core} {
+    set reference [list -clock mem_clk -reference_pin [get_pins u_part$index/mem_clk]]
+  }
+  set memory_inputs [get_ports -filter "direction == input" axi${index}_*]
+  set memory_outputs [get_ports -filter "direction == output" axi${index}_*]
+  set_input_delay {*}$reference -max 500 $memory_inputs
+  set_input_delay {*}$reference -min 0 $memory_inputs
+  set_output_delay {*}$reference -max 500 $memory_outputs
+  set_output_delay {*}$reference -min 0 $memory_outputs
+}
 
 # Scan enable, free in the flow alone
 if {$mode eq "flow"} {
@@ -111,21 +121,25 @@ for {set chain 0} {$chain < 72} {incr chain} {
     lappend memory_chains $chain
   }
 }
-foreach {clock_words chains} [list $core $core_chains $memory $memory_chains] {
-  set inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
-  set outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
-  set_input_delay {*}$clock_words -max 500 $inputs
-  set_input_delay {*}$clock_words -min 0 $inputs
-  set_output_delay {*}$clock_words -max 500 $outputs
-  set_output_delay {*}$clock_words -min 0 $outputs
+foreach chain [concat $core_chains $memory_chains] {
+  set clock_words [expr {$chain in $core_chains ? $core : $memory}]
+  # A partition's mem_clk chains count from its mem_clk pin, as its channel does.
+  if {$chain in $memory_chains && $chain < 64 && "-reference_pin" in $core} {
+    set clock_words [list -clock mem_clk -reference_pin [get_pins u_part[expr {$chain / 8}]/mem_clk]]
+  }
+  set_input_delay {*}$clock_words -max 500 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock_words -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock_words -max 500 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock_words -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RESETS
 # Both resets assert asynchronously at the pins and reach only synchronizer
-# first stages. A zero input delay gives the timer a start, and the bound is
-# the set_max_delay below.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$memory 0 [get_ports mem_rst_n]
+# first stages. A zero input delay at the ideal clock edge gives the timer a
+# start at the pin, and the bound is the set_max_delay below. Counted from a
+# register's clock arrival instead, the start moved 735 ps late.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock mem_clk 0 [get_ports mem_rst_n]
 
 # rst_n must reach every first stage, in the strips and in the partitions,
 # within one core period.

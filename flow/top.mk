@@ -13,10 +13,19 @@ PART_GDS ?= $(CURDIR)/build/snapbuf_part/snapbuf_part.final.gds
 # instance carries no parameter into the netlist.
 TOP_VERILOG ?= $(CURDIR)/rtl/snapbuf_pkg.sv $(CURDIR)/rtl/snapbuf.sv $(wildcard $(CURDIR)/rtl/top_*.sv) $(CURDIR)/rtl/reset_sync.sv $(CURDIR)/rtl/sync_bit.sv $(TOP_BUILD)/snapbuf_part_ports.sv
 
+# ROUTING ABSTRACT
+# The global router takes the layer above a hardened block's topmost full-area
+# obstruction as blocked too, so the abstract's M6 obstruction left no M7 over
+# any partition for the buses that cross it. The top reads a copy of the
+# abstract without its M6 obstruction, and reserved_tracks.tcl puts an M6
+# routing blockage over each partition in its place.
+PART_LEF = $(TOP_BUILD)/snapbuf_part.lef
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/snapbuf/config.mk \
   PROJECT_DIR=$(CURDIR) \
   PART_VIEWS=$(PART_VIEWS) \
+  PART_LEF=$(PART_LEF) \
   TOP_VERILOG="$(TOP_VERILOG)" \
   WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_BUILD) \
@@ -39,25 +48,25 @@ $(TOP_BUILD)/snapbuf_part_ports.sv: rtl/snapbuf_part.sv
 # it has changed. The partition views count from the floorplan on.
 TOP_SETTINGS = flow/snapbuf/config.mk constraints/snapbuf.sdc flow/common/parasitics.tcl
 TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_SETTINGS) flow/common/synth.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/stages/synth.hash $(PART_VIEWS)/snapbuf_part.lef \
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/stages/synth.hash $(PART_LEF) \
   $(PART_VIEWS)/snapbuf_part_slow.lib $(PART_VIEWS)/snapbuf_part_fast.lib \
   flow/snapbuf/outline.tcl flow/snapbuf/partitions.tcl flow/snapbuf/pins.tcl flow/snapbuf/pdn.tcl \
   flow/snapbuf/bumps.tcl flow/snapbuf/reserved_tracks.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/stages/floorplan.hash flow/common/padding.tcl \
-  flow/snapbuf/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/supply_connect.tcl \
+  flow/snapbuf/post_global_place.tcl flow/snapbuf/scan_chains.tcl flow/common/supply_connect.tcl \
   flow/snapbuf/post_place.tcl
-TOP_CTS_INPUTS = $(TOP_BUILD)/stages/place.hash flow/snapbuf/clock_tree.mk flow/snapbuf/post_cts.tcl \
+TOP_CTS_INPUTS = $(TOP_BUILD)/stages/place.hash flow/snapbuf/clock_tree.mk flow/snapbuf/pre_cts.tcl flow/snapbuf/post_cts.tcl \
   flow/snapbuf/clock_wire_rc.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/snapbuf/pre_global_route.tcl \
   flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The
-# folder of the views is left out of the hash, so that new views in another folder rerun only the
-# stages that read them.
+# folder of the views and the thread count are left out of the hash, so that new views in another
+# folder rerun only the stages that read them, and a stage finished on fewer threads is kept.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/stages
-	@hash=$$( (echo "$(subst ",,$(subst $(PART_VIEWS),,$(TOP_ORFS)))"; cat $(2)) | sha256sum | cut -c1-16); \
+	@hash=$$( (echo "$(subst ",,$(subst NUM_CORES=$(TOP_CORES),,$(subst $(PART_VIEWS),,$(TOP_ORFS))))"; cat $(2)) | sha256sum | cut -c1-16); \
 	if [ -f $(TOP_BUILD)/stages/$(1).hash ] && [ "$$(cat $(TOP_BUILD)/stages/$(1).hash)" = "$$hash" ] && [ -f $(3) ]; then \
 	  echo "top-$(1): inputs unchanged, $(notdir $(3)) reused"; \
 	else \
@@ -73,6 +82,13 @@ top-views:
 	@test -f $(PART_VIEWS)/snapbuf_part.lef || { echo "no partition abstract in $(PART_VIEWS)"; exit 1; }
 	@test -f $(PART_VIEWS)/snapbuf_part_slow.lib || { echo "no partition Liberty in $(PART_VIEWS)"; exit 1; }
 	@test -f $(PART_VIEWS)/snapbuf_part_fast.lib || { echo "no partition Liberty in $(PART_VIEWS)"; exit 1; }
+	@mkdir -p $(TOP_BUILD)
+	@awk '/^  OBS/ { obs = 1 } obs && /^    LAYER/ { skip = ($$2 == "M6") } \
+	  obs && /^  END/ { obs = 0; skip = 0 } !skip { print }' $(PART_VIEWS)/snapbuf_part.lef > $(PART_LEF).new
+	@awk '/^  OBS/ { obs = 1 } obs && /^    LAYER M[1-5] ;/ { layers++ } obs && /^    LAYER M[6-9] ;/ { above++ } \
+	  END { exit !(layers == 5 && above == 0) }' $(PART_LEF).new || \
+	  { echo "routing abstract: expected obstructions on M1 to M5 alone"; exit 1; }
+	@cmp -s $(PART_LEF).new $(PART_LEF) && rm $(PART_LEF).new || mv $(PART_LEF).new $(PART_LEF)
 
 # Synthesis reads no partition view.
 top-synth: $(TOP_BUILD)/snapbuf_part_ports.sv

@@ -1,223 +1,221 @@
-Top through routing
-===================
+Top through global routing
+==========================
 
-This run takes the top from the synthesized netlist through the clock tree
-and global routing, with four threads. Detailed routing did not finish, so
-there is no GDS yet and the layout checks of sign-off were not run. The
-targets ``top-cts``, ``top-route`` and ``top-final`` follow ``top-place``.
-Each stage keeps a hash of its inputs under ``stages/`` in the build folder
-and runs again only when they change. ``TOP_BUILD`` moves the build folder and ``PART_VIEWS`` the partition views,
-whose folder is left out of the hashes. The partition is not routed yet, so
-every figure below rests on abstract views and is an estimate.
+These runs take the top from synthesis through the clock tree and global
+routing on four threads. The first pass used scratch partition views: the
+LEF and slow Liberty written from the clock tree database of the partition
+with M6 supply pins, and fast and typical Liberty from the clock tree
+database before it. The final partition views, written from the routed
+partition, arrived while that pass was in global routing. The partition is
+now 139.968 um wide, so the outline grows to 305.856 by 603.648 um, and the
+top was built again from the floorplan on those views with
+``make top-final``. Neither pass reached detailed routing's end, so there is
+no GDS, and every figure below comes from the flow with estimated
+parasitics.
 
-Partition views
----------------
+Global routing over the partitions
+----------------------------------
 
-The views of the placed partition gave its clock pins the load and delay of
-an unbuffered clock net, and the tree builder tried to match them::
+The previous route ended with 311,564 overflows, and GRT gave M7 over a
+partition no capacity. We routed 300 nets of ``u_part2`` on the floorplan
+and read the gcell capacity in the middle of the partition, with each
+suspect taken out in turn:
 
-  pin("clk")      capacitance : 912.2966    max_clock_tree_path : 1551.21899
-  pin("mem_clk")  capacitance : 322.8736    max_clock_tree_path : 402.04562
+======================================================  ===========  ===========
+Case                                                    M6 used      M7 used
+======================================================  ===========  ===========
+abstract as written (obstructions on M1 to M6)          9 of 9       9 of 9
+no reserved tracks, no top grid, no supply pins         9 of 9       9 of 9
+abstract with obstructions on M1 to M5                  9 of 9       5 of 9
+obstructions on M1 to M5 and a top M6 blockage          9 of 9       5 of 9
+no obstruction                                          4 of 9       5 of 9
+partitions removed                                      2 of 9       5 of 9
+======================================================  ===========  ===========
 
-The tree then put 334 delay buffers in front of the top's registers and
-clocked them 6.9 ns late. We wrote Liberty views from the partition's clock
-tree database instead, one session a corner with the partition's abstract
-script and parasitics estimated from placement. The clock pins then carry 17 fF and 21 fF and
-372 ps and 326 ps of internal latency at SS. The LEF stays the scratch copy
-with the M6 supply pins of the previous record.
+GRT takes the layer above a hardened block's topmost full-area obstruction
+as blocked too, so the abstract's M6 obstruction closed M7 over every
+partition. The buses that should cross on M7 were routed through blocked
+layers instead. The top now reads a copy of the abstract without its M6
+obstruction. ``flow/top.mk`` derives it from the views and stops unless
+obstructions on M1 to M5 alone are left, and ``reserved_tracks.tcl`` puts an
+M6 routing blockage over each partition in its place. The detailed router
+and sign-off read the same copy. GRT's M7 resource went from 616,366 to
+3,043,970.
 
-These views keep the partition's scan enable as one unbuffered net of 10 pF
-with a setup time of 10.6 ns, which no top-level driver meets. Both sign-off
-modes hold ``scan_en`` by case analysis, so the flow leaves the partitions'
-``scan_en`` pins untimed after the tree.
+With M7 back, the route of the placed top still crossed partitions on
+horizontal layers, which no route can do. The congestion report named the
+nets, 244 gcells each, a partition's width::
+
+  net3833: output3834/A@(2,514) u_part6/scan_out[2]@(145,516)
+  net7907: wire7907/A@(299,229) wire7908/Y@(156,229)
+
+A partition's scan pins sit on its inner edge, and its chain ports sat on the
+column's side. The placer left the port buffers anywhere on the straight
+line, and repair strung its wire buffers along it. The partitions' chain
+ports now leave through the south edge under the centre channel, so those
+nets run down the channel. Each port buffer also moves beside its pin after
+global placement. Left where the placer put it, a chain output's buffer sat
+at the partition with 500 um of bare wire behind it and a slew of 1.8 ns.
+
+The overflow left after ten and thirty extra iterations, on the scratch pass:
+
+===================================  ==============  ==============
+Extra iterations                     10              30
+===================================  ==============  ==============
+Overflow, all gcells                 907             253
+Overflow inside partitions           879             not read
+===================================  ==============  ==============
+
+The final report of that route::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             1068008        272750           25.54%             1 /  0 / 6
+  M6              596811         72518           12.15%             5 /  0 / 245
+  M7             3043970        360271           11.84%             1 /  0 / 2
+  Total          8251779       1590286           19.27%             7 /  0 / 253
+  [WARNING FLW-0942] global route overflow of 251 tracks left
+
+The rest is short corner cuts through partition edges near the middle
+channel's junction with the centre channel, where the horizontal layers run
+at up to 97% of capacity, and clock nets. Clock nets route on M6 and M7
+alone, so their horizontal runs have only M6, and a Steiner point over a
+partition keeps them there. The congestion map
+(``snapbuf_top_congestion.png``) shows this route. The adjustment on M2 to M5 went from 0.25 to 0.15, and the overflow
+check after global routing warns on what is left.
 
 Scan chains
 -----------
 
-The top's 8,679 flops are stitched after global placement into chains 64 to
-69 on ``clk``, 1,446 or 1,447 flops each, by the common stitch script through
-``flow/snapbuf/post_global_place.tcl``. The wrapper first gives each chain
-output a tie of its own, since synthesis drove ``scan_out[71:64]`` through
-port buffers from one tie cell. Chains 70 and 71 stay tied low.
-
-With the chain pins beside the clocks in the southwest corner, the northern
-chains missed their 500 ps port budgets::
-
-  scan_out[69] (output)                 384.00  594.47 -210.47 (VIOLATED)
-
-The wrapper now moves each chain's pins to the west or east edge level with
-the chain's first and last flop (``FLW-0955``), on a free M4 track. The
-placed top then met every scan port.
-
-Supply grid
------------
-
-The grid is that of the placed top. M8 straps of 1.6 um run east and west on
-a pitch of 10.8 um and M9 straps of 1.6 um north and south on a pitch of
-25 um, with M1 and M2 rails and M5 straps in the strips and channels. The
-partitions' M6 supply pins join the grid by via stacks where the M9 straps
-cross them, with cuts 114 nm apart. M8 runs parallel to M6, so a joint there
-would be a via bar along the whole strap, with an M7 bar across every vertical
-track over the partition. The chip's bumps stand in a checkerboard, each rail
-on a 50 um pitch both ways, with 16 um pads, 72 of each rail. Each feeds the
-nearest M9 strap of its rail over the part of the strap under its pad, and
-the sign-off configuration gives the same five points along each strap as
-``power.sources``. ``flow/snapbuf/supply_rc.tcl`` sets M8 and M9 to the
-extraction rules' resistance ahead of the final report. One M6 and one M7
-track in four stays blocked (3,546 tracks).
+The top's chains were stitched in bands across the whole die by the common
+script. ``flow/snapbuf/scan_chains.tcl`` now stitches them in a west and an
+east walk that never crosses a partition: the south strip from the side
+edge to the centre channel, up the centre channel, out and back through each
+horizontal channel, and across the north strip to the side edge. Each walk
+is cut into three chains at a strip or channel, and each chain's pins sit
+on its half's side edge, level with its first and last flop. The chain
+output buffer sits beside the last flop, since repair could not buffer a
+net in front of a kept buffer (RSZ-3006). The walk came to 28.3 mm of
+Manhattan length with 3 steps over 100 um on the scratch placement, and the
+band walk to 32.1 mm with 15 on the previous top's. The chains hold 1,323
+to 1,654 flops.
 
 Clock tree
 ----------
 
-The tree is the stock builder's, with LVT ``BUFx12`` buffers, wire estimated
-on M6 and clock nets above the leaf level routed on M6 and M7. An own H-tree
-from the southwest corner did not fit in this run. The builder balances the
-top's registers against the partitions' internal latency, and it treats the
-15 clock gates like macros, so the gated branches come out late. The first
-tree stopped hold repair at the buffer limit::
+The tree is still the stock builder's, so the plan's H-tree is not built.
+Three changes went in:
 
-  [INFO RSZ-0032] Inserted 9810 hold buffers.
-  [ERROR RSZ-0060] Max buffer count reached.
+- Every clock gate with more than 140 flops is cloned by region before the
+  tree (``pre_cts.tcl``, as in the partition), so 12 gates of 261 to 525
+  flops became 28 of 130 to 133.
+- BUFx16f joins BUFx12, with buffers up to 100 um apart.
+- ``scan_en`` is left untimed in the repairs at placement and after the
+  tree. Both sign-off modes hold it, and its 8,700 loads hang on chains of
+  load buffers that read 6 to 18 ns at SS, on which the repair only churned.
 
-Short trials of the builder's options on the placed database, read before
-legalization, gave these arrivals at the top's registers (the stock row is
-the flow's own tree, after legalization):
+On the placed top of the scratch pass, read at SS before legalization:
 
-============================================  ===========  ===========  ==============
-Options                                       SS (ps)      FF (ps)      Hold TNS (ns)
-============================================  ===========  ===========  ==============
-stock                                         620 to 1097  399 to 623   -252
-``-no_insertion_delay -balance_levels``       523 to 965   337 to 610   -759
-smaller sink clusters (10, 30 um)             715 to 929   440 to 618   -154
-buffers 50 um apart, ``-balance_levels``      706 to 888   443 to 569   -157
-============================================  ===========  ===========  ==============
+=====================================  ===================  ===================
+Flops                                  stock (ps)           this tree (ps)
+=====================================  ===================  ===================
+behind clock gates                     593 to 991           558 to 978
+ungated, south strip                   809 to 995           782 to 868
+ungated, channels                      761 to 865           724 to 872
+ungated, north strip                   780 to 841           757 to 808
+partition ``clk`` pins                 484 to 522           458 to 501
+=====================================  ===================  ===================
 
-The flow takes the last. Read after legalization, as in the flow, the same
-tree spread much wider, and upsizing the 15 clock gates to ``ICGx4`` did not
-change that. The flow's tree report (``4_cts_latency.rpt``):
+The builder balances the top's flops against the partitions' flops, behind
+the partition's own tree. The register tree reaches the flops in about
+470 ps, and the builder put 13 delay buffers at its root, about 255 ps, to
+match. Read on the final pass after the repair:
 
-==================================  ===========  ===========  ===========  ===========
-Clock                               SS (ps)      SS skew      FF (ps)      FF skew
-==================================  ===========  ===========  ===========  ===========
-``clk``, top registers              615 to 1120  505          392 to 724   332
-``mem_clk``, partition pins         440 to 483   43           341 to 371   31
-==================================  ===========  ===========  ===========  ===========
+==============================  ============  ============  ============  ============
+Clock                           SS (ps)       SS skew       FF (ps)       FF skew
+==============================  ============  ============  ============  ============
+``clk``, top flops              439 to 899    461           293 to 584    292
+``mem_clk``, partition pins     288 to 323    35            215 to 240    25
+==============================  ============  ============  ============  ============
 
-The partitions' ``clk`` pins see the clock at about 410 to 430 ps at SS, and
-the mean of the early and late arrival at the top's 8,679 registers is
-801 ps. With the partition's 372 ps inside, its flops see the clock at about
-790 ps, so the two levels line up, but both sit well above the 600 ps
-insertion target. The repair after the tree freed the HB delay cells and
-added 8,684 of them for hold at 7,075 endpoints, about 40% of them scan
-inputs. Hold then ended at -12.3 ps against its 10 ps margin. Of the
-1,598 setup endpoints that failed before the repair, the worst were memory
-channel outputs, and the repair left setup failing (RSZ-0062).
+The partition's own tree adds 212 to 237 ps at SS behind its ``clk`` pin.
 
-Memory channels
----------------
+Memory channel budgets and resets
+---------------------------------
 
-The top has no ``mem_clk`` register, so ``at_mean_arrival mem_clk`` gives the
-ideal clock, while the partition's port registers see the clock 440 ps plus
-326 ps later. The memory channel outputs then miss setup by up to 642 ps,
-and the inputs miss hold by hundreds of picoseconds (still -619 ps after the
-first repair's 9,810 buffers). No top-level netlist change
-helps: the budget belongs to the partition's port registers. The flow leaves
-the hold of inputs that go straight to a partition pin to sign-off, which
-stopped the first repair's 9,810 buffers going into the channel lines.
+The top has no ``mem_clk`` register, so ``at_mean_arrival mem_clk`` gives
+the ideal clock, and the partitions' port registers sat about 740 ps after
+that reference. Once the tree is built, each channel's budget, and the scan
+ports of each partition's ``mem_clk`` chains, now count from the ``mem_clk``
+pin of the partition that owns them. The partition's own tree then still
+lies between that pin and its port registers, inside the Liberty arcs, and
+is charged to the budget. An STA trial on the previous tree gave:
 
-Routing
--------
+=============================================  ================  ================
+Path at SS                                     ideal reference   pin reference
+=============================================  ================  ================
+``axi0_rdata[0]`` to ``u_part0``, hold (ps)    -787.4            -207.6
+``u_part0`` to ``axi0_awaddr[10]``, setup      -370.1            +282.5
+=============================================  ================  ================
 
-Global routing does not converge::
-
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-  M2              971434        290821           29.94%             3 /  1 / 10674
-  M3             1267895        671005           52.92%             1 /  9 / 231540
-  M4              958181        310240           32.38%             2 /  0 / 5276
-  M5              934168        227446           24.35%             0 /  5 / 60400
-  M6              592419         92693           15.65%             3 /  0 / 566
-  M7              616366         41944            6.81%             1 /  6 / 3108
-  Total          5340463       1634149           30.60%            10 / 21 / 311564
-
-Of the 20,000 congested gcells in its report, 19,809 lie over the partitions.
-GRT gives M7 over a partition no capacity, whether the abstract has its M6
-obstruction, its supply pins or the top's grid or not (a route of 200 nets
-on the placed top read 9 of 9 tracks used on M7 over ``u_part2`` in each
-case). The buses that should cross the partitions on M7 therefore go through
-them on blocked layers. The top's scan chains add to it: the common stitch
-script walks horizontal bands across the whole die, so consecutive flops sit
-in the west margin, the centre channel and the east margin, and a step
-crosses a partition. The partitions' scan ports also sit on each column's
-outer edge while the partitions' scan pins are on their inner edges, so each
-of those 128 nets crosses its partition too.
-
-The flow now routes with ``-allow_congestion`` and five extra iterations,
-without the tree's root rules (each rule given up restarted the iterations,
-GRT-0273), and without the repair on global routing parasitics, which took
-about 50 s for each thousand nets. The antenna step after it is skipped,
-since ASAP7 has no antenna rules and the estimate that followed it found no
-global route (EST-0005). Detailed routing stops after five iterations. The
-congestion map (``snapbuf_top_congestion.png``) now shows this route, with
-the partitions grey and the gcells coloured at 25, 50, 75, 90 and 100% of
-capacity. Outside the partitions the fullest gcell is at 128%, in the centre
-channel between ``u_part6`` and ``u_part7``::
-
-  [INFO FLW-0941] north strip middle: 923 of 1275 horizontal tracks used
+The flow now repairs hold on inputs that go straight to a partition pin. The
+reset ports start at the ideal clock edge. Counted from a register's clock
+arrival, their ``set_max_delay`` bound began 735 ps late.
 
 Results
 -------
 
 =====================================  ==============  ==============  ==============
-Item                                   Placed, first   Placed, tree    After the tree
-                                       views           views
+Item                                   Last record     Scratch views   Final views
 =====================================  ==============  ==============  ==============
-Setup WNS, SS (ps)                     -38.4           -6,702.7        -642.1
-Setup TNS, SS (ps)                     -54.5           -52,359.8       -621,002.2
-Worst setup endpoint                   ``trig_ready``  partition       memory channel
-                                                       ``scan_en``     outputs
-Hold WNS, FF (ps)                      -3.9            -6.5            -12.3
-Cells (no taps)                        not read        33,298          43,833
-Cell area (um2)                        not read        5,520           6,784
-Global route overflow                  not run         not run         311,564
+Setup WNS, SS (ps)                     -642.1          -693.0          -108.1
+Setup TNS, SS (ps)                     -621,002        -105,333        -4,657
+Setup WNS, FF (ps)                     not read        -430.9          +19.1
+Hold WNS, SS (ps)                      not read        -17.8           -11.0
+Hold WNS, FF (ps)                      -12.3           -81.4           -22.2
+Hold buffers                           8,684           13,447          5,675
+Cells (no taps)                        43,833          49,185          47,691
+Cell area (um2)                        6,784           7,530           7,307
+Global route overflow                  311,564         253             342
 =====================================  ==============  ==============  ==============
 
-Timing here is the flow's own, with estimated parasitics and both corners in
-one session. At placement the clocks are ideal. The first column is the
-placement on the first views with the scan pins already moved. The
-``trig_ready`` miss is the north strip's reset: synthesis merged the south
-and north ``reset_sync`` instances into one, which sits in the middle of the
-die and drives both strips through long wires.
+Slack is read after the tree with placement parasitics, in functional mode,
+one corner loaded at a time. On the scratch views the worst paths were the
+partitions' chain ports (bare wire, since repeated by the design repair after
+the tree) and the memory channel outputs, 143 ps short on the pin reference.
+On the final views the worst are the chain outputs of the northern partitions
+(-108 ps), ``trig_ready`` (-73 ps) and 254 dump outputs (up to -29 ps).
+Hold misses are shift paths between the top's flops and the beamformer port
+registers at FF.
 
 Sign-off
 --------
 
-The function checks ran on their own while the layout was built: ``design``
-(14 of 14), ``bench`` (16 of 16) and ``coverage`` (6 of 6) passed. The
-mutant check was stopped unfinished to give detailed routing the cores. An
-early run on the tree's database (``--early``, ideal clocks, no parasitics)
-passed ``lock``, ``placement``, ``sdc`` (21 of 21), ``constrained`` (19 of
-19) and ``exceptions`` (3 of 3)::
+An early run on the final pass's tree database passed ``lock``, ``placement``,
+``sdc`` (21 of 21), ``constrained`` (19 of 19) and ``exceptions`` (3 of 3)::
 
-  figures: timed_endpoints=42340 exceptions=7 excepted_endpoints=68 max_delays_ns=2.159
+  figures: timed_endpoints=42376 exceptions=7 excepted_endpoints=72 max_delays_ns=2.159
 
+A function run on the scratch configuration passed ``design`` (14 of 14),
+``bench`` (16 of 16) and ``coverage`` (6 of 6). Its mutant check was stopped
+unfinished to give routing the cores.
 
 Not run or failed
 -----------------
 
-- Detailed routing did not finish. Its first iteration ran for 24 minutes
-  on four threads, on guides that cross the partitions on blocked layers,
-  without reaching its first progress report at 10%, and we stopped it. There
-  is no routed database, no GDS, no DRC count and no routed picture, and
-  ``make top-final`` does not get past ``top-route``.
-- The layout, timing and deck checks of sign-off need the final database and
-  were not run. ``levels`` stays open until the partition passes its own run.
-- The insertion target of 600 ps is missed at the top's registers (up to
-  1,120 ps at SS), and the skew among them is 505 ps at SS.
-- Memory channel outputs miss setup by up to 642 ps and inputs miss hold,
-  from the reference of their budgets (see Memory channels).
-- ``trig_ready`` missed by 38 ps at placement on the first views, behind the
-  merged reset synchronizer.
-- Scan chains of 1,446 and 1,447 flops exceed the 1,000 that the stitch
-  script warns at (FLW-0952), so shifting takes about 14.5 us at 100 MHz.
+- Detailed routing did not end. On the scratch pass its first iteration
+  reached 10% in ten minutes with 907 violations and was stopped for the
+  final views. Their global route took 60 minutes and ended with 342
+  overflows (M6 327, M7 14, M4 1), and their detailed route was still in its
+  first iteration when this record was written. There is no routed
+  database, GDS, DRC count or routed picture, and the layout, timing, deck
+  and level checks of sign-off were not run.
+- Global routing ends with 253 and 342 overflows, not none.
+- The insertion target of 600 ps and the skew target of 100 ps are missed
+  at the top's flops, and the plan's H-tree is not built.
+- The memory channel budgets count from the partitions' clock pins, so the
+  partition's own tree is charged to them. A budget from the partition's
+  port registers cannot be stated at the top with its abstract.
+- Scan chains of up to 1,654 flops exceed the 1,000 that shifting in 10 us
+  allows.
 - The IR drop, the clock slew at every tree pin and the rule report were not
   measured.

@@ -2,10 +2,12 @@ include = "signoff/snapbuf.limits.toml"
 design = "designs/snapbuf.json"
 patience = 3
 
-# The make targets' build folders, which TOP_BUILD and PART_VIEWS move
+# The make targets' build folders and the partition's GDS, which TOP_BUILD,
+# PART_VIEWS and PART_GDS move
 [vars]
 top_build = "build/snapbuf"
 part_views = "build/snapbuf_part/views"
+part_gds = "build/snapbuf_part/snapbuf_part.final.gds"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -176,10 +178,12 @@ name = "shift"
 sdc = ["constraints/snapbuf.sdc"]
 
 # PARTITION
+# The top is built on its routing copy of the abstract, without the M6
+# obstruction, which the top replaces by a routing blockage (flow/top.mk).
 [[macro]]
 name = "snapbuf_part"
-lef = "$part_views/snapbuf_part.lef"
-gds = "build/snapbuf_part/snapbuf_part.final.gds"
+lef = "$top_build/snapbuf_part.lef"
+gds = "$part_gds"
 lib = { slow = "$part_views/snapbuf_part_slow.lib", typical = "$part_views/snapbuf_part_typical.lib", fast = "$part_views/snapbuf_part_fast.lib" }
 
 # MEMORIES INSIDE THE PARTITION

@@ -19,7 +19,8 @@ export CORNER               = WC
 export ASAP7_USE_VT         = LVT RVT SLVT
 
 # PARTITION VIEWS
-export ADDITIONAL_LEFS  = $(PART_VIEWS)/snapbuf_part.lef
+# The LEF is the top's routing copy of the abstract (top.mk).
+export ADDITIONAL_LEFS  = $(PART_LEF)
 export ADDITIONAL_LIBS  = $(PART_VIEWS)/snapbuf_part_slow.lib
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/snapbuf_part_slow.lib

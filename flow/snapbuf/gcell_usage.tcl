@@ -11,6 +11,7 @@ set die [$block getDieArea]
 lappend xs [$die xMax]
 lappend ys [$die yMax]
 
+set ::gcell_overflow 0.0
 set out [open $::env(REPORTS_DIR)/top_gcell_usage.txt w]
 for {set i 0} {$i < [llength $xs] - 1} {incr i} {
   for {set j 0} {$j < [llength $ys] - 1} {incr j} {
@@ -20,8 +21,11 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
       set usable 0.0
       foreach name $names {
         set layer [$tech findLayer $name]
-        set used [expr {$used + [$grid getUsage $layer $i $j]}]
-        set usable [expr {$usable + [$grid getCapacity $layer $i $j]}]
+        set layer_used [$grid getUsage $layer $i $j]
+        set layer_usable [$grid getCapacity $layer $i $j]
+        set used [expr {$used + $layer_used}]
+        set usable [expr {$usable + $layer_usable}]
+        set ::gcell_overflow [expr {$::gcell_overflow + max(0.0, $layer_used - $layer_usable)}]
       }
       lappend sums $used $usable
     }

@@ -116,22 +116,28 @@ set span [expr {$pitch * ([llength $names] - 1)}]
 spread $names north [expr {$::pin_grid(die_width) / 2 - $span / 2}] [expr {$::pin_grid(die_width) / 2 + $span / 2}]
 
 # SCAN CHAINS
-# A partition's chains enter from its column's side in the gap below it,
-# the top's chains beside the clocks.
-for {set index 0} {$index < 8} {incr index} {
-  set side [expr {$index % 2 == 0 ? "west" : "east"}]
-  lassign [partition_box $index] x0 y0
-  if {$index < 2} {
-    set floor 0.0
-  } else {
-    lassign [partition_box [expr {$index - 2}]] bx0 by0 bx1 floor
-  }
+# A partition's scan pins sit on its inner edge, at its foot and halfway up.
+# Every horizontal layer is blocked over the partitions, so a chain port on
+# the column's side made the placer and repair string buffers straight
+# across the partition, which no route can follow. The partitions' chains
+# therefore leave through the south edge under the centre channel, west
+# column to the west of the beamformer controls and east column to the east,
+# and their nets run down the centre channel. The top's chains start beside
+# the clocks and move to their ends once stitched.
+lassign [partition_box 0] x0 y0 west_inner
+lassign [partition_box 1] east_inner
+foreach column {0 1} {
   set names {}
-  for {set chain [expr {8 * $index}]} {$chain < 8 * ($index + 1)} {incr chain} {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  for {set index $column} {$index < 8} {incr index 2} {
+    for {set chain [expr {8 * $index}]} {$chain < 8 * ($index + 1)} {incr chain} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
   }
-  set start [expr {$index < 2 ? 10.0 : $floor + 1.5}]
-  spread $names $side $start [expr {$y0 - 1.5}]
+  if {$column == 0} {
+    spread $names south [expr {$west_inner + 0.3}] [expr {$middle - 1.3}]
+  } else {
+    spread $names south [expr {$middle + 1.3}] [expr {$east_inner - 0.3}]
+  }
 }
 set names {}
 for {set chain 64} {$chain < 72} {incr chain} {

@@ -1,8 +1,13 @@
 # SETUP REPAIR
 # Global placement ran without its timing passes, so the placed netlist is
-# repaired here and legalized again.
+# repaired here and legalized again. Both sign-off modes hold scan_en, and
+# the repair spent minutes on its chains of load buffers, so its paths are
+# left out here as after the tree.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing_helper -setup
+# Buffer removal took the repeaters off the long port nets and left bare
+# wire behind an upsized port buffer.
+repair_timing_helper -setup -skip_buffer_removal
 detailed_placement
 check_placement
 

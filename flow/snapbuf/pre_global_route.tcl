@@ -3,8 +3,11 @@ source $::env(PROJECT_DIR)/flow/common/padding.tcl
 # ROUTING LAYERS
 # The reserved tracks already take one M6 and M7 track in four as
 # obstructions, so those layers keep a smaller adjustment than the lower ones.
+# The channels hold the top's logic and every horizontal wire, and at 0.25 on
+# M2 to M5 the centre of the middle channel stayed over capacity after ten
+# extra iterations on the placed top, so the adjustment there is 0.15.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.1
 
 # CLOCK ROOT RULES

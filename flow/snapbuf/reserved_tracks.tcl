@@ -23,3 +23,17 @@ foreach {layer_name axis} {M6 Y M7 X} {
   }
 }
 utl::info FLW 921 "$blocked reserved M6 and M7 tracks blocked"
+
+# PARTITION M6
+# The top reads the partition abstract without its M6 obstruction (top.mk), so
+# M6 over each partition is blocked here. The router keeps M7 over the
+# partitions for the buses that cross them.
+set m6 [$tech findLayer M6]
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "snapbuf_part"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr partitions
+}
+utl::info FLW 922 "M6 blocked over $partitions partitions"

@@ -5,22 +5,14 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Global routing of the top does not converge: after five extra iterations
-# about 20,000 gcells inside the partitions, where every horizontal layer is
-# blocked, still carried a wire. The stage goes on to detailed routing with
-# that overflow, which the congestion report records.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The route is allowed to finish with overflow, so that the congestion report
+# and map show where. The hook after it warns on any overflow left (FLW-0942).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
-# The repair on global routing parasitics updates the congested routes after
-# every buffer, and took about 50 s for each thousand of the 49,674 nets. The
-# repair after the tree stands instead.
+# The repair on global routing parasitics updates the routes after every
+# buffer and took about 50 s for each thousand of the 49,674 nets. The repair
+# after the tree stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# ASAP7 has no antenna rules, and after the antenna step the estimate on the
-# congested route found no global route (EST-0005).
+# ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
-
-# DETAILED ROUTING
-# On that overflow the detailed route is bounded to five iterations, and the
-# violations left stand in its report.
-export DETAILED_ROUTE_END_ITERATION = 5

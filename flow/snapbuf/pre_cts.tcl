@@ -1,0 +1,75 @@
+source $::env(PROJECT_DIR)/flow/common/padding.tcl
+
+set block [ord::get_db_block]
+
+# CLOCK GATE CLONES
+# Synthesis gives each enable one gate, and the top's gates drive 64 to 525
+# flops spread over a strip and the channels next to it. The tree behind such
+# a gate came out up to 250 ps later than the ungated flops. Each gate with
+# more than 140 flops is cloned, every clone takes the flops of one region,
+# and it stands on the flop nearest their middle, which is free space.
+set gate_limit 140
+
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] <= $gate_limit} continue
+
+  set groups [split_by_location $sinks $gate_limit]
+  set number 0
+  foreach group $groups {
+    if {$number == 0} {
+      set clone $gate
+      set net $output
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$number"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$number"]
+      [$clone findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set x_mean [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y_mean [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set nearest [lindex [lsort -real -index 0 [lmap item $group {
+      list [expr {abs([lindex $item 1] - $x_mean) + abs([lindex $item 2] - $y_mean)}] [lindex $item 1] [lindex $item 2]
+    }]] 0]
+    $clone setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $clone setPlacementStatus PLACED
+    incr number
+  }
+  utl::info FLW 965 "[$gate getName]: [llength $sinks] flops on [llength $groups] gates."
+}
+utl::info FLW 966 "$clones clock gate clones added."
+
+# The clones come without supply connections, and the tree step legalizes them.
+source $::env(PROJECT_DIR)/flow/common/supply_connect.tcl
