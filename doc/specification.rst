@@ -64,15 +64,19 @@ Clocks and crossings
 are asynchronous. In the ``shift`` mode both run at 100 MHz with ``scan_en``
 high. Scan chains stay within one clock domain.
 
-- Each partition has six chains on ``clk`` of 1,018 or 1,019 flops and two on
-  ``mem_clk`` of 1,071, stitched by location after global placement. The
-  longest shift takes 10.71 us at 100 MHz (run record Partition clock tree and
-  global routing).
+- Each partition has six chains on ``clk`` of 1,032 or 1,033 flops and two on
+  ``mem_clk`` of 1,082 or 1,083, stitched by location after global placement.
+  The longest shift takes 10.83 us at 100 MHz (run record Partition second
+  route and the ECO round).
 - Every scan port meets a buffer of its own, which repair may not remove. An
   input's buffer stands at its pin and an output's at the chain's last flop.
 - The top's chains 64 to 69 are on ``clk``. The top has no ``mem_clk`` flops,
   so chains 70 and 71 are empty, ``scan_out[71:70]`` is held low and
   ``scan_in[71:70]`` is not used.
+- The top's chains walk the west and the east half through strips and
+  channels and never cross a partition. Each chain's ports sit on the side
+  edge beside its first and last flop, and the partitions' chain ports on the
+  south edge under the centre channel.
 
 Every crossing of a partition is one of the following, and no multi-bit value
 is sampled across the domains without a qualifier.

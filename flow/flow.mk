@@ -49,7 +49,7 @@ PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/rout
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_ECO_INPUTS = $(PART_WORK)/route.hash $(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl
-PART_FINAL_INPUTS = $(PART_WORK)/eco.hash
+PART_FINAL_INPUTS = $(PART_WORK)/route.hash
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
 # after each stage run every time.
@@ -113,8 +113,10 @@ part-route: part-cts
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.routed.odb)
 	$(call part_check,route)
 
-# The ECO round repairs on the routed layout's extracted parasitics and routes again what it changed.
-# It starts from the route stage's own copy, so that a rerun does not repair its own result.
+# The ECO round repairs on the routed layout's extracted parasitics and routes the block again. It
+# starts from the route stage's own copy, so that a rerun does not repair its own result. Its first
+# run stopped at the routed check (run record Partition second route and the ECO round), so the
+# final stage does not wait for it yet.
 part-eco: part-route
 	$(call part_stage,eco,$(PART_ECO_INPUTS),$(PART_WORK)/snapbuf_part.eco.odb,\
 	  cp $(PART_WORK)/snapbuf_part.routed.odb $(PART_RESULTS)/5_route_pre_eco.odb && \
@@ -122,7 +124,7 @@ part-eco: part-route
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.eco.odb)
 	$(call part_check,eco)
 
-part-final: part-eco
+part-final: part-route
 	$(call part_stage,final,$(PART_FINAL_INPUTS),$(PART_RESULTS)/6_final.gds,\
 	  $(PART_ORFS) do-finish && $(PART_ORFS) do-gds && \
 	  cp $(PART_RESULTS)/6_final.odb $(PART_WORK)/snapbuf_part.final.odb && \

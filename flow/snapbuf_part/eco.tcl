@@ -39,56 +39,85 @@ proc extract_to_spef {name} {
 extract_to_spef 5_4_eco_before
 eco_report "before"
 
-# NET SIGNATURES
-# A net whose pins change, move or change master loses its wire, so that detailed routing routes
-# it again.
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+# FLOPS ON CLOCK TRUNKS
+# A flop that the tree hangs on a net above the leaf level sees the trunk's slew, 120 ps at TT on one
+# such flop 35 um from the net's driver. Each gets a clock buffer of its own beside it.
+set trunk_flops {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] || [string match ICG* [$master getName]]} {
+      # The tree's dummy loads drive nothing and leave a net a leaf.
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          incr buffers
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
     }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
+  if {$buffers == 0} continue
+  foreach iterm $flops {
+    lappend trunk_flops [list [$net getName] $iterm]
+  }
 }
-set before [net_signatures $block]
+set index 0
+foreach item $trunk_flops {
+  lassign $item net_name iterm
+  set inst [$iterm getInst]
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+  set location [$inst getLocation]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pin \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    -buffer_name trunk_flop_buffer_$index -net_name trunk_flop_clock_$index
+  incr index
+}
+utl::info FLW 982 "ECO: $index flops on clock trunks given a clock buffer of their own."
 
 # REPAIR
+# A hold margin of 15 ps asked for buffers at 3,918 endpoints, most of them scan inputs, so the
+# round keeps 5 ps and leaves the rest of the margin to the flow's repair.
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
 detailed_placement
 check_placement
 global_connect
 
-set after [net_signatures $block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
+# Detailed routing of the routed block from the new guides routed every net again over its own old
+# wires (652,669 violations half way through the first pass). So every signal wire goes, the guides
+# stay, and the block is routed again in full.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  incr changed
 }
-utl::info FLW 981 "ECO: $changed nets changed and lost their wires."
+utl::info FLW 981 "ECO: wires of $destroyed nets destroyed for detailed routing."
 global_route -end_incremental
 
 # DETAILED ROUTING
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-if {![design_is_routed]} {
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+# The first full round routed with no violation and then stopped here, before anything was written.
+# The database above keeps such a result, and the verbose check names the nets.
+if {![design_is_routed -verbose]} {
   error "eco.tcl: nets left unrouted after the ECO"
 }
 
