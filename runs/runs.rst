@@ -140,3 +140,33 @@ and area is the placed cell area in um2.
      - \-
      - 43,833 cells
      - ``snapbuf_top_routed.rst``
+   * - second route
+     - partition
+     - GDS, whole sign-off run
+     - -25.7
+     - -648
+     - -10.8
+     - 0
+     - 0
+     - 6,920
+     - ``snapbuf_part_second_route.rst``
+   * - routing copy of the abstract, scratch views
+     - top
+     - global route
+     - -693
+     - -105,333
+     - -81.4
+     - 253
+     - \-
+     - 49,185 cells
+     - ``snapbuf_top_routed.rst``
+   * - routing copy of the abstract, final views
+     - top
+     - global route, detailed route stopped
+     - -108.1
+     - -4,657
+     - -22.2
+     - 342
+     - \-
+     - 47,691 cells
+     - ``snapbuf_top_routed.rst``
