@@ -177,6 +177,14 @@ negative slack fails. Port budgets refer to the register nearest the mean
 clock arrival of both levels together, not of the top alone as in signoff's
 run of the top.
 
+The memory channels' delays refer to ``u_partN/mem_clk``, a hierarchical pin
+in the flat design, on which OpenSTA 3.1.0 crashes at the first timing update.
+The script therefore moves each such reference to the cell input inside the
+partition that the clock reaches first, and prints both candidates with their
+arrivals. A session that ends with any status but 0 fails, whatever its log
+says. The cause and the first results on the routed layouts are in
+``runs/flat_timing_first.rst``.
+
 ``scripts/clock_targets.tcl`` is sourced by the ``func`` session at SS, so it
 shares its parasitics and propagated clocks. Its sinks are the clock pins of
 every flop and every memory macro in the top and the eight partitions, clock
@@ -370,9 +378,10 @@ What is not checked yet
 - No routed database of either level exists, so neither make target has run
   in full. The partition's views are built by ``part-abstract``, so the step
   ``part-views`` fails until a target of that name exists.
-- Flat timing, the clock targets and the rule report's routing parts ran only
-  on placed or clock tree databases. Their figures above are not results of
-  the design.
+- Flat timing, the clock targets and the rule report's routing parts ran here
+  only on placed or clock tree databases. Their figures above are not results
+  of the design. The results on the routed layouts are in
+  ``runs/snapbuf_top_first_gds.rst`` and ``runs/flat_timing_first.rst``.
 - The IR split ran only on written reports.
 - The top's scan chains are not stitched yet, and ``scan_shift_sim.sh``
   refuses a chain that is not in the chain order. The top's chains 70 and 71

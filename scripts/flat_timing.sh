@@ -47,12 +47,14 @@ fi
 # functional session at the slow corner.
 session() {
   local corner=$1 mode=$2 libs=$3
+  rm -f "$work/$mode.$corner.status"
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS="$libs" FLAT_DRY_RUN=$dry_run \
     FLAT_TOP_NETLIST="$top_netlist" FLAT_PART_NETLIST="$part_netlist" \
     FLAT_TOP_SPEF="${top_parasitics:-}/$corner.spef" FLAT_PART_SPEF="${part_parasitics:-}/$corner.spef" \
     FLAT_SDC="$root/constraints/snapbuf.sdc" \
     FLAT_CLOCK_TARGETS=$([ "$corner $mode" = "SS func" ] && echo 1 || echo 0) \
     sta -no_init -exit -threads 1 "$root/scripts/flat_timing.tcl" > "$work/$mode.$corner.log" 2>&1
+  echo $? > "$work/$mode.$corner.status"
 }
 for corner in SS FF; do
   libs=$slow_libs
@@ -67,10 +69,11 @@ failed=0
 for corner in SS FF; do
   for mode in func shift; do
     log=$work/$mode.$corner.log
+    status=$(cat "$work/$mode.$corner.status" 2>/dev/null || echo none)
     grep -E '^FLAT [a-z]+ [A-Z]+ (setup|hold):|^FLAT (PASS|FAIL)' "$log"
-    if ! grep -q "^FLAT PASS $mode $corner$" "$log"; then
+    if ! grep -q "^FLAT PASS $mode $corner$" "$log" || [ "$status" != 0 ]; then
       failed=1
-      grep -q "^FLAT FAIL" "$log" || { echo "FLAT FAIL $mode $corner crashed"; tail -5 "$log"; }
+      grep -q "^FLAT FAIL" "$log" || { echo "FLAT FAIL $mode $corner ended with status $status"; tail -5 "$log"; }
     fi
   done
 done

@@ -86,6 +86,45 @@ if {$dry_run} {
   }
 }
 
+# REFERENCE PINS
+# The SDC counts each memory channel from its partition's mem_clk pin, which is hierarchical in this
+# design. OpenSTA 3.1.0 takes a reference pin's arrival from its graph vertex, and a hierarchical pin has
+# none, so the first timing update segfaults (Search::seedInputDelayArrival). Each such reference moves
+# to the cell input inside the partition that the clock reaches first from the pin. Its arrival adds
+# only the partition's own wire from the pin, and the log gives the arrival at every such input.
+set moved_references {}
+proc leaf_reference {pin} {
+  global moved_references
+  if {$pin eq "NULL" || ![$pin is_hierarchical]} {
+    return $pin
+  }
+  set name [get_full_name $pin]
+  if {![dict exists $moved_references $name]} {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+      if {![$load is_hierarchical]} {
+        lappend loads [get_full_name $load]
+      }
+    }
+    if {![llength $loads]} {
+      cannot_run "reference pin $name feeds no cell"
+    }
+    # OpenSTA also segfaults on an arrival query before the first timing update.
+    sta::worst_slack_cmd max
+    set ranked [lmap load [lsort $loads] {list $load [get_property [get_pins $load] arrival_max_rise]}]
+    dict set moved_references $name [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+  }
+  return [get_pins [lindex [dict get $moved_references $name] 0]]
+}
+rename ::sta::set_input_delay_cmd ::sta::set_input_delay_on_vertex
+proc ::sta::set_input_delay_cmd {pin edge clock clock_edge reference args} {
+  ::sta::set_input_delay_on_vertex $pin $edge $clock $clock_edge [::leaf_reference $reference] {*}$args
+}
+rename ::sta::set_output_delay_cmd ::sta::set_output_delay_on_vertex
+proc ::sta::set_output_delay_cmd {pin edge clock clock_edge reference args} {
+  ::sta::set_output_delay_on_vertex $pin $edge $clock $clock_edge [::leaf_reference $reference] {*}$args
+}
+
 # CONSTRAINTS
 # The top's SDC, with the tree built so that port budgets refer to the mean clock arrival. Its mean
 # here covers the registers of both levels.
@@ -123,6 +162,12 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -group_path_count 10 -format end
     report_checks -path_delay $side -fields {slew cap fanout} -digits 1
   }
+}
+
+# Moved references, with every cell input that each pin feeds
+dict for {name loads} $moved_references {
+  set arrivals [lmap load $loads {format "%s %.1f ps" $load [get_property [get_pins $load] arrival_max_rise]}]
+  puts "FLAT $label: reference $name taken at [join $arrivals {, not }]"
 }
 
 # CLOCK TARGETS
