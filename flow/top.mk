@@ -51,7 +51,7 @@ TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/stages/synth.hash $(PART_LEF) \
   $(PART_VIEWS)/snapbuf_part_slow.lib $(PART_VIEWS)/snapbuf_part_fast.lib \
   flow/snapbuf/outline.tcl flow/snapbuf/partitions.tcl flow/snapbuf/pins.tcl flow/snapbuf/pdn.tcl \
-  flow/snapbuf/bumps.tcl flow/snapbuf/reserved_tracks.tcl flow/common/scan_swap.tcl
+  flow/snapbuf/bumps.tcl flow/snapbuf/supply_stacks.tcl flow/snapbuf/reserved_tracks.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/stages/floorplan.hash flow/common/padding.tcl \
   flow/snapbuf/post_global_place.tcl flow/snapbuf/scan_chains.tcl flow/common/supply_connect.tcl \
   flow/snapbuf/post_place.tcl

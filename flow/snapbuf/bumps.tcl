@@ -1,3 +1,6 @@
+# SUPPLY STACKS
+source $::env(PROJECT_DIR)/flow/snapbuf/supply_stacks.tcl
+
 # BUMP FEEDS
 # The chip's bumps stand in a checkerboard, each rail on a 50 um pitch both
 # ways, with 16 um pads. Each bump feeds the nearest M9 strap of its rail, and

@@ -14,5 +14,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # after the tree stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# DETAILED ROUTING
+# The first routed top took 45 and 51 minutes for its first two passes on ten
+# threads and 12 minutes for the third, which left 1,184 violations. Later
+# passes mend small regions only, and eight bound the stage's time.
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
