@@ -180,6 +180,16 @@ and area is the placed cell area in um2.
      - 0, one net without wire
      - \-
      - ``snapbuf_part_eco.rst``
+   * - ECO round with margins, full route
+     - partition
+     - routed, no GDS
+     - -112.1
+     - \-
+     - -8.4
+     - 0
+     - 0, two nets without wire
+     - \-
+     - ``snapbuf_part_eco.rst``
    * - first routed top
      - top
      - GDS, whole sign-off run

@@ -4,9 +4,9 @@ Partition ECO rounds
 The second route (record Partition second route and the ECO round) is still
 the partition's layout of record. Its sign-off run misses setup by 14.1 ps,
 the dump outputs' budget by 25.7 ps and hold by 10.8 ps, with 114 slew
-misses on one net. We ran the ECO round three more times from
+misses on one net. We ran the ECO round four more times from
 that route, with ``flow/snapbuf_part/eco.tcl`` and the stage's own commands
-on ten and five threads. None of the rounds gave a layout better than the
+on ten, eight and five threads. None of the rounds gave a layout better than the
 route, so none replaced it.
 
 What the round read wrong
@@ -87,6 +87,42 @@ parasitics. We tried two forms:
 We stopped both. The detailed router of this flow does not route a routed
 block incrementally as we called it, so the committed round keeps the full
 route.
+
+Full route with margins
+-----------------------
+
+The committed round (``flow/snapbuf_part/eco.tcl``) then ran once as it
+stands, on the second route in a folder of its own and eight threads: SDC
+after the SPEF, the flow's excluded cells, the trunk buffers 3 um to the
+side, 10 ps of setup and hold margin and 25 ps of slew margin. The repair
+met both margins on the extracted parasitics (setup +10.1 ps, hold
++10.0 ps) with 39 slew buffers, 131 resized cells and 234 hold buffers.
+Detailed routing ended with no violation after 2 h 0 min, and the check
+after it failed::
+
+  ECO after: setup -112.1 ps, hold -8.4 ps, slew violations 99
+  Error: eco.tcl, 168 eco.tcl: 2 nets left unrouted after the ECO: trunk_flop_clock_015550 trunk_flop_clock_115551
+
+Both trunk buffers stood 3 um from their flops and their nets still got no
+wire, so the offset was not the cause. The worst setup path at SS runs from
+the output stage's ``second_half`` through ``place6677``, a ``BUFx24`` with
+105 loads and 89.1 fF, to ``dump_data[27]``. A ``NAND2x1`` at the end of that
+net takes 224.5 ps. This is the net behind the 114 slew misses of the second
+route, and the new route made its far end slower again. The repair sees the
+driver's slew, not the slew at the far loads, and did not split it.
+
+==========================  ================  ================
+Item                        Second route      Round result
+==========================  ================  ================
+Worst setup, SS (ps)        -25.7             -112.1
+Worst hold (ps)             -10.8             -8.4
+Slew misses at SS           114               99
+Unrouted nets               0                 2
+==========================  ================  ================
+
+We keep the second route. The next round has to split the ``second_half``
+net by location before it routes, and route the trunk buffers' nets, whose
+clock layers are M5 and M6 while both pins lie on M1.
 
 Not run or failed
 -----------------
