@@ -1,15 +1,18 @@
 # CLOCK TREE
-# LVT clock buffers, as the top's 300 ps trunk budget assumes, with BUFx16f
-# for the long runs. Wire is estimated on M6, the lower trunk layer. Buffers
-# at most 100 um apart and balanced levels across the clock gates gave the
-# top's flops 558 to 978 ps at SS on the placed top, against 593 to 995 ps
-# with BUFx12 alone 50 um apart.
+# pre_cts.tcl builds the trunk of both clocks (clock_trunk.tcl), hangs the
+# top's registers on taps and adds the taps and the clock gates below them to
+# CTS_ARGS as the roots of TritonCTS's trees. LVT clock buffers, as the top's
+# 300 ps trunk budget assumes.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -distance_between_buffers 100 -balance_levels
+  -distance_between_buffers 100
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/clock_wire_rc.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# The taps' trees come out of different depths. clock_balance.tcl delays
+# each tap and clock gate to the partitions' flops, writes the tree's report
+# and then runs post_cts.tcl.
+export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 
 # The port delays follow the built tree, so the tree step's own repair is
 # skipped and the hook after it repairs against the constraints read again.

@@ -6,23 +6,27 @@ set block [ord::get_db_block]
 # Synthesis gives each enable one gate, and the top's gates drive 64 to 525
 # flops spread over a strip and the channels next to it. The tree behind such
 # a gate came out up to 250 ps later than the ungated flops. Each gate with
-# more than 140 flops is cloned, every clone takes the flops of one region,
-# and it stands on the flop nearest their middle, which is free space.
+# more than 140 flops, or with flops more than 80 um apart, is cloned, every
+# clone takes the flops of one region, and it stands on the flop nearest
+# their middle, which is free space. Regions of 140 flops alone still ran
+# around a partition's corner, 140 um each way, and their trees came out
+# up to 300 ps late.
 set gate_limit 140
+set gate_span [expr {80 * [$block getDbUnitsPerMicron]}]
 
-proc split_by_location {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+proc split_by_location {items limit span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && max($x_span, $y_span) <= $span} {
+    return [list $items]
+  }
   set index [expr {$x_span >= $y_span ? 1 : 2}]
   set sorted [lsort -real -index $index $items]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]
 }
 
 set clones 0
@@ -36,9 +40,9 @@ foreach gate [$block getInsts] {
     set box [[$iterm getInst] getBBox]
     lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {[llength $sinks] <= $gate_limit} continue
+  set groups [split_by_location $sinks $gate_limit $gate_span]
+  if {[llength $groups] == 1} continue
 
-  set groups [split_by_location $sinks $gate_limit]
   set number 0
   foreach group $groups {
     if {$number == 0} {
@@ -71,5 +75,9 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 966 "$clones clock gate clones added."
 
-# The clones come without supply connections, and the tree step legalizes them.
+# TRUNK
+source $::env(PROJECT_DIR)/flow/snapbuf/clock_trunk.tcl
+
+# The clones and the trunk come without supply connections, and the tree step
+# legalizes them.
 source $::env(PROJECT_DIR)/flow/common/supply_connect.tcl

@@ -1,0 +1,198 @@
+set block [ord::get_db_block]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Mean arrival at a partition's flops after its clock pin, from the
+# partition's sign-off at SS.
+set partition_tree 268.0
+
+# Odb names carry escapes that the timer's names do not, so the registers
+# are matched by their odb pins.
+set ::register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set ::register_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+proc is_gate {iterm} {
+  string match ICG* [[[$iterm getInst] getMaster] getName]
+}
+
+# Registers below a clock pin, through buffers and clock gates.
+proc sinks_below {iterm} {
+  if {[dict exists $::register_pins $iterm]} {
+    return [list $iterm]
+  }
+  set output [[$iterm getInst] getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  concat {*}[lmap load [clock_loads [$output getNet]] {sinks_below $load}]
+}
+
+proc gates_below {iterm} {
+  if {[is_gate $iterm]} {
+    return 1
+  }
+  set output [[$iterm getInst] getFirstOutput]
+  if {[dict exists $::register_pins $iterm] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  tcl::mathop::+ 0 {*}[lmap load [clock_loads [$output getNet]] {gates_below $load}]
+}
+
+# Entries of a tap's tree: each clock gate, and each subtree without one.
+# A chain already ahead of an entry is looked through.
+proc entries_below {net} {
+  concat {*}[lmap load [clock_loads $net] {
+    if {[string match clock_delay_* [[$load getInst] getName]]} {
+      entries_below [[[$load getInst] getFirstOutput] getNet]
+    } elseif {[is_gate $load] || ![gates_below $load]} {
+      list $load
+    } else {
+      entries_below [[[$load getInst] getFirstOutput] getNet]
+    }
+  }]
+}
+
+proc mean_arrival {iterm} {
+  set arrivals [lmap sink [sinks_below $iterm] {
+    get_property [dict get $::register_pins $sink] arrival_max_rise
+  }]
+  if {![llength $arrivals]} {
+    return {}
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# A chain of small buffers ahead of a clock pin, grown or cut to a length.
+# The nets on either side may belong to the kept trunk.
+set ::chains [dict create]
+set ::delay_count 0
+proc set_chain {iterm length} {
+  set block [ord::get_db_block]
+  set chain [expr {[dict exists $::chains $iterm] ? [dict get $::chains $iterm] : {}}]
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  while {[llength $chain] < $length} {
+    set buffer [odb::dbInst_create $block $::delay_master clock_delay_[incr ::delay_count]]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set output [odb::dbNet_create $block [$buffer getName]]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    set net $output
+    lappend chain $buffer
+  }
+  while {[llength $chain] > $length} {
+    set buffer [lindex $chain end]
+    set upstream [[$buffer findITerm A] getNet]
+    $upstream setDoNotTouch 0
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+    set net $upstream
+    set chain [lrange $chain 0 end-1]
+  }
+  if {[llength $chain]} {
+    [[[lindex $chain 0] findITerm A] getNet] setDoNotTouch $kept
+  } else {
+    $net setDoNotTouch $kept
+  }
+  dict set ::chains $iterm $chain
+  llength $chain
+}
+
+proc chain_length {iterm} {
+  expr {[dict exists $::chains $iterm] ? [llength [dict get $::chains $iterm]] : 0}
+}
+
+# TARGET
+estimate_parasitics -placement
+set pin_arrivals [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  get_property [get_pins [$inst getName]/clk] arrival_max_rise
+}]
+set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_tree}]
+utl::info FLW 973 [format "clk pins at %.1f to %.1f ps, target for the top's registers %.1f ps." \
+  [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $target]
+
+# DELAY AHEAD OF TAPS AND GATES
+# The taps' trees differ in depth, and a clock gate's flops see the gate's
+# delay on top. Each tap's chain brings its latest entry to the target, and
+# each earlier entry gets a chain of its own up to that entry or the target,
+# whichever is sooner. An entry that comes out late even without a chain
+# stays late. The step is the delay that the chains added in the pass before.
+set taps [lmap inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]]} continue
+  set inst
+}]
+set step 20.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before {}
+  foreach tap $taps {
+    set means {}
+    foreach entry [entries_below [[$tap findITerm Y] getNet]] {
+      set mean [mean_arrival $entry]
+      if {$mean ne ""} {
+        lappend means [list $entry $mean]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $means {lindex $item 1}]]
+    set tap_input [$tap findITerm A]
+    lappend before [list $tap_input [chain_length $tap_input] [expr {$target - $latest}]]
+    set_chain $tap_input [expr {max(0, [chain_length $tap_input] + round(($target - $latest) / $step))}]
+    set level [expr {min($latest, $target)}]
+    foreach item $means {
+      lassign $item entry mean
+      lappend before [list $entry [chain_length $entry] [expr {$level - $mean}]]
+      set_chain $entry [expr {max(0, [chain_length $entry] + round(($level - $mean) / $step))}]
+    }
+  }
+
+  estimate_parasitics -placement
+  set gains {}
+  set changed 0
+  foreach item $before {
+    lassign $item iterm length shortfall
+    set added [expr {[chain_length $iterm] - $length}]
+    if {$added == 0} continue
+    set changed 1
+    if {[string match clock_tap_* [[$iterm getInst] getName]]} {
+      set means [lmap entry [entries_below [[[$iterm getInst] findITerm Y] getNet]] {mean_arrival $entry}]
+      set now [expr {$target - [tcl::mathfunc::max {*}[lsearch -all -inline -not $means {}]]}]
+      lappend gains [expr {($shortfall - $now) / $added}]
+    }
+  }
+  if {[llength $gains]} {
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  utl::info FLW 974 [format "Balance pass %d: %d delay buffers, %.1f ps each." $pass \
+    [llength [concat {*}[dict values $::chains]]] $step]
+  if {!$changed} break
+}
+
+# KEEP THE CHAINS
+foreach chain [dict values $::chains] {
+  foreach buffer $chain {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# The chains were stacked on their pins.
+detailed_placement
+
+source $::env(PROJECT_DIR)/flow/snapbuf/clock_report.tcl
+source $::env(PROJECT_DIR)/flow/snapbuf/post_cts.tcl
