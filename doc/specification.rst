@@ -428,6 +428,20 @@ ASAP7 allows those registers about 30 ps from that mean. The port registers of
 the south and north strips therefore hang on balanced branches of their own,
 matched to the partitions' flops.
 
+In the top the flow places the trunk before the tree builder runs.
+
+- ``BUFx12f`` repeaters at most 150 um apart carry each clock from its port
+  to the die's middle, and an H-tree halves the rows down to one buffer a
+  row, which drives the clock pins of that row's two partitions.
+- ``clk`` branches from the H-tree's inner nodes to the south strip, the
+  north strip and each horizontal channel, and ends there in taps at the
+  quarter points of the columns. Each top register hangs on its nearest tap,
+  a strip's registers on taps of their own strip.
+- The tree builder grows one tree below each tap and each clock gate. Chains
+  of delay buffers ahead of them then bring the top's registers to the mean
+  arrival at the partitions' flops.
+- Trunk and branch buffers and their nets are kept from later repair.
+
 Inside a partition the tree builder makes one tree for each clock gate and one
 for the ungated flops, and balances them. Three steps around it keep the
 branches even.
@@ -462,6 +476,23 @@ Each 2.688 um gap between two wide M5 straps of a net holds two of these
 narrow straps, so that every M6 strap lands on the grid through twice as many
 single-cut vias. With one narrow strap a gap, the vias over the register file
 macros carried too much current and the static drop read 1.28%.
+
+The top's grid keeps M6 and M7 to single tracks as well.
+
+- M1 and M2 rails and 0.12 um M5 straps every 5.376 um serve the strips and
+  channels. The pitch is seven periods of 768 nm, which the M5 tracks and
+  the reserved M7 tracks share, so every strap has a free M7 track near its
+  middle. Each strap reaches the last rail next to a partition's halo.
+- 1.6 um M8 straps repeat every 8.976 um, a sixteenth of the partition row
+  pitch, so each horizontal channel has one of each net. Over each
+  partition, 1.0 um M8 straps repeat every 4.096 um a net.
+- 2.0 um M9 straps, one of each net every 6 um, fill M9, which carries no
+  signal. Each bump feeds the nearest strap of its rail under its pad.
+- Every stack from M5 to M8 is one column of single cuts on a free M7 track.
+  A partition's M6 pins reach M8 through sites, each a VDD and a VSS M7
+  strip over the partition's height with a cut to every pin of its net.
+  Sites stand in every tenth group of four M7 tracks and in every group
+  near the partition's middle.
 
 ==========================  ==========  =========  ==========
 Macro                       Power       Count      Total
