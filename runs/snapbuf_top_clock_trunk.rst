@@ -59,7 +59,23 @@ trial copy brought the pins to about 311 ps (``clk``) and 300 ps
 (``mem_clk``), still 616 ps and 620 ps through the hierarchy, so the
 insertion target needs the partition's tree at its own share as well.
 
-Not run: global and detailed routing of the trunk, the fast corner beyond
+We then ran the committed flow (commit ab67b03) from synthesis through
+global routing in ``build/t6``, with one local change for a trial of eight
+top scan chains. Global routing left 61 overflows, all on M6, where the
+routed top of the same session with the stock tree (``build/t5``) left 281
+(178 on M6, 103 on M7) and took 48 minutes instead of 25::
+
+  M6              604119         67763           11.22%             2 /  0 / 61
+  M7             2893182        323970           11.20%             0 /  0 /  0
+
+The trial put all eight top chains, 64 to 71, on ``clk``. They held 1,037
+to 1,133 flops, 11.33 us of shift against 16.54 us with six. The SDC still
+times ``scan_out[71:70]`` on ``mem_clk``, so those two outputs missed by
+1,289.9 ps after the tree, and the change waits for the SDC, the interface
+notes and the sign-off configuration to follow it. We stopped the run when
+detailed routing began.
+
+Not run: detailed routing of the trunk, the fast corner beyond
 the flow's latency report, and sign-off. The worst setup paths after the
 tree are the top's scan and memory channel ports, the same with either tree.
 The routed top of the same session (``build/t5``) still has the stock tree.
