@@ -200,3 +200,13 @@ and area is the placed cell area in um2.
      - 1,184, 12 rules
      - 47,691 cells
      - ``snapbuf_top_first_gds.rst``
+   * - top second route, new supply grid
+     - top
+     - GDS, ``--only ir``
+     - -241.6 after the tree
+     - -92,237 after the tree
+     - -40.7 after the tree
+     - 281
+     - 70 (68 shorts)
+     - \-
+     - ``snapbuf_top_second_route.rst``

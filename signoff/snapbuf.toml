@@ -20,152 +20,152 @@ gds = "$top_build/snapbuf.final.gds"
 # here as five points along the strap under its pad (make top-sources).
 [power]
 sources.VDD = [
-  ["M9", 19.030, 19.000], ["M9", 19.030, 22.000], ["M9", 19.030, 25.000], ["M9", 19.030, 28.000], ["M9", 19.030, 31.000],
-  ["M9", 19.030, 69.000], ["M9", 19.030, 72.000], ["M9", 19.030, 75.000], ["M9", 19.030, 78.000], ["M9", 19.030, 81.000],
-  ["M9", 19.030, 119.000], ["M9", 19.030, 122.000], ["M9", 19.030, 125.000], ["M9", 19.030, 128.000], ["M9", 19.030, 131.000],
-  ["M9", 19.030, 169.000], ["M9", 19.030, 172.000], ["M9", 19.030, 175.000], ["M9", 19.030, 178.000], ["M9", 19.030, 181.000],
-  ["M9", 19.030, 219.000], ["M9", 19.030, 222.000], ["M9", 19.030, 225.000], ["M9", 19.030, 228.000], ["M9", 19.030, 231.000],
-  ["M9", 19.030, 269.000], ["M9", 19.030, 272.000], ["M9", 19.030, 275.000], ["M9", 19.030, 278.000], ["M9", 19.030, 281.000],
-  ["M9", 19.030, 319.000], ["M9", 19.030, 322.000], ["M9", 19.030, 325.000], ["M9", 19.030, 328.000], ["M9", 19.030, 331.000],
-  ["M9", 19.030, 369.000], ["M9", 19.030, 372.000], ["M9", 19.030, 375.000], ["M9", 19.030, 378.000], ["M9", 19.030, 381.000],
-  ["M9", 19.030, 419.000], ["M9", 19.030, 422.000], ["M9", 19.030, 425.000], ["M9", 19.030, 428.000], ["M9", 19.030, 431.000],
-  ["M9", 19.030, 469.000], ["M9", 19.030, 472.000], ["M9", 19.030, 475.000], ["M9", 19.030, 478.000], ["M9", 19.030, 481.000],
-  ["M9", 19.030, 519.000], ["M9", 19.030, 522.000], ["M9", 19.030, 525.000], ["M9", 19.030, 528.000], ["M9", 19.030, 531.000],
-  ["M9", 19.030, 569.000], ["M9", 19.030, 572.000], ["M9", 19.030, 575.000], ["M9", 19.030, 578.000], ["M9", 19.030, 581.000],
-  ["M9", 69.030, 19.000], ["M9", 69.030, 22.000], ["M9", 69.030, 25.000], ["M9", 69.030, 28.000], ["M9", 69.030, 31.000],
-  ["M9", 69.030, 69.000], ["M9", 69.030, 72.000], ["M9", 69.030, 75.000], ["M9", 69.030, 78.000], ["M9", 69.030, 81.000],
-  ["M9", 69.030, 119.000], ["M9", 69.030, 122.000], ["M9", 69.030, 125.000], ["M9", 69.030, 128.000], ["M9", 69.030, 131.000],
-  ["M9", 69.030, 169.000], ["M9", 69.030, 172.000], ["M9", 69.030, 175.000], ["M9", 69.030, 178.000], ["M9", 69.030, 181.000],
-  ["M9", 69.030, 219.000], ["M9", 69.030, 222.000], ["M9", 69.030, 225.000], ["M9", 69.030, 228.000], ["M9", 69.030, 231.000],
-  ["M9", 69.030, 269.000], ["M9", 69.030, 272.000], ["M9", 69.030, 275.000], ["M9", 69.030, 278.000], ["M9", 69.030, 281.000],
-  ["M9", 69.030, 319.000], ["M9", 69.030, 322.000], ["M9", 69.030, 325.000], ["M9", 69.030, 328.000], ["M9", 69.030, 331.000],
-  ["M9", 69.030, 369.000], ["M9", 69.030, 372.000], ["M9", 69.030, 375.000], ["M9", 69.030, 378.000], ["M9", 69.030, 381.000],
-  ["M9", 69.030, 419.000], ["M9", 69.030, 422.000], ["M9", 69.030, 425.000], ["M9", 69.030, 428.000], ["M9", 69.030, 431.000],
-  ["M9", 69.030, 469.000], ["M9", 69.030, 472.000], ["M9", 69.030, 475.000], ["M9", 69.030, 478.000], ["M9", 69.030, 481.000],
-  ["M9", 69.030, 519.000], ["M9", 69.030, 522.000], ["M9", 69.030, 525.000], ["M9", 69.030, 528.000], ["M9", 69.030, 531.000],
-  ["M9", 69.030, 569.000], ["M9", 69.030, 572.000], ["M9", 69.030, 575.000], ["M9", 69.030, 578.000], ["M9", 69.030, 581.000],
-  ["M9", 119.030, 19.000], ["M9", 119.030, 22.000], ["M9", 119.030, 25.000], ["M9", 119.030, 28.000], ["M9", 119.030, 31.000],
-  ["M9", 119.030, 69.000], ["M9", 119.030, 72.000], ["M9", 119.030, 75.000], ["M9", 119.030, 78.000], ["M9", 119.030, 81.000],
-  ["M9", 119.030, 119.000], ["M9", 119.030, 122.000], ["M9", 119.030, 125.000], ["M9", 119.030, 128.000], ["M9", 119.030, 131.000],
-  ["M9", 119.030, 169.000], ["M9", 119.030, 172.000], ["M9", 119.030, 175.000], ["M9", 119.030, 178.000], ["M9", 119.030, 181.000],
-  ["M9", 119.030, 219.000], ["M9", 119.030, 222.000], ["M9", 119.030, 225.000], ["M9", 119.030, 228.000], ["M9", 119.030, 231.000],
-  ["M9", 119.030, 269.000], ["M9", 119.030, 272.000], ["M9", 119.030, 275.000], ["M9", 119.030, 278.000], ["M9", 119.030, 281.000],
-  ["M9", 119.030, 319.000], ["M9", 119.030, 322.000], ["M9", 119.030, 325.000], ["M9", 119.030, 328.000], ["M9", 119.030, 331.000],
-  ["M9", 119.030, 369.000], ["M9", 119.030, 372.000], ["M9", 119.030, 375.000], ["M9", 119.030, 378.000], ["M9", 119.030, 381.000],
-  ["M9", 119.030, 419.000], ["M9", 119.030, 422.000], ["M9", 119.030, 425.000], ["M9", 119.030, 428.000], ["M9", 119.030, 431.000],
-  ["M9", 119.030, 469.000], ["M9", 119.030, 472.000], ["M9", 119.030, 475.000], ["M9", 119.030, 478.000], ["M9", 119.030, 481.000],
-  ["M9", 119.030, 519.000], ["M9", 119.030, 522.000], ["M9", 119.030, 525.000], ["M9", 119.030, 528.000], ["M9", 119.030, 531.000],
-  ["M9", 119.030, 569.000], ["M9", 119.030, 572.000], ["M9", 119.030, 575.000], ["M9", 119.030, 578.000], ["M9", 119.030, 581.000],
-  ["M9", 169.030, 19.000], ["M9", 169.030, 22.000], ["M9", 169.030, 25.000], ["M9", 169.030, 28.000], ["M9", 169.030, 31.000],
-  ["M9", 169.030, 69.000], ["M9", 169.030, 72.000], ["M9", 169.030, 75.000], ["M9", 169.030, 78.000], ["M9", 169.030, 81.000],
-  ["M9", 169.030, 119.000], ["M9", 169.030, 122.000], ["M9", 169.030, 125.000], ["M9", 169.030, 128.000], ["M9", 169.030, 131.000],
-  ["M9", 169.030, 169.000], ["M9", 169.030, 172.000], ["M9", 169.030, 175.000], ["M9", 169.030, 178.000], ["M9", 169.030, 181.000],
-  ["M9", 169.030, 219.000], ["M9", 169.030, 222.000], ["M9", 169.030, 225.000], ["M9", 169.030, 228.000], ["M9", 169.030, 231.000],
-  ["M9", 169.030, 269.000], ["M9", 169.030, 272.000], ["M9", 169.030, 275.000], ["M9", 169.030, 278.000], ["M9", 169.030, 281.000],
-  ["M9", 169.030, 319.000], ["M9", 169.030, 322.000], ["M9", 169.030, 325.000], ["M9", 169.030, 328.000], ["M9", 169.030, 331.000],
-  ["M9", 169.030, 369.000], ["M9", 169.030, 372.000], ["M9", 169.030, 375.000], ["M9", 169.030, 378.000], ["M9", 169.030, 381.000],
-  ["M9", 169.030, 419.000], ["M9", 169.030, 422.000], ["M9", 169.030, 425.000], ["M9", 169.030, 428.000], ["M9", 169.030, 431.000],
-  ["M9", 169.030, 469.000], ["M9", 169.030, 472.000], ["M9", 169.030, 475.000], ["M9", 169.030, 478.000], ["M9", 169.030, 481.000],
-  ["M9", 169.030, 519.000], ["M9", 169.030, 522.000], ["M9", 169.030, 525.000], ["M9", 169.030, 528.000], ["M9", 169.030, 531.000],
-  ["M9", 169.030, 569.000], ["M9", 169.030, 572.000], ["M9", 169.030, 575.000], ["M9", 169.030, 578.000], ["M9", 169.030, 581.000],
-  ["M9", 219.030, 19.000], ["M9", 219.030, 22.000], ["M9", 219.030, 25.000], ["M9", 219.030, 28.000], ["M9", 219.030, 31.000],
-  ["M9", 219.030, 69.000], ["M9", 219.030, 72.000], ["M9", 219.030, 75.000], ["M9", 219.030, 78.000], ["M9", 219.030, 81.000],
-  ["M9", 219.030, 119.000], ["M9", 219.030, 122.000], ["M9", 219.030, 125.000], ["M9", 219.030, 128.000], ["M9", 219.030, 131.000],
-  ["M9", 219.030, 169.000], ["M9", 219.030, 172.000], ["M9", 219.030, 175.000], ["M9", 219.030, 178.000], ["M9", 219.030, 181.000],
-  ["M9", 219.030, 219.000], ["M9", 219.030, 222.000], ["M9", 219.030, 225.000], ["M9", 219.030, 228.000], ["M9", 219.030, 231.000],
-  ["M9", 219.030, 269.000], ["M9", 219.030, 272.000], ["M9", 219.030, 275.000], ["M9", 219.030, 278.000], ["M9", 219.030, 281.000],
-  ["M9", 219.030, 319.000], ["M9", 219.030, 322.000], ["M9", 219.030, 325.000], ["M9", 219.030, 328.000], ["M9", 219.030, 331.000],
-  ["M9", 219.030, 369.000], ["M9", 219.030, 372.000], ["M9", 219.030, 375.000], ["M9", 219.030, 378.000], ["M9", 219.030, 381.000],
-  ["M9", 219.030, 419.000], ["M9", 219.030, 422.000], ["M9", 219.030, 425.000], ["M9", 219.030, 428.000], ["M9", 219.030, 431.000],
-  ["M9", 219.030, 469.000], ["M9", 219.030, 472.000], ["M9", 219.030, 475.000], ["M9", 219.030, 478.000], ["M9", 219.030, 481.000],
-  ["M9", 219.030, 519.000], ["M9", 219.030, 522.000], ["M9", 219.030, 525.000], ["M9", 219.030, 528.000], ["M9", 219.030, 531.000],
-  ["M9", 219.030, 569.000], ["M9", 219.030, 572.000], ["M9", 219.030, 575.000], ["M9", 219.030, 578.000], ["M9", 219.030, 581.000],
-  ["M9", 269.030, 19.000], ["M9", 269.030, 22.000], ["M9", 269.030, 25.000], ["M9", 269.030, 28.000], ["M9", 269.030, 31.000],
-  ["M9", 269.030, 69.000], ["M9", 269.030, 72.000], ["M9", 269.030, 75.000], ["M9", 269.030, 78.000], ["M9", 269.030, 81.000],
-  ["M9", 269.030, 119.000], ["M9", 269.030, 122.000], ["M9", 269.030, 125.000], ["M9", 269.030, 128.000], ["M9", 269.030, 131.000],
-  ["M9", 269.030, 169.000], ["M9", 269.030, 172.000], ["M9", 269.030, 175.000], ["M9", 269.030, 178.000], ["M9", 269.030, 181.000],
-  ["M9", 269.030, 219.000], ["M9", 269.030, 222.000], ["M9", 269.030, 225.000], ["M9", 269.030, 228.000], ["M9", 269.030, 231.000],
-  ["M9", 269.030, 269.000], ["M9", 269.030, 272.000], ["M9", 269.030, 275.000], ["M9", 269.030, 278.000], ["M9", 269.030, 281.000],
-  ["M9", 269.030, 319.000], ["M9", 269.030, 322.000], ["M9", 269.030, 325.000], ["M9", 269.030, 328.000], ["M9", 269.030, 331.000],
-  ["M9", 269.030, 369.000], ["M9", 269.030, 372.000], ["M9", 269.030, 375.000], ["M9", 269.030, 378.000], ["M9", 269.030, 381.000],
-  ["M9", 269.030, 419.000], ["M9", 269.030, 422.000], ["M9", 269.030, 425.000], ["M9", 269.030, 428.000], ["M9", 269.030, 431.000],
-  ["M9", 269.030, 469.000], ["M9", 269.030, 472.000], ["M9", 269.030, 475.000], ["M9", 269.030, 478.000], ["M9", 269.030, 481.000],
-  ["M9", 269.030, 519.000], ["M9", 269.030, 522.000], ["M9", 269.030, 525.000], ["M9", 269.030, 528.000], ["M9", 269.030, 531.000],
-  ["M9", 269.030, 569.000], ["M9", 269.030, 572.000], ["M9", 269.030, 575.000], ["M9", 269.030, 578.000], ["M9", 269.030, 581.000],
+  ["M9", 27.530, 19.000], ["M9", 27.530, 22.000], ["M9", 27.530, 25.000], ["M9", 27.530, 28.000], ["M9", 27.530, 31.000],
+  ["M9", 27.530, 69.000], ["M9", 27.530, 72.000], ["M9", 27.530, 75.000], ["M9", 27.530, 78.000], ["M9", 27.530, 81.000],
+  ["M9", 27.530, 119.000], ["M9", 27.530, 122.000], ["M9", 27.530, 125.000], ["M9", 27.530, 128.000], ["M9", 27.530, 131.000],
+  ["M9", 27.530, 169.000], ["M9", 27.530, 172.000], ["M9", 27.530, 175.000], ["M9", 27.530, 178.000], ["M9", 27.530, 181.000],
+  ["M9", 27.530, 219.000], ["M9", 27.530, 222.000], ["M9", 27.530, 225.000], ["M9", 27.530, 228.000], ["M9", 27.530, 231.000],
+  ["M9", 27.530, 269.000], ["M9", 27.530, 272.000], ["M9", 27.530, 275.000], ["M9", 27.530, 278.000], ["M9", 27.530, 281.000],
+  ["M9", 27.530, 319.000], ["M9", 27.530, 322.000], ["M9", 27.530, 325.000], ["M9", 27.530, 328.000], ["M9", 27.530, 331.000],
+  ["M9", 27.530, 369.000], ["M9", 27.530, 372.000], ["M9", 27.530, 375.000], ["M9", 27.530, 378.000], ["M9", 27.530, 381.000],
+  ["M9", 27.530, 419.000], ["M9", 27.530, 422.000], ["M9", 27.530, 425.000], ["M9", 27.530, 428.000], ["M9", 27.530, 431.000],
+  ["M9", 27.530, 469.000], ["M9", 27.530, 472.000], ["M9", 27.530, 475.000], ["M9", 27.530, 478.000], ["M9", 27.530, 481.000],
+  ["M9", 27.530, 519.000], ["M9", 27.530, 522.000], ["M9", 27.530, 525.000], ["M9", 27.530, 528.000], ["M9", 27.530, 531.000],
+  ["M9", 27.530, 569.000], ["M9", 27.530, 572.000], ["M9", 27.530, 575.000], ["M9", 27.530, 578.000], ["M9", 27.530, 581.000],
+  ["M9", 75.530, 19.000], ["M9", 75.530, 22.000], ["M9", 75.530, 25.000], ["M9", 75.530, 28.000], ["M9", 75.530, 31.000],
+  ["M9", 75.530, 69.000], ["M9", 75.530, 72.000], ["M9", 75.530, 75.000], ["M9", 75.530, 78.000], ["M9", 75.530, 81.000],
+  ["M9", 75.530, 119.000], ["M9", 75.530, 122.000], ["M9", 75.530, 125.000], ["M9", 75.530, 128.000], ["M9", 75.530, 131.000],
+  ["M9", 75.530, 169.000], ["M9", 75.530, 172.000], ["M9", 75.530, 175.000], ["M9", 75.530, 178.000], ["M9", 75.530, 181.000],
+  ["M9", 75.530, 219.000], ["M9", 75.530, 222.000], ["M9", 75.530, 225.000], ["M9", 75.530, 228.000], ["M9", 75.530, 231.000],
+  ["M9", 75.530, 269.000], ["M9", 75.530, 272.000], ["M9", 75.530, 275.000], ["M9", 75.530, 278.000], ["M9", 75.530, 281.000],
+  ["M9", 75.530, 319.000], ["M9", 75.530, 322.000], ["M9", 75.530, 325.000], ["M9", 75.530, 328.000], ["M9", 75.530, 331.000],
+  ["M9", 75.530, 369.000], ["M9", 75.530, 372.000], ["M9", 75.530, 375.000], ["M9", 75.530, 378.000], ["M9", 75.530, 381.000],
+  ["M9", 75.530, 419.000], ["M9", 75.530, 422.000], ["M9", 75.530, 425.000], ["M9", 75.530, 428.000], ["M9", 75.530, 431.000],
+  ["M9", 75.530, 469.000], ["M9", 75.530, 472.000], ["M9", 75.530, 475.000], ["M9", 75.530, 478.000], ["M9", 75.530, 481.000],
+  ["M9", 75.530, 519.000], ["M9", 75.530, 522.000], ["M9", 75.530, 525.000], ["M9", 75.530, 528.000], ["M9", 75.530, 531.000],
+  ["M9", 75.530, 569.000], ["M9", 75.530, 572.000], ["M9", 75.530, 575.000], ["M9", 75.530, 578.000], ["M9", 75.530, 581.000],
+  ["M9", 123.530, 19.000], ["M9", 123.530, 22.000], ["M9", 123.530, 25.000], ["M9", 123.530, 28.000], ["M9", 123.530, 31.000],
+  ["M9", 123.530, 69.000], ["M9", 123.530, 72.000], ["M9", 123.530, 75.000], ["M9", 123.530, 78.000], ["M9", 123.530, 81.000],
+  ["M9", 123.530, 119.000], ["M9", 123.530, 122.000], ["M9", 123.530, 125.000], ["M9", 123.530, 128.000], ["M9", 123.530, 131.000],
+  ["M9", 123.530, 169.000], ["M9", 123.530, 172.000], ["M9", 123.530, 175.000], ["M9", 123.530, 178.000], ["M9", 123.530, 181.000],
+  ["M9", 123.530, 219.000], ["M9", 123.530, 222.000], ["M9", 123.530, 225.000], ["M9", 123.530, 228.000], ["M9", 123.530, 231.000],
+  ["M9", 123.530, 269.000], ["M9", 123.530, 272.000], ["M9", 123.530, 275.000], ["M9", 123.530, 278.000], ["M9", 123.530, 281.000],
+  ["M9", 123.530, 319.000], ["M9", 123.530, 322.000], ["M9", 123.530, 325.000], ["M9", 123.530, 328.000], ["M9", 123.530, 331.000],
+  ["M9", 123.530, 369.000], ["M9", 123.530, 372.000], ["M9", 123.530, 375.000], ["M9", 123.530, 378.000], ["M9", 123.530, 381.000],
+  ["M9", 123.530, 419.000], ["M9", 123.530, 422.000], ["M9", 123.530, 425.000], ["M9", 123.530, 428.000], ["M9", 123.530, 431.000],
+  ["M9", 123.530, 469.000], ["M9", 123.530, 472.000], ["M9", 123.530, 475.000], ["M9", 123.530, 478.000], ["M9", 123.530, 481.000],
+  ["M9", 123.530, 519.000], ["M9", 123.530, 522.000], ["M9", 123.530, 525.000], ["M9", 123.530, 528.000], ["M9", 123.530, 531.000],
+  ["M9", 123.530, 569.000], ["M9", 123.530, 572.000], ["M9", 123.530, 575.000], ["M9", 123.530, 578.000], ["M9", 123.530, 581.000],
+  ["M9", 177.530, 19.000], ["M9", 177.530, 22.000], ["M9", 177.530, 25.000], ["M9", 177.530, 28.000], ["M9", 177.530, 31.000],
+  ["M9", 177.530, 69.000], ["M9", 177.530, 72.000], ["M9", 177.530, 75.000], ["M9", 177.530, 78.000], ["M9", 177.530, 81.000],
+  ["M9", 177.530, 119.000], ["M9", 177.530, 122.000], ["M9", 177.530, 125.000], ["M9", 177.530, 128.000], ["M9", 177.530, 131.000],
+  ["M9", 177.530, 169.000], ["M9", 177.530, 172.000], ["M9", 177.530, 175.000], ["M9", 177.530, 178.000], ["M9", 177.530, 181.000],
+  ["M9", 177.530, 219.000], ["M9", 177.530, 222.000], ["M9", 177.530, 225.000], ["M9", 177.530, 228.000], ["M9", 177.530, 231.000],
+  ["M9", 177.530, 269.000], ["M9", 177.530, 272.000], ["M9", 177.530, 275.000], ["M9", 177.530, 278.000], ["M9", 177.530, 281.000],
+  ["M9", 177.530, 319.000], ["M9", 177.530, 322.000], ["M9", 177.530, 325.000], ["M9", 177.530, 328.000], ["M9", 177.530, 331.000],
+  ["M9", 177.530, 369.000], ["M9", 177.530, 372.000], ["M9", 177.530, 375.000], ["M9", 177.530, 378.000], ["M9", 177.530, 381.000],
+  ["M9", 177.530, 419.000], ["M9", 177.530, 422.000], ["M9", 177.530, 425.000], ["M9", 177.530, 428.000], ["M9", 177.530, 431.000],
+  ["M9", 177.530, 469.000], ["M9", 177.530, 472.000], ["M9", 177.530, 475.000], ["M9", 177.530, 478.000], ["M9", 177.530, 481.000],
+  ["M9", 177.530, 519.000], ["M9", 177.530, 522.000], ["M9", 177.530, 525.000], ["M9", 177.530, 528.000], ["M9", 177.530, 531.000],
+  ["M9", 177.530, 569.000], ["M9", 177.530, 572.000], ["M9", 177.530, 575.000], ["M9", 177.530, 578.000], ["M9", 177.530, 581.000],
+  ["M9", 225.530, 19.000], ["M9", 225.530, 22.000], ["M9", 225.530, 25.000], ["M9", 225.530, 28.000], ["M9", 225.530, 31.000],
+  ["M9", 225.530, 69.000], ["M9", 225.530, 72.000], ["M9", 225.530, 75.000], ["M9", 225.530, 78.000], ["M9", 225.530, 81.000],
+  ["M9", 225.530, 119.000], ["M9", 225.530, 122.000], ["M9", 225.530, 125.000], ["M9", 225.530, 128.000], ["M9", 225.530, 131.000],
+  ["M9", 225.530, 169.000], ["M9", 225.530, 172.000], ["M9", 225.530, 175.000], ["M9", 225.530, 178.000], ["M9", 225.530, 181.000],
+  ["M9", 225.530, 219.000], ["M9", 225.530, 222.000], ["M9", 225.530, 225.000], ["M9", 225.530, 228.000], ["M9", 225.530, 231.000],
+  ["M9", 225.530, 269.000], ["M9", 225.530, 272.000], ["M9", 225.530, 275.000], ["M9", 225.530, 278.000], ["M9", 225.530, 281.000],
+  ["M9", 225.530, 319.000], ["M9", 225.530, 322.000], ["M9", 225.530, 325.000], ["M9", 225.530, 328.000], ["M9", 225.530, 331.000],
+  ["M9", 225.530, 369.000], ["M9", 225.530, 372.000], ["M9", 225.530, 375.000], ["M9", 225.530, 378.000], ["M9", 225.530, 381.000],
+  ["M9", 225.530, 419.000], ["M9", 225.530, 422.000], ["M9", 225.530, 425.000], ["M9", 225.530, 428.000], ["M9", 225.530, 431.000],
+  ["M9", 225.530, 469.000], ["M9", 225.530, 472.000], ["M9", 225.530, 475.000], ["M9", 225.530, 478.000], ["M9", 225.530, 481.000],
+  ["M9", 225.530, 519.000], ["M9", 225.530, 522.000], ["M9", 225.530, 525.000], ["M9", 225.530, 528.000], ["M9", 225.530, 531.000],
+  ["M9", 225.530, 569.000], ["M9", 225.530, 572.000], ["M9", 225.530, 575.000], ["M9", 225.530, 578.000], ["M9", 225.530, 581.000],
+  ["M9", 273.530, 19.000], ["M9", 273.530, 22.000], ["M9", 273.530, 25.000], ["M9", 273.530, 28.000], ["M9", 273.530, 31.000],
+  ["M9", 273.530, 69.000], ["M9", 273.530, 72.000], ["M9", 273.530, 75.000], ["M9", 273.530, 78.000], ["M9", 273.530, 81.000],
+  ["M9", 273.530, 119.000], ["M9", 273.530, 122.000], ["M9", 273.530, 125.000], ["M9", 273.530, 128.000], ["M9", 273.530, 131.000],
+  ["M9", 273.530, 169.000], ["M9", 273.530, 172.000], ["M9", 273.530, 175.000], ["M9", 273.530, 178.000], ["M9", 273.530, 181.000],
+  ["M9", 273.530, 219.000], ["M9", 273.530, 222.000], ["M9", 273.530, 225.000], ["M9", 273.530, 228.000], ["M9", 273.530, 231.000],
+  ["M9", 273.530, 269.000], ["M9", 273.530, 272.000], ["M9", 273.530, 275.000], ["M9", 273.530, 278.000], ["M9", 273.530, 281.000],
+  ["M9", 273.530, 319.000], ["M9", 273.530, 322.000], ["M9", 273.530, 325.000], ["M9", 273.530, 328.000], ["M9", 273.530, 331.000],
+  ["M9", 273.530, 369.000], ["M9", 273.530, 372.000], ["M9", 273.530, 375.000], ["M9", 273.530, 378.000], ["M9", 273.530, 381.000],
+  ["M9", 273.530, 419.000], ["M9", 273.530, 422.000], ["M9", 273.530, 425.000], ["M9", 273.530, 428.000], ["M9", 273.530, 431.000],
+  ["M9", 273.530, 469.000], ["M9", 273.530, 472.000], ["M9", 273.530, 475.000], ["M9", 273.530, 478.000], ["M9", 273.530, 481.000],
+  ["M9", 273.530, 519.000], ["M9", 273.530, 522.000], ["M9", 273.530, 525.000], ["M9", 273.530, 528.000], ["M9", 273.530, 531.000],
+  ["M9", 273.530, 569.000], ["M9", 273.530, 572.000], ["M9", 273.530, 575.000], ["M9", 273.530, 578.000], ["M9", 273.530, 581.000],
 ]
 sources.VSS = [
-  ["M9", 56.530, 44.000], ["M9", 56.530, 47.000], ["M9", 56.530, 50.000], ["M9", 56.530, 53.000], ["M9", 56.530, 56.000],
-  ["M9", 56.530, 100.000], ["M9", 56.530, 103.000], ["M9", 56.530, 106.000], ["M9", 56.530, 94.000], ["M9", 56.530, 97.000],
-  ["M9", 56.530, 144.000], ["M9", 56.530, 147.000], ["M9", 56.530, 150.000], ["M9", 56.530, 153.000], ["M9", 56.530, 156.000],
-  ["M9", 56.530, 194.000], ["M9", 56.530, 197.000], ["M9", 56.530, 200.000], ["M9", 56.530, 203.000], ["M9", 56.530, 206.000],
-  ["M9", 56.530, 244.000], ["M9", 56.530, 247.000], ["M9", 56.530, 250.000], ["M9", 56.530, 253.000], ["M9", 56.530, 256.000],
-  ["M9", 56.530, 294.000], ["M9", 56.530, 297.000], ["M9", 56.530, 300.000], ["M9", 56.530, 303.000], ["M9", 56.530, 306.000],
-  ["M9", 56.530, 344.000], ["M9", 56.530, 347.000], ["M9", 56.530, 350.000], ["M9", 56.530, 353.000], ["M9", 56.530, 356.000],
-  ["M9", 56.530, 394.000], ["M9", 56.530, 397.000], ["M9", 56.530, 400.000], ["M9", 56.530, 403.000], ["M9", 56.530, 406.000],
-  ["M9", 56.530, 444.000], ["M9", 56.530, 447.000], ["M9", 56.530, 450.000], ["M9", 56.530, 453.000], ["M9", 56.530, 456.000],
-  ["M9", 56.530, 494.000], ["M9", 56.530, 497.000], ["M9", 56.530, 500.000], ["M9", 56.530, 503.000], ["M9", 56.530, 506.000],
-  ["M9", 56.530, 544.000], ["M9", 56.530, 547.000], ["M9", 56.530, 550.000], ["M9", 56.530, 553.000], ["M9", 56.530, 556.000],
-  ["M9", 56.530, 592.100], ["M9", 56.530, 592.290], ["M9", 56.530, 595.290], ["M9", 56.530, 598.290], ["M9", 56.530, 598.480],
-  ["M9", 106.530, 44.000], ["M9", 106.530, 47.000], ["M9", 106.530, 50.000], ["M9", 106.530, 53.000], ["M9", 106.530, 56.000],
-  ["M9", 106.530, 100.000], ["M9", 106.530, 103.000], ["M9", 106.530, 106.000], ["M9", 106.530, 94.000], ["M9", 106.530, 97.000],
-  ["M9", 106.530, 144.000], ["M9", 106.530, 147.000], ["M9", 106.530, 150.000], ["M9", 106.530, 153.000], ["M9", 106.530, 156.000],
-  ["M9", 106.530, 194.000], ["M9", 106.530, 197.000], ["M9", 106.530, 200.000], ["M9", 106.530, 203.000], ["M9", 106.530, 206.000],
-  ["M9", 106.530, 244.000], ["M9", 106.530, 247.000], ["M9", 106.530, 250.000], ["M9", 106.530, 253.000], ["M9", 106.530, 256.000],
-  ["M9", 106.530, 294.000], ["M9", 106.530, 297.000], ["M9", 106.530, 300.000], ["M9", 106.530, 303.000], ["M9", 106.530, 306.000],
-  ["M9", 106.530, 344.000], ["M9", 106.530, 347.000], ["M9", 106.530, 350.000], ["M9", 106.530, 353.000], ["M9", 106.530, 356.000],
-  ["M9", 106.530, 394.000], ["M9", 106.530, 397.000], ["M9", 106.530, 400.000], ["M9", 106.530, 403.000], ["M9", 106.530, 406.000],
-  ["M9", 106.530, 444.000], ["M9", 106.530, 447.000], ["M9", 106.530, 450.000], ["M9", 106.530, 453.000], ["M9", 106.530, 456.000],
-  ["M9", 106.530, 494.000], ["M9", 106.530, 497.000], ["M9", 106.530, 500.000], ["M9", 106.530, 503.000], ["M9", 106.530, 506.000],
-  ["M9", 106.530, 544.000], ["M9", 106.530, 547.000], ["M9", 106.530, 550.000], ["M9", 106.530, 553.000], ["M9", 106.530, 556.000],
-  ["M9", 106.530, 592.100], ["M9", 106.530, 592.290], ["M9", 106.530, 595.290], ["M9", 106.530, 598.290], ["M9", 106.530, 598.480],
-  ["M9", 156.530, 44.000], ["M9", 156.530, 47.000], ["M9", 156.530, 50.000], ["M9", 156.530, 53.000], ["M9", 156.530, 56.000],
-  ["M9", 156.530, 100.000], ["M9", 156.530, 103.000], ["M9", 156.530, 106.000], ["M9", 156.530, 94.000], ["M9", 156.530, 97.000],
-  ["M9", 156.530, 144.000], ["M9", 156.530, 147.000], ["M9", 156.530, 150.000], ["M9", 156.530, 153.000], ["M9", 156.530, 156.000],
-  ["M9", 156.530, 194.000], ["M9", 156.530, 197.000], ["M9", 156.530, 200.000], ["M9", 156.530, 203.000], ["M9", 156.530, 206.000],
-  ["M9", 156.530, 244.000], ["M9", 156.530, 247.000], ["M9", 156.530, 250.000], ["M9", 156.530, 253.000], ["M9", 156.530, 256.000],
-  ["M9", 156.530, 294.000], ["M9", 156.530, 297.000], ["M9", 156.530, 300.000], ["M9", 156.530, 303.000], ["M9", 156.530, 306.000],
-  ["M9", 156.530, 344.000], ["M9", 156.530, 347.000], ["M9", 156.530, 350.000], ["M9", 156.530, 353.000], ["M9", 156.530, 356.000],
-  ["M9", 156.530, 394.000], ["M9", 156.530, 397.000], ["M9", 156.530, 400.000], ["M9", 156.530, 403.000], ["M9", 156.530, 406.000],
-  ["M9", 156.530, 444.000], ["M9", 156.530, 447.000], ["M9", 156.530, 450.000], ["M9", 156.530, 453.000], ["M9", 156.530, 456.000],
-  ["M9", 156.530, 494.000], ["M9", 156.530, 497.000], ["M9", 156.530, 500.000], ["M9", 156.530, 503.000], ["M9", 156.530, 506.000],
-  ["M9", 156.530, 544.000], ["M9", 156.530, 547.000], ["M9", 156.530, 550.000], ["M9", 156.530, 553.000], ["M9", 156.530, 556.000],
-  ["M9", 156.530, 592.100], ["M9", 156.530, 592.290], ["M9", 156.530, 595.290], ["M9", 156.530, 598.290], ["M9", 156.530, 598.480],
-  ["M9", 206.530, 44.000], ["M9", 206.530, 47.000], ["M9", 206.530, 50.000], ["M9", 206.530, 53.000], ["M9", 206.530, 56.000],
-  ["M9", 206.530, 100.000], ["M9", 206.530, 103.000], ["M9", 206.530, 106.000], ["M9", 206.530, 94.000], ["M9", 206.530, 97.000],
-  ["M9", 206.530, 144.000], ["M9", 206.530, 147.000], ["M9", 206.530, 150.000], ["M9", 206.530, 153.000], ["M9", 206.530, 156.000],
-  ["M9", 206.530, 194.000], ["M9", 206.530, 197.000], ["M9", 206.530, 200.000], ["M9", 206.530, 203.000], ["M9", 206.530, 206.000],
-  ["M9", 206.530, 244.000], ["M9", 206.530, 247.000], ["M9", 206.530, 250.000], ["M9", 206.530, 253.000], ["M9", 206.530, 256.000],
-  ["M9", 206.530, 294.000], ["M9", 206.530, 297.000], ["M9", 206.530, 300.000], ["M9", 206.530, 303.000], ["M9", 206.530, 306.000],
-  ["M9", 206.530, 344.000], ["M9", 206.530, 347.000], ["M9", 206.530, 350.000], ["M9", 206.530, 353.000], ["M9", 206.530, 356.000],
-  ["M9", 206.530, 394.000], ["M9", 206.530, 397.000], ["M9", 206.530, 400.000], ["M9", 206.530, 403.000], ["M9", 206.530, 406.000],
-  ["M9", 206.530, 444.000], ["M9", 206.530, 447.000], ["M9", 206.530, 450.000], ["M9", 206.530, 453.000], ["M9", 206.530, 456.000],
-  ["M9", 206.530, 494.000], ["M9", 206.530, 497.000], ["M9", 206.530, 500.000], ["M9", 206.530, 503.000], ["M9", 206.530, 506.000],
-  ["M9", 206.530, 544.000], ["M9", 206.530, 547.000], ["M9", 206.530, 550.000], ["M9", 206.530, 553.000], ["M9", 206.530, 556.000],
-  ["M9", 206.530, 592.100], ["M9", 206.530, 592.290], ["M9", 206.530, 595.290], ["M9", 206.530, 598.290], ["M9", 206.530, 598.480],
-  ["M9", 256.530, 44.000], ["M9", 256.530, 47.000], ["M9", 256.530, 50.000], ["M9", 256.530, 53.000], ["M9", 256.530, 56.000],
-  ["M9", 256.530, 100.000], ["M9", 256.530, 103.000], ["M9", 256.530, 106.000], ["M9", 256.530, 94.000], ["M9", 256.530, 97.000],
-  ["M9", 256.530, 144.000], ["M9", 256.530, 147.000], ["M9", 256.530, 150.000], ["M9", 256.530, 153.000], ["M9", 256.530, 156.000],
-  ["M9", 256.530, 194.000], ["M9", 256.530, 197.000], ["M9", 256.530, 200.000], ["M9", 256.530, 203.000], ["M9", 256.530, 206.000],
-  ["M9", 256.530, 244.000], ["M9", 256.530, 247.000], ["M9", 256.530, 250.000], ["M9", 256.530, 253.000], ["M9", 256.530, 256.000],
-  ["M9", 256.530, 294.000], ["M9", 256.530, 297.000], ["M9", 256.530, 300.000], ["M9", 256.530, 303.000], ["M9", 256.530, 306.000],
-  ["M9", 256.530, 344.000], ["M9", 256.530, 347.000], ["M9", 256.530, 350.000], ["M9", 256.530, 353.000], ["M9", 256.530, 356.000],
-  ["M9", 256.530, 394.000], ["M9", 256.530, 397.000], ["M9", 256.530, 400.000], ["M9", 256.530, 403.000], ["M9", 256.530, 406.000],
-  ["M9", 256.530, 444.000], ["M9", 256.530, 447.000], ["M9", 256.530, 450.000], ["M9", 256.530, 453.000], ["M9", 256.530, 456.000],
-  ["M9", 256.530, 494.000], ["M9", 256.530, 497.000], ["M9", 256.530, 500.000], ["M9", 256.530, 503.000], ["M9", 256.530, 506.000],
-  ["M9", 256.530, 544.000], ["M9", 256.530, 547.000], ["M9", 256.530, 550.000], ["M9", 256.530, 553.000], ["M9", 256.530, 556.000],
-  ["M9", 256.530, 592.100], ["M9", 256.530, 592.290], ["M9", 256.530, 595.290], ["M9", 256.530, 598.290], ["M9", 256.530, 598.480],
-  ["M9", 281.530, 592.100], ["M9", 281.530, 592.290], ["M9", 281.530, 595.290], ["M9", 281.530, 598.290], ["M9", 281.530, 598.480],
-  ["M9", 302.116, 44.000], ["M9", 302.116, 47.000], ["M9", 302.116, 50.000], ["M9", 302.116, 53.000], ["M9", 302.116, 56.000],
-  ["M9", 302.116, 100.000], ["M9", 302.116, 103.000], ["M9", 302.116, 106.000], ["M9", 302.116, 94.000], ["M9", 302.116, 97.000],
-  ["M9", 302.116, 144.000], ["M9", 302.116, 147.000], ["M9", 302.116, 150.000], ["M9", 302.116, 153.000], ["M9", 302.116, 156.000],
-  ["M9", 302.116, 194.000], ["M9", 302.116, 197.000], ["M9", 302.116, 200.000], ["M9", 302.116, 203.000], ["M9", 302.116, 206.000],
-  ["M9", 302.116, 244.000], ["M9", 302.116, 247.000], ["M9", 302.116, 250.000], ["M9", 302.116, 253.000], ["M9", 302.116, 256.000],
-  ["M9", 302.116, 294.000], ["M9", 302.116, 297.000], ["M9", 302.116, 300.000], ["M9", 302.116, 303.000], ["M9", 302.116, 306.000],
-  ["M9", 302.116, 344.000], ["M9", 302.116, 347.000], ["M9", 302.116, 350.000], ["M9", 302.116, 353.000], ["M9", 302.116, 356.000],
-  ["M9", 302.116, 394.000], ["M9", 302.116, 397.000], ["M9", 302.116, 400.000], ["M9", 302.116, 403.000], ["M9", 302.116, 406.000],
-  ["M9", 302.116, 444.000], ["M9", 302.116, 447.000], ["M9", 302.116, 450.000], ["M9", 302.116, 453.000], ["M9", 302.116, 456.000],
-  ["M9", 302.116, 494.000], ["M9", 302.116, 497.000], ["M9", 302.116, 500.000], ["M9", 302.116, 503.000], ["M9", 302.116, 506.000],
-  ["M9", 302.116, 544.000], ["M9", 302.116, 547.000], ["M9", 302.116, 550.000], ["M9", 302.116, 553.000], ["M9", 302.116, 556.000],
+  ["M9", 48.530, 44.000], ["M9", 48.530, 47.000], ["M9", 48.530, 50.000], ["M9", 48.530, 53.000], ["M9", 48.530, 56.000],
+  ["M9", 48.530, 100.000], ["M9", 48.530, 103.000], ["M9", 48.530, 106.000], ["M9", 48.530, 94.000], ["M9", 48.530, 97.000],
+  ["M9", 48.530, 144.000], ["M9", 48.530, 147.000], ["M9", 48.530, 150.000], ["M9", 48.530, 153.000], ["M9", 48.530, 156.000],
+  ["M9", 48.530, 194.000], ["M9", 48.530, 197.000], ["M9", 48.530, 200.000], ["M9", 48.530, 203.000], ["M9", 48.530, 206.000],
+  ["M9", 48.530, 244.000], ["M9", 48.530, 247.000], ["M9", 48.530, 250.000], ["M9", 48.530, 253.000], ["M9", 48.530, 256.000],
+  ["M9", 48.530, 294.000], ["M9", 48.530, 297.000], ["M9", 48.530, 300.000], ["M9", 48.530, 303.000], ["M9", 48.530, 306.000],
+  ["M9", 48.530, 344.000], ["M9", 48.530, 347.000], ["M9", 48.530, 350.000], ["M9", 48.530, 353.000], ["M9", 48.530, 356.000],
+  ["M9", 48.530, 394.000], ["M9", 48.530, 397.000], ["M9", 48.530, 400.000], ["M9", 48.530, 403.000], ["M9", 48.530, 406.000],
+  ["M9", 48.530, 444.000], ["M9", 48.530, 447.000], ["M9", 48.530, 450.000], ["M9", 48.530, 453.000], ["M9", 48.530, 456.000],
+  ["M9", 48.530, 494.000], ["M9", 48.530, 497.000], ["M9", 48.530, 500.000], ["M9", 48.530, 503.000], ["M9", 48.530, 506.000],
+  ["M9", 48.530, 544.000], ["M9", 48.530, 547.000], ["M9", 48.530, 550.000], ["M9", 48.530, 553.000], ["M9", 48.530, 556.000],
+  ["M9", 48.530, 592.100], ["M9", 48.530, 593.262], ["M9", 48.530, 596.262], ["M9", 48.530, 599.262], ["M9", 48.530, 600.424],
+  ["M9", 102.530, 44.000], ["M9", 102.530, 47.000], ["M9", 102.530, 50.000], ["M9", 102.530, 53.000], ["M9", 102.530, 56.000],
+  ["M9", 102.530, 100.000], ["M9", 102.530, 103.000], ["M9", 102.530, 106.000], ["M9", 102.530, 94.000], ["M9", 102.530, 97.000],
+  ["M9", 102.530, 144.000], ["M9", 102.530, 147.000], ["M9", 102.530, 150.000], ["M9", 102.530, 153.000], ["M9", 102.530, 156.000],
+  ["M9", 102.530, 194.000], ["M9", 102.530, 197.000], ["M9", 102.530, 200.000], ["M9", 102.530, 203.000], ["M9", 102.530, 206.000],
+  ["M9", 102.530, 244.000], ["M9", 102.530, 247.000], ["M9", 102.530, 250.000], ["M9", 102.530, 253.000], ["M9", 102.530, 256.000],
+  ["M9", 102.530, 294.000], ["M9", 102.530, 297.000], ["M9", 102.530, 300.000], ["M9", 102.530, 303.000], ["M9", 102.530, 306.000],
+  ["M9", 102.530, 344.000], ["M9", 102.530, 347.000], ["M9", 102.530, 350.000], ["M9", 102.530, 353.000], ["M9", 102.530, 356.000],
+  ["M9", 102.530, 394.000], ["M9", 102.530, 397.000], ["M9", 102.530, 400.000], ["M9", 102.530, 403.000], ["M9", 102.530, 406.000],
+  ["M9", 102.530, 444.000], ["M9", 102.530, 447.000], ["M9", 102.530, 450.000], ["M9", 102.530, 453.000], ["M9", 102.530, 456.000],
+  ["M9", 102.530, 494.000], ["M9", 102.530, 497.000], ["M9", 102.530, 500.000], ["M9", 102.530, 503.000], ["M9", 102.530, 506.000],
+  ["M9", 102.530, 544.000], ["M9", 102.530, 547.000], ["M9", 102.530, 550.000], ["M9", 102.530, 553.000], ["M9", 102.530, 556.000],
+  ["M9", 102.530, 592.100], ["M9", 102.530, 593.262], ["M9", 102.530, 596.262], ["M9", 102.530, 599.262], ["M9", 102.530, 600.424],
+  ["M9", 150.530, 44.000], ["M9", 150.530, 47.000], ["M9", 150.530, 50.000], ["M9", 150.530, 53.000], ["M9", 150.530, 56.000],
+  ["M9", 150.530, 100.000], ["M9", 150.530, 103.000], ["M9", 150.530, 106.000], ["M9", 150.530, 94.000], ["M9", 150.530, 97.000],
+  ["M9", 150.530, 144.000], ["M9", 150.530, 147.000], ["M9", 150.530, 150.000], ["M9", 150.530, 153.000], ["M9", 150.530, 156.000],
+  ["M9", 150.530, 194.000], ["M9", 150.530, 197.000], ["M9", 150.530, 200.000], ["M9", 150.530, 203.000], ["M9", 150.530, 206.000],
+  ["M9", 150.530, 244.000], ["M9", 150.530, 247.000], ["M9", 150.530, 250.000], ["M9", 150.530, 253.000], ["M9", 150.530, 256.000],
+  ["M9", 150.530, 294.000], ["M9", 150.530, 297.000], ["M9", 150.530, 300.000], ["M9", 150.530, 303.000], ["M9", 150.530, 306.000],
+  ["M9", 150.530, 344.000], ["M9", 150.530, 347.000], ["M9", 150.530, 350.000], ["M9", 150.530, 353.000], ["M9", 150.530, 356.000],
+  ["M9", 150.530, 394.000], ["M9", 150.530, 397.000], ["M9", 150.530, 400.000], ["M9", 150.530, 403.000], ["M9", 150.530, 406.000],
+  ["M9", 150.530, 444.000], ["M9", 150.530, 447.000], ["M9", 150.530, 450.000], ["M9", 150.530, 453.000], ["M9", 150.530, 456.000],
+  ["M9", 150.530, 494.000], ["M9", 150.530, 497.000], ["M9", 150.530, 500.000], ["M9", 150.530, 503.000], ["M9", 150.530, 506.000],
+  ["M9", 150.530, 544.000], ["M9", 150.530, 547.000], ["M9", 150.530, 550.000], ["M9", 150.530, 553.000], ["M9", 150.530, 556.000],
+  ["M9", 150.530, 592.100], ["M9", 150.530, 593.262], ["M9", 150.530, 596.262], ["M9", 150.530, 599.262], ["M9", 150.530, 600.424],
+  ["M9", 198.530, 44.000], ["M9", 198.530, 47.000], ["M9", 198.530, 50.000], ["M9", 198.530, 53.000], ["M9", 198.530, 56.000],
+  ["M9", 198.530, 100.000], ["M9", 198.530, 103.000], ["M9", 198.530, 106.000], ["M9", 198.530, 94.000], ["M9", 198.530, 97.000],
+  ["M9", 198.530, 144.000], ["M9", 198.530, 147.000], ["M9", 198.530, 150.000], ["M9", 198.530, 153.000], ["M9", 198.530, 156.000],
+  ["M9", 198.530, 194.000], ["M9", 198.530, 197.000], ["M9", 198.530, 200.000], ["M9", 198.530, 203.000], ["M9", 198.530, 206.000],
+  ["M9", 198.530, 244.000], ["M9", 198.530, 247.000], ["M9", 198.530, 250.000], ["M9", 198.530, 253.000], ["M9", 198.530, 256.000],
+  ["M9", 198.530, 294.000], ["M9", 198.530, 297.000], ["M9", 198.530, 300.000], ["M9", 198.530, 303.000], ["M9", 198.530, 306.000],
+  ["M9", 198.530, 344.000], ["M9", 198.530, 347.000], ["M9", 198.530, 350.000], ["M9", 198.530, 353.000], ["M9", 198.530, 356.000],
+  ["M9", 198.530, 394.000], ["M9", 198.530, 397.000], ["M9", 198.530, 400.000], ["M9", 198.530, 403.000], ["M9", 198.530, 406.000],
+  ["M9", 198.530, 444.000], ["M9", 198.530, 447.000], ["M9", 198.530, 450.000], ["M9", 198.530, 453.000], ["M9", 198.530, 456.000],
+  ["M9", 198.530, 494.000], ["M9", 198.530, 497.000], ["M9", 198.530, 500.000], ["M9", 198.530, 503.000], ["M9", 198.530, 506.000],
+  ["M9", 198.530, 544.000], ["M9", 198.530, 547.000], ["M9", 198.530, 550.000], ["M9", 198.530, 553.000], ["M9", 198.530, 556.000],
+  ["M9", 198.530, 592.100], ["M9", 198.530, 593.262], ["M9", 198.530, 596.262], ["M9", 198.530, 599.262], ["M9", 198.530, 600.424],
+  ["M9", 252.530, 44.000], ["M9", 252.530, 47.000], ["M9", 252.530, 50.000], ["M9", 252.530, 53.000], ["M9", 252.530, 56.000],
+  ["M9", 252.530, 100.000], ["M9", 252.530, 103.000], ["M9", 252.530, 106.000], ["M9", 252.530, 94.000], ["M9", 252.530, 97.000],
+  ["M9", 252.530, 144.000], ["M9", 252.530, 147.000], ["M9", 252.530, 150.000], ["M9", 252.530, 153.000], ["M9", 252.530, 156.000],
+  ["M9", 252.530, 194.000], ["M9", 252.530, 197.000], ["M9", 252.530, 200.000], ["M9", 252.530, 203.000], ["M9", 252.530, 206.000],
+  ["M9", 252.530, 244.000], ["M9", 252.530, 247.000], ["M9", 252.530, 250.000], ["M9", 252.530, 253.000], ["M9", 252.530, 256.000],
+  ["M9", 252.530, 294.000], ["M9", 252.530, 297.000], ["M9", 252.530, 300.000], ["M9", 252.530, 303.000], ["M9", 252.530, 306.000],
+  ["M9", 252.530, 344.000], ["M9", 252.530, 347.000], ["M9", 252.530, 350.000], ["M9", 252.530, 353.000], ["M9", 252.530, 356.000],
+  ["M9", 252.530, 394.000], ["M9", 252.530, 397.000], ["M9", 252.530, 400.000], ["M9", 252.530, 403.000], ["M9", 252.530, 406.000],
+  ["M9", 252.530, 444.000], ["M9", 252.530, 447.000], ["M9", 252.530, 450.000], ["M9", 252.530, 453.000], ["M9", 252.530, 456.000],
+  ["M9", 252.530, 494.000], ["M9", 252.530, 497.000], ["M9", 252.530, 500.000], ["M9", 252.530, 503.000], ["M9", 252.530, 506.000],
+  ["M9", 252.530, 544.000], ["M9", 252.530, 547.000], ["M9", 252.530, 550.000], ["M9", 252.530, 553.000], ["M9", 252.530, 556.000],
+  ["M9", 252.530, 592.100], ["M9", 252.530, 593.262], ["M9", 252.530, 596.262], ["M9", 252.530, 599.262], ["M9", 252.530, 600.424],
+  ["M9", 300.530, 44.000], ["M9", 300.530, 47.000], ["M9", 300.530, 50.000], ["M9", 300.530, 53.000], ["M9", 300.530, 56.000],
+  ["M9", 300.530, 100.000], ["M9", 300.530, 103.000], ["M9", 300.530, 106.000], ["M9", 300.530, 94.000], ["M9", 300.530, 97.000],
+  ["M9", 300.530, 144.000], ["M9", 300.530, 147.000], ["M9", 300.530, 150.000], ["M9", 300.530, 153.000], ["M9", 300.530, 156.000],
+  ["M9", 300.530, 194.000], ["M9", 300.530, 197.000], ["M9", 300.530, 200.000], ["M9", 300.530, 203.000], ["M9", 300.530, 206.000],
+  ["M9", 300.530, 244.000], ["M9", 300.530, 247.000], ["M9", 300.530, 250.000], ["M9", 300.530, 253.000], ["M9", 300.530, 256.000],
+  ["M9", 300.530, 294.000], ["M9", 300.530, 297.000], ["M9", 300.530, 300.000], ["M9", 300.530, 303.000], ["M9", 300.530, 306.000],
+  ["M9", 300.530, 344.000], ["M9", 300.530, 347.000], ["M9", 300.530, 350.000], ["M9", 300.530, 353.000], ["M9", 300.530, 356.000],
+  ["M9", 300.530, 394.000], ["M9", 300.530, 397.000], ["M9", 300.530, 400.000], ["M9", 300.530, 403.000], ["M9", 300.530, 406.000],
+  ["M9", 300.530, 444.000], ["M9", 300.530, 447.000], ["M9", 300.530, 450.000], ["M9", 300.530, 453.000], ["M9", 300.530, 456.000],
+  ["M9", 300.530, 494.000], ["M9", 300.530, 497.000], ["M9", 300.530, 500.000], ["M9", 300.530, 503.000], ["M9", 300.530, 506.000],
+  ["M9", 300.530, 544.000], ["M9", 300.530, 547.000], ["M9", 300.530, 550.000], ["M9", 300.530, 553.000], ["M9", 300.530, 556.000],
+  ["M9", 300.530, 592.100], ["M9", 300.530, 593.262], ["M9", 300.530, 596.262], ["M9", 300.530, 599.262], ["M9", 300.530, 600.424],
 ]
 
 # MODES
