@@ -42,14 +42,14 @@ and a stand-in ``sta`` that prints ``FLAT PASS`` and then segfaults gives
 Results
 -------
 
-=================  ==============================  ==============================  ======
-Session            Setup WNS, TNS, endpoints       Hold WNS, TNS, endpoints        Time
-=================  ==============================  ==============================  ======
-``func`` SS        -912.6 ps, -241,333.1 ps, 2,056  -342.6 ps, -19,178.1 ps, 653     702 s
-``shift`` SS       230.2 ps, 0, 0                   -56.8 ps, -3,619.7 ps, 130       520 s
-``func`` FF        -372.8 ps, -7,598.5 ps, 76       -374.9 ps, -88,441.9 ps, 3,180   602 s
-``shift`` FF       395.5 ps, 0, 0                   -110.7 ps, -31,993.2 ps, 861     485 s
-=================  ==============================  ==============================  ======
+=================  ===============================  ==============================  ======
+Session            Setup WNS, TNS, endpoints        Hold WNS, TNS, endpoints        Time
+=================  ===============================  ==============================  ======
+``func`` SS        -912.6 ps, -241,333.1 ps, 2,056  -342.6 ps, -19,178.1 ps, 653    702 s
+``shift`` SS       230.2 ps, 0, 0                   -56.8 ps, -3,619.7 ps, 130      520 s
+``func`` FF        -372.8 ps, -7,598.5 ps, 76       -374.9 ps, -88,441.9 ps, 3,180  602 s
+``shift`` FF       395.5 ps, 0, 0                   -110.7 ps, -31,993.2 ps, 861    485 s
+=================  ===============================  ==============================  ======
 
 The worst ``func`` paths are the top's own and match its sign-off run
 (-912.6 ps setup at SS, -342.6 ps hold at SS, -372.8 ps and -374.9 ps at FF).

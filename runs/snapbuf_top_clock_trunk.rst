@@ -38,18 +38,18 @@ propagated clocks on placement parasitics. The figures through the
 hierarchy add the partition's mean tree and half its spread to the pin
 arrival.
 
-==========================================  ====================  ====================
-SS (ps)                                     Stock tree            Trunk of the plan
-==========================================  ====================  ====================
-``clk`` at the eight partition pins         438.2 to 479.5        362.2 to 364.3
-``mem_clk`` at the eight partition pins     313.9 to 421.5        349.7 to 352.2
-Top's registers (8,680)                     583.3 to 922.3        603.0 to 662.4
-Port registers about their mean             -75.4 and +44.1       -12.7 and +21.3
+==========================================  =====================  ====================
+SS (ps)                                     Stock tree             Trunk of the plan
+==========================================  =====================  ====================
+``clk`` at the eight partition pins         438.2 to 479.5         362.2 to 364.3
+``mem_clk`` at the eight partition pins     313.9 to 421.5         349.7 to 352.2
+Top's registers (8,680)                     583.3 to 922.3         603.0 to 662.4
+Port registers about their mean             -75.4 and +44.1        -12.7 and +21.3
 ``clk`` through the hierarchy, skew         583.3 to 922.3, 339.0  597.7 to 664.8, 67.0
 ``mem_clk`` through the hierarchy, skew     541.4 to 740.0, 198.7  577.2 to 670.7, 93.5
-Setup WNS after the repair                  -241.6                -238.2
-Hold WNS after the repair, hold buffers     -40.7, 13,892         -28.8, 8,880
-==========================================  ====================  ====================
+Setup WNS after the repair                  -241.6                 -238.2
+Hold WNS after the repair, hold buffers     -40.7, 13,892          -28.8, 8,880
+==========================================  =====================  ====================
 
 Skew now meets 100 ps in both domains and the port registers stay within
 the limit. Insertion does not. The trunk takes about 363 ps against the

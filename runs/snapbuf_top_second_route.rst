@@ -33,18 +33,18 @@ leaves out M8 and M9, whose supply straps cover the die.
 Checks
 ------
 
-===============================  =======================  =======================
-Item                             First routed top         Second route
-===============================  =======================  =======================
-Global route overflow            342                      281
-Router violations                1,184 after 3 passes     70 after 8 passes
-Shorts among them                189                      68
-Supply shapes on reserved tracks 15,123                   0
-Trunk wire off M6 and M7         1,644 um                 1,625 um
-Padding violations               0                        0
-Setup WNS after the tree, SS     -108.1 ps                -241.6 ps
-Hold WNS after the tree          -22.2 ps                 -40.7 ps
-===============================  =======================  =======================
+================================  ====================  =================
+Item                              First routed top      Second route
+================================  ====================  =================
+Global route overflow             342                   281
+Router violations                 1,184 after 3 passes  70 after 8 passes
+Shorts among them                 189                   68
+Supply shapes on reserved tracks  15,123                0
+Trunk wire off M6 and M7          1,644 um              1,625 um
+Padding violations                0                     0
+Setup WNS after the tree, SS      -108.1 ps             -241.6 ps
+Hold WNS after the tree           -22.2 ps              -40.7 ps
+================================  ====================  =================
 
 The rule report (``scripts/rule_report.tcl``) on ``snapbuf.final.odb``::
 
