@@ -37,13 +37,13 @@ What we changed
 - The three ``default`` arms of state machines cannot be reached. We excluded
   them in both sign-off configurations, with the reasons in the table below.
 
-================  ===================================  ======================================================
-Module            Line                                 Reason
-================  ===================================  ======================================================
+================  ====================================  ======================================================
+Module            Line                                  Reason
+================  ====================================  ======================================================
 part_read_engine  ``default: walk_state <= WALK_IDLE``  11 of 16 codes used, reset to WALK_IDLE, only named states assigned
-part_realigner    ``default: state <= IDLE``           7 of 8 codes used, reset to IDLE, only named states assigned
-part_window       ``default: state <= IDLE``           8 of 16 codes used, reset to IDLE, only named states assigned
-================  ===================================  ======================================================
+part_realigner    ``default: state <= IDLE``            7 of 8 codes used, reset to IDLE, only named states assigned
+part_window       ``default: state <= IDLE``            8 of 16 codes used, reset to IDLE, only named states assigned
+================  ====================================  ======================================================
 
 Results
 -------
