@@ -82,9 +82,15 @@ foreach {field value width} {
 }
 
 # The top has no mem_clk register, so at_mean_arrival gives the ideal clock.
-# Once the tree is built, each channel's budget counts from the clock at the
-# mem_clk pin of the partition that owns it, the top's last point on the way
-# to that partition's port registers.
+# Once the tree is built, each channel counts from the clock at the mem_clk pin
+# of the partition that owns it. The partition counts its channel budget from
+# its port registers, which the top cannot reach through the timing model, so
+# the partition tree's planned share moves the budget from the pin to them. A
+# partition tree longer than its share shows here as a miss.
+set partition_tree 200
+set channel_budget 500
+set channel_input_delay [expr {$channel_budget + $partition_tree}]
+set channel_output_delay [expr {$channel_budget - $partition_tree}]
 for {set index 0} {$index < 8} {incr index} {
   set reference $memory
   if {"-reference_pin" in $core} {
@@ -92,9 +98,11 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set memory_inputs [get_ports -filter "direction == input" axi${index}_*]
   set memory_outputs [get_ports -filter "direction == output" axi${index}_*]
-  set_input_delay {*}$reference -max 500 $memory_inputs
+  set_input_delay {*}$reference -max $channel_input_delay $memory_inputs
+  set_output_delay {*}$reference -max $channel_output_delay $memory_outputs
+  # Minimum delays stay at the pin. For inputs that is the stricter side, and
+  # the partition checks its outputs' hold from its own registers.
   set_input_delay {*}$reference -min 0 $memory_inputs
-  set_output_delay {*}$reference -max 500 $memory_outputs
   set_output_delay {*}$reference -min 0 $memory_outputs
 }
 
@@ -109,13 +117,13 @@ if {$mode eq "flow"} {
 }
 
 # Scan chains
-# Chains 6 and 7 of each partition and top chains 70 and 71 shift on mem_clk,
-# the others on clk. Each scan port takes the memory channels' budget against
+# Chains 6 and 7 of each partition shift on mem_clk, the others and all eight
+# top chains on clk. Each scan port takes the memory channels' budget against
 # the clock of its chain.
 set core_chains {}
 set memory_chains {}
 for {set chain 0} {$chain < 72} {incr chain} {
-  if {$chain % 8 < 6} {
+  if {$chain % 8 < 6 || $chain >= 64} {
     lappend core_chains $chain
   } else {
     lappend memory_chains $chain
@@ -123,13 +131,19 @@ for {set chain 0} {$chain < 72} {incr chain} {
 }
 foreach chain [concat $core_chains $memory_chains] {
   set clock_words [expr {$chain in $core_chains ? $core : $memory}]
-  # A partition's mem_clk chains count from its mem_clk pin, as its channel does.
-  if {$chain in $memory_chains && $chain < 64 && "-reference_pin" in $core} {
-    set clock_words [list -clock mem_clk -reference_pin [get_pins u_part[expr {$chain / 8}]/mem_clk]]
+  set input_delay $channel_budget
+  set output_delay $channel_budget
+  # A partition's mem_clk chains count as its channel does.
+  if {$chain in $memory_chains} {
+    set input_delay $channel_input_delay
+    set output_delay $channel_output_delay
+    if {"-reference_pin" in $core} {
+      set clock_words [list -clock mem_clk -reference_pin [get_pins u_part[expr {$chain / 8}]/mem_clk]]
+    }
   }
-  set_input_delay {*}$clock_words -max 500 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock_words -max $input_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$clock_words -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$clock_words -max 500 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock_words -max $output_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock_words -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

@@ -29,9 +29,8 @@ Port              Dir    Width   Description
 
 Chains 0 to 63 belong to the partitions (chain ``8*p + k`` is chain ``k`` of
 ``u_part<p>``) and chains 64 to 71 to the top. Chains 0 to 5 of a partition and
-64 to 69 of the top are clocked by ``clk``, chains 6 and 7 of a partition by
-``mem_clk``. The top has no ``mem_clk`` flops, so chains 70 and 71 are empty,
-``scan_out[71:70]`` is held low and ``scan_in[71:70]`` is not used.
+all eight chains of the top are clocked by ``clk``, chains 6 and 7 of a
+partition by ``mem_clk``. The top has no ``mem_clk`` flops.
 
 Beamformer input (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,9 +70,8 @@ high. Scan chains stay within one clock domain.
   route and the ECO round).
 - Every scan port meets a buffer of its own, which repair may not remove. An
   input's buffer stands at its pin and an output's at the chain's last flop.
-- The top's chains 64 to 69 are on ``clk``. The top has no ``mem_clk`` flops,
-  so chains 70 and 71 are empty, ``scan_out[71:70]`` is held low and
-  ``scan_in[71:70]`` is not used.
+- The top's eight chains, 64 to 71, are on ``clk``, since the top has no
+  ``mem_clk`` flops.
 - The top's chains walk the west and the east half through strips and
   channels and never cross a partition. Each chain's ports sit on the side
   edge beside its first and last flop, and the partitions' chain ports on the

@@ -210,17 +210,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained in the layout flow, and the RTL ties the top's own chain outputs low"
 
-# Chains 70 and 71 would shift on mem_clk, and the top has no mem_clk flop.
-[[allow]]
-what = "constant_output"
-names = ["scan_out[70]", "scan_out[71]"]
-reason = "the top's two mem_clk chains are empty, so their outputs stay tied low"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[70]", "scan_in[71]"]
-reason = "the top's two mem_clk chains are empty, so their inputs reach no flop"
-
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -52,10 +52,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 
 # SCAN
-# Top chains 64 to 69 shift on clk. Chains 70 and 71 would be the top's
-# mem_clk chains, and the top has no mem_clk flops.
+# The top has no mem_clk flops, so all eight top chains shift on clk.
 export SCAN_FIRST_CHAIN     = 64
-export SCAN_CHAIN_CLOCKS    = clk clk clk clk clk clk
+export SCAN_CHAIN_CLOCKS    = clk clk clk clk clk clk clk clk
 
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl

@@ -28,12 +28,17 @@ utl::info FLW 921 "$blocked reserved M6 and M7 tracks blocked"
 # The top reads the partition abstract without its M6 obstruction (top.mk), so
 # M6 over each partition is blocked here. The router keeps M7 over the
 # partitions for the buses that cross them.
+# The partition's M6 supply pins run to its edge, and channel wires that ended
+# at the edge shorted to them on the second route. The blockage reaches 0.5 um
+# past the edge, which keeps those wire ends clear.
 set m6 [$tech findLayer M6]
+set margin [$block micronsToDbu 0.5]
 set partitions 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "snapbuf_part"} continue
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   incr partitions
 }
 utl::info FLW 922 "M6 blocked over $partitions partitions"

@@ -5,7 +5,7 @@
 # channel's middle. Each half is one walk through free space: the south strip
 # from the side edge to the centre channel, then up the centre channel, out and
 # back through each horizontal channel, and across the north strip to the side
-# edge. Each walk is cut into three chains, at a strip or channel so that the
+# edge. Each walk is cut into half of the chains, at a strip or channel so that the
 # chain's pins can sit on the side edge level with its ends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
