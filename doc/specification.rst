@@ -427,6 +427,12 @@ ASAP7 allows those registers about 30 ps from that mean. The port registers of
 the south and north strips therefore hang on balanced branches of their own,
 matched to the partitions' flops.
 
+A memory channel's port registers lie inside its partition, where the top
+cannot see them through the partition's timing model. The top counts the
+channel's budget from the clock at the partition's ``mem_clk`` pin plus the
+partition tree's share, so a partition tree longer than its share shows as a
+miss at the top. The partition's ``mem_clk`` scan ports count the same way.
+
 In the top the flow places the trunk before the tree builder runs.
 
 - ``BUFx12f`` repeaters at most 150 um apart carry each clock from its port
