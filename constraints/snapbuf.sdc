@@ -100,9 +100,12 @@ for {set index 0} {$index < 8} {incr index} {
   set memory_outputs [get_ports -filter "direction == output" axi${index}_*]
   set_input_delay {*}$reference -max $channel_input_delay $memory_inputs
   set_output_delay {*}$reference -max $channel_output_delay $memory_outputs
-  # Minimum delays stay at the pin. For inputs that is the stricter side, and
-  # the partition checks its outputs' hold from its own registers.
-  set_input_delay {*}$reference -min 0 $memory_inputs
+  # The partition checks hold at its channel ports from its own registers, and
+  # the top's wire only adds delay, so the top's minimum delays must not be
+  # stricter than the partition's. Counted at the pin, the inputs took 8,920
+  # hold buffers after the tree, so they take the tree's share as well. Outputs
+  # stay at the pin, since at FF the partition's tree is shorter than its share.
+  set_input_delay {*}$reference -min $partition_tree $memory_inputs
   set_output_delay {*}$reference -min 0 $memory_outputs
 }
 
@@ -142,7 +145,7 @@ foreach chain [concat $core_chains $memory_chains] {
     }
   }
   set_input_delay {*}$clock_words -max $input_delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$clock_words -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock_words -min [expr {$input_delay - $channel_budget}] [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$clock_words -max $output_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock_words -min 0 [get_ports "scan_out\[$chain\]"]
 }
