@@ -85,7 +85,7 @@ proc set_chain {iterm length} {
     $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
-    set output [odb::dbNet_create $block [$buffer getName]]
+    set output [odb::dbNet_create $block [$buffer getName]_output]
     $output setSigType CLOCK
     $iterm disconnect
     [$buffer findITerm A] connect $net

@@ -28,7 +28,8 @@ proc trunk_buffer {name point input} {
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # A net named as its driver left a netlist that Yosys refused to read.
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
