@@ -184,8 +184,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # KEEP THE CHAINS
+# Global connection skips a kept cell, so its supply pins are tied here.
 foreach chain [dict values $::chains] {
   foreach buffer $chain {
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setDoNotTouch 1
     [[$buffer findITerm Y] getNet] setDoNotTouch 1
   }

@@ -238,9 +238,12 @@ foreach clock {clk mem_clk} {
 # KEEP THE TRUNK
 # Repair after the tree would otherwise buffer or resize the trunk against
 # its wire length, and the balance between the branches would be lost.
+# Global connection skips a kept cell, so its supply pins are tied here.
 set trunk_buffers 0
 foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]] || [string match branch_* [$inst getName]]} {
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
     incr trunk_buffers
