@@ -83,14 +83,11 @@ foreach {field value width} {
 
 # The top has no mem_clk register, so at_mean_arrival gives the ideal clock.
 # Once the tree is built, each channel counts from the clock at the mem_clk pin
-# of the partition that owns it. The partition counts its channel budget from
-# its port registers, which the top cannot reach through the timing model, so
-# the partition tree's planned share moves the budget from the pin to them. A
-# partition tree longer than its share shows here as a miss.
-set partition_tree 200
+# of the partition that owns it, the last point the top reaches through the
+# partition's timing model. The partition's tree delay therefore counts
+# against the channel here, and the partition's own budgets have to leave
+# room for it.
 set channel_budget 500
-set channel_input_delay [expr {$channel_budget + $partition_tree}]
-set channel_output_delay [expr {$channel_budget - $partition_tree}]
 for {set index 0} {$index < 8} {incr index} {
   set reference $memory
   if {"-reference_pin" in $core} {
@@ -98,14 +95,9 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set memory_inputs [get_ports -filter "direction == input" axi${index}_*]
   set memory_outputs [get_ports -filter "direction == output" axi${index}_*]
-  set_input_delay {*}$reference -max $channel_input_delay $memory_inputs
-  set_output_delay {*}$reference -max $channel_output_delay $memory_outputs
-  # The partition checks hold at its channel ports from its own registers, and
-  # the top's wire only adds delay, so the top's minimum delays must not be
-  # stricter than the partition's. Counted at the pin, the inputs took 8,920
-  # hold buffers after the tree, so they take the tree's share as well. Outputs
-  # stay at the pin, since at FF the partition's tree is shorter than its share.
-  set_input_delay {*}$reference -min $partition_tree $memory_inputs
+  set_input_delay {*}$reference -max $channel_budget $memory_inputs
+  set_input_delay {*}$reference -min 0 $memory_inputs
+  set_output_delay {*}$reference -max $channel_budget $memory_outputs
   set_output_delay {*}$reference -min 0 $memory_outputs
 }
 
@@ -134,19 +126,13 @@ for {set chain 0} {$chain < 72} {incr chain} {
 }
 foreach chain [concat $core_chains $memory_chains] {
   set clock_words [expr {$chain in $core_chains ? $core : $memory}]
-  set input_delay $channel_budget
-  set output_delay $channel_budget
-  # A partition's mem_clk chains count as its channel does.
-  if {$chain in $memory_chains} {
-    set input_delay $channel_input_delay
-    set output_delay $channel_output_delay
-    if {"-reference_pin" in $core} {
-      set clock_words [list -clock mem_clk -reference_pin [get_pins u_part[expr {$chain / 8}]/mem_clk]]
-    }
+  # A partition's mem_clk chains count from its mem_clk pin, as its channel does.
+  if {$chain in $memory_chains && "-reference_pin" in $core} {
+    set clock_words [list -clock mem_clk -reference_pin [get_pins u_part[expr {$chain / 8}]/mem_clk]]
   }
-  set_input_delay {*}$clock_words -max $input_delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$clock_words -min [expr {$input_delay - $channel_budget}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$clock_words -max $output_delay [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$clock_words -max $channel_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock_words -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock_words -max $channel_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock_words -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

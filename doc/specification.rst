@@ -429,9 +429,10 @@ matched to the partitions' flops.
 
 A memory channel's port registers lie inside its partition, where the top
 cannot see them through the partition's timing model. The top counts the
-channel's budget from the clock at the partition's ``mem_clk`` pin plus the
-partition tree's share, so a partition tree longer than its share shows as a
-miss at the top. The partition's ``mem_clk`` scan ports count the same way.
+channel's budget from the clock at the partition's ``mem_clk`` pin, so the
+partition's tree counts against the channel at the top. The partition's own
+budgets have to leave room for it, and its routed layout of record does not
+yet (run record Top third route).
 
 In the top the flow places the trunk before the tree builder runs.
 
