@@ -133,3 +133,119 @@ Not run or failed
   setup, were not tried. The full route's own spread of about 10 ps stays
   in each.
 - The misses of the second route stay open in ``signoff/pending``.
+
+Round five
+----------
+
+We measured the load slews of every signal net on the second route's
+extracted parasitics. The 118 slew misses that the round reads there are not
+on the ``second_half`` net. 76 of them are loads of ``place6512``, a
+``BUFx24`` behind ``u_write.u_axi_write.data_head[1]`` that drives 117 gates
+at up to 501.1 ps, and the rest lie on two smaller nets. The ``second_half``
+net (``place6677``, 105 loads) reads 270.9 ps on that route. Round four's
+new route took it to 493.0 ps, with 69 of that round's 99 misses, after the
+round's repair had split ``place6512``'s net. Both have the same shape, many
+loads spread over a few tens of micrometres behind a strong driver, and 21
+signal nets of more than 24 loads have a load at 250 ps or slower.
+
+Round four's routed database shows why its two trunk buffer nets got no
+wire. Both have no global route guide at all, while every other clock net
+has guides, including small clock nets whose pins lie on M1
+(``_35707__clone_1`` has guides from M1 to M4 and a wire). So the clock
+layers were not the cause. The two nets were made before
+``global_route -start_incremental``, and most likely ``-end_incremental``
+gave guides only to the nets that changed after it.
+
+The round (``flow/snapbuf_part/eco.tcl``) now does the following:
+
+- Every signal net of more than 24 loads whose slowest load reads 250 ps or
+  more, within 70 ps of the 320 ps limit, is split by location before the
+  repair. Its loads are cut at the median of the longer side into groups of
+  at most 24, and each group gets a ``BUFx6f_ASAP7_75t_L`` at its centre,
+  driven by the old driver. The bound is set in the round, not in the SDC.
+- Every signal wire is destroyed and the whole block is routed globally
+  again, where round four used an incremental global route. In two trials
+  the incremental form was still in maze routing after 20 minutes, and the
+  whole global route took 32 seconds.
+- The round stops before detailed routing when a net of two pins or more
+  has no guide.
+- Hold is repaired a second time on global route parasitics, since the first
+  repair sees the new nets without parasitics. Setup is not, because global
+  route parasitics read it worse than the routed layout on this kit.
+- The placement padding of the flow is set before ``detailed_placement``.
+  The earlier rounds legalized without it.
+- ``ECO_STOP_AFTER_GLOBAL_ROUTE`` ends a run after the global route with its
+  figures and writes ``5_4_eco_grt.odb``.
+
+The SPEF per corner read before the SDC, the excluded cells, the 10 ps
+margins of setup and hold and the 25 ps slew margin stay as in round four.
+The round ran in ``build/part_eco6`` on four threads, with the round's
+file as committed beside this section::
+
+  ECO before: setup -23.5 ps, hold -10.8 ps, slew violations 118
+  [INFO FLW-0983] ECO: 72 buffers split the far loads of 21 nets.
+  [INFO FLW-0982] ECO: 2 flops on clock trunks given a clock buffer of their own.
+  [INFO RSZ-0038] Inserted 18 buffers in 12 nets.
+  [INFO RSZ-0051] Resized 109 instances: 6 up, 0 up match, 0 down, 103 VT
+  [INFO RSZ-0032] Inserted 234 hold buffers.
+  [INFO GRT-0303] Global routing runtime = 00:00:32
+  ECO global route: setup 1.0 ps, hold -7.8 ps, slew violations 0
+  [INFO RSZ-0032] Inserted 36 hold buffers.
+  ECO global route after hold repair: setup 1.0 ps, hold 9.9 ps, slew violations 0
+
+Every net had a guide, the two trunk buffer nets among them. The hold miss
+at global route was ``lane_data[2]``, one of the two flops on clock trunks,
+behind its new clock buffer. The split nets read as follows. The figures
+before come from the second route's extracted parasitics and those after
+from the round's global route, so they are not the same measure.
+
+==============================  =======  ============  =========  ============  ============
+Net (driver)                    Loads    Slowest (ps)  Buffers    Loads each    Slowest (ps)
+                                before   before                                 after
+==============================  =======  ============  =========  ============  ============
+``place6512``, ``data_head``    117      501.1         5          23 to 24      54.4
+``place6677``, ``second_half``  105      270.9         5          21            44.0
+All 21 nets                     33 to    250 to 501.1  72         16 to 24      83.9
+                                117
+==============================  =======  ============  =========  ============  ============
+
+Detailed routing then ran five passes and was killed in the sixth by the
+kernel's out-of-memory killer, at 16.9 GB, while other jobs held the rest of
+the machine's 47 GB. The round writes its database only after detailed
+routing, so nothing was kept. The second route's figures below are the
+round's own reading of it, as in the first report line.
+
+=====  ==========  ==============
+Pass   Minutes     Violations
+=====  ==========  ==============
+0      41.6        24,440
+1      45.7        6,283
+2      36.1        5,328
+3      23.0        448
+4      5.8         70
+=====  ==========  ==============
+
+==========================  ================  ================  =====================
+Item                        Second route      Round four        Round five, global
+                                                                route estimate
+==========================  ================  ================  =====================
+Worst setup, SS (ps)        -23.5             -112.1            1.0
+Worst hold (ps)             -10.8             -8.4              9.9
+Slew misses at SS           118               99                0
+Nets without a wire         0                 2                 not routed
+==========================  ================  ================  =====================
+
+Not run or failed:
+
+- The round has no routed result. ``design_is_routed``, the routed check,
+  the extracted figures after the route, fill, GDS and the views were not
+  reached. A second start of the round ended in its first pass with the
+  session that ran it. The split is shown at global route only, and the trunk buffers'
+  nets have guides but no proven wire. The round needs about 19 GB free to
+  run again.
+- A trial with a fanout bound of 24 set in the round for ``repair_design``
+  inserted 1,014 buffers in 529 nets. It was stopped in the incremental
+  global route and never judged.
+- The rule report was not run on this round.
+- The second route stays the layout of record, and its misses stay open in
+  ``signoff/pending``.
