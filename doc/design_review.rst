@@ -311,8 +311,8 @@ Implementation findings
        10 us.
      - minor
      - open
-     - Fewer flops or more chains. The top's six chains hold 1,446 or 1,447
-       flops, about 14.5 us.
+     - Fewer flops or more chains. The top's eight chains hold 1,036 to
+       1,134 flops, 11.34 us on the third routed top.
      - Partition clock tree and global routing, Top through routing
    * - N5
      - A memory reset sets every full toggle of the return buffer to zero in

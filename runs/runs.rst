@@ -210,3 +210,23 @@ and area is the placed cell area in um2.
      - 70 (68 shorts)
      - \-
      - ``snapbuf_top_second_route.rst``
+   * - ECO round five, split far loads
+     - partition
+     - global route, detailed route killed
+     - 1.0 at global route
+     - \-
+     - 9.9 at global route
+     - 0
+     - \-
+     - \-
+     - ``snapbuf_part_eco.rst``
+   * - top third route, clock trunk of the plan
+     - top
+     - GDS, whole sign-off run
+     - -209.9
+     - -5,469
+     - -137.5
+     - 137
+     - 184, one rule
+     - 41,476 cells
+     - ``snapbuf_top_third_route.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 snapbuf,bench_bank_to_memory_cycles,558
 snapbuf,bench_dump_cycles,39545
-snapbuf,cell_area_um2,7307.2
+snapbuf,cell_area_um2,6706.3
 snapbuf,core_area_um2,182609
 snapbuf,die_area_um2,184629
 snapbuf,excepted_endpoints,72
 snapbuf,exceptions,7
-snapbuf,hold_slack_ns,-0.37488
+snapbuf,hold_slack_ns,-0.192992
 snapbuf,max_delays_ns,2.159
 snapbuf,period_ns,0.909
-snapbuf,power_mw,677.715
-snapbuf,setup_slack_ns,-0.912573
+snapbuf,power_mw,676.585
+snapbuf,setup_slack_ns,-0.309523
 snapbuf,synth_cells,25315
-snapbuf,timed_endpoints,42376
-snapbuf,wire_length_um,900826
+snapbuf,timed_endpoints,42486
+snapbuf,wire_length_um,859240
 snapbuf_part,cell_area_um2,6919.76
 snapbuf_part,core_area_um2,18149.9
 snapbuf_part,die_area_um2,18442.2
