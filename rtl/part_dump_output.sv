@@ -34,6 +34,8 @@ module part_dump_output (
   logic         read_pointer;
   logic         second_half;
   logic         transfer;
+  logic [15:0]  read_copy;
+  logic [15:0]  half_copy;
 
   assign transfer  = dump_valid && dump_ready;
   assign beat_done = transfer && second_half;
@@ -77,11 +79,34 @@ module part_dump_output (
     end
   end
 
+  // DATA SELECT COPIES
+  // Each 16 bits of the port take their entry and half from copies of their own. One read
+  // pointer and one half flag drove all 1,024 mux inputs of the port and missed the output
+  // budget at the slow corner. The copies feed back on themselves only, so synthesis keeps
+  // them apart.
+  for (genvar copy = 0; copy < 16; copy++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        read_copy[copy] <= 1'b0;
+        half_copy[copy] <= 1'b0;
+      end else begin
+        if (beat_done) begin
+          read_copy[copy] <= !read_copy[copy];
+        end
+        if (transfer) begin
+          half_copy[copy] <= !half_copy[copy];
+        end
+      end
+    end
+    assign dump_data[copy*16 +: 16] = half_copy[copy]
+        ? entry_data[read_copy[copy]][256 + copy*16 +: 16]
+        : entry_data[read_copy[copy]][copy*16 +: 16];
+  end
+
   // PORT
   // Lanes 0 to 3 leave first. The flags are gated by the entry's valid so that they are
   // known while the entries still hold nothing.
   assign dump_valid = entry_valid[read_pointer];
-  assign dump_data  = second_half ? entry_data[read_pointer][511:256] : entry_data[read_pointer][255:0];
   assign dump_err   = second_half ? entry_err[read_pointer][7:4] : entry_err[read_pointer][3:0];
   assign dump_hdr   = dump_valid && entry_header[read_pointer];
   assign dump_last  = dump_valid && second_half && entry_last[read_pointer];

@@ -68,6 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# Design repair aims 20% under the 320 ps slew limit. The third route's high-fanout nets, repaired to
+# the limit on estimated wire, reached 336 ps at SS and 373 ps at FF once routed and extracted.
+export SLEW_MARGIN = 20
 
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
