@@ -28,7 +28,9 @@ PART_RTL = $(or $(PART_VERILOG_FILES),$(PROJECT_ROOT)/rtl/snapbuf_pkg.sv $(wildc
   $(PROJECT_ROOT)/rtl/snapbuf_part.sv $(PROJECT_ROOT)/rtl/sram_256x64.sv $(PROJECT_ROOT)/rtl/sram_64x28.sv \
   $(PROJECT_ROOT)/rtl/regfile_64x128.sv $(PROJECT_ROOT)/rtl/regfile_128x128.sv \
   $(PROJECT_ROOT)/rtl/reset_sync.sv $(PROJECT_ROOT)/rtl/sync_bit.sv)
-PART_SETTINGS = $(PROJECT_ROOT)/flow/flow.mk $(PROJECT_ROOT)/flow/snapbuf_part/config.mk \
+# The flow's command line enters each stage's hash, so this file itself is left out, as the top's
+# top.mk is, and an edit to another stage's recipe keeps the stages built before it.
+PART_SETTINGS = $(PROJECT_ROOT)/flow/snapbuf_part/config.mk \
   $(PROJECT_ROOT)/constraints/snapbuf_part.sdc $(PROJECT_ROOT)/flow/common/parasitics.tcl
 PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SETTINGS) $(PROJECT_ROOT)/flow/common/synth.tcl
 PART_FLOORPLAN_INPUTS = $(PART_WORK)/synth.hash $(PROJECT_ROOT)/flow/snapbuf_part/pins.tcl \
