@@ -31,7 +31,8 @@ define step
 	echo "$(1): $$(cat $(OWN_CHECKS)/$(1).result)"
 endef
 
-.PHONY: signoff signoff-builds signoff-runs signoff-scripts signoff-verdict handoff
+.PHONY: signoff signoff-builds signoff-runs signoff-scripts signoff-verdict handoff handoff-views handoff-check \
+  handoff-check-faults
 
 # FULL SIGN-OFF
 # Every level to GDS, the signoff command at each level, then the project's own checks. The verdict
@@ -154,4 +155,31 @@ handoff:
 	done
 	test -s $(HANDOFF)/snapbuf/snapbuf.lef
 	rm $(HANDOFF)/snapbuf/views.sdc
+	for level in part:snapbuf_part:$(PART_FINAL_ODB) top:snapbuf:$(TOP_FINAL_ODB); do \
+	  IFS=: read short name database <<< "$$level"; \
+	  RULE_LEVEL=$$short RULE_DESIGN=$$database openroad -exit -no_init -threads 1 scripts/rule_report.tcl \
+	    > $(HANDOFF)/$$name/rule_report.log 2>&1; \
+	  grep '^RULE' $(HANDOFF)/$$name/rule_report.log > $(HANDOFF)/$$name/rule_report.txt; \
+	  grep -E '^RULE (PASS|FAIL)' $(HANDOFF)/$$name/rule_report.txt | grep -v 'cannot run' || exit 1; \
+	done
 	ls -l $(HANDOFF)/*
+
+# SMALL VIEWS
+# LEF, Liberty, SDC and rule report of each level, from HANDOFF, with a list that names each file's
+# generator and the commits of both layouts (PART_COMMIT, TOP_COMMIT). The repository's handoff folder
+# takes them only from layouts that pass both signoff runs.
+HANDOFF_VIEWS ?= $(PROJECT_ROOT)/handoff
+handoff-views:
+	bash scripts/handoff_views.sh $(HANDOFF) $(HANDOFF_VIEWS) "$(PART_COMMIT)" "$(TOP_COMMIT)" \
+	  $(PART_SIGNOFF) $(TOP_SIGNOFF)
+
+# HAND-OFF CHECKS
+# The views in HANDOFF against the GDS, the netlists and the RTL, and the top timed on the partition's
+# Liberty against flat timing. Each check prints its verdict, and one that cannot read a view fails.
+# The faults target shows each check failing on a spoiled copy of one view.
+HANDOFF_CHECK ?= $(PROJECT_ROOT)/build/handoff_check
+handoff-check:
+	bash scripts/handoff_check.sh $(HANDOFF) $(HANDOFF_CHECK)
+
+handoff-check-faults:
+	bash scripts/handoff_faults.sh $(HANDOFF) $(HANDOFF_CHECK)/faults

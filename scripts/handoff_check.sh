@@ -1,0 +1,195 @@
+#!/bin/bash
+# Usage: scripts/handoff_check.sh HANDOFF_DIR WORK_DIR
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+python=${PYTHON_EXE:-python3}
+if [ $# -ne 2 ]; then
+  echo "usage: $0 HANDOFF_DIR WORK_DIR" >&2
+  exit 2
+fi
+views=$(realpath -m "$1")
+work=$(realpath -m "$2")
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/*.txt
+
+# The view may differ from flat timing by this much at any port group. Flat timing of a partition
+# read hold 4 to 6 ps worse inside the top than alone, from the boundary nets' load and slew that a
+# timing model holds as tables.
+tolerance=${HANDOFF_TOLERANCE_PS:-10}
+
+# HANDOFF_ONLY and HANDOFF_TIMING_RUNS narrow a run to some checks, corners and modes.
+only=${HANDOFF_ONLY:-abstract liberty timing}
+runs=${HANDOFF_TIMING_RUNS:-SS:func SS:shift FF:func FF:shift}
+wanted() {
+  [[ " $only " == *" $1 "* ]]
+}
+
+verdicts=()
+record() {
+  local name=$1 log=$2 pattern=$3
+  local line
+  line=$(grep -E "$pattern (PASS|FAIL)" "$log" | tail -1)
+  if [ -z "$line" ]; then
+    line="$pattern FAIL no verdict, see $log"
+    tail -3 "$log"
+  fi
+  echo "$line"
+  verdicts+=("$name ${line#"$pattern "}")
+}
+
+# LIBERTY LISTS
+# The partition's flow settings hold the kit's Liberty lists for every Vt and the macros' views.
+libraries() {
+  make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/snapbuf_part/config.mk" \
+    PROJECT_ROOT="$root" WORK_HOME="$work/orfs" "print-$1" | sed -n "s/^$1: //p"
+}
+declare -A kit
+kit[slow]=$(libraries SLOW_LIB_FILES)
+kit[typical]="$(libraries TC_NLDM_LIB_FILES) $(libraries ADDITIONAL_LIBS)"
+kit[fast]=$(libraries FAST_LIB_FILES)
+for corner in slow typical fast; do
+  if [ -z "$(echo ${kit[$corner]})" ]; then
+    echo "HANDOFF CHECK FAIL cannot run: the flow settings gave no $corner Liberty list"
+    exit 1
+  fi
+done
+
+# ABSTRACTS AGAINST THE GDS
+wanted abstract && for level in snapbuf_part snapbuf; do
+  "$python" "$root/scripts/handoff_abstract.py" "$views/$level/$level.lef" "$views/$level/$level.gds" $level \
+    "$flow_home/platforms/asap7/KLayout/asap7.lyt" > "$work/abstract.$level.log" 2>&1 &
+done
+wait
+wanted abstract && for level in snapbuf_part snapbuf; do
+  record "abstract $level" "$work/abstract.$level.log" "HANDOFF ABSTRACT $level"
+done
+
+# RTL PORT LISTS
+# The top's RTL takes the partition as a black box, since only its own ports are compared.
+wanted liberty && for level in snapbuf_part snapbuf; do
+  files=$(python3 -c "import json, sys; print(' '.join('$root/' + name for name in json.load(open(sys.argv[1]))['files']))" \
+    "$root/designs/$level.json")
+  box=""
+  [ $level = snapbuf ] && box="--blackboxed-module snapbuf_part"
+  yosys -q -p "read_slang $files $root/models/fake*.sv --top $level $box; tee -q -o $work/rtl_ports.$level.txt portlist $level" \
+    > "$work/rtl_ports.$level.log" 2>&1 || echo "HANDOFF LIBERTY $level FAIL cannot run: no RTL port list" >> "$work/rtl_ports.$level.log"
+done
+
+# PORTS THE LAYOUTS TIME
+# Each level's handed-off netlist and SDC, the top linked with the partition's slow view.
+declare -A linked=([snapbuf_part]="${kit[slow]}" [snapbuf]="${kit[slow]} $views/snapbuf_part/snapbuf_part_slow.lib")
+wanted liberty && for level in snapbuf_part snapbuf; do
+  HANDOFF_LEVEL=$level HANDOFF_STEP=ports HANDOFF_LIBS="${linked[$level]}" HANDOFF_NETLIST="$views/$level/$level.v" \
+    HANDOFF_SDC="$views/$level/$level.sdc" HANDOFF_PORTS="$work/timed_ports.$level.txt" \
+    sta -no_init -exit -threads 1 "$root/scripts/handoff_liberty.tcl" > "$work/timed_ports.$level.log" 2>&1 &
+done
+wait
+
+# LIBERTY VIEWS
+wanted liberty && for level in snapbuf_part snapbuf; do
+  for corner in slow typical fast; do
+    log=$work/liberty.$level.$corner.log
+    if ! grep -q "PORTS written" "$work/timed_ports.$level.log" || [ ! -s "$work/rtl_ports.$level.txt" ]; then
+      { grep -h "FAIL" "$work/timed_ports.$level.log" "$work/rtl_ports.$level.log";
+        echo "HANDOFF LIBERTY $level $corner FAIL cannot run: no timed ports or RTL port list"; } > "$log"
+    else
+      HANDOFF_LEVEL=$level HANDOFF_STEP=view HANDOFF_CORNER=$corner HANDOFF_VIEW="$views/$level/${level}_$corner.lib" \
+        HANDOFF_LEF="$views/$level/$level.lef" HANDOFF_RTL_PORTS="$work/rtl_ports.$level.txt" \
+        HANDOFF_PORTS="$work/timed_ports.$level.txt" HANDOFF_CLOCKS="clk mem_clk" \
+        sta -no_init -exit -threads 1 "$root/scripts/handoff_liberty.tcl" > "$log" 2>&1
+    fi
+    record "liberty $level $corner" "$log" "HANDOFF LIBERTY $level $corner"
+  done
+done
+
+# TOP ON THE VIEWS AGAINST FLAT TIMING
+# Two sessions at a time, one corner and mode each, as in scripts/flat_timing.sh. The functional flat
+# sessions also report insertion and skew through the hierarchy (scripts/clock_targets.tcl) for the
+# integration notes, and their limits are judged by make signoff, not here.
+declare -A view_corner=([SS]=slow [FF]=fast)
+session() {
+  local kind=$1 corner=$2 mode=$3
+  local libs=${kit[${view_corner[$corner]}]}
+  HANDOFF_SESSION=$kind HANDOFF_CORNER=$corner HANDOFF_MODE=$mode HANDOFF_LIBS="$libs" \
+    HANDOFF_PART_VIEW="$views/snapbuf_part/snapbuf_part_${view_corner[$corner]}.lib" \
+    HANDOFF_TOP_NETLIST="$views/snapbuf/snapbuf.v" HANDOFF_TOP_SPEF="$views/snapbuf/snapbuf_$corner.spef" \
+    HANDOFF_SDC="$views/snapbuf/snapbuf.sdc" HANDOFF_RESULT="$work/timing.$kind.$mode.$corner.txt" \
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS="$libs" FLAT_DRY_RUN=0 FLAT_CLOCK_TARGETS=$([ $mode = func ] && echo 1 || echo 0) \
+    FLAT_TOP_NETLIST="$views/snapbuf/snapbuf.v" FLAT_PART_NETLIST="$views/snapbuf_part/snapbuf_part.v" \
+    FLAT_TOP_SPEF="$views/snapbuf/snapbuf_$corner.spef" FLAT_PART_SPEF="$views/snapbuf_part/snapbuf_part_$corner.spef" \
+    FLAT_SDC="$views/snapbuf/snapbuf.sdc" \
+    sta -no_init -exit -threads 1 "$root/scripts/handoff_timing.tcl" > "$work/timing.$kind.$mode.$corner.log" 2>&1
+}
+if ! wanted timing; then
+  runs=""
+fi
+for run in $runs; do
+  IFS=: read corner mode <<< "$run"
+  session liberty $corner $mode &
+  session flat $corner $mode &
+  wait
+done
+
+# Each partition and port group: the view's worst slack against flat timing's.
+table=$work/timing_table.txt
+failed=0
+for run in $runs; do
+  IFS=: read corner mode <<< "$run"
+  {
+    ended=1
+    for kind in liberty flat; do
+      log=$work/timing.$kind.$mode.$corner.log
+      grep -E "^HANDOFF TIMING .* (PASS|FAIL)" "$log" || { echo "HANDOFF TIMING $kind $mode $corner FAIL no verdict"; tail -3 "$log"; }
+      grep -q "^HANDOFF TIMING .* PASS" "$log" || ended=0
+    done
+    if [ $ended -eq 0 ]; then
+      failed=1
+      continue
+    fi
+    awk -v tolerance="$tolerance" -v mode=$mode -v corner=$corner '
+      FNR == NR { liberty[$1 " " $2 " " $3] = $4; next }
+      {
+        key = $1 " " $2 " " $3
+        row = $2 " " $3
+        if (!(key in liberty)) { print "HANDOFF TIMING " mode " " corner ": " key " missing from the view session"; bad++; next }
+        view = liberty[key]; flat = $4; seen[key] = 1
+        if (view == "none" || flat == "none") {
+          if (view != flat) { print "HANDOFF TIMING " mode " " corner ": " key " view " view ", flat " flat; bad++ }
+          next
+        }
+        difference = view - flat
+        if (!(row in worst_view) || view < worst_view[row]) worst_view[row] = view
+        if (!(row in worst_flat) || flat < worst_flat[row]) worst_flat[row] = flat
+        size = difference < 0 ? -difference : difference
+        if (!(row in largest) || size > largest[row]) { largest[row] = size; signed[row] = difference; where[row] = $1 }
+        if (size > tolerance) bad++
+      }
+      END {
+        for (key in liberty) if (!(key in seen)) { print "HANDOFF TIMING " mode " " corner ": " key " missing from the flat session"; bad++ }
+        for (row in largest)
+          printf "HANDOFF TIMING %s %s: %-16s %-5s view %9.1f ps, flat %9.1f ps, largest difference %+7.1f ps at %s\n", \
+            mode, corner, substr(row, 1, index(row, " ") - 1), substr(row, index(row, " ") + 1), worst_view[row], worst_flat[row], signed[row], where[row]
+        exit bad > 0
+      }' "$work/timing.liberty.$mode.$corner.txt" "$work/timing.flat.$mode.$corner.txt" | sort >> "$table" || failed=1
+  }
+done
+if wanted timing; then
+  cat "$table"
+  if [ $failed -eq 1 ] || [ ! -s "$table" ]; then
+    echo "HANDOFF TIMING FAIL the view and flat timing differ by more than $tolerance ps or a session did not end, logs in $work" \
+      | tee "$work/timing.log"
+  else
+    echo "HANDOFF TIMING PASS the view is within $tolerance ps of flat timing at every port group ($runs)" \
+      | tee "$work/timing.log"
+  fi
+  record "timing" "$work/timing.log" "HANDOFF TIMING"
+fi
+
+# VERDICT
+printf '%s\n' "${verdicts[@]}" > "$work/verdicts.txt"
+if grep -q " FAIL" "$work/verdicts.txt"; then
+  echo "HANDOFF CHECK FAIL $(grep -c ' FAIL' "$work/verdicts.txt") of ${#verdicts[@]} checks, logs in $work"
+  exit 1
+fi
+echo "HANDOFF CHECK PASS ${#verdicts[@]} checks"
