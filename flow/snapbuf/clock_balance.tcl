@@ -1,6 +1,19 @@
 set block [ord::get_db_block]
 set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
+# KEEP THE TRUNK
+# The tree step must have left every trunk net as clock_trunk.tcl built it.
+dict for {name pins} $::trunk_nets {
+  set net [$block findNet $name]
+  set now [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]]
+  if {$now ne $pins} {
+    utl::error FLW 979 "trunk net $name changed in the tree step: $now"
+  }
+  $net setDoNotTouch 1
+}
+
 # PARTITION TREE
 # The partition's slow Liberty view carries its tree as the earliest and the
 # latest arrival at its registers after each clock pin (min_clock_tree_path

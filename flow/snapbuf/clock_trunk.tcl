@@ -242,13 +242,20 @@ foreach clock {clk mem_clk} {
 # Repair after the tree would otherwise buffer or resize the trunk against
 # its wire length, and the balance between the branches would be lost.
 # Global connection skips a kept cell, so its supply pins are tied here.
+# TritonCTS connects a tap's input pin again while it splits the tap's sinks,
+# which a kept net refuses (ODB-0373), so the nets are only listed here and
+# clock_balance.tcl keeps them once the tree is built.
 set trunk_buffers 0
+set ::trunk_nets [dict create]
 foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]] || [string match branch_* [$inst getName]]} {
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    dict set ::trunk_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]]
     incr trunk_buffers
   }
 }
