@@ -133,13 +133,17 @@ foreach y $channel_ys {
   lappend branches [list channel[incr number] $y $quarters]
 }
 
+# A sink between the rows may take a strip's tap. Crossing repeaters stand
+# at a row's ends, just inside the central channel, and one at the south end
+# of row 0 went to a channel tap 136 um away, whose far sink TritonCTS then
+# drove from a clone of the tap hung on the trunk net.
 proc nearest_tap {sink branches} {
   lassign [pin_center $sink] x y
+  set strip [expr {$y < $::south_edge ? "south" : ($y > $::north_edge ? "north" : "")}]
   set best {}
   foreach branch $branches {
     lassign $branch name branch_y taps
-    if {($name eq "south") != ($y < $::south_edge)} continue
-    if {($name eq "north") != ($y > $::north_edge)} continue
+    if {$strip ne "" && $name ne $strip} continue
     set index 0
     foreach tap_x $taps {
       set distance [expr {abs($tap_x - $x) + abs($branch_y - $y)}]
