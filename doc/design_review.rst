@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it, working
-concrete cases through it. Rows M1 to M4 come from the ordering models of the
+The plan went through two rounds of review by reviewers who had no part in
+it and who worked concrete cases through it. Rows M1 to M4 come from the ordering models of the
 specification, and rows N1 to N6 from the implementation: the flow runs in
 ``runs/`` and a reading of the RTL against the specification. Each row gives
 the failing case, its severity, its outcome, the fix or the reason for none,
