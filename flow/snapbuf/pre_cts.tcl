@@ -10,9 +10,12 @@ set block [ord::get_db_block]
 # clone takes the flops of one region, and it stands on the flop nearest
 # their middle, which is free space. Regions of 140 flops alone still ran
 # around a partition's corner, 140 um each way, and their trees came out
-# up to 300 ps late.
-set gate_limit 140
+# up to 300 ps late. With 140 flops an ICGx1 gate's tree still came out
+# 50 to 130 ps after the ungated flops at SS, so the limit is 64 flops, as
+# in the partition, and every gate takes the SLVT master of twice the drive.
+set gate_limit 64
 set gate_span [expr {80 * [$block getDbUnitsPerMicron]}]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 
 proc split_by_location {items limit span} {
   set xs [lmap item $items {lindex $item 1}]
@@ -34,6 +37,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
+  $gate swapMaster $gate_master
   set sinks {}
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
