@@ -38,6 +38,9 @@ layout_steps() {
   step part-early signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-early --early build/snapbuf_part/snapbuf_part.gplace.odb
   step top-synth make top-synth TOP_CORES=4
   step top-early signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-early --early build/snapbuf/1_synth.v
+  # The multiplier proof takes one core for about a minute. It runs beside the function steps,
+  # which end last because of the top's mutant draw.
+  step multiplier-proof bash tests/multiplier/run.sh
 }
 
 function_steps > "$logs/function.out" 2>&1 &
