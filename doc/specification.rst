@@ -57,6 +57,11 @@ read engine and arbiter     ``mem_clk``  chunk walk, checks, AR issue, return bu
 realigner and dump output   ``clk``      header, time-major beats, flagged lanes, slot release
 ==========================  ===========  ===========================================================
 
+The window unit's multiplier is proved, stage by stage, by ``tests/multiplier/run.sh`` in CI.
+SAT proves each stage's lemma on the RTL with its flops cut, the second stage's through one
+lemma per carry-save level, and z3 chains the stages into the product by integer arithmetic
+modulo 2^44.
+
 Clocks and crossings
 --------------------
 
