@@ -68,8 +68,23 @@ define_process_corner -ext_model_index 0 X
 # Timing read straight after extract_parasitics saw 63 ps of slew on a net where the same parasitics
 # written out and read back gave 448 ps, as sign-off reads them. So they always go through a SPEF,
 # and each corner reads it by name.
+# Extraction also writes every routed wire again in its own order, without the detailed router's wire
+# ends and patches. On the third route one 4 um square at the west edge then read 6,531 violations
+# in the detailed router's check, against 2 before, and the router leaves such kept wires alone. So
+# each wire is copied to the net's global wire first and put back after extraction.
 proc eco_extract {name} {
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    [odb::dbWire_create $net 1] append [$net getWire]
+    lappend routed $net
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach net $routed {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$net getGlobalWire]
+    odb::dbWire_destroy [$net getGlobalWire]
+  }
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
