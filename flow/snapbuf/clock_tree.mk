@@ -4,8 +4,12 @@
 # CTS_ARGS as the roots of TritonCTS's trees. The trunk's own buffers are
 # SLVT, and the trees below the taps take LVT buffers.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clock gates are the macro sinks of a tap's tree. Up to eight gates within
+# 100 um share a leaf buffer. The 31 gates of a north tap had eight leaf
+# buffers with the defaults and have four, and the latest gated flops came
+# 6 ps sooner at SS.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -distance_between_buffers 100
+  -distance_between_buffers 100 -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/clock_wire_rc.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 
