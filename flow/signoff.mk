@@ -126,7 +126,9 @@ signoff-verdict:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level. The netlists and SPEF are
-# signoff's own, so a level is handed off only after its signoff run.
+# signoff's own, so a level is handed off only after its signoff run. write_abstract_lef obstructs
+# every layer over the whole top, so the reserved M6 and M7 tracks are cut out of the top's abstract
+# for chip routing.
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/snapbuf_part $(HANDOFF)/snapbuf
@@ -155,6 +157,9 @@ handoff:
 	done
 	test -s $(HANDOFF)/snapbuf/snapbuf.lef
 	rm $(HANDOFF)/snapbuf/views.sdc
+	$(PYTHON_EXE) scripts/handoff_reserved_lef.py $(HANDOFF)/snapbuf/snapbuf.lef "$(call orfs_print,TECH_LEF)" \
+	  "$(call orfs_print,MAKE_TRACKS)" M6:Y,M7:X $(HANDOFF)/snapbuf/snapbuf.reserved.lef
+	mv $(HANDOFF)/snapbuf/snapbuf.reserved.lef $(HANDOFF)/snapbuf/snapbuf.lef
 	for level in part:snapbuf_part:$(PART_FINAL_ODB) top:snapbuf:$(TOP_FINAL_ODB); do \
 	  IFS=: read short name database <<< "$$level"; \
 	  RULE_LEVEL=$$short RULE_DESIGN=$$database openroad -exit -no_init -threads 1 scripts/rule_report.tcl \

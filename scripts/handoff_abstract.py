@@ -4,10 +4,11 @@ import sys
 
 import klayout.db as db
 
-if len(sys.argv) != 5:
-    print("usage: handoff_abstract.py LEF GDS CELL LAYER_MAP_LYT", file=sys.stderr)
+if len(sys.argv) not in (5, 8):
+    print("usage: handoff_abstract.py LEF GDS CELL LAYER_MAP_LYT [TECH_LEF MAKE_TRACKS_TCL LAYER:AXIS,...]", file=sys.stderr)
     sys.exit(2)
-lef_path, gds_path, cell_name, lyt_path = sys.argv[1:]
+lef_path, gds_path, cell_name, lyt_path = sys.argv[1:5]
+tech_path, tracks_path, reserved_layers = (sys.argv[5], sys.argv[6], sys.argv[7].split(",")) if len(sys.argv) == 8 else (None, None, [])
 label = f"HANDOFF ABSTRACT {cell_name}"
 failures = []
 
@@ -204,6 +205,46 @@ for metal in metals:
         print(f"{label}: {metal} drawn within {extent}, covered shape by shape")
     else:
         fail(f"{uncovered.count()} {metal} shapes outside the LEF's {metal} obstructions, within {uncovered.bbox().to_dtype(dbu)}")
+
+# RESERVED TRACKS
+# Chip routing owns tracks 0, 4, 8 and so on of each reserved layer over the whole outline, so the
+# abstract must leave a wire of the layer's width on each of them out of its obstructions. The kit's
+# track script gives each layer's offset and pitch across its preferred direction.
+if tracks_path:
+    try:
+        with open(tracks_path) as stream:
+            track_text = stream.read()
+        with open(tech_path) as stream:
+            tech_text = stream.read()
+    except OSError as error:
+        cannot_run(str(error))
+    for entry in reserved_layers:
+        metal, axis = entry.split(":")
+        match = re.search(rf"make_tracks {metal} -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)", track_text)
+        width = re.search(rf"^LAYER {metal}\s.*?^\s*WIDTH (\S+) ;", tech_text, re.S | re.M)
+        if not match or not width or axis not in ("X", "Y"):
+            cannot_run(f"no tracks or width for {metal} in {tracks_path} and {tech_path}, or {axis} is no axis")
+        half = float(width[1]) / 2
+        x_offset, x_pitch, y_offset, y_pitch = (float(value) for value in match.groups())
+        horizontal = axis == "Y"
+        offset, pitch = (y_offset, y_pitch) if horizontal else (x_offset, x_pitch)
+        extent = lef_outline.height() if horizontal else lef_outline.width()
+        blocked = db.Region()
+        for box in obstructions.get(metal, []):
+            blocked.insert(box.to_itype(dbu))
+        reserved = 0
+        covered = 0
+        centre = offset
+        while centre < extent:
+            line = (db.DBox(lef_outline.left, centre - half, lef_outline.right, centre + half) if horizontal
+                    else db.DBox(centre - half, lef_outline.bottom, centre + half, lef_outline.top))
+            reserved += 1
+            if not (blocked & db.Region(line.to_itype(dbu))).is_empty():
+                covered += 1
+            centre += 4 * pitch
+        print(f"{label}: {reserved} reserved {metal} tracks from {offset} um every {4 * pitch:.3f} um, {covered} under an obstruction")
+        if covered:
+            fail(f"{covered} of {reserved} reserved {metal} tracks lie under the LEF's {metal} obstructions")
 
 if failures:
     print(f"{label} FAIL {'; '.join(failures)}")

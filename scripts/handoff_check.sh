@@ -46,6 +46,9 @@ libraries() {
 }
 declare -A kit
 kit[slow]=$(libraries SLOW_LIB_FILES)
+technology=$(libraries TECH_LEF)
+tracks=$(libraries MAKE_TRACKS)
+layer_map=$(libraries KLAYOUT_TECH_FILE)
 kit[typical]="$(libraries TC_NLDM_LIB_FILES) $(libraries ADDITIONAL_LIBS)"
 kit[fast]=$(libraries FAST_LIB_FILES)
 for corner in slow typical fast; do
@@ -56,9 +59,12 @@ for corner in slow typical fast; do
 done
 
 # ABSTRACTS AGAINST THE GDS
+# The top's abstract must also leave the reserved M6 and M7 tracks to chip routing. The partition's
+# is read by the top alone.
+declare -A reserved=([snapbuf_part]="" [snapbuf]="$technology $tracks M6:Y,M7:X")
 wanted abstract && for level in snapbuf_part snapbuf; do
   "$python" "$root/scripts/handoff_abstract.py" "$views/$level/$level.lef" "$views/$level/$level.gds" $level \
-    "$flow_home/platforms/asap7/KLayout/asap7.lyt" > "$work/abstract.$level.log" 2>&1 &
+    "$layer_map" ${reserved[$level]} > "$work/abstract.$level.log" 2>&1 &
 done
 wait
 wanted abstract && for level in snapbuf_part snapbuf; do
@@ -103,6 +109,34 @@ wanted liberty && for level in snapbuf_part snapbuf; do
   done
 done
 
+# CORNERS OF THE VIEWS
+# Each clock pin's tree arcs must shrink from the slow view to the typical and on to the fast one. A
+# view that took another corner's delays breaks the order.
+wanted liberty && for level in snapbuf_part snapbuf; do
+  for corner in slow typical fast; do
+    awk -v corner=$corner '
+      /^ *pin\("/ { split($0, quoted, "\""); pin = quoted[2] }
+      /timing_type : (min|max)_clock_tree_path/ { kind = $3; sub(/;/, "", kind) }
+      /cell_rise/ && kind != "" { getline; gsub(/[^0-9.]/, "", $0); print corner, pin, kind, $0; kind = "" }
+    ' "$views/$level/${level}_$corner.lib"
+  done > "$work/insertion.$level.txt"
+  awk -v label="HANDOFF LIBERTY $level corners" '
+    { value[$2 " " $3 " " $1] = $4; arcs[$2 " " $3] = 1 }
+    END {
+      for (arc in arcs) {
+        slow = value[arc " slow"]; typical = value[arc " typical"]; fast = value[arc " fast"]
+        if (slow == "" || typical == "" || fast == "") { print label ": " arc " missing in a view"; bad++; continue }
+        order = (slow + 0 >= typical + 0 && typical + 0 >= fast + 0) ? "" : ", out of order"
+        if (order != "") bad++
+        printf "%s: %s %.1f, %.1f, %.1f ps at slow, typical, fast%s\n", label, arc, slow, typical, fast, order
+      }
+      if (length(arcs) != 4) { print label " FAIL cannot run: " length(arcs) " tree arcs found, not 4"; exit 1 }
+      if (bad) { print label " FAIL " bad " tree arcs out of corner order"; exit 1 }
+      print label " PASS the tree arcs of both clocks fall from slow to fast"
+    }' "$work/insertion.$level.txt" | sort > "$work/liberty.$level.corners.log"
+  record "liberty $level corners" "$work/liberty.$level.corners.log" "HANDOFF LIBERTY $level corners"
+done
+
 # TOP ON THE VIEWS AGAINST FLAT TIMING
 # Two sessions at a time, one corner and mode each, as in scripts/flat_timing.sh. The functional flat
 # sessions also report insertion and skew through the hierarchy (scripts/clock_targets.tcl) for the
@@ -133,6 +167,7 @@ done
 
 # Each partition and port group: the view's worst slack against flat timing's.
 table=$work/timing_table.txt
+: > "$table"
 failed=0
 for run in $runs; do
   IFS=: read corner mode <<< "$run"
@@ -176,12 +211,17 @@ for run in $runs; do
 done
 if wanted timing; then
   cat "$table"
-  if [ $failed -eq 1 ] || [ ! -s "$table" ]; then
-    echo "HANDOFF TIMING FAIL the view and flat timing differ by more than $tolerance ps or a session did not end, logs in $work" \
-      | tee "$work/timing.log"
+  differing=$(awk -v tolerance="$tolerance" '/largest difference/ {
+      value = $(NF - 3); sub(/^\+/, "", value); if (value < 0) value = -value; if (value > tolerance) count++ }
+    END { print count + 0 }' "$table")
+  if [ $failed -eq 1 ] && [ "$differing" -gt 0 ]; then
+    echo "HANDOFF TIMING FAIL $differing port groups differ from flat timing by more than $tolerance ps, logs in $work" \
+      > "$work/timing.log"
+  elif [ $failed -eq 1 ] || [ ! -s "$table" ]; then
+    echo "HANDOFF TIMING FAIL a session did not end or a port group was missing, logs in $work" > "$work/timing.log"
   else
     echo "HANDOFF TIMING PASS the view is within $tolerance ps of flat timing at every port group ($runs)" \
-      | tee "$work/timing.log"
+      > "$work/timing.log"
   fi
   record "timing" "$work/timing.log" "HANDOFF TIMING"
 fi

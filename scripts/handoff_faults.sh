@@ -45,7 +45,7 @@ sed 's/^library (snapbuf_part_fast)/library (snapbuf_part_slow)/' "$views/snapbu
 declare -A expected=(
   [abstract]="HANDOFF ABSTRACT snapbuf_part FAIL .*axi_rvalid"
   [liberty]="HANDOFF LIBERTY snapbuf_part slow FAIL .*dump_ready"
-  [timing]="HANDOFF TIMING FAIL"
+  [timing]="HANDOFF TIMING FAIL [0-9]+ port groups differ"
 )
 for name in abstract liberty timing; do
   cmp -s "$views/snapbuf_part/snapbuf_part.lef" "$work/$name/views/snapbuf_part/snapbuf_part.lef" &&

@@ -139,7 +139,6 @@ foreach port [get_lib_pins -of_objects $cell] {
     }
   }
 }
-puts "$label: [dict size $view_ports] ports, [dict size $view_bits] bits, clocks [join $clocks {, }]"
 
 # SUPPLY PINS
 # write_timing_model gives the LEF's supply pins as plain inputs without arcs. They are compared
@@ -165,6 +164,7 @@ foreach name $lef_supplies {
 if {[llength $view_supplies]} {
   puts "$label: supply pins [join $view_supplies {, }] stand in the view as plain inputs"
 }
+puts "$label: [dict size $view_ports] signal ports, [dict size $view_bits] bits, clocks [join $clocks {, }]"
 
 # AGAINST THE RTL
 # yosys portlist lines: direction [msb:lsb] name
