@@ -48,6 +48,7 @@ PART_CTS_INPUTS = $(PART_WORK)/place.hash $(PROJECT_ROOT)/flow/snapbuf_part/cloc
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/routing.mk \
   $(PROJECT_ROOT)/flow/snapbuf_part/pre_global_route.tcl \
+  $(PROJECT_ROOT)/flow/snapbuf_part/post_global_route.tcl \
   $(PROJECT_ROOT)/flow/common/supply_connect.tcl \
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_ECO_INPUTS = $(PART_WORK)/route.hash $(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl \

@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 
 # CLOCK LAYERS
-# Clock nets take M5 and M6, the partition's trunk layers. The router gives one range to every clock
-# net, so the leaf nets rise to M5 as well, which the M5 wire estimate of the clock already assumes.
+# Clock nets that reach no register clock pin take M5 and M6, the partition's trunk layers, as does
+# the M5 wire estimate of the clock. The leaf nets count as signal nets and stay on M2 to M6.
 set_routing_layers -signal M2-M6 -clock M5-M6

@@ -2,5 +2,6 @@
 # The flow has no setting for the clock's layers, so the hook before global routing sets them.
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/pre_global_route.tcl
 
-# Repair at global routing adds cells without supply connections.
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+# The hook after global routing routes the clock trunk again on its own layers and connects the
+# supplies of the cells that repair added.
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/post_global_route.tcl
