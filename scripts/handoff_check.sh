@@ -13,9 +13,9 @@ work=$(realpath -m "$2")
 mkdir -p "$work"
 rm -f "$work"/*.log "$work"/*.txt
 
-# The view may differ from flat timing by this much at any port group. Flat timing of a partition
-# read hold 4 to 6 ps worse inside the top than alone, from the boundary nets' load and slew that a
-# timing model holds as tables.
+# The view may differ from flat timing by this much at any port group. The sign-off tool's notes on
+# ASAP7 give hold inside a block 4 to 6 ps worse in flat timing than alone, and the bound leaves room
+# for that and little more.
 tolerance=${HANDOFF_TOLERANCE_PS:-10}
 
 # HANDOFF_ONLY and HANDOFF_TIMING_RUNS narrow a run to some checks, corners and modes.

@@ -42,9 +42,13 @@ sed 's/^library (snapbuf_part_fast)/library (snapbuf_part_slow)/' "$views/snapbu
   > "$work/timing/views/snapbuf_part/snapbuf_part_slow.lib"
 
 # RUNS
+# The copy with the fast view in the slow one's place also breaks the corner order of the tree arcs.
+declare -A copy=([abstract]=abstract [liberty]=liberty [corners]=timing [timing]=timing)
+declare -A only=([abstract]=abstract [liberty]=liberty [corners]=liberty [timing]=timing)
 declare -A expected=(
   [abstract]="HANDOFF ABSTRACT snapbuf_part FAIL .*axi_rvalid"
   [liberty]="HANDOFF LIBERTY snapbuf_part slow FAIL .*dump_ready"
+  [corners]="HANDOFF LIBERTY snapbuf_part corners FAIL"
   [timing]="HANDOFF TIMING FAIL [0-9]+ port groups differ"
 )
 for name in abstract liberty timing; do
@@ -53,9 +57,9 @@ for name in abstract liberty timing; do
     { echo "HANDOFF FAULTS FAIL the $name copy is not spoiled"; exit 1; }
 done
 failed=0
-for name in abstract liberty timing; do
-  HANDOFF_ONLY=$name HANDOFF_TIMING_RUNS=SS:func bash "$root/scripts/handoff_check.sh" "$work/$name/views" "$work/$name/check" \
-    > "$work/$name.log" 2>&1
+for name in abstract liberty corners timing; do
+  HANDOFF_ONLY=${only[$name]} HANDOFF_TIMING_RUNS=SS:func bash "$root/scripts/handoff_check.sh" \
+    "$work/${copy[$name]}/views" "$work/$name/check" > "$work/$name.log" 2>&1
   if grep -Eq "^${expected[$name]}" "$work/$name.log"; then
     echo "HANDOFF FAULTS $name: $(grep -E -m1 "^${expected[$name]}" "$work/$name.log" | cut -c1-240)"
   else

@@ -1,0 +1,318 @@
+Integration notes
+=================
+
+The snapshot buffer ``snapbuf`` is one hard block of the beamformer chip. It
+holds eight instances of the partition ``snapbuf_part``, each with its own
+LPDDR5X x16 memory channel over AXI4, and runs on the core clock ``clk``
+(1.1 GHz) and the memory clock ``mem_clk`` (800 MHz). These notes give the
+chip team what it needs to place the block, route over it, clock it, reset
+it, test it and feed it. The ports and their protocols are in the Interface
+note.
+
+Status and runs
+---------------
+
+Neither level is signed off. The figures below come from the latest routed
+layouts, their sign-off runs and a trial of the hand-off views on them, and
+each figure names its run from this table. Every figure here is to be
+replaced by that of the signed-off layouts.
+
+=====================  =========  ========  ==================================  ========================================
+Run                    Layout     Commit    Folders                             Run record
+=====================  =========  ========  ==================================  ========================================
+partition third route  partition  df0b4ca   ``build/signoff/snapbuf_part_p7b``  Partition third route
+top third route        top        b066d2e   ``build/signoff/snapbuf``           Top third route, clock trunk of the plan
+hand-off trial         both       91c5e09   ``build/h8a/handoff``,              Hand-off views of the third routes
+                                            ``build/h8a/check``,
+                                            ``build/h8a/check_renamed``
+=====================  =========  ========  ==================================  ========================================
+
+The commit of a layout is the one it was built from, and that of the
+hand-off trial the checkout that wrote and checked the views. The top third
+route was built on the partition views of the second route, and its GDS
+holds the second route's partition. The hand-off trial pairs it with the
+partition's third route, so its flat figures describe two layouts that have
+not been built together.
+
+Outline and pins
+----------------
+
+The top outline is 305.856 um by 603.648 um, with its origin at the lower
+left corner, and these notes take the block as placed R0. The hand-off trial found the LEF
+abstract's outline, pins and layers equal to those of the GDS.
+
+The table gives the top's pins by edge, from the LEF of the hand-off trial.
+Positions are the pins' centres along the edge, from its south or west end.
+
+========================  =====  =====  =======  ===========================================
+Pins                      Edge   Layer  Count    Position (um)
+========================  =====  =====  =======  ===========================================
+``bf_data``               south  M5     512      8.9 to 296.7, under the column of each lane
+``bf_valid``, ``bf_cfg``  south  M5     2        151.8 and 153.8
+partition scan ports      south  M5     128      147.2 to 158.4, under the centre channel
+``trig_*``                north  M5     66       124.5 to 130.8
+``dump_*``                north  M5     527      130.8 to 181.3, the middle of the edge
+``axi0_*``                west   M4     376      94.7 to 130.7, beside ``u_part0``
+``axi2_*``                west   M4     376      238.3 to 274.3
+``axi4_*``                west   M4     376      381.9 to 417.9
+``axi6_*``                west   M4     376      525.5 to 561.5
+``axi1_*`` to ``axi7_*``  east   M4     4 x 376  the heights of the west column
+``clk``, ``rst_n``        west   M4     2        2.0 and 3.5
+``mem_clk``               west   M4     1        5.0
+``mem_rst_n``             west   M4     1        6.5
+``scan_en``               west   M4     1        8.0
+top scan ports            west   M4     8        3.7 to 599.8
+top scan ports            east   M4     8        3.3 to 600.8
+``VDD``, ``VSS``          top    M9     72 each  2 um by 16 um, one under each bump pad
+========================  =====  =====  =======  ===========================================
+
+Signal pins are 0.024 um wide and reach 0.24 um into the block. The
+specification's floorplan now puts each partition's scan ports on its
+column's side edge, level with the channel or strip below it. No routed top
+has that placement yet, so the 128 partition scan ports on the south edge
+will move.
+
+Routing over the block
+----------------------
+
+One M6 track and one M7 track in four belong to chip routing over the whole
+outline. They are tracks 0, 4, 8 and so on of the die's grid. The reserved M6
+tracks run horizontally at y = 0.016 + 0.256 n um and the reserved M7 tracks
+vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
+
+- The block blocks these tracks for its own routers at both levels, in the
+  same phase in every partition. The rule reports of the hand-off trial found
+  no block shape on them among the top's 395,199 M6 and M7 shapes and the
+  partition's 34,513.
+- The top's LEF abstract leaves each reserved track open from the wire of the
+  block's track below it to that of the track above it, 0.096 um. Every M6
+  and M7 shape of the top's GDS lies inside the obstructions that remain
+  (hand-off trial). ``write_abstract_lef`` had obstructed M6 and M7 over the
+  whole outline, and ``make handoff`` now cuts the reserved tracks out.
+- M8 and M9 carry the block's supply grid and are obstructed over the whole
+  outline. M1 to M5 are the block's own.
+
+Clocks
+------
+
+Both clocks enter at the southwest corner. Inside the block each runs on a
+trunk of repeaters along the south strip and up the centre channel to an
+H-tree on M6 and M7, and then through each partition's own tree on M5 and
+M6. ``mem_clk`` reaches only the partitions. The requirements allow 600 ps of
+insertion and 100 ps of skew per domain through the hierarchy.
+
+Mean arrival at the registers, after the clock pin of the level:
+
+======================================  =====  =====  =====  =====================
+Item (ps)                               SS     TT     FF     Run
+======================================  =====  =====  =====  =====================
+``clk`` at the top's registers          636.0  504.4  429.8  top third route
+``clk`` at a partition's registers      206.5  162.3  138.3  partition third route
+``mem_clk`` at a partition's registers  222.8  176.4  151.0  partition third route
+======================================  =====  =====  =====  =====================
+
+A partition's registers see the top's trunk to its clock pin as well. Through
+the hierarchy, from the block's pins to every register and macro clock pin:
+
+======================================  =================  =================  ==========================
+Item (ps)                               SS                 FF                 Run
+======================================  =================  =================  ==========================
+``clk`` insertion, skew                 732.8, 104.4       not measured       top third route
+``mem_clk`` insertion, skew             703.8, 116.3       not measured       top third route
+``clk`` insertion, skew                 732.8, 153.1       508.0, 104.5       hand-off trial, flat
+``mem_clk`` insertion, skew             630.0, 70.4        444.8, 55.0        hand-off trial, flat
+======================================  =================  =================  ==========================
+
+The top third route's registers were balanced to the second route's
+partition. Against the third route's faster partition tree, the trial's
+``clk`` skew grows, since the top's registers still come 628.4 to 732.8 ps
+after the pin at SS and the partitions' 579.8 to 643.2 ps.
+
+The chip's tree must clock the chip's registers that talk to the block
+together with the block's port registers, which see each edge the insertion
+above after it reaches the block's clock pin. The top's Liberty views give
+that insertion on each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``) for chip timing. Those
+of the hand-off trial are not consistent between corners (Open items). The
+top's port registers stand within 46.4 ps of their mean at SS, 44.8 ps at
+TT and 44.7 ps at FF (top third route), against 45.5 ps allowed.
+
+Port budgets
+------------
+
+Each budget is the delay that the block leaves outside it, counted from the
+mean clock arrival at the block's registers, so the chip sees the block's
+insertion on top of it. Every minimum is 0, so an input may not change
+before the clock edge at those registers, and an output may be taken from
+that edge on.
+
+=====================================  ===========  ===============  ==================================================
+Ports                                  Clock        Budget (ps)      Counted from
+=====================================  ===========  ===============  ==================================================
+``bf_valid``, ``bf_cfg``, ``bf_data``  ``clk``      320 in           mean ``clk`` arrival at the top's registers
+``trig_valid``, ``trig_data``          ``clk``      455 in           the same
+``trig_ready``                         ``clk``      455 out          the same
+``dump_ready``                         ``clk``      455 in           the same
+``dump_*`` outputs                     ``clk``      455 out          the same
+``axi<p>_*``                           ``mem_clk``  500 in, 500 out  the clock at ``u_part<p>``'s ``mem_clk`` pin
+scan ports of a ``clk`` chain          ``clk``      500 in, 500 out  mean ``clk`` arrival at the top's registers
+scan ports of a ``mem_clk`` chain      ``mem_clk``  500 in, 500 out  the clock at the chain's partition's ``mem_clk`` pin
+``rst_n``, ``mem_rst_n``               none         asynchronous     see Resets
+=====================================  ===========  ===============  ==================================================
+
+- The budgets are the same in the ``shift`` mode, where both clocks run at
+  10 ns and ``scan_en`` is high.
+- In the functional mode the scan ports carry no data, since ``scan_en`` is
+  low, and their setup is held to the shift period (10 ``clk`` or 8
+  ``mem_clk`` cycles). The testbenches assert that ``scan_en`` stays low in
+  every functional test.
+- A memory channel counts from its partition's ``mem_clk`` pin, the last
+  point that the top sees through the partition's timing model, so the
+  partition's tree lies inside the channel's budget.
+- The fields that the burst format fixes (``awlen``, ``awsize``, ``awburst``,
+  ``wstrb``, ``arlen``, ``arsize``, ``arburst`` and the low address bits) are
+  tied in the partitions and have no timing arc, 440 top ports in all.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``mem_rst_n`` the memory side. Each is
+asserted asynchronously at its pin and released through a two-stage
+synchronizer, so the chip may assert and release them in any order.
+
+- Each must be held low for at least 8 cycles of its own clock, with that
+  clock running. The other reset may stay high.
+- The chip drives its memory controller from ``mem_rst_n`` as well, since
+  only that reset clears the AXI engines and their outstanding counts.
+- Both together act as a core reset followed by a memory reset, with one
+  clearing handshake.
+- After a core reset the ring runs once a geometry packet and then an epoch
+  packet have arrived, and ``trig_ready`` stays low until the clearing ends.
+- The block's SDC bounds each reset from its pin to every synchronizer's
+  first stage, ``rst_n`` within 909 ps and ``mem_rst_n`` within 1,250 ps.
+- The cycles in which each output is held quiet are in the Interface note,
+  section Resets.
+
+The testbenches run every reset at exactly 8 cycles, alone, together, in
+mid-traffic and in each cycle of the bank descriptor's crossing
+(specification, section Reset tests).
+
+Scan
+----
+
+The block has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``,
+shifted with ``scan_en`` high and both clocks at 100 MHz. Chain ``8p + k``
+is chain ``k`` of ``u_part<p>``, and chains 64 to 71 belong to the top.
+
+=============================  ===========  ==============  =====================
+Chains                         Clock        Flops           Run
+=============================  ===========  ==============  =====================
+0 to 5 of each partition       ``clk``      1,032 or 1,033  partition third route
+6 and 7 of each partition      ``mem_clk``  1,089 or 1,090  partition third route
+64 to 71, the top              ``clk``      1,036 to 1,134  top third route
+=============================  ===========  ==============  =====================
+
+The longest chain takes 11.34 us to load at 100 MHz. ASAP7's scan flop has
+only an inverted output, and each flop takes its scan input from the
+previous flop's ``QN``, so a chain of L flops returns its pattern inverted L
+times. The scan shift simulation (``scripts/scan_shift_sim.sh``) shifted a
+pattern through all 72 chains of the top third route's netlists.
+
+Supply
+------
+
+The block's grid ends on M9, and the chip's bumps feed it from above. In the
+top third route each rail has 72 bumps with 16 um pads on a 50 um pitch both
+ways, and the top's LEF gives one M9 pin under each pad. The specification,
+section Power, gives the straps and pitches of both levels and the bump
+plan of the current grid.
+
+The static drop limit of 2.5% per rail is shared as 1.0% inside a partition
+and 1.5% in the top, since the two levels' drops add.
+
+============================  ======  ======  ============================================
+Static drop                   VDD     VSS     Run
+============================  ======  ======  ============================================
+partition                     0.85%   0.85%   partition third route
+top                           1.85%   3.50%   top third route
+both levels                   2.69%   4.33%   ``scripts/ir_split.py`` on the top third route
+top on the current grid       1.48%   1.43%   OpenROAD's estimate, not sign-off
+============================  ======  ======  ============================================
+
+The current grid puts the VSS bumps in the VDD bumps' columns and a bump pin
+on every strap under a pad (run record Top centre channel, supply grid and
+bumps). No top has been routed on it.
+
+Power
+-----
+
+Sign-off's power check reads the activity of the top testbench's workload
+run (``+test=workload``) at TT, at the functional clock periods.
+
+======================  ========  =====================
+Item                    Power     Run
+======================  ========  =====================
+block                   676.6 mW  top third route
+one partition           81.0 mW   partition third route
+its memory macros       73.5 mW   partition third route
+======================  ========  =====================
+
+The block's figure counts each partition at 80.29 mW, from the partition run
+that was current when the top ran. The activity comes from a simulation
+without cell delays, so glitch power is left out, and the macros' power
+rests on the kit's abstract SRAM views. Both figures are estimates.
+
+Timing views
+------------
+
+The Liberty views of both levels come from OpenSTA's ``write_timing_model``,
+one corner a session. Timed inside the top against flat timing of both
+netlists in the functional mode, the partition's views differ at its pins
+(hand-off trial, worst difference over the port groups of all eight
+partitions).
+
+=========================  ==========  ==========  =====================================
+Port group                 SS          FF          Cause
+=========================  ==========  ==========  =====================================
+memory channel inputs      +52.9 ps    +27.5 ps    setup, no OCV inside the view
+lane inputs                +117.5 ps   +59.4 ps    setup, slow slews at the pins
+dump outputs               +243.9 ps   +135.9 ps   hold, one arc from the latest path
+memory channel outputs     -9.6 ps     -5.8 ps     setup, within 10 ps
+=========================  ==========  ==========  =====================================
+
+A positive difference is slack that the view claims and flat timing does
+not find. The top's own views are written the same way, so the chip should
+expect the same kinds of error at the block's pins, hold at the
+``axi<p>_*`` outputs among them, and keep a margin there until the views
+are rebuilt (Open items).
+
+Open items
+----------
+
+The items of the block stand in ``signoff/pending`` with their figures, and
+those of the views in the run record Hand-off views of the third routes.
+
+- Setup at SS misses inside the partition by 33.8 ps on the window
+  multiplier and at its ``dump_data`` outputs by 16.7 ps (partition third
+  route). Both have been reworked and the layout not rebuilt.
+- The top misses setup by 209.9 ps inside and 309.5 ps at its outputs and
+  hold by 193.0 ps at SS on the memory channel inputs (top third route), most
+  of it from the channels' budget counted at two points. The partition's
+  third route fixes that, and the top has not been rebuilt on it.
+- Insertion and skew through the hierarchy and the static drop of the top
+  miss their limits (tables above).
+- The top has 184 router violations and one LVS short (top third route).
+- Clock trunk wire lies off its layers, 1,123 um of the partition's on M2 to
+  M4 and 1,056 um of the top's on M2 to M5 (rule reports of the hand-off
+  trial).
+- The partition's third route netlist names its clock port nets after the
+  port, so flat timing cannot read it. The flow is fixed and the layout not
+  rebuilt.
+- The views leave out OCV inside the block, take input constraints at zero
+  slew and give each output one clock-to-output arc (Timing views). They are
+  written for the functional mode alone.
+- The top's fast view gives ``clk`` a ``min_clock_tree_path`` of 366.8 ps,
+  above the slow view's 349.8 ps (hand-off trial).
+- The SDC files of the hand-off source the sign-off tool's
+  ``/opt/signoff/sdc.tcl`` for their port references, which the chip team
+  does not have.

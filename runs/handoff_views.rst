@@ -1,0 +1,269 @@
+Hand-off views of the third routes
+==================================
+
+We ran ``make handoff`` and ``make handoff-check`` as a trial on the layouts
+of record, which are not signed off. The partition is its third route
+(``build/snapbuf_part``, built from commit df0b4ca, sign-off run
+``build/signoff/snapbuf_part_p7b``). The top is its third route
+(``build/t7/top``, built from commit b066d2e on the partition's second route
+views, sign-off run ``build/signoff/snapbuf``). The views went to
+``build/h8a/handoff`` from a checkout of commit 91c5e09, two threads at most.
+None of them is committed.
+
+::
+
+  make handoff HANDOFF=build/h8a/handoff PART_WORK=build/snapbuf_part TOP_BUILD=build/t7/top \
+    PART_SIGNOFF=build/signoff/snapbuf_part_p7b TOP_SIGNOFF=build/signoff/snapbuf OWN_CHECKS=build/h8a/own_checks
+  make handoff-check HANDOFF=build/h8a/handoff HANDOFF_CHECK=build/h8a/check
+
+Checks
+------
+
+``make handoff-check`` runs three kinds of check, each with a verdict line.
+
+- The LEF abstract of each level against its GDS in KLayout: every pin's
+  name, layer and rectangles against the GDS's labels and pin shapes, the
+  macro size against the GDS's ``DIEAREA`` outline, and every shape that the
+  GDS draws on a routing layer, in any cell below the level's, inside that
+  layer's obstructions or pins. The top's abstract must also leave the
+  reserved M6 and M7 tracks free.
+- Each Liberty view read back by OpenSTA, at SS, TT and FF: ports,
+  directions and bus ranges against the RTL port list (yosys ``portlist``)
+  and the LEF's pins, the clock pins and their tree arcs, and a setup, hold
+  or delay arc at every port where the level's own netlist and SDC time a
+  path. A second step holds the tree arcs of each clock pin in order from
+  the slow view to the fast one.
+- The top timed on the partition's Liberty views, with the top's netlist,
+  SPEF and SDC, against flat timing of both netlists from
+  ``scripts/flat_timing.tcl``. For each partition and port group it takes
+  the worst setup and hold slack through the partition's pins, at SS and FF
+  in both modes, and fails where the two differ by more than 10 ps. The
+  sign-off tool's notes on ASAP7 (``signoff help closing``) give hold
+  inside a block 4 to 6 ps worse in flat timing than alone, and the bound
+  leaves room for that and little more.
+
+Results
+-------
+
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+LEF against GDS                    pass at both levels, 735 and 4,266 pins
+Liberty at SS, TT and FF           pass at both levels, 42 and 212 ports
+Tree arcs in corner order          partition pass, top fail on ``clk``'s minimum
+Top on the views against flat      cannot run on the third route's netlist
+The same on the renamed netlist    fail, 36 of 40 port group checks beyond 10 ps
+=================================  ==============================================
+
+The verdicts of ``build/h8a/check``, with their lists cut short::
+
+  HANDOFF ABSTRACT snapbuf_part PASS 735 pins, outline and obstructions
+  HANDOFF ABSTRACT snapbuf PASS 4266 pins, outline and obstructions
+  HANDOFF LIBERTY snapbuf_part slow PASS 42 ports against the RTL, 733 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf_part typical PASS 42 ports against the RTL, 733 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf_part fast PASS 42 ports against the RTL, 733 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf slow PASS 212 ports against the RTL, 4264 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf typical PASS 212 ports against the RTL, 4264 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf fast PASS 212 ports against the RTL, 4264 bits against the LEF, arcs at every timed port
+  HANDOFF LIBERTY snapbuf_part corners PASS the tree arcs of both clocks fall from slow to fast
+  HANDOFF LIBERTY snapbuf corners FAIL 1 tree arcs out of corner order
+  HANDOFF TIMING flat func SS FAIL cannot run: flat_timing.tcl stopped before timing the design
+  HANDOFF TIMING FAIL a session did not end or a port group was missing
+  HANDOFF CHECK FAIL 2 of 11 checks
+
+- The Liberty check found every RTL port in the views with its direction and
+  bus range, every LEF signal pin as a bit, ``clk`` and ``mem_clk`` as the
+  only clock pins with tree arcs, and an arc at each of the 676 partition
+  ports and 3,821 top ports that the layouts time. The 55 partition ports
+  and 440 top ports that the SDC constrains without a path are the AXI
+  fields that the burst format ties. Both levels' views give ``VDD`` and
+  ``VSS`` as plain inputs without arcs.
+- The top's abstract passes with the reserved tracks cut out of it. On the
+  abstract as ``write_abstract_lef`` writes it, the reserved-track test
+  fails (below).
+
+Flat timing cannot read the third route's netlist
+-------------------------------------------------
+
+Every flat session stopped before timing::
+
+  FLAT func SS: 88 loaded drivers without full parasitics, 4827 unloaded drivers left out
+  FLAT FAIL func SS cannot run: 88 drivers without full parasitics, first {trunk_clk_tree_1_1_1/Y (partially unannotated)} {u_part0/clkbuf_0_clk/A (partially unannotated)} ...
+
+This is the clock port naming fault of the partition's third route
+(``signoff/pending``, ``snapbuf_part:structure:undriven``). The netlist
+drives ``clk`` from both the port and the port buffer, while the SPEF keeps
+the port's net as ``clk_pin``, so the partition's clock nets are only partly
+annotated in every instance. The step is fixed (commit db40999) and the
+partition not rebuilt.
+
+To compare the views anyway, we ran sign-off's parasitics check alone on the
+copy of the database with the two nets renamed (``build/p7m``)::
+
+  signoff run signoff/snapbuf_part.toml -D part_build=build/p7m --only parasitics --out build/h8a/signoff_p7m -j 2
+  PASS  parasitics   3 of 3 items passed, 405 s
+
+Its GDS is the third route's (the same SHA-256), so the views are unchanged.
+``build/h8a/handoff_renamed`` links every file of the trial and takes the
+partition's netlist and SPEF from that run. The timing check below ran on
+it.
+
+Views against flat timing
+-------------------------
+
+The table gives the worst slack over the eight partitions for each port
+group, from the top timed on the partition's views and from flat timing, in
+the functional mode (``build/h8a/check_renamed``). The difference is the
+largest over the partitions, positive where the view claims slack that flat
+timing does not find.
+
+==============================  ========  ========  ==========  ========  ========  ==========
+Port group, check (ps)          View SS   Flat SS   Largest     View FF   Flat FF   Largest
+==============================  ========  ========  ==========  ========  ========  ==========
+memory channel inputs, setup    75.6      22.9      +52.9       392.6     365.3     +27.5
+memory channel inputs, hold     165.2     139.4     +25.8       30.5      11.8      +18.8
+memory channel outputs, setup   0.9       10.3      -9.6        263.6     269.3     -5.8
+memory channel outputs, hold    340.5     320.0     +20.6       205.8     194.2     +11.6
+lane inputs, setup              191.6     74.1      +117.5      511.3     451.9     +59.4
+lane inputs, hold               146.5     134.1     +14.6       25.4      15.2      +10.8
+dump ports, setup               -123.6    -112.9    +11.6       163.4     168.2     -4.8
+dump ports, hold                268.2     31.0      +243.9      118.7     -7.0      +135.9
+scan ports, setup               7911.2    7908.5    -37.5       8093.5    8063.0    +30.5
+scan ports, hold                -162.5    -174.4    -34.5       -130.8    -138.4    -20.2
+==============================  ========  ========  ==========  ========  ========  ==========
+
+In the functional mode only the memory channel outputs' setup and, at FF,
+the dump ports' setup stay within 10 ps, so the check fails. We traced the
+three largest differences on the partition alone, with its netlist, SPEF
+and SDC in the view's settings.
+
+- Memory channel inputs, setup. The path from ``axi_rdata[36]`` through five
+  hold buffers to ``return_write_data[36]`` needs 611.9 ps before the clock
+  edge at the pin with the SDC's derates (data 1.05, clock 0.95), and the
+  view's setup arc holds 563.9 ps, which is the same path without them.
+  ``write_timing_model`` leaves the derates out, so the view loses the 5%
+  inside the partition, and would lose the macros' 10% in the same way.
+- Lane inputs, setup. The view's constraints are scalar, taken at the zero
+  slew of an input without a driving cell. In the top the lane inputs see
+  22.5 to 327.0 ps (323.2 ps at ``u_part7/in_valid``). On the partition
+  alone, the path from ``in_valid`` loses 29.8 ps of slack as its input slew
+  goes from 0 to 90 ps. The memory channel inputs see 9.1 to 70.5 ps.
+- Dump ports, hold. Each output has one clock-to-output arc, and it is the
+  latest path. ``dump_data[118]`` leaves the partition 674.7 ps after the
+  clock through the read pointer's multiplexer and 309.2 ps after it
+  straight from an entry register, and the view gives 656.5 ps at 5.76 fF
+  for both. Hold at the top is then judged on the late arrival.
+
+In the ``shift`` mode the differences reach -355.7 ps at the scan ports and
+-102.4 ps at the memory channel outputs, since the views are written for the
+functional mode alone. Flat timing of the pair gave the lines below, where
+the top third route's record, which paired the top with the partition's
+second route, read -311.8 ps of setup and -212.3 ps of hold at SS::
+
+  FLAT func SS setup: WNS -125.6 ps, TNS -41872.1 ps, 625 violating endpoints
+  FLAT func SS hold: WNS -174.4 ps, TNS -3005.7 ps, 46 violating endpoints
+  FLAT func FF hold: WNS -138.4 ps, TNS -5513.6 ps, 587 violating endpoints
+
+The views need the derates folded into their arcs, constraints indexed by
+input slew and a separate early arc at each output before the timing check
+can pass. We have not changed ``flow/snapbuf_part/abstract.tcl`` or
+``scripts/top_views.tcl`` for this.
+
+Reserved tracks in the top's abstract
+-------------------------------------
+
+The new reserved-track test of the abstract check failed on the top's LEF as
+``write_abstract_lef`` writes it::
+
+  HANDOFF ABSTRACT snapbuf: 2358 of 2358 reserved M6 tracks lie under the LEF's M6 obstructions
+  HANDOFF ABSTRACT snapbuf: 1195 of 1195 reserved M7 tracks lie under the LEF's M7 obstructions
+
+With ``-bloat_occupied_layers`` every layer that the block uses is obstructed
+over the whole outline, so a chip router would see none of the tracks that
+the block keeps for it. ``make handoff`` now runs
+``scripts/handoff_reserved_lef.py`` on the top's abstract, which cuts each
+reserved track out of the M6 and M7 obstructions from the wire of the track
+below to that of the track above (0.096 um, 2,358 M6 and 1,195 M7 slots).
+The GDS coverage test then checks every M6 and M7 shape of the top's GDS,
+partitions included, against what remains::
+
+  HANDOFF ABSTRACT snapbuf: M6 drawn within (0.229,0.192;303.544,603.616), covered shape by shape
+  HANDOFF ABSTRACT snapbuf: M7 drawn within (2.432,0.181;303.52,603.627), covered shape by shape
+  HANDOFF ABSTRACT snapbuf: 2358 reserved M6 tracks from 0.016 um every 0.256 um, 0 under an obstruction
+
+==========================================  ===================  =========
+Top's abstract                              write_abstract_lef   Cut
+==========================================  ===================  =========
+Reserved M6 tracks under an obstruction     2,358 of 2,358       0
+Reserved M7 tracks under an obstruction     1,195 of 1,195       0
+GDS shapes on M6 and M7 left uncovered      0                    0
+==========================================  ===================  =========
+
+The partition's abstract keeps its M6 obstruction whole, since only the top
+reads it and removes that layer itself.
+
+Tree arcs of the top's fast view
+--------------------------------
+
+The corner test of the Liberty check fails on the top's views::
+
+  HANDOFF LIBERTY snapbuf corners: clk min_clock_tree_path 349.8, 288.7, 366.8 ps at slow, typical, fast, out of order
+
+We timed the top on the partition's views at SS and at FF, outside the
+check. At SS the earliest ``clk`` sink is the partition pin ``u_part0/clk``
+at 339.0 ps, and at FF the same pin sees the clock at 245.4 ps. The fast view's 366.8 ps is near that pin plus the
+partition's own earliest tree path at FF (116.2 ps), while the slow view's
+figure leaves the partition's tree out. So ``write_timing_model`` counted
+the partitions' trees at one corner and not at the other. We have not found
+why. The partition's views pass the same test.
+
+Each check on a spoiled view
+----------------------------
+
+``make handoff-check-faults`` copies the hand-off with one view spoiled
+and runs the check that should see it, at SS in the functional mode for
+timing (``build/h8a/check_renamed/faults``, on the renamed hand-off). Each
+check failed on its spoiled view::
+
+  HANDOFF FAULTS abstract: HANDOFF ABSTRACT snapbuf_part FAIL 1 GDS labels without a LEF pin: axi_rvalid
+  HANDOFF FAULTS liberty: HANDOFF LIBERTY snapbuf_part slow FAIL 1 RTL ports missing from the view: dump_ready; 1 view ports not in the RTL: dump_ready_renamed; ...
+  HANDOFF FAULTS corners: HANDOFF LIBERTY snapbuf_part corners FAIL 4 tree arcs out of corner order
+  HANDOFF FAULTS timing: HANDOFF TIMING FAIL 10 port groups differ from flat timing by more than 10 ps, ...
+  HANDOFF FAULTS PASS each check failed on its spoiled view
+
+=========================  =============================================  ==========================
+Spoiled copy               Fault                                          Check that failed
+=========================  =============================================  ==========================
+abstract                   pin ``axi_rvalid`` taken out of the LEF        LEF against GDS
+liberty                    ``dump_ready`` renamed in the slow view        Liberty at SS
+timing                     the fast view written as the slow one          tree arcs, timing
+=========================  =============================================  ==========================
+
+The timing check fails on the good views as well, so the spoiled copy is
+shown by a group that passes there. The memory channel outputs' setup at
+SS, -9.6 ps from flat timing with the good views, is +238.2 ps with the
+fast view in the slow one's place. The reserved-track test failed on the
+abstract as ``write_abstract_lef`` writes it and passes on the cut one, and
+the corner test failed on the top's own views (above).
+
+Not run or unchecked
+--------------------
+
+- The timing check compares SS and FF. TT was not timed, and the Liberty
+  check holds arc values only in the clock pins' tree arcs.
+- The abstract check compares routing layers. Cut layers are not compared,
+  and the abstracts carry no antenna figures, which nothing here checks.
+- The top's GDS holds the partition of the second route, the partition's
+  GDS its third route, and no check here compares the two.
+- The SDC files are copies of ``constraints/``. They take their mode from
+  ``SIGNOFF_MODE`` and their port references from the sign-off tool's
+  ``/opt/signoff/sdc.tcl``, so they do not stand alone for the chip team,
+  and no SDC is written per mode.
+- ``make handoff-views`` wrote the twelve small views of this trial, 13 MB,
+  into ``build/h8a/views`` and refused ``handoff/``, since both sign-off
+  runs are SIGNOFF OPEN::
+
+    HANDOFF VIEWS FAIL snapbuf_part is not signed off on this GDS (OPEN), so its views stay out of handoff/
+
+- The layouts being built now (``build/p8`` and ``build/t8``) were not
+  checked.
