@@ -319,28 +319,93 @@ The rule report counts as trunk every clock net with a buffer or clock gate
 among its loads. It adds up the wire segments of each trunk net by layer and
 leaves the vias out, so a via stack down to a cell's pin never counts. A wire
 segment below M5 counts as pin access, not as a violation, when it lies inside
-the box of one of the net's pins grown by 1 um on each side.
+the box of one of the net's pins grown by 1 um on each side. The leaf nets,
+which reach only flops and macros, are routed as signal nets and are left out.
+In the third route 20.8 mm of their 22.0 mm lay on M2 to M4.
 
-In the second route 513 um of trunk wire broke the rule, in 186 segments. The
-detailed router followed its guides there, and global routing itself had put
-the trunk guides on M2 to M4. The second route's tree, routed again globally
-with the flow's settings, gave the same guides: 470 um of trunk guide below M5
-beyond one gcell, on 21 trunk nets.
+The third route's 490 trunk nets have 1,122.9 um of wire below M5. Of it,
+673.2 um is pin access, and 449.7 um in 198 segments on 83 nets breaks the
+rule. We compared each of these segments with the guides that its net had
+from the route stage's global route.
 
-- The global router limits a clock net to the clock layers only when none of
-  its pins is a register clock pin, so a trunk net that also drives a flop is
-  routed like a signal. ``clknet_1_0__leaf_mem_clk_regs`` (12 buffers and one
-  flop) got guides on M1 to M4 only, 215 um of them, and
-  ``clknet_3_1_0_clk_regs`` 24 um.
-- The other 19 nets drive buffers alone, mostly the root nets of gated
-  subtrees, whose gates then stood away from their flops. We did not find why
-  they left M5 and M6. M6 was 12% used.
+==============================  =====  ========  ======  ======  ======  ======  ===========
+Nets (lengths in um)            Nets   Segments  M2      M3      M4      Total   Under guide
+==============================  =====  ========  ======  ======  ======  ======  ===========
+Trees from the ports            16     91        3.5     141.4   143.1   288.0   278.5
+Root nets below the gates       53     91        11.8    11.6    121.3   144.7   115.4
+Gate outputs                    13     15        9.7     0.0     5.6     15.3    7.2
+Port net                        1      1         0.0     0.0     1.6     1.6     0.9
+Total                           83     198       25.0    153.0   271.6   449.7   402.0
+==============================  =====  ========  ======  ======  ======  ======  ===========
 
-``post_cts.tcl`` now takes flops off trunk nets, and the gates stand at their
-flops. The trial tree of the sections above, routed globally the same way, has
-490 trunk nets and 2.5 um of trunk guide below M5 beyond one gcell, on the two
-port nets beside their M4 pins. A detailed route of its clock nets alone, with
-the signal nets taken out and stopped after two passes with 2,547 violations
-left, still put 486 um of trunk wire below M5 beyond the pin access, in 234
-segments (123 on M4). So the guides are not enough, and the detailed router's
-own choice of layer remains open. The whole partition was not routed.
+"Under guide" is the length that lies under a guide of its own net on its own
+layer. A root net below a gate runs from the root buffer of the gate's
+subtree to its two branch buffers. Three ``mem_clk`` nets of 8 to 17 buffers
+hold 272.5 um. The segments have these things in common.
+
+- They follow the guides. 402.0 um lies under a guide on the same layer,
+  since the global route put 416.1 um of guide below M5, beyond one gcell, on
+  27 trunk nets, none of which reaches a register clock pin.
+- They start at a pin. 312.9 um starts within 1 um of one of the net's pins,
+  where the wire leaves along the low guide instead of rising.
+- The 47.7 um outside a same-layer guide is the detailed router's own choice,
+  mostly 1 to 2 um steps at a pin (36.5 um within 1 um of it).
+
+The global router gives the clock nets that reach no register clock pin the
+range M5 to M6 that ``pre_global_route.tcl`` sets. Its layer assignment takes
+the nets in order of wire length per pin, so the signal nets come first and the
+long trunk nets late. Where an edge of a net's path has no M5 or M6 track
+left, it lowers that net's bottom layer for the rest of the net, and a lower
+layer then costs fewer vias from the M1 pins. A global route of the tree
+step's database with the flow's settings, before repair, gave the same
+416.1 um. The clock-only detailed route of an earlier trial tree, noted here
+before, ran its own global route of the clock nets, and that route put
+426.1 um of trunk guide below M5 on 33 nets. 423.2 um of its 486.1 um of
+violating wire lay under those guides, so that trial did not test guides on
+M5 and M6.
+
+``post_global_route.tcl`` therefore routes the trunk nets again once the
+repair at global routing is done, alone and with M5 and M6 as the only layers,
+so that the layer assignment has no lower layer to fall back to. Their new
+guides replace the old, and every other net keeps its own. On the third
+route's global route the trunk then has 7,816.1 um of guide on M5 and M6 and
+4.6 um below, at the port buffers' pins. The repair still timed the trunk on
+the main route's guides.
+
+We judged the change by a detailed route of the clock nets alone, every other
+net taken out, on the third route's global route with the trunk routed again,
+at two threads. It ended after six passes with one violation, a short to a
+flop's pin whose net was taken out.
+
+==============================  ==============  ====================
+Trunk wire (um)                 Third route     Trunk routed again,
+                                                clock nets alone
+==============================  ==============  ====================
+Trunk guide below M5            416.1           4.6
+M2                              217.4           232.3
+M3                              408.0           270.8
+M4                              497.4           223.9
+M5                              3,260.7         3,344.7
+M6                              3,732.8         3,903.1
+Pin access                      673.2           653.0
+Breaking the rule               449.7           74.1
+Violations                      198             94
+==============================  ==============  ====================
+
+Every one of the 94 segments left is shorter than 2 um, and 65.3 um of them
+starts within 1 um of a pin. They are steps on M2 to M4 beside a buffer's or
+gate's pin before the via stack rises, 18.9 um of them at the gates' outputs.
+
+Still open or unchecked:
+
+- No partition has been routed in full with the hook, so the rule report has
+  not been run on a layout with it.
+- The detailed router weighs the guides only in its first three passes. Later
+  passes repair violations without them, and the third route ran four such
+  passes. A trunk net ripped up there can still leave M5 and M6, which a route
+  of the clock nets alone cannot show.
+- We did not route the clock nets alone on the third route's own guides. The
+  trial tree's route of the clock nets alone on its low guides left 486.1 um,
+  close to the full route's 449.7 um.
+- The ECO stage routes the nets that it changes with the main route's
+  settings.
