@@ -223,9 +223,15 @@ Supply
 
 The block's grid ends on M9, and the chip's bumps feed it from above. In the
 top third route each rail has 72 bumps with 16 um pads on a 50 um pitch both
-ways, and the top's LEF gives one M9 pin under each pad. The specification,
-section Power, gives the straps and pitches of both levels and the bump
-plan of the current grid.
+ways, and the top's LEF gives one M9 pin under each pad. The current grid
+has these straps (specification, section Power).
+
+- M9, 2.0 um wide, one of each rail every 6 um, with no signal on M9.
+- M8, 1.6 um wide every 8.976 um, so each horizontal channel has one of
+  each rail, and 1.0 um wide every 4.096 um of each rail over the
+  partitions.
+- The partitions' supply pins are single-width M6 straps under the top's M8
+  straps, which reach them through M7 sites between the reserved tracks.
 
 The static drop limit of 2.5% per rail is shared as 1.0% inside a partition
 and 1.5% in the top, since the two levels' drops add.

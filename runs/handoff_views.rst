@@ -222,8 +222,9 @@ Each check on a spoiled view
 
 ``make handoff-check-faults`` copies the hand-off with one view spoiled
 and runs the check that should see it, at SS in the functional mode for
-timing (``build/h8a/check_renamed/faults``, on the renamed hand-off). Each
-check failed on its spoiled view::
+timing (``build/h8a/check_renamed/faults``, on the renamed hand-off, with
+the corner case that commit 2a21cf6 added to the script). Each check failed
+on its spoiled view::
 
   HANDOFF FAULTS abstract: HANDOFF ABSTRACT snapbuf_part FAIL 1 GDS labels without a LEF pin: axi_rvalid
   HANDOFF FAULTS liberty: HANDOFF LIBERTY snapbuf_part slow FAIL 1 RTL ports missing from the view: dump_ready; 1 view ports not in the RTL: dump_ready_renamed; ...

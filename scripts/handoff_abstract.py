@@ -60,6 +60,7 @@ obstructions = {}
 section = None
 pin = None
 layer = None
+ended = False
 for number, line in enumerate(lef_lines, 1):
     words = line.replace(";", " ").split()
     if not words:
@@ -103,8 +104,9 @@ for number, line in enumerate(lef_lines, 1):
             section = "macro"
         elif len(words) > 1 and words[1] == cell_name:
             section = None
-if size is None or not pins:
-    cannot_run(f"{lef_path} gives no SIZE or no pin for {cell_name}")
+            ended = True
+if size is None or not pins or not ended:
+    cannot_run(f"{lef_path} gives no SIZE, no pin or no END for {cell_name}")
 print(f"{label}: LEF {lef_path}, {len(pins)} pins, size {size[0]:.3f} by {size[1]:.3f} um, "
       f"obstructions on {', '.join(sorted(obstructions))}")
 

@@ -46,9 +46,6 @@ libraries() {
 }
 declare -A kit
 kit[slow]=$(libraries SLOW_LIB_FILES)
-technology=$(libraries TECH_LEF)
-tracks=$(libraries MAKE_TRACKS)
-layer_map=$(libraries KLAYOUT_TECH_FILE)
 kit[typical]="$(libraries TC_NLDM_LIB_FILES) $(libraries ADDITIONAL_LIBS)"
 kit[fast]=$(libraries FAST_LIB_FILES)
 for corner in slow typical fast; do
@@ -61,7 +58,8 @@ done
 # ABSTRACTS AGAINST THE GDS
 # The top's abstract must also leave the reserved M6 and M7 tracks to chip routing. The partition's
 # is read by the top alone.
-declare -A reserved=([snapbuf_part]="" [snapbuf]="$technology $tracks M6:Y,M7:X")
+layer_map=$(libraries KLAYOUT_TECH_FILE)
+declare -A reserved=([snapbuf_part]="" [snapbuf]="$(libraries TECH_LEF) $(libraries MAKE_TRACKS) M6:Y,M7:X")
 wanted abstract && for level in snapbuf_part snapbuf; do
   "$python" "$root/scripts/handoff_abstract.py" "$views/$level/$level.lef" "$views/$level/$level.gds" $level \
     "$layer_map" ${reserved[$level]} > "$work/abstract.$level.log" 2>&1 &

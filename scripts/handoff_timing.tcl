@@ -35,6 +35,9 @@ if {$session eq "liberty"} {
   set_propagated_clock [all_clocks]
   set_cmd_units -time ps -capacitance fF
   set partitions [lsort [lmap cell [get_cells -filter "ref_name == snapbuf_part" *] {get_full_name $cell}]]
+  if {$partitions ne {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}} {
+    cannot_run "partition instances are {$partitions}"
+  }
   set reached 1
 }
 
@@ -45,7 +48,6 @@ if {$session eq "liberty"} {
 if {$session eq "flat"} {
   rename exit flat_exit
   proc exit {{code 0}} {
-    set ::flat_status $code
     return -code error -errorcode FLAT_EXIT "flat timing ended with $code"
   }
   catch {source [file join [file dirname [info script]] flat_timing.tcl]}
