@@ -155,8 +155,8 @@ and SDC in the view's settings.
   for both. Hold at the top is then judged on the late arrival.
 
 In the ``shift`` mode the differences reach -355.7 ps at the scan ports and
--102.4 ps at the memory channel outputs, since the views are written for the
-functional mode alone. Flat timing of the pair gave the lines below, where
+-102.4 ps at the memory channel outputs. The views are written with the
+functional mode's constraints, and we did not trace these. Flat timing of the pair gave the lines below, where
 the top third route's record, which paired the top with the partition's
 second route, read -311.8 ps of setup and -212.3 ps of hold at SS::
 
@@ -209,13 +209,25 @@ The corner test of the Liberty check fails on the top's views::
 
   HANDOFF LIBERTY snapbuf corners: clk min_clock_tree_path 349.8, 288.7, 366.8 ps at slow, typical, fast, out of order
 
-We timed the top on the partition's views at SS and at FF, outside the
-check. At SS the earliest ``clk`` sink is the partition pin ``u_part0/clk``
-at 339.0 ps, and at FF the same pin sees the clock at 245.4 ps. The fast view's 366.8 ps is near that pin plus the
-partition's own earliest tree path at FF (116.2 ps), while the slow view's
-figure leaves the partition's tree out. So ``write_timing_model`` counted
-the partitions' trees at one corner and not at the other. We have not found
-why. The partition's views pass the same test.
+We timed the top on the partition's views at SS and at FF with the
+hand-off's netlist and SPEF, outside the check, and read OpenSTA's clock
+latency report and each ``clk`` sink's arrival.
+
+=================================================  ========  ========
+``clk`` (ps)                                       SS        FF
+=================================================  ========  ========
+earliest arrival at a partition pin (``u_part0``)  339.0     245.4
+that partition's earliest tree path (view)         172.5     116.2
+minimum latency in the report                      511.5     351.8
+the view's ``min_clock_tree_path``                 349.8     366.8
+=================================================  ========  ========
+
+At SS the report's minimum is the partition pin plus its tree, and at FF a
+top register (``chain_data[662]``). Neither view's figure is that minimum,
+the slow one lies near the partition pin's arrival alone, and the fast one
+lies above the slow one, which no sink's arrival does. We have not found how
+``write_timing_model`` takes this figure. The partition's views pass the
+same test.
 
 Each check on a spoiled view
 ----------------------------
