@@ -264,6 +264,9 @@ Not run or unchecked
 
 - The timing check compares SS and FF. TT was not timed, and the Liberty
   check holds arc values only in the clock pins' tree arcs.
+- Only the partition's views were timed against flat timing. The top's own
+  views, which the chip reads, were not, and they come from the same
+  ``write_timing_model``.
 - The abstract check compares routing layers. Cut layers are not compared,
   and the abstracts carry no antenna figures, which nothing here checks.
 - The top's GDS holds the partition of the second route, the partition's
