@@ -308,9 +308,10 @@ those of the views in the run record Hand-off views of the third routes.
 - Insertion and skew through the hierarchy and the static drop of the top
   miss their limits (tables above).
 - The top has 184 router violations and one LVS short (top third route).
-- Clock trunk wire lies off its layers, 1,123 um of the partition's on M2 to
-  M4 and 1,056 um of the top's on M2 to M5 (rule reports of the hand-off
-  trial).
+- Clock trunk wire lies off its layers. In the partition 449.7 um on M2 to
+  M4 breaks the rule, besides 673.2 um of pin access (partition third route,
+  Partition units note, section Trunk layers). The top's rule report counts
+  1,056 um on M2 to M5 (hand-off trial).
 - The partition's third route netlist names its clock port nets after the
   port, so flat timing cannot read it. The flow is fixed and the layout not
   rebuilt.
