@@ -421,3 +421,162 @@ Not run or failed
 - The script was not run at the top, whose wrapper does not exist yet.
 - The second route stays the layout of record, and its misses stay open in
   ``signoff/pending``.
+
+Round seven, kept wires rewritten by extraction
+-----------------------------------------------
+
+We ran the stage on the third route (``build/snapbuf_part``) to find why
+round six's first pass failed. All runs are in ``build/h8b``, on three
+threads, with the ORFS command of the ``part-eco`` stage from a copy of
+the checkout at 79b4363 with the round's own ``flow/common/eco.tcl``, and
+``ECO_INPUT`` set to the third route's routed database. The second run
+(``eco2``) used the script as committed in b4248d3. ``make part-eco`` itself did not run, since the third route's
+stage hashes no longer match the checkout.
+
+Guides
+~~~~~~
+
+We first counted guides. The routed database keeps the global route guides
+of every net, 428,637 of them on all 42,614 signal nets of the third route.
+Round six's database before its detailed route had guides on all 49,499
+nets, the 44,190 that kept a wire among them. So no net lacked guides.
+
+A first try (``eco1``) cleared the guides of the 39,810 nets that kept a
+wire and failed like round six (table below), so we stopped it at 40% of
+the first pass. A detailed route of the unchanged third route with every guide kept ended
+its first 26 workers, along the west edge, with no violation. The guides
+were not the cause, and the stage keeps them, since the router rips up only
+a net that has guides.
+
+Cause
+~~~~~
+
+The stage extracts the routed database before its repair. Extraction writes
+every net's wire again as one ordered path and drops the detailed router's
+patches and wire ends. In the DEF of the third route the nets hold 73,146
+patch rectangles and 950,800 wire segments, and after ``extract_parasitics``
+none and 66,573. The detailed router's own check (``drt::check_drc``) of one
+4 um square at the west edge, from (0, 79.8) to (4.0, 83.8) um, reads:
+
+=========================================================  ==========
+Database                                                   Violations
+=========================================================  ==========
+Third route, routed                                        2
+Third route after ``extract_parasitics`` alone             6,531
+Round seven's first try after its global route             6,335
+Round seven with the wires put back, after global route    2
+Second route, routed (round six's input)                   0
+Round six after its global route                           7,089
+=========================================================  ==========
+
+In the first try's square there were 2,234 shorts, 2,121 non-rectangular
+shapes and 838 minimum area violations on the kept wires, for example::
+
+  violation type: Short
+	srcs: net:VDD net:clknet_2_1__leaf__35329__clone_1
+	bbox = (2.3040, 80.1810) - (2.3220, 80.1990) on Layer M2
+
+The router leaves a net that kept its wire alone in its first three passes,
+so these violations stay. A detailed route of the first try's database ended
+its first workers at the west edge with up to 9,009 markers each.
+
+Fix
+~~~
+
+``eco_extract`` now copies each routed wire to its net's global wire before
+extraction and puts it back after it, for the extraction before the repair
+and for the one after the route. On the third route that takes
+about a second for the 42,614 nets, and the DEF written after it equals the
+routed one.
+
+Result
+~~~~~~
+
+At SS the round read the setup and slew misses of sign-off, and the repair
+stayed small::
+
+  ECO before, slow: setup -33.8 ps, hold 10.2 ps, slew violations 45, capacitance violations 0
+  ECO before, fast: setup 124.3 ps, hold 1.2 ps, slew violations 70, capacitance violations 0
+  [INFO FLW-0983] ECO: 7 buffers split the far loads of 2 nets.
+  [INFO FLW-0987] ECO: 26 delay buffers in front of 24 hold endpoints, 0 endpoints left that miss by more than 40 ps or are ports.
+  ECO timing repair, slow: setup -5.2 ps, hold 27.6 ps, slew violations 0, capacitance violations 0
+  ECO timing repair, fast: setup 161.5 ps, hold 6.9 ps, slew violations 0, capacitance violations 0
+  [INFO FLW-0984] ECO: 1006 cells new, resized or moved, on 2863 nets.
+  [INFO FLW-0985] ECO: 2551 changed nets kept a wire after the global route and lost it, 2868 nets left to the detailed router.
+
+The setup miss left in the repair's view is ``nibble_product[3][30]`` of the
+window multiplier. The detailed route (``eco2``) then ran half its first
+pass with few violations::
+
+      Completing 20% with 0 violations.
+      Completing 30% with 2883 violations.
+      Completing 50% with 2883 violations.
+      elapsed time = 00:19:38, memory = 14999.87 (MB).
+
+Our watch script ended it there, when another engineer's route left 3.97 GB
+available. The count at 30% compares with 5,552 in the third route's own
+first pass and with the failed runs below.
+
+=================================  ================  ================  ================
+Item                               Third route       Round seven,      Round seven,
+                                                     before            repair's view
+=================================  ================  ================  ================
+Worst setup, SS (ps)               -33.8             -33.8             -5.2
+Worst setup, FF (ps)               237.9             124.3             161.5
+Worst hold, SS (ps)                9.2               10.2              27.6
+Worst hold, FF (ps)                1.8               1.2               6.9
+Slew misses, SS                    45                45                0
+Slew misses, FF                    70                70                0
+=================================  ================  ================  ================
+
+The third route's column is its sign-off run ``build/signoff/snapbuf_part_p7b``.
+The repair's view reads the extracted parasitics on the kept nets and no
+wire on the changed ones, so it is not a routed result.
+
+==========================================  ================  =============
+Detailed route, first pass                  Violations at     Peak memory
+                                            30%               (GB)
+==========================================  ================  =============
+Round six (second route, 4 threads)         517,251           18.7
+Round seven, first try (guides cleared)     599,720           19.5
+Round seven with the wires put back         2,883             15.2
+==========================================  ================  =============
+
+Round six ran the whole pass, and the two runs of round seven were stopped
+at 40% and 50% of it.
+
+=============================  ===========  =============
+Step (``eco2``)                Time         Peak memory
+=============================  ===========  =============
+Read, extract, SDC, figures    124 s        1.7 GB
+Incremental route started      6 s          2.1 GB
+Design repair and far loads    28 s         2.2 GB
+Setup repair and hold buffers  26 s         2.2 GB
+Legalization                   6 s          2.2 GB
+Incremental global route       3 s          2.3 GB
+Pin access and track assign    4 min 3 s    2.0 GB
+Detailed route, half a pass    19 min 38 s  15.2 GB
+=============================  ===========  =============
+
+Not run or failed
+~~~~~~~~~~~~~~~~~
+
+- No round has a routed result yet. The first pass was stopped at 50%, so
+  its violations after the pass, the later passes, the ``DRT-1231`` restart,
+  the figures after the route, fill, ``part-final`` with
+  ``PART_FINAL_FROM=eco``, the GDS and the sign-off run (``signoff run
+  signoff/snapbuf_part.toml -D part_build=build/h8b/eco2 --only
+  slack,electrical,routing``) were not reached.
+- The route needs about 15 GB at three threads, most of it held through each
+  quarter of the first pass, and it could not run beside the other routes of
+  the same hours.
+- The repair cannot mend the multiplier's setup, whose RTL is changed for the
+  next layout.
+- The extraction fix was shown in the router's check of one square, in the
+  DEF of the whole block and in the first half of a pass, not by a finished
+  route.
+- At FF the round reads setup 113.6 ps below sign-off's figure, and its own
+  path report at the start lists ``mem_clk`` inputs such as
+  ``return_write_data[36]`` at -18.3 ps, which sign-off passes. We have not
+  traced the difference.
+- The stage has not run on a layout built by ``make`` through ``part-eco``.
