@@ -522,15 +522,15 @@ Item                               Third route       Round seven,      Round sev
                                                      before            repair's view
 =================================  ================  ================  ================
 Worst setup, SS (ps)               -33.8             -33.8             -5.2
-Worst setup, FF (ps)               237.9             124.3             161.5
+Worst setup, FF (ps)               124.9             124.3             161.5
 Worst hold, SS (ps)                9.2               10.2              27.6
 Worst hold, FF (ps)                1.8               1.2               6.9
 Slew misses, SS                    45                45                0
 Slew misses, FF                    70                70                0
 =================================  ================  ================  ================
 
-The third route's column is its sign-off run ``build/signoff/snapbuf_part_p7b``.
-The repair's view reads the extracted parasitics on the kept nets and no
+The third route's column is its sign-off run ``build/signoff/snapbuf_part_p7b``,
+the worse of its register and output checks. The repair's view reads the extracted parasitics on the kept nets and no
 wire on the changed ones, so it is not a routed result.
 
 ==========================================  ================  =============
@@ -575,8 +575,10 @@ Not run or failed
 - The extraction fix was shown in the router's check of one square, in the
   DEF of the whole block and in the first half of a pass, not by a finished
   route.
-- At FF the round reads setup 113.6 ps below sign-off's figure, and its own
-  path report at the start lists ``mem_clk`` inputs such as
-  ``return_write_data[36]`` at -18.3 ps, which sign-off passes. We have not
-  traced the difference.
+- With both corners loaded, the SDC takes the AXI inputs' budget from the
+  fast corner's ``mem_clk`` latency (151.0 ps against 222.8 ps at SS), so at
+  SS the round reads them 71.8 ps tighter than sign-off does, one corner at
+  a time. ``return_write_data[36]`` then misses by 18.3 ps in the round and
+  passes in sign-off. The repair may mend such paths that sign-off does not
+  need.
 - The stage has not run on a layout built by ``make`` through ``part-eco``.
