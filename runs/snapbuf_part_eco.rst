@@ -427,11 +427,12 @@ Round seven, kept wires rewritten by extraction
 
 We ran the stage on the third route (``build/snapbuf_part``) to find why
 round six's first pass failed. All runs are in ``build/h8b``, on three
-threads, with the ORFS command of the ``part-eco`` stage from a copy of
-the checkout at 79b4363 with the round's own ``flow/common/eco.tcl``, and
+threads, with the ORFS command of the ``part-eco`` stage from a copy of the
+checkout at 79b4363 with the round's own ``flow/common/eco.tcl``, and
 ``ECO_INPUT`` set to the third route's routed database. The second run
-(``eco2``) used the script as committed in b4248d3. ``make part-eco`` itself did not run, since the third route's
-stage hashes no longer match the checkout.
+(``eco2``) used the script as committed in b4248d3. ``make part-eco`` itself
+did not run, since the third route's stage hashes no longer match the
+checkout.
 
 Guides
 ~~~~~~
@@ -442,11 +443,11 @@ Round six's database before its detailed route had guides on all 49,499
 nets, the 44,190 that kept a wire among them. So no net lacked guides.
 
 A first try (``eco1``) cleared the guides of the 39,810 nets that kept a
-wire and failed like round six (table below), so we stopped it at 40% of
-the first pass. A detailed route of the unchanged third route with every guide kept ended
-its first 26 workers, along the west edge, with no violation. The guides
-were not the cause, and the stage keeps them, since the router rips up only
-a net that has guides.
+wire and failed like round six (table below), so we stopped it at 40% of the
+first pass. A detailed route of the unchanged third route with every guide
+kept ended its first 26 workers, along the west edge, with no violation. The
+guides were not the cause, and the stage keeps them, since the router rips
+up only a net that has guides.
 
 Cause
 ~~~~~
@@ -473,8 +474,8 @@ In the first try's square there were 2,234 shorts, 2,121 non-rectangular
 shapes and 838 minimum area violations on the kept wires, for example::
 
   violation type: Short
-	srcs: net:VDD net:clknet_2_1__leaf__35329__clone_1
-	bbox = (2.3040, 80.1810) - (2.3220, 80.1990) on Layer M2
+    srcs: net:VDD net:clknet_2_1__leaf__35329__clone_1
+    bbox = (2.3040, 80.1810) - (2.3220, 80.1990) on Layer M2
 
 The router leaves a net that kept its wire alone in its first three passes,
 so these violations stay. A detailed route of the first try's database ended
@@ -485,9 +486,9 @@ Fix
 
 ``eco_extract`` now copies each routed wire to its net's global wire before
 extraction and puts it back after it, for the extraction before the repair
-and for the one after the route. On the third route that takes
-about a second for the 42,614 nets, and the DEF written after it equals the
-routed one.
+and for the one after the route. On the third route that takes about a
+second for the 42,614 nets, and the DEF written after it equals the routed
+one.
 
 Result
 ~~~~~~
