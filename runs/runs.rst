@@ -270,3 +270,13 @@ and area is the placed cell area in um2.
      - 0, 0
      - 6,486
      - ``snapbuf_part_third_route.rst``
+   * - partition fourth route, multiplier and dump output fixes
+     - partition
+     - GDS, whole sign-off run
+     - +12.5
+     - 0
+     - 4.9
+     - 0
+     - 0, 0
+     - 6,433
+     - ``snapbuf_part_fourth_route.rst``
