@@ -2,14 +2,17 @@ Design review
 =============
 
 The plan went through two rounds of review by reviewers who had no part in
-it and who worked concrete cases through it. Rows M1 to M4 come from the ordering models of the
-specification, and rows N1 to N6 from the implementation: the flow runs in
-``runs/`` and a reading of the RTL against the specification. Each row gives
-the failing case, its severity, its outcome, the fix or the reason for none,
-and the bench run (``+test=NAME``), model configuration or flow run that covers
-it. Flow runs are named by the title of their record.
+it and who worked concrete cases through it. Rows M1 to M4 come from the
+ordering models of the specification, and rows N1 to N6 from the
+implementation: the flow runs in ``runs/`` and a reading of the RTL against
+the specification. Each row gives the failing case, its severity, its
+outcome, the fix or the reason for none, and the bench run (``+test=NAME``),
+model configuration or flow run that covers it. Flow runs are named by the
+title of their record.
 
-Every bench run exists in both the partition bench and the top bench.
+Every bench run exists in both the partition bench and the top bench. All 28
+runs of ``tb/run.sh`` pass at commit d5366a2, and the present outcome of each
+flow run is in its record.
 
 First round
 -----------
