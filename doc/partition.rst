@@ -373,11 +373,10 @@ from the third route's tree, the repair ended as in the third route (setup
 -60.6 ps at SS), and the trunk had 7,818.3 um of guide on M5 and M6 and 4.6 um
 below, at the port buffers' pins.
 
-The partition's route from commit 79b4363, made before the hook, repeats
-the pattern. 571.4 um of its trunk wire breaks the rule in 237 segments,
-504.1 um of it under guides of the same layer, and its global route put
-528.1 um of trunk guide below M5 on 36 nets. The hook on that global route
-leaves 3.2 um below M5.
+The fourth route, made before the hook, repeats the pattern. 571.4 um of
+its trunk wire breaks the rule in 237 segments, 504.1 um of it under guides of
+the same layer, and its global route put 528.1 um of trunk guide below M5 on
+36 nets. The hook on that global route leaves 3.2 um below M5.
 
 We judged the change by a detailed route of the clock nets alone, every other
 net taken out, on the third route's global route with the trunk routed again,
