@@ -107,8 +107,8 @@ Mean arrival at the registers, after the clock pin of the level:
 Item (ps)                               SS     TT     FF     Run
 ======================================  =====  =====  =====  =====================
 ``clk`` at the top's registers          636.0  504.4  429.8  top third route
-``clk`` at a partition's registers      206.5  162.3  138.3  partition third route
-``mem_clk`` at a partition's registers  222.8  176.4  151.0  partition third route
+``clk`` at a partition's registers      201.1  158.0  134.7  partition fourth route
+``mem_clk`` at a partition's registers  218.9  172.5  147.2  partition fourth route
 ======================================  =====  =====  =====  =====================
 
 A partition's registers see the top's trunk to its clock pin as well. Through
@@ -298,9 +298,9 @@ Open items
 The items of the block stand in ``signoff/pending`` with their figures, and
 those of the views in the run record Hand-off views of the third routes.
 
-- Setup at SS misses inside the partition by 33.8 ps on the window
-  multiplier and at its ``dump_data`` outputs by 16.7 ps (partition third
-  route). Both have been reworked and the layout not rebuilt.
+- The partition meets setup and hold at every corner in both modes and
+  leaves 37 pins over the 320 ps slew limit at SS, up to 365 ps at FF
+  (partition fourth route).
 - The top misses setup by 209.9 ps inside and 309.5 ps at its outputs and
   hold by 193.0 ps at SS on the memory channel inputs (top third route), most
   of it from the channels' budget counted at two points. The partition's
@@ -308,13 +308,10 @@ those of the views in the run record Hand-off views of the third routes.
 - Insertion and skew through the hierarchy and the static drop of the top
   miss their limits (tables above).
 - The top has 184 router violations and one LVS short (top third route).
-- Clock trunk wire lies off its layers. In the partition 449.7 um on M2 to
-  M4 breaks the rule, besides 673.2 um of pin access (partition third route,
+- Clock trunk wire lies off its layers. In the partition 571.4 um on M2 to
+  M4 breaks the rule, besides 670.1 um of pin access (partition fourth route,
   Partition units note, section Trunk layers). The top's rule report counts
   1,056 um on M2 to M5 (hand-off trial).
-- The partition's third route netlist names its clock port nets after the
-  port, so flat timing cannot read it. The flow is fixed and the layout not
-  rebuilt.
 - The views leave out OCV inside the block, take input constraints at zero
   slew and give each output one clock-to-output arc (Timing views). They are
   written for the functional mode alone.
