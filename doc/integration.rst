@@ -301,13 +301,14 @@ those of the views in the run record Hand-off views of the third routes.
 - The partition meets setup and hold at every corner in both modes and
   leaves 37 pins over the 320 ps slew limit at SS, up to 365 ps at FF
   (partition fourth route).
-- The top misses setup by 209.9 ps inside and 309.5 ps at its outputs and
-  hold by 193.0 ps at SS on the memory channel inputs (top third route), most
-  of it from the channels' budget counted at two points. The partition's
-  third route fixes that, and the top has not been rebuilt on it.
+- The top misses setup by 59.1 ps inside and 41.1 ps at its ``dump_data``
+  outputs at SS, and hold by 16.9 ps at FF on the dump chain (top fourth
+  route, on the partition's third route). The memory channels no longer miss
+  in the top's own sign-off run.
 - Insertion and skew through the hierarchy and the static drop of the top
   miss their limits (tables above).
-- The top has 184 router violations and one LVS short (top third route).
+- The top's detailed route is clean and its LVS passes (top fourth route).
+  Its DRC had not been judged when these notes were written.
 - Clock trunk wire lies off its layers. In the partition 571.4 um on M2 to
   M4 breaks the rule, besides 670.1 um of pin access (partition fourth route,
   Partition units note, section Trunk layers). The top's rule report counts

@@ -280,3 +280,13 @@ and area is the placed cell area in um2.
      - 0, 0
      - 6,433
      - ``snapbuf_part_fourth_route.rst``
+   * - top fourth route, tree step fixes, trunk routed first
+     - top
+     - GDS, sign-off run without drc and mutants
+     - -59.1
+     - \-
+     - -16.9
+     - 0
+     - 0, not judged
+     - \-
+     - ``snapbuf_top_fourth_route.rst``

@@ -583,3 +583,23 @@ Not run or failed
   passes in sign-off. The repair may mend such paths that sign-off does not
   need.
 - The stage has not run on a layout built by ``make`` through ``part-eco``.
+
+Round eight, on the fourth route
+--------------------------------
+
+The stage ran on a copy of the fourth route (``build/p8e``) from a checkout of
+commit 79b4363 with ``flow/common/eco.tcl`` of round seven's fix, through
+``make -f flow/flow.mk part-eco`` and then ``part-abstract`` with
+``PART_FINAL_FROM=eco``. The target would have fixed the 37 slew pins of the
+fourth route. Its detailed route's first pass read 8,013 violations, against
+26,630 after the full route's first pass::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 8013.
+  [INFO DRT-0195] Start 1st optimization iteration.
+
+Both attempts, at four and then eight threads, were ended by our memory guard
+when available memory fell below 3 GB, the first beside the top's detailed
+route and a CI run, the second beside the top's sign-off run. The route held
+about 17.5 GB. So this round has no routed result either, and the fourth
+route's slew misses stay open.
