@@ -153,6 +153,9 @@ Hold WNS, SS and FF (sign-off)             -193.0, -137.5 ps    met, -16.9 ps
 Port register skew at SS                   46.4 ps              60.9 ps
 Pins over the slew limit at SS             275                  94
 Static drop VSS, VDD (sign-off)            3.50%, 1.85%         1.41%, 1.62%
+``clk`` through the hierarchy, skew         732.8 ps, 104.4 ps   543.3 ps, 120.0 ps
+``mem_clk`` through the hierarchy, skew     703.8 ps, 116.3 ps   497.0 ps, 51.4 ps
+Flat setup at SS, hold at FF                -311.8, -146.1 ps    -59.1, -16.9 ps
 Clock trunk wire below M6 and M7           1,056 um             1,251.9 um, of it
                                                                 810.4 um pin access
 =========================================  ===================  ===================
@@ -164,8 +167,24 @@ trunk nets' wire lies below M6 (M2 233.2, M3 333.7, M4 481.1 and M5
 drives a buffer or a gate, so the trees that TritonCTS builds below the taps
 count as trunk as well, while only the 62 trunk and branch nets are routed
 first on M6 and M7. The design targets pass (SLVT 6.6%, channels 11.856 and
-11.880 um). Flat timing and the clock targets across both levels, and the
-drop split, had not finished when this record was written.
+11.880 um). The drop split had not run when this record was written.
+
+Flat timing of both final netlists (``scripts/flat_timing.sh`` on this run
+and on the partition's third route, the copy with its clock port nets
+renamed) misses far less than on the third route, and no longer on the
+memory channels, whose outputs keep 11.3 ps::
+
+  FLAT func SS setup: WNS -59.1 ps, TNS -2538.2 ps, 174 violating endpoints
+  FLAT func SS hold: WNS 8.5 ps, TNS 0.0 ps, 0 violating endpoints
+  FLAT func FF hold: WNS -16.9 ps, TNS -386.1 ps, 41 violating endpoints
+  FLAT shift FF hold: WNS -3.1 ps, TNS -3.1 ps, 1 violating endpoints
+  CLOCK clk: 58320 sinks, insertion 543.3 ps at chain_data[1950]$_DFFE_PP_/CLK, earliest 423.4 ps at chain_data[662]$_DFFE_PP_/CLK, skew 120.0 ps
+  CLOCK TARGETS FAIL clk skew 120.0 ps
+
+Insertion now meets 600 ps in both domains (``mem_clk`` 497.0 ps with
+51.4 ps of skew), and ``clk``'s skew misses by 20 ps, set by the top's own
+registers (423.4 to 543.3 ps) against the partitions' 454.9 to 510.6 ps. The
+routed arrivals come out earlier than the tree step's estimate.
 
 Open
 ----
