@@ -185,7 +185,24 @@ module top_dump_merge (
   logic       beat_last;
 
   assign dump_valid = entry_valid[read_pointer];
-  assign {beat_src, beat_last, beat_hdr, dump_err, dump_data} = entry[read_pointer];
+  assign {beat_src, beat_last, beat_hdr, dump_err} = entry[read_pointer][BEAT_WIDTH-1:512];
+
+  // DATA SELECT COPIES
+  // Each 16 bits of the port take their entry from a read pointer copy of their own. One
+  // pointer drove all 512 data muxes and missed the output budget at the slow corner. The
+  // copies feed back on themselves only, so synthesis keeps them apart.
+  logic [31:0] read_copy;
+
+  for (genvar copy = 0; copy < 32; copy++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_copy[copy] <= 1'b0;
+      end else if (port_take) begin
+        read_copy[copy] <= !read_copy[copy];
+      end
+    end
+    assign dump_data[copy*16 +: 16] = entry[read_copy[copy]][copy*16 +: 16];
+  end
   assign dump_src   = dump_valid ? beat_src : 3'd0;
   assign dump_hdr   = dump_valid && beat_hdr;
   assign dump_last  = dump_valid && beat_last;

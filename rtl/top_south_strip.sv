@@ -20,9 +20,51 @@ module top_south_strip
   output logic [511:0] lane_data
 );
 
+  // PACKET FIELDS AT THE PINS
+  // The opcode and range checks run ahead of the port register, where the
+  // beamformer budget leaves time. Decoded behind it, they drove the select of
+  // all 512 lane muxes and missed setup at the slow corner.
+  logic [7:0] bf_opcode;
+  logic [4:0] bf_ring_log2;
+  logic [8:0] bf_window_length;
+  logic       bf_geometry_ok;
+  logic       bf_window_ok;
+
+  assign bf_opcode        = bf_data[7:0];
+  assign bf_ring_log2     = bf_data[12:8];
+  assign bf_window_length = bf_data[24:16];
+  assign bf_geometry_ok   = (bf_ring_log2 >= 5'(RING_LOG2_MIN)) & (bf_ring_log2 <= 5'(RING_LOG2_MAX));
+  assign bf_window_ok     = (bf_window_length[2:0] == 3'd0) & (bf_window_length != 9'd0) &
+                            (bf_window_length <= 9'd256);
+
+  // KIND OF A PORT BEAT
+  // A configuration packet with an unknown opcode or a field out of range is
+  // dropped, so it is taken as no beat.
+  logic       bf_accept;
+  logic [2:0] bf_kind;
+
+  always_comb begin
+    bf_accept = 1'b1;
+    bf_kind   = KIND_SAMPLE;
+    if (bf_cfg) begin
+      if ((bf_opcode == OPCODE_GEOMETRY) & bf_geometry_ok) begin
+        bf_kind = KIND_GEOMETRY;
+      end else if ((bf_opcode == OPCODE_WINDOW) & bf_window_ok) begin
+        bf_kind = KIND_WINDOW;
+      end else if (bf_opcode == OPCODE_EPOCH) begin
+        bf_kind = KIND_EPOCH;
+      end else if (bf_opcode == OPCODE_COEF) begin
+        bf_kind = KIND_COEF;
+      end else begin
+        bf_accept = 1'b0;
+      end
+    end
+  end
+
   // PORT REGISTER
   logic         port_valid;
-  logic         port_cfg;
+  logic         port_accept;
+  logic [2:0]   port_kind;
   logic [511:0] port_data;
 
   always_ff @(posedge clk) begin
@@ -34,8 +76,9 @@ module top_south_strip
   end
 
   always_ff @(posedge clk) begin
-    port_cfg  <= bf_cfg;
-    port_data <= bf_data;
+    port_accept <= bf_accept;
+    port_kind   <= bf_kind;
+    port_data   <= bf_data;
   end
 
   // WAITING TRIGGER
@@ -64,24 +107,6 @@ module top_south_strip
     end
   end
 
-  // PACKET FIELDS
-  logic [7:0] opcode;
-  logic [4:0] ring_log2;
-  logic [8:0] window_length;
-  logic [5:0] coef_index;
-
-  assign opcode        = port_data[7:0];
-  assign ring_log2     = port_data[12:8];
-  assign window_length = port_data[24:16];
-  assign coef_index    = port_data[13:8];
-
-  // RANGE CHECKS
-  logic geometry_ok;
-  logic window_ok;
-
-  assign geometry_ok = (ring_log2 >= 5'(RING_LOG2_MIN)) & (ring_log2 <= 5'(RING_LOG2_MAX));
-  assign window_ok   = (window_length[2:0] == 3'd0) & (window_length != 9'd0) & (window_length <= 9'd256);
-
   // KIND OF THE NEXT TRANSFER
   logic       next_valid;
   logic [2:0] next_kind;
@@ -89,27 +114,23 @@ module top_south_strip
   always_comb begin
     next_valid = 1'b0;
     next_kind  = KIND_SAMPLE;
-    if (port_valid & ~port_cfg) begin
-      next_valid = 1'b1;
-    end else if (port_valid) begin
-      if ((opcode == OPCODE_GEOMETRY) & geometry_ok) begin
-        next_valid = 1'b1;
-        next_kind  = KIND_GEOMETRY;
-      end else if ((opcode == OPCODE_WINDOW) & window_ok) begin
-        next_valid = 1'b1;
-        next_kind  = KIND_WINDOW;
-      end else if (opcode == OPCODE_EPOCH) begin
-        next_valid = 1'b1;
-        next_kind  = KIND_EPOCH;
-      end else if (opcode == OPCODE_COEF) begin
-        next_valid = 1'b1;
-        next_kind  = KIND_COEF;
-      end
+    if (port_valid) begin
+      next_valid = port_accept;
+      next_kind  = port_kind;
     end else if (trigger_insert) begin
       next_valid = 1'b1;
       next_kind  = KIND_TRIGGER;
     end
   end
+
+  // PACKET FIELDS
+  logic [4:0] ring_log2;
+  logic [8:0] window_length;
+  logic [5:0] coef_index;
+
+  assign ring_log2     = port_data[12:8];
+  assign window_length = port_data[24:16];
+  assign coef_index    = port_data[13:8];
 
   // DECODED FIELDS COMMON TO ALL LANES
   // The base address keeps bits 63:38 of the packet, as bits 37:32 are taken
