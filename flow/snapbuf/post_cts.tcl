@@ -197,8 +197,10 @@ report_clock_skew -hold -digits 1
 # partition pins, which carry no slew limit. On global routing parasitics
 # this repair updated the routes after every buffer and did not finish 1,000
 # nets in five minutes, so it runs here, with a wire length limit that
-# repeats those lines.
-repair_design -max_wire_length 200 -verbose
+# repeats those lines. It aims 20% under the slew limit, as the partition's
+# does, since the fourth routed top reached 462 ps at SS on nets that this
+# repair had left under 320 ps.
+repair_design -max_wire_length 200 -slew_margin 20 -verbose
 detailed_placement
 
 # The platform's pattern *xp* bars the HB delay cells, so hold repair would
