@@ -129,12 +129,13 @@ partition's third route views and GDS. Against the third route:
   against 45.5 ps, on 444 of 1,652.
 - Electrical. 94 pins over the slew limit at SS, one at TT and at FF.
 
-When this record was written the run was still going, its drc, mutants and
-levels checks had not reported, and the DRC had judged 37 of its 379
-windows. So the run has no verdict here. Of the 25 checks that had
-reported, 19 pass, lvs and routing fail only on the rows that they emptied,
-which have left ``signoff/pending``, and slack, clocks, electrical and ir
-stay open.
+The run stopped with the machine's session after its routing check, at
+2,453 s, so drc, mutants and levels never reported and the run has no
+verdict. The DRC had judged 72 of its 379 windows by then. Of the 25 checks
+that reported, 19 pass, lvs and routing fail only on the rows that they
+emptied, which have left ``signoff/pending``, and slack, clocks, electrical
+and ir stay open. The next top is routed on the partition's fourth route,
+so this layout's DRC is not run again.
 
 Results
 -------
