@@ -186,7 +186,11 @@ Resets and clearing
 -------------------
 
 Both resets are asynchronous at the pins and synchronized in each partition by
-``reset_sync``. Every flop has a synchronous reset or none. Each reset must be
+``reset_sync``. The top synchronizes the core reset three times, once for each
+strip and once for the trigger intake beside its pins, since ``trig_ready`` is
+masked by the reset in the cycle it asserts. The three may release a cycle
+apart. Nothing is in flight between them then, because the intake forwards a
+trigger only once every partition reports ready after its clear. Every flop has a synchronous reset or none. Each reset must be
 held low for at least 8 cycles of its own clock with that clock running. The
 synchronizer needs two of them to pass the assertion, the synchronous reset
 needs one edge to act, and the remaining five are margin. Nothing in the

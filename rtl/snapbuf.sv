@@ -242,12 +242,16 @@ module snapbuf (
 
   // RESETS
   // Each strip synchronizes the core reset on its own. The partitions take
-  // both reset pins raw and synchronize them locally.
+  // both reset pins raw and synchronize them locally. The trigger intake has
+  // a synchronizer of its own beside its pins, because trig_ready is masked by
+  // the reset in the same cycle and the north strip's reset spans the die.
   logic reset_south;
   logic reset_north;
+  logic reset_trigger;
 
   reset_sync u_reset_south (.clk(clk), .reset_n(rst_n), .reset(reset_south));
   reset_sync u_reset_north (.clk(clk), .reset_n(rst_n), .reset(reset_north));
+  reset_sync u_reset_trigger (.clk(clk), .reset_n(rst_n), .reset(reset_trigger));
 
   // TOP SCAN CHAINS
   assign scan_out[71:64] = '0;
@@ -341,7 +345,7 @@ module snapbuf (
   // TRIGGER INTAKE
   top_trigger_intake u_trigger_intake (
     .clk          (clk),
-    .reset        (reset_north),
+    .reset        (reset_trigger),
     .trig_valid   (trig_valid),
     .trig_ready   (trig_ready),
     .trig_data    (trig_data),

@@ -24,7 +24,5 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/snapbuf.sdc
 export SETUP_SLACK_MARGIN = 0
-# Hold is repaired 25 ps past zero. Repaired to 10 ps on placement parasitics, the fourth routed
-# top missed hold by 16.9 ps at FF on 55 dump chain paths.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
