@@ -22,17 +22,19 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.472 -pitch 5.376 -offset 1.38
 
 # M8 straps
-# Sixteen straps of each net per partition row pitch, with a strap of each
-# net a quarter pitch either side of the centre of every horizontal channel.
-# The channel's M5 straps reach no M8 otherwise.
+# Thirty-two straps of each net per partition row pitch, so that every
+# horizontal channel holds two of each net, VDD a quarter pitch above and three
+# quarters below the channel's centre and VSS mirrored. With one strap of each
+# net, the rails of a channel's far rows drew their current through 7 um of
+# 0.12 um M5 strap. The 1.0 um width keeps the kit's 1 um between M8 edges.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set lower_row [[$block findInst u_part0] getBBox]
 set upper_row [[$block findInst u_part2] getBBox]
-set m8_pitch [expr {([$upper_row yMin] - [$lower_row yMin]) / 16}]
+set m8_pitch [expr {([$upper_row yMin] - [$lower_row yMin]) / 32}]
 set channel_centre [expr {([$lower_row yMax] + [$upper_row yMin]) / 2}]
-set m8_offset [expr {($channel_centre + $m8_pitch / 4 - [[$block getCoreArea] yMin]) % $m8_pitch}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {($m8_pitch / 2 - 1.6 * $micron) / $micron}] \
+set m8_offset [expr {($channel_centre + 3 * $m8_pitch / 4 - [[$block getCoreArea] yMin]) % $m8_pitch}]
+add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing [expr {($m8_pitch / 2 - 1.0 * $micron) / $micron}] \
   -pitch [expr {double($m8_pitch) / $micron}] -offset [expr {double($m8_offset) / $micron}]
 
 # M9 straps

@@ -37,19 +37,26 @@ proc add_rect {swire layer x0 y0 x1 y1} {
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
 }
 
-# One column of stacked cuts from M5 to M8 at odd M6 tracks, under one M7 bar
-proc add_column {swire x y_low y_high layers vias m6_origin m6_pitch} {
+# One column of stacked cuts from M5 to M8 at odd M6 tracks, under one M7 bar.
+# The V5 cuts sit on the M5 strap's centre line and their M6 pads reach across
+# to the V6 cuts on the free M7 track. Sign-off's drop analysis cut a strap in
+# two at a V5 cut off the centre line with no rail via beside it, and fed the
+# strap's far part from its other end.
+proc add_column {swire x strap_x y_low y_high layers vias m6_origin m6_pitch} {
   lassign $layers m6 m7
+  lassign $vias via56 via67 via78
   set track [expr {($y_low + 27 - $m6_origin + $m6_pitch - 1) / $m6_pitch}]
   if {$track % 2 == 0} {
     incr track
   }
+  set pad_low [expr {min($x - 40, $strap_x - 23)}]
+  set pad_high [expr {max($x + 40, $strap_x + 23)}]
   set rows {}
   for {set y [expr {$m6_origin + $track * $m6_pitch}]} {$y + 27 <= $y_high} {incr y [expr {2 * $m6_pitch}]} {
-    foreach via $vias {
-      add_via $swire $via $x $y
-    }
-    add_rect $swire $m6 [expr {$x - 40}] [expr {$y - 16}] [expr {$x + 40}] [expr {$y + 16}]
+    add_via $swire $via56 $strap_x $y
+    add_via $swire $via67 $x $y
+    add_via $swire $via78 $x $y
+    add_rect $swire $m6 $pad_low [expr {$y - 16}] $pad_high [expr {$y + 16}]
     lappend rows $y
   }
   if {[llength $rows] > 0} {
@@ -135,7 +142,8 @@ foreach crossing $crossings {
   if {$x eq ""} {
     utl::error FLW 942 "no free M7 track in the M5 $name strap at [expr {$x0 / 1000.0}]"
   }
-  set count [add_column $stack_swire($name) $x $y0 $y1 [list $m6 $m7] [list $via56 $via67 $via78] $m6_origin $m6_pitch]
+  set count [add_column $stack_swire($name) $x [expr {($x0 + $x1) / 2}] $y0 $y1 [list $m6 $m7] [list $via56 $via67 $via78] \
+    $m6_origin $m6_pitch]
   if {$count > 0} {
     incr columns
     incr cuts $count
@@ -352,7 +360,8 @@ foreach inst [$block getInsts] {
         }
         add_rect $stack_swire($name) $m8 $ex0 $by0 $ex1 $by1
         lappend grid_shapes($name,M8) [list $ex0 $by0 $ex1 $by1]
-        incr end_cuts [add_column $stack_swire($name) $x $by0 $by1 [list $m6 $m7] [list $via56 $via67 $via78] $m6_origin $m6_pitch]
+        incr end_cuts [add_column $stack_swire($name) $x [expr {($sx0 + $sx1) / 2}] $by0 $by1 [list $m6 $m7] \
+          [list $via56 $via67 $via78] $m6_origin $m6_pitch]
         incr ends
       }
     }
