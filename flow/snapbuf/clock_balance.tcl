@@ -178,14 +178,47 @@ utl::info FLW 973 [format "clk pins at %.1f to %.1f ps, target for the top's reg
 # delay on top. Each tap's chain brings its latest entry to the target, and
 # each earlier entry gets a chain of its own up to that entry or the target,
 # whichever is sooner. An entry that comes out late even without a chain
-# stays late. The step is the delay that the chains added in the pass before.
+# stays late.
+# A delay buffer adds 19 to 27 ps at SS, by its load and wire, so each pin's
+# length follows what its own chain measured in the pass before, and a pin
+# without a chain takes the mean of all chains. With one step for all pins
+# the lengths swung from pass to pass, and the last pass, which nothing
+# measured, took the chain of clock_tap_clk_channel1_2 away.
+proc chain_delay {iterm} {
+  set chain [expr {[dict exists $::chains $iterm] ? [dict get $::chains $iterm] : {}}]
+  if {![llength $chain]} {
+    return 0.0
+  }
+  expr {[get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise] -
+    [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}
+}
+
+proc buffer_delay {iterm} {
+  set length [chain_length $iterm]
+  expr {$length ? max(5.0, [chain_delay $iterm] / $length) : $::step}
+}
+
+# A pin whose next length was tried before keeps the tried length that came
+# nearest, so a chain cannot swing between two lengths.
+set ::tried [dict create]
+proc next_length {iterm shortfall} {
+  set length [chain_length $iterm]
+  dict set ::tried $iterm $length $shortfall
+  set next [expr {max(0, $length + round($shortfall / [buffer_delay $iterm]))}]
+  if {$next == $length || ![dict exists $::tried $iterm $next]} {
+    return $next
+  }
+  lindex [lsort -real -index 1 [lmap {tried miss} [dict get $::tried $iterm] {list $tried [expr {abs($miss)}]}]] 0 0
+}
+
 set taps [lmap inst [$block getInsts] {
   if {![string match clock_tap_* [$inst getName]]} continue
   set inst
 }]
-set step 20.0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set before {}
+set ::step 20.0
+set pass_limit 8
+for {set pass 1} {$pass <= $pass_limit} {incr pass} {
+  set lengths {}
   foreach tap $taps {
     set means {}
     foreach entry [entries_below [[$tap findITerm Y] getNet]] {
@@ -196,36 +229,38 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     set latest [tcl::mathfunc::max {*}[lmap item $means {lindex $item 1}]]
     set tap_input [$tap findITerm A]
-    lappend before [list $tap_input [chain_length $tap_input] [expr {$target - $latest}]]
-    set_chain $tap_input [expr {max(0, [chain_length $tap_input] + round(($target - $latest) / $step))}]
+    lappend lengths [list $tap_input [next_length $tap_input [expr {$target - $latest}]]]
     set level [expr {min($latest, $target)}]
     foreach item $means {
       lassign $item entry mean
-      lappend before [list $entry [chain_length $entry] [expr {$level - $mean}]]
-      set_chain $entry [expr {max(0, [chain_length $entry] + round(($level - $mean) / $step))}]
+      lappend lengths [list $entry [next_length $entry [expr {$level - $mean}]]]
     }
   }
 
-  estimate_parasitics -placement
-  set gains {}
   set changed 0
-  foreach item $before {
-    lassign $item iterm length shortfall
-    set added [expr {[chain_length $iterm] - $length}]
-    if {$added == 0} continue
-    set changed 1
-    if {[string match clock_tap_* [[$iterm getInst] getName]]} {
-      set means [lmap entry [entries_below [[[$iterm getInst] findITerm Y] getNet]] {mean_arrival $entry}]
-      set now [expr {$target - [tcl::mathfunc::max {*}[lsearch -all -inline -not $means {}]]}]
-      lappend gains [expr {($shortfall - $now) / $added}]
+  foreach item $lengths {
+    lassign $item iterm length
+    if {$length != [chain_length $iterm]} {
+      set_chain $iterm $length
+      incr changed
     }
   }
-  if {[llength $gains]} {
-    set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  estimate_parasitics -placement
+  set delays {}
+  dict for {iterm chain} $::chains {
+    if {[llength $chain]} {
+      lappend delays [expr {[chain_delay $iterm] / [llength $chain]}]
+    }
   }
-  utl::info FLW 974 [format "Balance pass %d: %d delay buffers, %.1f ps each." $pass \
-    [llength [concat {*}[dict values $::chains]]] $step]
+  if {[llength $delays]} {
+    set ::step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  utl::info FLW 974 [format "Balance pass %d: %d chains changed, %d delay buffers, %.1f ps each on average." \
+    $pass $changed [llength [concat {*}[dict values $::chains]]] $::step]
   if {!$changed} break
+}
+if {$changed} {
+  utl::warn FLW 980 "Balance still changing after $pass_limit passes."
 }
 
 # KEEP THE CHAINS
