@@ -703,18 +703,22 @@ The top's grid keeps M6 and M7 to single tracks as well.
   channels. The pitch is seven periods of 768 nm, which the M5 tracks and
   the reserved M7 tracks share, so every strap has a free M7 track near its
   middle. Each strap reaches the last rail next to a partition's halo.
-- 1.6 um M8 straps repeat every 8.976 um, a sixteenth of the partition row
-  pitch, so each horizontal channel has one of each net. Over each
-  partition, 1.0 um M8 straps repeat every 4.096 um a net.
+- 1.0 um M8 straps repeat every 4.488 um a net, a thirty-second of the
+  partition row pitch. Each horizontal channel holds two of each net, VDD
+  1.122 um above and 3.366 um below the channel's centre and VSS mirrored, so
+  no rail in a channel is more than 3.7 um of M5 from an M8 strap of its net.
+  Over each partition, 1.0 um M8 straps repeat every 4.096 um a net.
 - 2.0 um M9 straps, one of each net every 6 um, fill M9, which carries no
   signal. Each bump feeds every strap of its rail under its pad.
 - Every stack from M5 to M8 is one column of single cuts on a free M7 track.
-  A partition's M6 pins reach M8 through sites, each a VDD and a VSS M7
-  strip over the partition's height with a cut to every pin of its net.
-  Sites stand in every tenth group of four M7 tracks. Within 2 um of the
-  partition's middle, where the drop analysis draws the partition's current,
-  every group holds a site that fills all three free tracks, with the nets
-  alternating from track to track.
+  Its V5 cuts sit on the M5 strap's centre line, and M6 pads join them to the
+  V6 cuts, because sign-off's drop analysis splits a strap at a cut off its
+  centre line. A partition's M6 pins reach M8 through sites, each a VDD and
+  a VSS M7 strip over the partition's height with a cut to every pin of its
+  net. Sites stand in every tenth group of four M7 tracks. Within 2 um of
+  the partition's middle, where the drop analysis draws the partition's
+  current, every group holds a site that fills all three free tracks, with
+  the nets alternating from track to track.
 - Where a strap's end overlaps another M8 shape of its net, their edges meet
   exactly or stand at least 40 nm apart, the kit's shortest M8 edge.
 
@@ -744,13 +748,12 @@ two-clock macros            3 mW        4          12 mW
 The static IR drop limit of 2.5% per rail is shared as 1.0% inside a partition
 and 1.5% in the top, since the drops of the two levels add.
 
-OpenROAD's own grid analysis on the current floorplan estimates the top's
-static drop at 1.43% on VSS and 1.48% on VDD, from 3.43% and 1.73% on the
-grid before the middle sites, the shared columns and the pin on every strap
-(run record Top centre channel, supply grid and bumps). These are estimates,
-with the partitions' load at their middles and the top cells of an earlier
-routed top. Sign-off's drop check needs a routed top and has not run on this
-grid.
+The top's fourth route, on the grid before the centred V5 cuts and the
+second channel strap, read 1.41% on VSS and 1.62% on VDD in sign-off's drop
+check. Sign-off's drop script on the same layout with the present grid reads
+1.42% on VSS and 1.30% on VDD, the worst of both at a partition's middle
+(run record Top VDD drop in the channels). No top has been routed on this
+grid yet.
 
 Manufacturability rules
 -----------------------
