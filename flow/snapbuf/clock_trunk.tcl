@@ -227,16 +227,30 @@ foreach clock {clk mem_clk} {
         lassign [trunk_path branch_${clock}_${name}_$index $side_net [list [list $side_x $branch_y] [list $tap_x $branch_y]]] - tap_input
 
         # The tap is an ordinary instance, so TritonCTS builds the tree below it.
-        set tap_net [trunk_buffer clock_tap_${clock}_${name}_$index [list $tap_x $branch_y] $tap_input]
-        [$block findInst clock_tap_${clock}_${name}_$index] setSourceType NETLIST
+        # The clock gates take a tap of their own beside it. Under one tap
+        # with the registers, the gates of a north tap sat three buffers deep
+        # and their flops came 50 ps after the tap's latest plain register.
+        set gates {}
+        set registers {}
         foreach sink [dict get $groups [list $name $index]] {
-          $sink connect $tap_net
           if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+            lappend gates $sink
             lappend tree_roots [[[$sink getInst] findITerm GCLK] getNet]
+          } else {
+            lappend registers $sink
           }
         }
-        lappend tree_roots $tap_net
-        utl::info FLW 971 "[$tap_net getName]: [llength [dict get $groups [list $name $index]]] sinks."
+        foreach suffix {"" _gates} sinks [list $registers $gates] {
+          if {![llength $sinks]} continue
+          set tap_name clock_tap_${clock}_${name}_$index$suffix
+          set tap_net [trunk_buffer $tap_name [list $tap_x $branch_y] $tap_input]
+          [$block findInst $tap_name] setSourceType NETLIST
+          foreach sink $sinks {
+            $sink connect $tap_net
+          }
+          lappend tree_roots $tap_net
+          utl::info FLW 971 "[$tap_net getName]: [llength $sinks] sinks."
+        }
       }
     }
   }
