@@ -2,10 +2,10 @@
 # pre_cts.tcl builds the trunk of both clocks (clock_trunk.tcl), hangs the
 # top's registers on taps and adds the taps and the clock gates below them to
 # CTS_ARGS as the roots of TritonCTS's trees.
-# The trees below the taps take SLVT buffers, as the trunk does. The north
-# taps drive about 1,500 registers each, their gated flops sit six cells
-# below the tap, and with LVT buffers they came at up to 609 ps at SS,
-# 82 ps after the target of the balance step, where no delay chain can help.
+# The trees below the taps take SLVT buffers, as the trunk does. With LVT
+# buffers the dump chain's gated flops under the two middle north taps came
+# at up to 609 ps at SS, 82 ps after the balance step's target, and a delay
+# chain cannot make a register earlier.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # Clock gates are the macro sinks of a tap's tree. Up to eight gates within
 # 100 um share a leaf buffer. The 31 gates of a north tap had eight leaf

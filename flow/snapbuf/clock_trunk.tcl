@@ -229,7 +229,7 @@ foreach clock {clk mem_clk} {
         # The tap is an ordinary instance, so TritonCTS builds the tree below it.
         # The clock gates take a tap of their own beside it. Under one tap
         # with the registers, the gates of a north tap sat three buffers deep
-        # and their flops came 50 ps after the tap's latest plain register.
+        # and their flops came up to 48 ps after its latest plain register.
         set gates {}
         set registers {}
         foreach sink [dict get $groups [list $name $index]] {
