@@ -37,6 +37,13 @@ report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
   $::env(VIEW_DIR)/snapbuf_part_$corner.lib
 
+# ARCS
+# write_timing_model leaves the derates out, takes the inputs at zero slew and gives each output only
+# its latest path. The checks and clock-to-output arcs are taken again with them.
+source $::env(PROJECT_ROOT)/scripts/handoff_model.tcl
+set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_part_$corner.lib [view_arcs]]
+puts "PART VIEWS $corner: [dict get $counts checks] check arcs and [dict get $counts outputs] output arcs taken again"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/snapbuf_part.lef
 }
