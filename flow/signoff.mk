@@ -125,10 +125,18 @@ signoff-verdict:
 	echo "MAKE SIGNOFF PASS"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level. The netlists and SPEF are
-# signoff's own, so a level is handed off only after its signoff run. write_abstract_lef obstructs
-# every layer over the whole top, so the reserved M6 and M7 tracks are cut out of the top's abstract
-# for chip routing.
+# GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode of each level. The
+# netlists and SPEF are signoff's own, so a level is handed off only after its signoff run.
+# write_abstract_lef obstructs every layer over the whole top, so the reserved M6 and M7 tracks are
+# cut out of the top's abstract for chip routing. The SDC files are written from the level's
+# constraints on its final database, with every port budget as a number, since the constraints
+# source the sign-off tool's own script.
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SLOW_LIBS="$(3)" HANDOFF_FAST_LIBS="$(4)" HANDOFF_DESIGN=$(5) \
+  HANDOFF_SLOW_SPEF=$(6)/parasitics/SS.spef HANDOFF_FAST_SPEF=$(6)/parasitics/FF.spef \
+  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+  openroad -exit -no_init -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF)/$(1)/sdc_$(2).log 2>&1; \
+  grep '^HANDOFF SDC' $(HANDOFF)/$(1)/sdc_$(2).log; grep -q '^HANDOFF SDC .* PASS' $(HANDOFF)/$(1)/sdc_$(2).log
+
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/snapbuf_part $(HANDOFF)/snapbuf
@@ -137,11 +145,12 @@ handoff:
 	  $(PART_VIEWS_OUT)/snapbuf_part_typical.lib $(PART_VIEWS_OUT)/snapbuf_part_fast.lib $(HANDOFF)/snapbuf_part/
 	cp $(PART_SIGNOFF)/layout/final.v $(HANDOFF)/snapbuf_part/snapbuf_part.v
 	for corner in SS TT FF; do cp $(PART_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/snapbuf_part/snapbuf_part_$$corner.spef || exit 1; done
-	cp constraints/snapbuf_part.sdc $(HANDOFF)/snapbuf_part/
+	for mode in func shift; do \
+	  $(call handoff_sdc,snapbuf_part,$$mode,$(call orfs_print,SLOW_LIB_FILES),$(call orfs_print,FAST_LIB_FILES),$(PART_FINAL_ODB),$(PART_SIGNOFF)) || exit 1; \
+	done
 	cp $(TOP_FINAL_GDS) $(HANDOFF)/snapbuf/snapbuf.gds
 	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF)/snapbuf/snapbuf.v
 	for corner in SS TT FF; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/snapbuf/snapbuf_$$corner.spef || exit 1; done
-	cp constraints/snapbuf.sdc $(HANDOFF)/snapbuf/
 	sed '/^set_driving_cell/d' constraints/snapbuf.sdc > $(HANDOFF)/snapbuf/views.sdc
 	grep -q set_driving_cell constraints/snapbuf.sdc && ! grep -q set_driving_cell $(HANDOFF)/snapbuf/views.sdc
 	slow="$(call orfs_print,SLOW_LIB_FILES)"; \
@@ -157,6 +166,9 @@ handoff:
 	done
 	test -s $(HANDOFF)/snapbuf/snapbuf.lef
 	rm $(HANDOFF)/snapbuf/views.sdc
+	for mode in func shift; do \
+	  $(call handoff_sdc,snapbuf,$$mode,$(call orfs_print,SLOW_LIB_FILES) $(PART_VIEWS_OUT)/snapbuf_part_slow.lib,$(call orfs_print,FAST_LIB_FILES) $(PART_VIEWS_OUT)/snapbuf_part_fast.lib,$(TOP_FINAL_ODB),$(TOP_SIGNOFF)) || exit 1; \
+	done
 	$(PYTHON_EXE) scripts/handoff_reserved_lef.py $(HANDOFF)/snapbuf/snapbuf.lef "$(call orfs_print,TECH_LEF)" \
 	  "$(call orfs_print,MAKE_TRACKS)" M6:Y,M7:X $(HANDOFF)/snapbuf/snapbuf.reserved.lef
 	mv $(HANDOFF)/snapbuf/snapbuf.reserved.lef $(HANDOFF)/snapbuf/snapbuf.lef

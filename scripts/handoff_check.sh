@@ -81,11 +81,11 @@ wanted liberty && for level in snapbuf_part snapbuf; do
 done
 
 # PORTS THE LAYOUTS TIME
-# Each level's handed-off netlist and SDC, the top linked with the partition's slow view.
+# Each level's handed-off netlist and functional SDC, the top linked with the partition's slow view.
 declare -A linked=([snapbuf_part]="${kit[slow]}" [snapbuf]="${kit[slow]} $views/snapbuf_part/snapbuf_part_slow.lib")
 wanted liberty && for level in snapbuf_part snapbuf; do
   HANDOFF_LEVEL=$level HANDOFF_STEP=ports HANDOFF_LIBS="${linked[$level]}" HANDOFF_NETLIST="$views/$level/$level.v" \
-    HANDOFF_SDC="$views/$level/$level.sdc" HANDOFF_PORTS="$work/timed_ports.$level.txt" \
+    HANDOFF_SDC="$views/$level/${level}_func.sdc" HANDOFF_PORTS="$work/timed_ports.$level.txt" \
     sta -no_init -exit -threads 1 "$root/scripts/handoff_liberty.tcl" > "$work/timed_ports.$level.log" 2>&1 &
 done
 wait
@@ -136,9 +136,11 @@ wanted liberty && for level in snapbuf_part snapbuf; do
 done
 
 # TOP ON THE VIEWS AGAINST FLAT TIMING
-# Two sessions at a time, one corner and mode each, as in scripts/flat_timing.sh. The functional flat
-# sessions also report insertion and skew through the hierarchy (scripts/clock_targets.tcl) for the
-# integration notes, and their limits are judged by make signoff, not here.
+# Two sessions at a time, one corner and mode each, as in scripts/flat_timing.sh. Both read the top's
+# handed-off SDC of the mode, whose references are named pins, so that the two sessions time the
+# same budgets. The functional flat sessions also report insertion and skew through the hierarchy
+# (scripts/clock_targets.tcl) for the integration notes, and their limits are judged by make
+# signoff, not here.
 declare -A view_corner=([SS]=slow [FF]=fast)
 session() {
   local kind=$1 corner=$2 mode=$3
@@ -146,11 +148,11 @@ session() {
   HANDOFF_SESSION=$kind HANDOFF_CORNER=$corner HANDOFF_MODE=$mode HANDOFF_LIBS="$libs" \
     HANDOFF_PART_VIEW="$views/snapbuf_part/snapbuf_part_${view_corner[$corner]}.lib" \
     HANDOFF_TOP_NETLIST="$views/snapbuf/snapbuf.v" HANDOFF_TOP_SPEF="$views/snapbuf/snapbuf_$corner.spef" \
-    HANDOFF_SDC="$views/snapbuf/snapbuf.sdc" HANDOFF_RESULT="$work/timing.$kind.$mode.$corner.txt" \
+    HANDOFF_SDC="$views/snapbuf/snapbuf_$mode.sdc" HANDOFF_RESULT="$work/timing.$kind.$mode.$corner.txt" \
     FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS="$libs" FLAT_DRY_RUN=0 FLAT_CLOCK_TARGETS=$([ $mode = func ] && echo 1 || echo 0) \
     FLAT_TOP_NETLIST="$views/snapbuf/snapbuf.v" FLAT_PART_NETLIST="$views/snapbuf_part/snapbuf_part.v" \
     FLAT_TOP_SPEF="$views/snapbuf/snapbuf_$corner.spef" FLAT_PART_SPEF="$views/snapbuf_part/snapbuf_part_$corner.spef" \
-    FLAT_SDC="$views/snapbuf/snapbuf.sdc" \
+    FLAT_SDC="$views/snapbuf/snapbuf_$mode.sdc" \
     sta -no_init -exit -threads 1 "$root/scripts/handoff_timing.tcl" > "$work/timing.$kind.$mode.$corner.log" 2>&1
 }
 if ! wanted timing; then

@@ -53,16 +53,16 @@ fi
 
 # VIEWS
 declare -A files=(
-  [snapbuf_part]="snapbuf_part.lef snapbuf_part_slow.lib snapbuf_part_typical.lib snapbuf_part_fast.lib snapbuf_part.sdc rule_report.txt"
-  [snapbuf]="snapbuf.lef snapbuf_slow.lib snapbuf_typical.lib snapbuf_fast.lib snapbuf.sdc rule_report.txt"
+  [snapbuf_part]="snapbuf_part.lef snapbuf_part_slow.lib snapbuf_part_typical.lib snapbuf_part_fast.lib snapbuf_part_func.sdc snapbuf_part_shift.sdc rule_report.txt"
+  [snapbuf]="snapbuf.lef snapbuf_slow.lib snapbuf_typical.lib snapbuf_fast.lib snapbuf_func.sdc snapbuf_shift.sdc rule_report.txt"
 )
 declare -A generators=(
   [snapbuf_part.lef]="make part-abstract, flow/snapbuf_part/abstract.tcl"
-  [snapbuf_part.lib]="make part-abstract, flow/snapbuf_part/abstract.tcl, one corner a session"
+  [snapbuf_part.lib]="make part-abstract, flow/snapbuf_part/abstract.tcl and scripts/handoff_model.tcl, one corner a session"
   [snapbuf.lef]="make handoff, scripts/top_views.tcl"
-  [snapbuf.lib]="make handoff, scripts/top_views.tcl, one corner a session"
-  [snapbuf_part.sdc]="copy of constraints/snapbuf_part.sdc"
-  [snapbuf.sdc]="copy of constraints/snapbuf.sdc"
+  [snapbuf.lib]="make handoff, scripts/top_views.tcl and scripts/handoff_model.tcl, one corner a session"
+  [snapbuf_part.sdc]="make handoff, scripts/handoff_sdc.tcl from constraints/snapbuf_part.sdc on the final database"
+  [snapbuf.sdc]="make handoff, scripts/handoff_sdc.tcl from constraints/snapbuf.sdc on the final database"
   [rule_report.txt]="make handoff, scripts/rule_report.tcl on the final database"
 )
 for level in snapbuf_part snapbuf; do
@@ -89,7 +89,7 @@ git -C "$root" diff --quiet HEAD -- || checkout="$checkout with uncommitted chan
     for name in ${files[$level]}; do
       cp "$views/$level/$name" "$destination/$level/$name"
       copied=$((copied + 1))
-      key=$(echo "$name" | sed -E 's/_(slow|typical|fast)\.lib$/.lib/')
+      key=$(echo "$name" | sed -E 's/_(slow|typical|fast)\.lib$/.lib/; s/_(func|shift)\.sdc$/.sdc/')
       printf '%-38s %s  %s\n' "$level/$name" "$(sha256sum "$destination/$level/$name" | cut -c1-64)" "${generators[$key]}"
     done
   done
