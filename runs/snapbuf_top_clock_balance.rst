@@ -71,13 +71,15 @@ Results
 -------
 
 Figures of ``clock_report.tcl`` at SS and of the tree step's own repair, on
-the fourth route's placement. The columns are the folders ``base``, ``v3``
-and ``v5`` under ``build/ha9``, the flow of commits 4184f49, 41db5a7 and
-70678c3:
+the fourth route's placement. The columns are the folders ``bases``,
+``v3s`` and ``v5`` under ``build/ha9``, the flow of commits 43f8b36, 41db5a7
+and 70678c3. The first has the fourth route's tree, and its repair aims 20%
+under the slew limit, unlike the fourth route's (-54.7 ps, 2,341 hold
+buffers):
 
 ===============================================  ===============  ===============  ===============
-Item                                             Fourth route     Balance and      Gate taps
-                                                 (``base``)       SLVT (``v3``)    (``v5``)
+Item                                             Fourth route's   Balance and      Gate taps
+                                                 tree             SLVT
 ===============================================  ===============  ===============  ===============
 Top registers, ``clk`` (ps)                      486.6 to 609.4   508.0 to 588.1   507.8 to 576.5
 Registers of ``clock_tap_clk_channel1_2`` (ps)   486.6 to 512.0   524.5 to 540.2   520.0 to 536.9
@@ -88,9 +90,9 @@ Port registers from their mean (ps)              -62.4, +42.3     -43.5, +32.9  
 ``mem_clk`` skew through the hierarchy (ps)      53.7             53.7             53.7
 Balance passes                                   4, not settled   5                3
 Delay buffers                                    81               92               132
-Hold buffers                                     2,341            1,986            2,176
-Setup WNS after the repair (ps)                  -54.7            -77.4            -81.0
-Hold WNS after the repair (ps)                   10.0             10.0             9.6
+Hold buffers                                     2,345            1,986            2,176
+Setup WNS after the repair (ps)                  -54.6            -77.2            -81.0
+Hold WNS after the repair (ps)                   9.5              9.6              9.6
 ===============================================  ===============  ===============  ===============
 
 The insertion delay stays under 600 ps, the skew meets 100 ps and the port
@@ -118,4 +120,5 @@ Not checked
   estimate.
 - The port register spread at TT and FF, where the fourth route's sign-off
   also failed, and the tree step at four threads.
-- Hold after the repair ends 0.4 ps inside the 10 ps margin.
+- Hold after the repair ends 0.4 ps inside the 10 ps margin, as it does
+  with the fourth route's tree.
