@@ -113,16 +113,26 @@ and its launch register now comes at 537.8 ps behind a delay chain, while
 the north strip's plain registers come sooner. We left it, since the cause
 is the reset's wire across the die, which the clock cannot absorb.
 
+The top run on the partition's fourth route views (``build/t9``, from
+commit 70678c3, with the top's new placement and its own reset synchronizer
+for the trigger intake) ran the same tree step at four threads. Its balance
+settled in five passes, and its clock report reads::
+
+  clk      top registers 8717,  507.8 to  582.6 ps, mean  532.6 ps
+  clk      port registers 1690,  509.8 to  574.2 ps, mean  545.4 ps, -35.5 and +28.8 ps from it
+  clk      through the hierarchy  501.4 to  582.6 ps, skew  81.2 ps
+
+Setup met after its repair (+0.4 ps) with 1,411 hold buffers.
+
 Not checked
 -----------
 
-- Only the placement of the fourth route, on the partition's third route
-  views. The top run on the fourth route views is the first on another
-  placement.
-- No global route, detailed route or sign-off with these changes. In the
-  fourth route the routed arrivals came earlier than the tree step's
+- No global route, detailed route or sign-off with these changes here. In
+  the fourth route the routed arrivals came earlier than the tree step's
   estimate.
 - The port register spread at TT, where the fourth route's sign-off also
-  failed, and the tree step at four threads.
+  failed.
+- The changed tree step at four threads on the placement of these trials.
+  Four threads ran only in ``build/t9``, on its own placement.
 - Hold after the repair ends 0.4 ps inside the 10 ps margin, as it does
   with the fourth route's tree.
