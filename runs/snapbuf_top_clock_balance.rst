@@ -39,8 +39,8 @@ Causes
   chain cannot make a register earlier.
 - The port registers spread for the same reason. The dump chain's 1,053
   gated registers under those two taps are most of the 1,654 port registers.
-  They came at 582.9 to 609.4 ps while the south strip's input registers
-  came at 517.3 to 535.4 ps.
+  They came with the other gated flops above, while the south strip's input
+  registers came at 517.3 to 535.4 ps.
 
 Fix
 ---
@@ -58,8 +58,8 @@ Fix
   tap now sit two buffers below their tap. The top has 36 taps instead of 20.
 
 The trunk guard still holds with two taps on a branch net. A trial that put
-a buffer between the trunk and the gate tap's input ahead of the hook
-(``build/ha9/guard``) stopped as before::
+a buffer between the trunk and the input of ``clock_tap_clk_channel1_2``
+ahead of the hook (``build/ha9/guard``) stopped as before::
 
   [ERROR FLW-0979] trunk net branch_clk_channel1_2_1_output changed in the tree step: branch_clk_channel1_2_1/Y clock_tap_clk_channel1_2_gates/A guard_trial/A
 
