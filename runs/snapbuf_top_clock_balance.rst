@@ -85,6 +85,8 @@ Top registers, ``clk`` (ps)                      486.6 to 609.4   508.0 to 588.1
 Registers of ``clock_tap_clk_channel1_2`` (ps)   486.6 to 512.0   524.5 to 540.2   520.0 to 536.9
 Port registers, mean (ps)                        567.1            555.2            546.3
 Port registers from their mean (ps)              -62.4, +42.3     -43.5, +32.9     -34.5, +28.0
+Top registers at TT (ps)                         391.0 to 499.2   403.2 to 486.8   402.8 to 479.3
+Port registers from their mean at TT (ps)        -52.4, +34.7     -38.0, +28.5     -32.1, +25.9
 Top registers at FF (ps)                         336.9 to 442.2   345.3 to 435.6   345.1 to 430.7
 Port registers from their mean at FF (ps)        -47.5, +31.1     -36.2, +26.8     -37.8, +25.5
 ``clk`` through the hierarchy (ps)               486.6 to 609.4   500.1 to 588.1   500.1 to 576.5
@@ -97,8 +99,8 @@ Setup WNS after the repair (ps)                  -54.6            -77.2         
 Hold WNS after the repair (ps)                   9.5              9.6              9.6
 ===============================================  ===============  ===============  ===============
 
-The FF rows were read on each tree step's final database with the fast
-libraries alone, by the same walk as ``clock_report.tcl``. The insertion
+The TT and FF rows were read on each tree step's final database with that
+corner's libraries alone, by the same walk as ``clock_report.tcl``. The insertion
 delay stays under 600 ps, the skew meets 100 ps and the port
 registers stay within 40 ps of their mean. The latest top registers are
 still the dump chain's gated flops under the middle north taps, at 550.0 to
@@ -130,8 +132,6 @@ Not checked
 - No global route, detailed route or sign-off with these changes here. In
   the fourth route the routed arrivals came earlier than the tree step's
   estimate.
-- The port register spread at TT, where the fourth route's sign-off also
-  failed.
 - The changed tree step at four threads on the placement of these trials.
   Four threads ran only in ``build/t9``, on its own placement.
 - Hold after the repair ends 0.4 ps inside the 10 ps margin, as it does
