@@ -124,7 +124,10 @@ settled in five passes, and its clock report reads::
   clk      port registers 1690,  509.8 to  574.2 ps, mean  545.4 ps, -35.5 and +28.8 ps from it
   clk      through the hierarchy  501.4 to  582.6 ps, skew  81.2 ps
 
-Setup met after its repair (+0.4 ps) with 1,411 hold buffers.
+Setup met after its repair (+0.4 ps) with 1,411 hold buffers. Its global
+route ended without overflow and kept the trunk off the lower layers::
+
+  [INFO FLW-0946] clk trunk: placed 3193.2 um, routed 3196.0 um on M6-M7 (+0.1%) and 0.0 um below
 
 Not checked
 -----------
