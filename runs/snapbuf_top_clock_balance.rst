@@ -86,9 +86,9 @@ Registers of ``clock_tap_clk_channel1_2`` (ps)   486.6 to 512.0   524.5 to 540.2
 Port registers, mean (ps)                        567.1            555.2            546.3
 Port registers from their mean (ps)              -62.4, +42.3     -43.5, +32.9     -34.5, +28.0
 Top registers at TT (ps)                         391.0 to 499.2   403.2 to 486.8   402.8 to 479.3
-Port registers from their mean at TT (ps)        -52.4, +34.7     -38.0, +28.5     -32.1, +25.9
+Port registers from their mean at TT (ps)        -52.4, +34.7     -38.3, +28.5     -32.1, +25.9
 Top registers at FF (ps)                         336.9 to 442.2   345.3 to 435.6   345.1 to 430.7
-Port registers from their mean at FF (ps)        -47.5, +31.1     -36.2, +26.8     -37.8, +25.5
+Port registers from their mean at FF (ps)        -47.5, +31.1     -36.4, +26.8     -37.8, +25.5
 ``clk`` through the hierarchy (ps)               486.6 to 609.4   500.1 to 588.1   500.1 to 576.5
 ``clk`` skew through the hierarchy (ps)          122.7            88.0             76.4
 ``mem_clk`` skew through the hierarchy (ps)      53.7             53.7             53.7
