@@ -31,6 +31,16 @@ module top_dump_merge (
   output logic         dump_last
 );
 
+  // LOCAL RESET
+  // The north strip's reset crosses the die to the stages in the channels and
+  // missed setup there by 42.5 ps at global routing, so each stage and the
+  // merge take it a cycle later from a register of their own.
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= reset;
+  end
+
   // A column transfer is {src, last, hdr, err, data}, and a beat is
   // {src, last, hdr, err, data} with the high lanes in the upper half.
   localparam int TRANSFER_WIDTH = 265;
@@ -76,7 +86,7 @@ module top_dump_merge (
     assign column_beat[column] = {head[264:262], head[261], low_hdr, head[259:256], low_err, head[255:0], low_data};
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset_local) begin
         skid_valid <= 1'b0;
         high_half  <= 1'b0;
       end else begin
@@ -124,7 +134,7 @@ module top_dump_merge (
   assign beat       = pick_east ? column_beat[1] : column_beat[0];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       last_east <= 1'b0;
     end else if (beat_valid) begin
       last_east <= pick_east;
@@ -146,7 +156,7 @@ module top_dump_merge (
   assign port_take = dump_valid && dump_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       for (int k = 0; k < 2; k++) begin
@@ -195,7 +205,7 @@ module top_dump_merge (
 
   for (genvar copy = 0; copy < 32; copy++) begin : g_select
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset_local) begin
         read_copy[copy] <= 1'b0;
       end else if (port_take) begin
         read_copy[copy] <= !read_copy[copy];

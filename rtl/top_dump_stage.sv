@@ -32,6 +32,16 @@ module top_dump_stage #(
   output logic [2:0]   out_src
 );
 
+  // LOCAL RESET
+  // The north strip's reset crosses the die to the stages in the channels and
+  // missed setup there by 42.5 ps at global routing, so each stage and the
+  // merge take it a cycle later from a register of their own.
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= reset;
+  end
+
   // A transfer is {src, last, hdr, err, data}.
   localparam int WIDTH = 265;
 
@@ -60,7 +70,7 @@ module top_dump_stage #(
   assign skid_next = skid_valid ? ~out_ready : (take & ~space);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -112,7 +122,7 @@ module top_dump_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local) begin
       high_half   <= 1'b0;
       owner_local <= 1'b1;
       grant_local <= 1'b1;
