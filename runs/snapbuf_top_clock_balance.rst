@@ -82,7 +82,7 @@ Item                                             Fourth route's   Balance and   
                                                  tree             SLVT
 ===============================================  ===============  ===============  ===============
 Top registers, ``clk`` (ps)                      486.6 to 609.4   508.0 to 588.1   507.8 to 576.5
-Registers of ``clock_tap_clk_channel1_2`` (ps)   486.6 to 512.0   524.5 to 540.2   520.0 to 536.9
+Registers of ``clock_tap_clk_channel1_2`` (ps)   486.6 to 513.3   524.5 to 540.2   520.0 to 536.9
 Port registers, mean (ps)                        567.1            555.2            546.3
 Port registers from their mean (ps)              -62.4, +42.3     -43.5, +32.9     -34.5, +28.0
 Top registers at TT (ps)                         391.0 to 499.2   403.2 to 486.8   402.8 to 479.3
