@@ -575,10 +575,14 @@ In the top the flow places the trunk before the tree builder runs.
 - ``clk`` branches from the H-tree's inner nodes to the south strip, the
   north strip and each horizontal channel, and ends there in taps at the
   quarter points of the columns. Each top register hangs on its nearest tap,
-  a strip's registers on taps of their own strip.
+  a strip's registers on taps of their own strip. The clock gates of a tap
+  hang on a second tap beside it, so that a gated register sits as few
+  levels below the branch as an ungated one.
 - The tree builder grows one tree below each tap and each clock gate. Chains
   of delay buffers ahead of them then bring the top's registers to the
   middle of the partition's own range of arrivals after its ``clk`` pin.
+  Each chain is sized from its own measured buffer delay, and the balance
+  ends when no chain changes, after at most eight passes.
 - Trunk and branch buffers and their nets are kept from later repair.
 - Global routing takes the trunk and branch nets alone first, each of them
   on M6 and M7, and keeps one track for each of their runs while it routes
