@@ -129,9 +129,24 @@ Both changes (commit 43f8b36)                 1.30%       1.42%       4.71 mV   
 ============================================  ==========  ==========  ==========  ==========
 
 With both changes the worst point of each rail is a partition's middle, where
-sign-off draws the partition's current. On VSS it rose from 9.85 to 9.95 mV.
-We did not trace that rise. The grid joins 236 fewer partition strap ends
-than before.
+sign-off draws the partition's current. On VSS it rose from 9.85 to 9.95 mV,
+and the worst VSS cell of the top, a clock buffer of tap
+``clock_tap_clk_north_1`` in the centre channel beside ``u_part6``
+(148.61, 563.22), rose from 9.31 to 9.85 mV. We did not trace these rises.
+The grid joins 236 fewer partition strap ends into the centre channel and
+the side strips than before.
+
+OpenROAD's analysis of the same two layouts, fed at the bump pins themselves
+instead of sign-off's points, with sign-off's cell power, agrees:
+
+==========================  ===========  ===========
+Estimate, bump pins         VDD          VSS
+==========================  ===========  ===========
+Fourth route's grid         1.61%        1.35%
+New grid                    1.24%        1.40%
+==========================  ===========  ===========
+
+Its worst VSS point is that clock buffer in both, at 9.44 and 9.82 mV.
 
 The global route of the fourth route's tree database with the new grid
 (``build/hb9/grt3``, the flow's stage on two threads) ended without overflow:
@@ -152,12 +167,17 @@ Not run or open
 - Sign-off's DRC has not run on the new grid. Our own check of the merged M8
   wire shapes of the floorplan found no edge under 40 nm (``M8.L.1``) and no
   VDD and VSS shapes within 1 um. It flagged a planted 20 nm step and a
-  planted VDD shape 0.6 um from a VSS strap. Via pads were not in it.
+  planted VDD shape 0.6 um from a VSS strap. The flow's KLayout deck, run on
+  the supply shapes from M5 up in the channel above ``u_part5`` and the east
+  strip (x = 150 to 305.9 um, y = 430 to 462 um), found the same rules with
+  both grids (``M6.S.3``, ``V5.M6.AUX.2`` and ``V7.M8.AUX.2``, which stock
+  blocks break too) and nothing else but cuts clipped at the window's edge.
 - No detailed route with the new grid. The columns now cover 4.0 um of a
   channel's height on M6 tracks 1 and 3 of each group, against 3.2 um.
 - The partition middles set both rails now, at 1.30% and 1.42% against the
   top's 1.5%, with the partition's load drawn at one point as sign-off does.
 - The channel clusters stay as placed. The worst top cell reads 7.7 mV on
-  VDD at (228.04, 161.19) and 9.85 mV on VSS in the north strip at
-  (148.61, 563.22), next to the partition middles' 9.95 mV.
+  VDD at (228.04, 161.19).
+- VSS keeps 0.08% under the top's 1.5%, and both its worst points rose
+  with the new grid.
 - No routed top carries this grid yet. The next top run is the first.
