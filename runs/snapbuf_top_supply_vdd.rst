@@ -117,6 +117,13 @@ cannot run on it::
 
   IR SPLIT FAIL cannot run: build/signoff/snapbuf_t8/report.json: [Errno 2] No such file or directory: 'build/signoff/snapbuf_t8/report.json'
 
+The ir check alone on the unchanged fourth route (``build/hb9/so_ir_t8``)
+repeats its figures, and with it the split fails on the top's share::
+
+  IR VDD: partition 0.839 % (at most 1.0), top 1.619 % (at most 1.5), together 2.458 % (at most 2.5)
+  IR VSS: partition 0.832 % (at most 1.0), top 1.407 % (at most 1.5), together 2.239 % (at most 2.5)
+  IR SPLIT FAIL VDD top 1.619 %
+
 Sign-off's drop scripts on the fourth route's layout, run as above:
 
 ============================================  ==========  ==========  ==========  ==========
