@@ -39,9 +39,10 @@ write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
 
 # ARCS
 # write_timing_model leaves the derates out, takes the inputs at zero slew and gives each output only
-# its latest path. The checks and clock-to-output arcs are taken again with them.
+# its latest path. The checks and clock-to-output arcs are taken again with them, once with scan_en
+# low and once high, since the top holds it in each mode and the paths inside differ.
 source $::env(PROJECT_ROOT)/scripts/handoff_model.tcl
-set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_part_$corner.lib [view_arcs]]
+set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_part_$corner.lib [view_arcs scan_en] {} scan_en]
 puts "PART VIEWS $corner: [dict get $counts checks] check arcs and [dict get $counts outputs] output arcs taken again"
 
 if {$corner eq "slow"} {
