@@ -175,10 +175,19 @@ Not run or open
   wire shapes of the floorplan found no edge under 40 nm (``M8.L.1``) and no
   VDD and VSS shapes within 1 um. It flagged a planted 20 nm step and a
   planted VDD shape 0.6 um from a VSS strap. The flow's KLayout deck, run on
-  the supply shapes from M5 up in the channel above ``u_part5`` and the east
-  strip (x = 150 to 305.9 um, y = 430 to 462 um), found the same rules with
-  both grids (``M6.S.3``, ``V5.M6.AUX.2`` and ``V7.M8.AUX.2``, which stock
-  blocks break too) and nothing else but cuts clipped at the window's edge.
+  the floorplan's supply shapes from M5 up over the whole die, found only
+  rules that stock blocks break too:
+
+  ===============  ===========  ===========
+  Rule             Old grid     New grid
+  ===============  ===========  ===========
+  ``M6.S.3``       31,744       31,744
+  ``V5.M6.AUX.2``  16,576       18,293
+  ``V7.M8.AUX.2``  173,760      175,477
+  ``M9.S.7``       1            0
+  ``M9.S.8``       1            0
+  ===============  ===========  ===========
+
 - No detailed route with the new grid. The columns now cover 4.0 um of a
   channel's height on M6 tracks 1 and 3 of each group, against 3.2 um.
 - The partition middles set both rails now, at 1.30% and 1.42% against the
@@ -187,4 +196,7 @@ Not run or open
   VDD at (228.04, 161.19).
 - VSS keeps 0.08% under the top's 1.5%, and both its worst points rose
   with the new grid.
-- No routed top carries this grid yet. The next top run is the first.
+- No routed top carries this grid yet. The top run from commit 70678c3
+  (``build/t9``), on the partition's fourth route, is the first. Its
+  floorplan joins 200 partition strap ends (824 left out), and our M8 check
+  finds no edge under 40 nm in it.
