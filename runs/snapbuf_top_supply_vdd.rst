@@ -27,7 +27,7 @@ clock gates, beside the dump stage's skid flops. The buffers alone draw
 x = 203.964 and 209.340 um from the channel's one VDD M8 strap (y = 441.84 to
 443.44 um). The nearest VDD bump stands 28 um away at (225, 425), while a VSS
 bump sits in the channel itself. Cells beside the M8 strap read 2.5 mV, and
-those three rows above it up to 11.3 mV.
+those 3 um above it up to 11.3 mV.
 
 We split the drop at the point by making the layers ideal from M9 down:
 
@@ -48,8 +48,8 @@ Cause
 The M5 step was the solver's model of the strap, not its metal. Each column
 of cuts from M5 to M8 stands on a free M7 track, 20 nm east of the VDD strap's
 centre line and 12 nm west of the VSS strap's. The solver merged most V5 cuts
-into the strap's node at the nearest rail via. The top cut of each VDD column
-(y = 443.344 um) lies 0.27 um from both rail vias and became a node of its
+into the strap's node at the nearest rail via. The top cut of the column at
+x = 203.984 um (y = 443.344 um) lies 0.27 um from both rail vias and became a node of its
 own off the centre line. The solver then joined that node to the strap's top
 end and left out the segment between the rails at 443.61 and 444.15 um, so the
 upper 5.4 um of the strap was fed from its far end::
