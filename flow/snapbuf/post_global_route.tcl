@@ -1,3 +1,19 @@
+# HOLD ON GLOBAL ROUTE PARASITICS
+# The repair after the tree leaves hold 10 ps past zero on placement
+# parasitics. On global routing's, the trigger intake's data inputs read
+# 14.2 ps short at FF, so hold alone is repaired again here. A design repair
+# on these parasitics took about 50 s for each thousand nets. The trunk nets
+# are still special, so the incremental route leaves them and their tracks.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Gcell usage of the routed top, for the congestion map
 source $::env(PROJECT_DIR)/flow/snapbuf/gcell_usage.tcl
 
