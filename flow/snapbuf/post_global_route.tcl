@@ -4,8 +4,18 @@
 # 14.2 ps short at FF, so hold alone is repaired again here. A design repair
 # on these parasitics took about 50 s for each thousand nets. The trunk nets
 # are still special, so the incremental route leaves them and their tracks.
+# The port delays count from the mean arrival at the port registers, so the
+# constraints are read again on these parasitics, as sign-off reads them. The
+# tree step's SDC still held the arrivals on placement parasitics, and a
+# repair against it inserted 49 buffers and left the trigger inputs as they
+# were.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
