@@ -25,9 +25,8 @@ set view_reader_derate {min 0.95 max 1.05}
 # each input's setup and hold margin against each clock, over data and clock pin slews, and the
 # early and late clock-to-output times over clock pin slews. A margin is read from the required time
 # at the input itself, with every clock launching there at its edge, no uncertainty and single-cycle
-# paths, so one timing update serves all inputs. With mode_pin, the arcs are taken once with that
-# input held low and once held high, for views that serve both the functional and the shift mode.
-proc view_arcs {{mode_pin ""}} {
+# paths, so one timing update serves all inputs. reload reads the level's parasitics again.
+proc view_arcs {reload} {
   global view_data_slews view_clock_slews
   set clock_ports {}
   set clocks {}
@@ -80,85 +79,75 @@ proc view_arcs {{mode_pin ""}} {
   set_multicycle_path 1 -setup -from $inputs
   # and their hold edge with them
   set_multicycle_path 0 -hold -from $inputs
-  # write_timing_model leaves the port loads out, and its load tables count from there.
+  # write_timing_model leaves the port loads out, and its load tables count from there. OpenSTA
+  # keeps timing a load set after the parasitics were read as before until they are read again, which
+  # had put the SDC's 5 fF into every output time, 14.5 ps at axi_wdata[67] at SS.
   set_load 0 $outputs
+  uplevel #0 $reload
 
-  # The mode pin's own arcs stay as the model wrote them, with the pin free.
-  dict unset vertices $mode_pin
   set arcs [dict create]
-  set modes [expr {$mode_pin eq "" ? {{}} : {0 1}}]
-  foreach mode $modes {
-    set mode_text ""
-    if {$mode ne ""} {
-      set_case_analysis $mode [get_ports $mode_pin]
-      set mode_text ", $mode_pin at $mode"
-    }
-    foreach clock_slew $view_clock_slews {
-      set_input_transition $clock_slew [get_ports $clock_ports]
-      foreach data_slew $view_data_slews {
-        set_input_transition $data_slew $inputs
-        set start [clock milliseconds]
-        sta::find_requireds
-        set timed [expr {[clock milliseconds] - $start}]
-        dict for {name entry} $vertices {
-          lassign $entry vertex clock
-          set period [[sta::find_clock $clock] period]
-          foreach rf {rise fall} {
-            foreach side {max min} {
-              set found {}
-              set paths [$vertex path_iterator $rf $side]
-              while {[$paths has_next]} {
-                set required [[$paths next] required]
-                if {abs($required) > 1e-6} continue
-                set margin [view_ps [expr {$side eq "max" ? $period - $required : $required}]]
-                if {$found eq "" || $margin > $found} {
-                  set found $margin
-                }
-              }
-              $paths finish
-              if {$found ne ""} {
-                dict lappend arcs [list check $name $clock $side $rf $mode] $found
-              }
-            }
-          }
-        }
-        puts "TIMING VIEW slews $data_slew and $clock_slew ps$mode_text: timed in $timed ms, margins read in\
-          [expr {[clock milliseconds] - $start - $timed}] ms"
-      }
-
-      # Clock-to-output times from each clock edge, early and late
-      foreach port $outputs {
-        set name [get_full_name $port]
-        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach clock_slew $view_clock_slews {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    foreach data_slew $view_data_slews {
+      set_input_transition $data_slew $inputs
+      set start [clock milliseconds]
+      sta::find_requireds
+      set timed [expr {[clock milliseconds] - $start}]
+      dict for {name entry} $vertices {
+        lassign $entry vertex clock
+        set period [[sta::find_clock $clock] period]
         foreach rf {rise fall} {
           foreach side {max min} {
             set found {}
             set paths [$vertex path_iterator $rf $side]
             while {[$paths has_next]} {
-              set path [$paths next]
-              set tag [$path tag]
-              if {"input" in $tag} continue
-              set clock [lindex $tag 3]
-              if {$clock ni $clocks} continue
-              set edge [expr {[lindex $tag 4] eq "^" ? "rise" : "fall"}]
-              set time [view_ps [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-              if {![dict exists $found $clock $edge]} {
-                dict set found $clock $edge $time
+              set required [[$paths next] required]
+              if {abs($required) > 1e-6} continue
+              set margin [view_ps [expr {$side eq "max" ? $period - $required : $required}]]
+              if {$found eq "" || $margin > $found} {
+                set found $margin
               }
-              dict set found $clock $edge [tcl::mathfunc::$side $time [dict get $found $clock $edge]]
             }
             $paths finish
-            dict for {clock edges} $found {
-              dict for {edge time} $edges {
-                dict lappend arcs [list output $name $clock $edge $side $rf $mode] $time
-              }
+            if {$found ne ""} {
+              dict lappend arcs [list check $name $clock $side $rf] $found
             }
           }
         }
       }
+      puts "TIMING VIEW slews $data_slew and $clock_slew ps: timed in $timed ms, margins read in\
+        [expr {[clock milliseconds] - $start - $timed}] ms"
     }
-    if {$mode ne ""} {
-      unset_case_analysis [get_ports $mode_pin]
+
+    # Clock-to-output times from each clock edge, early and late
+    foreach port $outputs {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach rf {rise fall} {
+        foreach side {max min} {
+          set found {}
+          set paths [$vertex path_iterator $rf $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {"input" in $tag} continue
+            set clock [lindex $tag 3]
+            if {$clock ni $clocks} continue
+            set edge [expr {[lindex $tag 4] eq "^" ? "rise" : "fall"}]
+            set time [view_ps [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+            if {![dict exists $found $clock $edge]} {
+              dict set found $clock $edge $time
+            }
+            dict set found $clock $edge [tcl::mathfunc::$side $time [dict get $found $clock $edge]]
+          }
+          $paths finish
+          dict for {clock edges} $found {
+            dict for {edge time} $edges {
+              dict lappend arcs [list output $name $clock $edge $side $rf] $time
+            }
+          }
+        }
+      }
     }
   }
   set_input_transition 0 [concat $inputs [get_ports $clock_ports]]
@@ -189,9 +178,9 @@ proc view_interpolate {axis values point} {
   expr {$y0 + ($y1 - $y0) * ($point - $x0) / ($x1 - $x0)}
 }
 
-proc view_check_group {pin related type margins condition} {
+proc view_check_group {pin related type margins} {
   global view_data_slews view_clock_slews
-  set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : $type;\n$condition"
+  set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : $type;\n"
   foreach rf {rise fall} {
     if {![dict exists $margins $rf]} {
       view_fail "$pin $type from $related has no $rf margin"
@@ -217,12 +206,12 @@ proc view_check_group {pin related type margins condition} {
 
 # The model's load table gives the shape of each output's arc. Its value at the pin's own load,
 # where the times above were read, is taken out.
-proc view_output_groups {pin related group capacitance times condition} {
+proc view_output_groups {pin related group capacitance times} {
   global view_clock_slews view_reader_derate
   set text ""
   foreach side {max min} {
     set derate [dict get $view_reader_derate $side]
-    append text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n$condition"
+    append text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
     if {$side eq "min"} {
       append text "        mode(timing_view, \"early\");\n        min_delay_flag : true;\n"
     }
@@ -251,58 +240,13 @@ proc view_output_groups {pin related group capacitance times condition} {
   return [string trimright $text \n]
 }
 
-proc view_leaves {value} {
-  set numbers 1
-  foreach item $value {
-    if {![string is double -strict $item]} {
-      set numbers 0
-      break
-    }
-  }
-  if {$numbers} {
-    return $value
-  }
-  set leaves {}
-  foreach {key item} $value {
-    lappend leaves {*}[view_leaves $item]
-  }
-  return $leaves
-}
-
-# Arcs of the two modes that agree within 0.05 ps stand once, without a condition.
-proc view_conditions {pin modes mode_pin} {
-  if {[dict keys $modes] eq {{}}} {
-    return [list {} [dict get $modes {}]]
-  }
-  if {[dict size $modes] == 2} {
-    set low [view_leaves [dict get $modes 0]]
-    set high [view_leaves [dict get $modes 1]]
-    set same [expr {[llength $low] == [llength $high]}]
-    foreach a $low b $high {
-      if {!$same || abs($a - $b) > 0.05} {
-        set same 0
-        break
-      }
-    }
-    if {$same} {
-      return [list {} [dict get $modes 0]]
-    }
-  }
-  set result {}
-  dict for {mode values} $modes {
-    set when [expr {$mode ? $mode_pin : "!$mode_pin"}]
-    lappend result "        when : \"$when\";\n        sdf_cond : \"$mode_pin == 1'b$mode\";\n" $values
-  }
-  return $result
-}
-
 # The model's file is rewritten pin by pin. Computed arcs replace the model's arcs of the same pin,
 # clock and kind, and an output gets a late and an early arc in place of the model's one. Arcs that
 # nothing here computes, such as the partition's tree arcs, stay as the model wrote them, and
 # tree_arcs gives new values for those of the clock pins. OpenSTA keeps one arc per pin pair, timing
 # type and condition, so the early arc carries a mode value of its own to stand beside the late one.
 # min_delay_flag marks it for other readers.
-proc view_rewrite {file arcs {tree_arcs {}} {mode_pin ""}} {
+proc view_rewrite {file arcs {tree_arcs {}}} {
   global view_data_slews view_clock_slews
   set stream [open $file]
   set lines [split [read $stream] \n]
@@ -316,14 +260,14 @@ proc view_rewrite {file arcs {tree_arcs {}} {mode_pin ""}} {
   set outputs [dict create]
   dict for {key values} $arcs {
     if {[lindex $key 0] eq "check"} {
-      lassign $key kind pin clock side rf mode
-      dict set checks $pin $clock $side $mode $rf $values
+      lassign $key kind pin clock side rf
+      dict set checks $pin $clock $side $rf $values
     } else {
-      lassign $key kind pin clock edge side rf mode
+      lassign $key kind pin clock edge side rf
       if {$edge ne "rise"} {
         view_fail "$pin is launched by the falling edge of $clock, which this writer does not model"
       }
-      dict set outputs $pin $clock $mode $side $rf $values
+      dict set outputs $pin $clock $side $rf $values
     }
   }
 
@@ -389,10 +333,8 @@ proc view_rewrite {file arcs {tree_arcs {}} {mode_pin ""}} {
         dict for {related sides} [dict get $checks $pin] {
           foreach side {max min} type {setup_rising hold_rising} {
             if {[dict exists $sides $side]} {
-              foreach {condition margins} [view_conditions $pin [dict get $sides $side] $mode_pin] {
-                lappend result {*}[split [view_check_group $pin $related $type $margins $condition] \n]
-                dict incr counts checks
-              }
+              lappend result {*}[split [view_check_group $pin $related $type [dict get $sides $side]] \n]
+              dict incr counts checks
             }
           }
         }
@@ -405,10 +347,8 @@ proc view_rewrite {file arcs {tree_arcs {}} {mode_pin ""}} {
           if {$capacitance eq ""} {
             view_fail "$pin has no capacitance"
           }
-          foreach {condition values} [view_conditions $pin $times $mode_pin] {
-            lappend result {*}[split [view_output_groups $pin $related [dict get $shapes $related] $capacitance $values $condition] \n]
-            dict incr counts outputs 2
-          }
+          lappend result {*}[split [view_output_groups $pin $related [dict get $shapes $related] $capacitance $times] \n]
+          dict incr counts outputs 2
         }
       }
       set pin ""

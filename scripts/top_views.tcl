@@ -19,9 +19,12 @@ if {[[ord::get_db_block] getName] ne "snapbuf"} {
 
 # PARASITICS
 # The views take signoff's own extraction of this corner.
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEW_SPEF)] 1]
-read_spef $::env(VIEW_SPEF)
-sta::set_path_divider /
+proc read_top_spef {} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEW_SPEF)] 1]
+  read_spef $::env(VIEW_SPEF)
+  sta::set_path_divider /
+}
+read_top_spef
 
 # TIMING VIEW
 # VIEW_SDC is the top's SDC without set_driving_cell, because write_timing_model would count the
@@ -111,7 +114,7 @@ foreach clock {clk mem_clk} {
 # ARCS
 # write_timing_model leaves the derates out, takes the inputs at zero slew and gives each output only
 # its latest path. The checks and clock-to-output arcs are taken again with them.
-set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_$corner.lib [view_arcs] $tree_arcs]
+set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_$corner.lib [view_arcs read_top_spef] $tree_arcs]
 puts "TOP VIEWS $corner: [dict get $counts checks] check arcs, [dict get $counts outputs] output arcs\
   and [dict get $counts trees] tree arcs taken again"
 

@@ -25,10 +25,11 @@ if {[$block designIsRouted 0]} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(VIEW_DIR)/snapbuf_part_$corner.spef
-  read_spef $::env(VIEW_DIR)/snapbuf_part_$corner.spef
+  set parasitics [list read_spef $::env(VIEW_DIR)/snapbuf_part_$corner.spef]
 } else {
-  estimate_parasitics -placement
+  set parasitics {estimate_parasitics -placement}
 }
+{*}$parasitics
 
 # The top times the partition's clock pins from its own tree.
 set_clock_latency -source 0 [all_clocks]
@@ -39,10 +40,9 @@ write_timing_model -library_name snapbuf_part_$corner -cell_name snapbuf_part \
 
 # ARCS
 # write_timing_model leaves the derates out, takes the inputs at zero slew and gives each output only
-# its latest path. The checks and clock-to-output arcs are taken again with them, once with scan_en
-# low and once high, since the top holds it in each mode and the paths inside differ.
+# its latest path. The checks and clock-to-output arcs are taken again with them.
 source $::env(PROJECT_ROOT)/scripts/handoff_model.tcl
-set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_part_$corner.lib [view_arcs scan_en] {} scan_en]
+set counts [view_rewrite $::env(VIEW_DIR)/snapbuf_part_$corner.lib [view_arcs $parasitics]]
 puts "PART VIEWS $corner: [dict get $counts checks] check arcs and [dict get $counts outputs] output arcs taken again"
 
 if {$corner eq "slow"} {
