@@ -53,8 +53,8 @@ PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/rout
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_ECO_INPUTS = $(PART_WORK)/route.hash $(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl \
   $(PROJECT_ROOT)/flow/common/eco.tcl
-# PART_FINAL_FROM=eco finishes the ECO round's database in place of the route's.
-PART_FINAL_FROM ?= route
+# The final stage finishes the ECO round's database. PART_FINAL_FROM=route finishes the route's.
+PART_FINAL_FROM ?= eco
 PART_FINAL_SOURCE = $(PART_WORK)/snapbuf_part.$(if $(filter eco,$(PART_FINAL_FROM)),eco,routed).odb
 PART_FINAL_INPUTS = $(PART_WORK)/$(PART_FINAL_FROM).hash
 
