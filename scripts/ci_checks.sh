@@ -3,6 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
+# The top's mutant draw simulates all eight partitions in every run and took 28 of the 39 minutes
+# of a CI run at four jobs, so it runs beside everything else with more.
+top_jobs=${SIGNOFF_TOP_JOBS:-8}
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -21,10 +24,13 @@ step() {
 }
 
 # FUNCTION, OWN TESTS
+top_function_steps() {
+  step top-function signoff run signoff/snapbuf.toml -j "$top_jobs" --out build/ci/top-function --only lock,design,bench,coverage,mutants
+}
+
 function_steps() {
   step lock signoff lock
   step part-function signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-function --only lock,design,bench,coverage,mutants
-  step top-function signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-function --only lock,design,bench,coverage,mutants
   step model-compare bash tests/model/run.sh
   step port-latency bash tests/latency/run.sh
   step four-state bash tests/four_state/run.sh
@@ -43,11 +49,14 @@ layout_steps() {
   step multiplier-proof bash tests/multiplier/run.sh
 }
 
+top_function_steps > "$logs/top_function.out" 2>&1 &
+top_function_pid=$!
 function_steps > "$logs/function.out" 2>&1 &
 function_pid=$!
 layout_steps
 wait $function_pid
-cat "$logs/function.out"
+wait $top_function_pid
+cat "$logs/function.out" "$logs/top_function.out"
 
 # SUMMARY
 passed=0
