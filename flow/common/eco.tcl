@@ -2,11 +2,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Each level's wrapper defines eco_constraints, which reads its SDC against the built tree, and may
 # set the margins below before it sources this script. ECO_INPUT names the routed database.
+# A wrapper may also define eco_keep, run once the database is read, eco_route_layers, run in place
+# of the level's hook before global routing, and eco_kept_check, run before the global route's
+# database is written.
 # eco_hold_reach is the deepest hold miss that the round mends and eco_hold_step the slow corner's
 # delay of one delay buffer, in ps, and eco_hold_chain the most buffers that one endpoint takes.
+# With eco_block_pins set, a hardened block that stays in place changes only the nets of its pins
+# that were connected anew, where by default every net of a changed cell changes.
 foreach {name value} {eco_setup_margin 10 eco_hold_margin 10 eco_slew_margin 20 eco_far_slew 250.0
   eco_far_load_bound 24 eco_far_buffer BUFx6f_ASAP7_75t_L eco_hold_reach 40 eco_hold_step 30
-  eco_hold_chain 6 eco_route_attempts 3} {
+  eco_hold_chain 6 eco_route_attempts 3 eco_block_pins 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -55,6 +60,9 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
+if {[llength [info procs eco_keep]]} {
+  eco_keep
+}
 
 # VIA RESISTANCE
 # The technology LEF and the extraction rules give the cuts no resistance. They take the platform's
@@ -120,8 +128,12 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   }
 
   # The level's own hook sets its routing layers before the incremental route starts, which takes
-  # the wires already routed as used.
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  # the wires already routed as used. A level whose hook also routes nets gives the layers alone.
+  if {[llength [info procs eco_route_layers]]} {
+    eco_route_layers
+  } else {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   global_route -start_incremental -allow_congestion
   eco_step "incremental route started"
 
@@ -278,6 +290,20 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
     if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] eq $now} continue
     incr changed_cells
+    # A hardened block that stays in place changes only the nets of its pins connected anew.
+    if {$eco_block_pins && [[$inst getMaster] isBlock] && [dict exists $original [$inst getName]]
+        && [lrange [dict get $original [$inst getName]] 0 2] eq [lrange $now 0 2]} {
+      foreach before [lindex [dict get $original [$inst getName]] 3] after $nets {
+        if {$before eq $after} continue
+        foreach net_name [list $before $after] {
+          set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets $net_name 1
+          }
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -317,6 +343,9 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   # later, so the round stops here instead.
   if {[llength $unguided] > 0} {
     error "eco.tcl: [llength $unguided] nets have no global route guide: [lrange $unguided 0 19]"
+  }
+  if {[llength [info procs eco_kept_check]]} {
+    eco_kept_check
   }
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
   eco_step "global route"
