@@ -60,7 +60,12 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/stages/place.hash flow/snapbuf/clock_tree.mk flow/
   flow/snapbuf/crossing_repeaters.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/snapbuf/pre_global_route.tcl \
   flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
-TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
+TOP_ECO_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/eco.tcl flow/common/eco.tcl \
+  flow/snapbuf/clock_wire_rc.tcl flow/common/parasitics.tcl flow/common/padding.tcl flow/common/supply_connect.tcl
+# TOP_FINAL_FROM=eco finishes the ECO round's database in place of the route's.
+TOP_FINAL_FROM ?= route
+TOP_FINAL_SOURCE = $(TOP_BUILD)/snapbuf.$(if $(filter eco,$(TOP_FINAL_FROM)),eco,routed).odb
+TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/$(TOP_FINAL_FROM).hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The
 # folder of the views and the thread count are left out of the hash, so that new views in another
@@ -77,7 +82,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 
 top-views:
 	@test -f $(PART_VIEWS)/snapbuf_part.lef || { echo "no partition abstract in $(PART_VIEWS)"; exit 1; }
@@ -124,8 +129,21 @@ top-route: top-cts
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.routed.odb)
 
-top-final: top-route
+# The ECO round repairs on the routed layout's extracted parasitics and routes again only the nets
+# that it changed. It starts from the route stage's copy and writes 5_route.odb. A round stopped
+# before its detailed route (ECO_STOP_AFTER_GLOBAL_ROUTE) leaves the route's database there, so the
+# stage fails then instead of keeping it as the round's.
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_BUILD)/snapbuf.eco.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_INPUT=$(TOP_BUILD)/snapbuf.routed.odb && \
+	  test -z "$(ECO_STOP_AFTER_GLOBAL_ROUTE)" && \
+	  cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.eco.odb)
+
+# The finish reads 5_route.odb, which an ECO round overwrites, so the chosen database is put there.
+top-final: top-$(TOP_FINAL_FROM)
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_BUILD)/6_final.gds,\
+	  cp $(TOP_FINAL_SOURCE) $(TOP_BUILD)/5_route.odb && \
 	  $(TOP_ORFS) do-finish && $(TOP_ORFS) PART_GDS=$(wildcard $(PART_GDS)) do-gds && \
 	  cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/snapbuf.final.odb && \
 	  cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/snapbuf.final.gds)
