@@ -7,11 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # database is written.
 # eco_hold_reach is the deepest hold miss that the round mends and eco_hold_step the slow corner's
 # delay of one delay buffer, in ps, and eco_hold_chain the most buffers that one endpoint takes.
-# With eco_block_pins set, a hardened block that stays in place changes only the nets of its pins
-# that were connected anew, where by default every net of a changed cell changes.
+# With eco_pin_nets set, a cell that keeps its master and its place changes only the nets of the
+# pins connected anew, where by default every net of a changed cell changes.
 foreach {name value} {eco_setup_margin 10 eco_hold_margin 10 eco_slew_margin 20 eco_far_slew 250.0
   eco_far_load_bound 24 eco_far_buffer BUFx6f_ASAP7_75t_L eco_hold_reach 40 eco_hold_step 30
-  eco_hold_chain 6 eco_route_attempts 3 eco_block_pins 0} {
+  eco_hold_chain 6 eco_route_attempts 3 eco_pin_nets 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -290,8 +290,8 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
     if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] eq $now} continue
     incr changed_cells
-    # A hardened block that stays in place changes only the nets of its pins connected anew.
-    if {$eco_block_pins && [[$inst getMaster] isBlock] && [dict exists $original [$inst getName]]
+    # A cell that keeps its master and place changes only the nets of its pins connected anew.
+    if {$eco_pin_nets && [dict exists $original [$inst getName]]
         && [lrange [dict get $original [$inst getName]] 0 2] eq [lrange $now 0 2]} {
       foreach before [lindex [dict get $original [$inst getName]] 3] after $nets {
         if {$before eq $after} continue

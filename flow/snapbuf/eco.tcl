@@ -16,10 +16,10 @@ proc eco_constraints {} {
 set eco_hold_margin 10
 set eco_slew_margin 20
 
-# PARTITIONS
-# A delay buffer in front of one partition pin would otherwise count every net of that partition as
-# changed, the trunk nets to its clock pins among them.
-set eco_block_pins 1
+# CHANGED NETS
+# A delay buffer in front of one pin would otherwise count every net of its cell as changed. A
+# partition's then lost the trunk nets to its clock pins, and a flop's its clock leaf net.
+set eco_pin_nets 1
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
