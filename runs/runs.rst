@@ -290,3 +290,13 @@ and area is the placed cell area in um2.
      - 0, not judged
      - \-
      - ``snapbuf_top_fourth_route.rst``
+   * - partition fifth route, trunk routed again, ECO round
+     - partition
+     - GDS, SIGNOFF PASS
+     - 16.8
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 6,440
+     - ``snapbuf_part_fifth_route.rst``

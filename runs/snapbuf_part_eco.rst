@@ -603,3 +603,13 @@ when available memory fell below 3 GB, the first beside the top's detailed
 route and a CI run, the second beside the top's sign-off run. The route held
 about 17.5 GB. So this round has no routed result either, and the fourth
 route's slew misses stay open.
+
+Round nine, on the fifth route
+------------------------------
+
+The round ran through ``make -f flow/flow.mk part-eco`` on the fifth route
+(``build/p9``, commit 8cdb0b8) at ten threads, alone on the machine for its
+detailed route. It finished, mended every slew miss and routed clean, and the
+layout's sign-off run passes. Its figures are in
+``runs/snapbuf_part_fifth_route.rst``. The final stage now takes the round's
+database by default.
