@@ -212,7 +212,7 @@ done
 if wanted timing; then
   cat "$table"
   differing=$(awk -v tolerance="$tolerance" '/largest difference/ {
-      value = $(NF - 3); sub(/^\+/, "", value); if (value < 0) value = -value; if (value > tolerance) count++ }
+      value = $(NF - 3) + 0; if (value < 0) value = -value; if (value > tolerance) count++ }
     END { print count + 0 }' "$table")
   if [ $failed -eq 1 ] && [ "$differing" -gt 0 ]; then
     echo "HANDOFF TIMING FAIL $differing port groups differ from flat timing by more than $tolerance ps, logs in $work" \
