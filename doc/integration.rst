@@ -17,22 +17,28 @@ layouts, their sign-off runs and a trial of the hand-off views on them, and
 each figure names its run from this table. Every figure here is to be
 replaced by that of the signed-off layouts.
 
-=====================  =========  ========  ==================================  ========================================
-Run                    Layout     Commit    Folders                             Run record
-=====================  =========  ========  ==================================  ========================================
-partition third route  partition  df0b4ca   ``build/signoff/snapbuf_part_p7b``  Partition third route
-top third route        top        b066d2e   ``build/signoff/snapbuf``           Top third route, clock trunk of the plan
-hand-off trial         both       91c5e09   ``build/h8a/handoff``,              Hand-off views of the third routes
-                                            ``build/h8a/check``,
-                                            ``build/h8a/check_renamed``
-=====================  =========  ========  ==================================  ========================================
+=======================  =========  ========  ==================================  ========================================
+Run                      Layout     Commit    Folders                             Run record
+=======================  =========  ========  ==================================  ========================================
+partition third route    partition  df0b4ca   ``build/signoff/snapbuf_part_p7b``  Partition third route
+top third route          top        b066d2e   ``build/signoff/snapbuf``           Top third route, clock trunk of the plan
+partition fourth route   partition  79b4363   ``build/signoff/snapbuf_part_p8``   Partition fourth route
+top fourth route         top        4184f49   ``build/signoff/snapbuf_t8``        Top fourth route
+hand-off trial           both       91c5e09   ``build/h8a/handoff``,              Hand-off views
+                                              ``build/h8a/check``,
+                                              ``build/h8a/check_renamed``
+hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,       Hand-off views
+                                              ``build/hc9/final2/check``
+=======================  =========  ========  ==================================  ========================================
 
-The commit of a layout is the one it was built from, and that of the
-hand-off trial the checkout that wrote and checked the views. The top third
+The commit of a layout is the one it was built from, and that of a
+hand-off run the checkout that wrote and checked the views. The top third
 route was built on the partition views of the second route, and its GDS
 holds the second route's partition. The hand-off trial pairs it with the
 partition's third route, so its flat figures describe two layouts that have
-not been built together.
+not been built together. In the same way the top fourth route was built on
+the partition's third route, and the hand-off of the fourth routes pairs it
+with the partition's fourth route.
 
 Outline and pins
 ----------------
@@ -131,10 +137,21 @@ after the pin at SS and the partitions' 579.8 to 643.2 ps.
 The chip's tree must clock the chip's registers that talk to the block
 together with the block's port registers, which see each edge the insertion
 above after it reaches the block's clock pin. The top's Liberty views give
-that insertion on each clock pin
-(``min_clock_tree_path`` and ``max_clock_tree_path``) for chip timing. Those
-of the hand-off trial are not consistent between corners (Open items). The
-top's port registers stand within 46.4 ps of their mean at SS, 44.8 ps at
+that insertion on each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``), from the earliest and the latest register of
+either level, without derates and at zero slew on the clock pin (hand-off,
+fourth routes, rising edge).
+
+==============================  =====  =======  =====
+Tree arc of the top (ps)        slow   typical  fast
+==============================  =====  =======  =====
+``clk`` earliest                380.3  300.2    257.1
+``clk`` latest                  510.0  415.8    367.1
+``mem_clk`` earliest            395.8  322.5    283.8
+``mem_clk`` latest              453.1  368.9    324.8
+==============================  =====  =======  =====
+
+The top's port registers stand within 46.4 ps of their mean at SS, 44.8 ps at
 TT and 44.7 ps at FF (top third route), against 45.5 ps allowed.
 
 Port budgets
@@ -169,6 +186,9 @@ scan ports of a ``mem_clk`` chain      ``mem_clk``  500 in, 500 out  the clock a
 - A memory channel counts from its partition's ``mem_clk`` pin, the last
   point that the top sees through the partition's timing model, so the
   partition's tree lies inside the channel's budget.
+- The hand-off holds an SDC for each mode and level, in which every budget
+  stands as a number against a named register or pin and every exception
+  has its reason above it. It needs no other script.
 - The fields that the burst format fixes (``awlen``, ``awsize``, ``awburst``,
   ``wstrb``, ``arlen``, ``arsize``, ``arburst`` and the low address bits) are
   tied in the partitions and have no timing arc, 440 top ports in all.
@@ -271,32 +291,56 @@ rests on the kit's abstract SRAM views. Both figures are estimates.
 Timing views
 ------------
 
-The Liberty views of both levels come from OpenSTA's ``write_timing_model``,
-one corner a session. Timed inside the top against flat timing of both
-netlists in the functional mode, the partition's views differ at its pins
-(hand-off trial, worst difference over the port groups of all eight
-partitions).
+The Liberty views of both levels start from OpenSTA's ``write_timing_model``,
+one corner a session, and their arcs are then taken again in the same
+session with the level's own constraints (``scripts/handoff_model.tcl``).
 
-=========================  ==========  ==========  =====================================
-Port group                 SS          FF          Cause
-=========================  ==========  ==========  =====================================
-memory channel inputs      +52.9 ps    +27.5 ps    setup, no OCV inside the view
-lane inputs                +117.5 ps   +59.4 ps    setup, slow slews at the pins
-dump outputs               +243.9 ps   +135.9 ps   hold, one arc from the latest path
-memory channel outputs     -9.6 ps     -5.8 ps     setup, within 10 ps
-=========================  ==========  ==========  =====================================
+- Setup and hold arcs at each input are tables over the input's slew, 5 to
+  400 ps, and the clock pin's slew, 5 to 120 ps. They carry the level's
+  derates, 5% and 10% on the memory macros, and a reader must not derate
+  them again.
+- Each output has a late and an early clock-to-output arc over the clock
+  pin's slew and the load. A reader derates them as its own cells, and they
+  are written for the plan's 5%. The early arc carries ``min_delay_flag``
+  and the mode value ``timing_view`` ``early``, without which OpenSTA keeps
+  only one of the two.
+- The partition's views are written with ``scan_en`` free, so both modes
+  read the same arcs, those of all paths. The top's views are written in
+  ``func``.
+- The clock pins' tree arcs are those of the Clocks section.
 
-A positive difference is slack that the view claims and flat timing does
-not find. The top's own views are written the same way, so the chip should
-expect the same kinds of error at the block's pins, hold at the
-``axi<p>_*`` outputs among them, and keep a margin there until the views
-are rebuilt (Open items).
+Timed inside the top against flat timing of both netlists, with the top's
+hand-off SDC of the mode in both, the partition's views differ at its pins
+as below (hand-off, fourth routes, largest difference over the eight
+partitions, positive where the view claims slack that flat timing does not
+find).
+
+==============================  ========  ========  ========  ========
+Port group, check (ps)          func SS   func FF   shift SS  shift FF
+==============================  ========  ========  ========  ========
+memory channel inputs, setup    -0.1      +0.5      -28.2     +0.5
+memory channel inputs, hold     +2.0      +0.6      +0.9      +0.6
+memory channel outputs, setup   -1.0      -0.7      -35.4     -44.9
+memory channel outputs, hold    +1.4      +0.8      -34.4     -22.8
+lane inputs, setup              +3.0      +1.4      +3.0      +1.4
+lane inputs, hold               +3.5      +1.7      +3.5      +1.7
+dump ports, setup               +6.5      +9.2      +1.8      +2.6
+dump ports, hold                +0.9      -1.2      -37.5     -14.0
+scan ports, setup               -0.6      +0.6      -301.6    -210.0
+scan ports, hold                +1.4      +0.8      -2.3      +0.8
+==============================  ========  ========  ========  ========
+
+In ``func`` every port group is within 10 ps. In ``shift`` the views hold
+the functional paths too, and read less slack than the shift mode has at the
+memory channels, the dump ports' hold and the scan outputs, on the safe
+side. The top's own views are written the same way, and no outer level has
+timed them.
 
 Open items
 ----------
 
 The items of the block stand in ``signoff/pending`` with their figures, and
-those of the views in the run record Hand-off views of the third routes.
+those of the views in the run record Hand-off views.
 
 - The partition meets setup and hold at every corner in both modes and
   leaves 37 pins over the 320 ps slew limit at SS, up to 365 ps at FF
@@ -313,11 +357,11 @@ those of the views in the run record Hand-off views of the third routes.
   M4 breaks the rule, besides 670.1 um of pin access (partition fourth route,
   Partition units note, section Trunk layers). The top's rule report counts
   1,056 um on M2 to M5 (hand-off trial).
-- The views leave out OCV inside the block, take input constraints at zero
-  slew and give each output one clock-to-output arc (Timing views). They are
-  written for the functional mode alone.
-- The top's fast view gives ``clk`` a ``min_clock_tree_path`` of 366.8 ps,
-  above the slow view's 349.8 ps (hand-off trial).
-- The SDC files of the hand-off source the sign-off tool's
-  ``/opt/signoff/sdc.tcl`` for their port references, which the chip team
-  does not have.
+- In ``shift`` the partition's views read up to 301.6 ps less slack than
+  flat timing at the scan outputs and up to 44.9 ps at the memory channels
+  and the dump ports, since they are written with ``scan_en`` free (Timing
+  views).
+- The views hold the block's OCV as numbers, extrapolate beyond their slew
+  tables and tell the early arcs apart by a mode value that only OpenSTA has
+  been seen to keep (run record Hand-off views, section What the views
+  cannot hold).

@@ -1,8 +1,14 @@
-Hand-off views of the third routes
-==================================
+Hand-off views
+==============
 
-We ran ``make handoff`` and ``make handoff-check`` as a trial on the layouts
-of record, which are not signed off. The partition is its third route
+This record holds two trials of ``make handoff`` and ``make handoff-check``.
+The first, on the third routes, found the faults of the timing views and the
+SDC files. The second, on the fourth routes, times the views as they were
+and as they are written now (section Views written again, on the fourth
+routes).
+
+We ran the first trial on the layouts of record, which are not signed off.
+The partition is its third route
 (``build/snapbuf_part``, built from commit df0b4ca, sign-off run
 ``build/signoff/snapbuf_part_p7b``). The top is its third route
 (``build/t7/top``, built from commit b066d2e on the partition's second route
@@ -259,8 +265,8 @@ fast view in the slow one's place. The reserved-track test failed on the
 abstract as ``write_abstract_lef`` writes it and passes on the cut one, and
 the corner test failed on the top's own views (above).
 
-Not run or unchecked
---------------------
+Not run or unchecked on the third routes
+----------------------------------------
 
 - The timing check compares SS and FF. TT was not timed, and the Liberty
   check holds arc values only in the clock pins' tree arcs.
@@ -283,3 +289,244 @@ Not run or unchecked
 
 - The layouts being built now (``build/p8`` and ``build/t8``) were not
   checked.
+
+Views written again, on the fourth routes
+-----------------------------------------
+
+We ran the hand-off on the fourth routes with the views as they were and as
+they are written now. The partition is its fourth route (``build/p8``,
+commit 79b4363, sign-off run ``build/signoff/snapbuf_part_p8``) and the top
+its fourth route (``build/t8``, commit 4184f49, sign-off run
+``build/signoff/snapbuf_t8``). The top was placed on the partition's third
+route, so the check pairs two layouts that have not been built together.
+Each run had two threads at most.
+
+=============  ==================================================  ============================
+Run            Views                                               Folder
+=============  ==================================================  ============================
+before         ``build/p8/views`` and ``make handoff`` at 8cdb0b8  ``build/hc9/before``
+after          the partition's views written again at 126368d on   ``build/hc9/final2``
+               a copy of its final database (``build/hc9/p8``),
+               ``make handoff`` at the same commit
+=============  ==================================================  ============================
+
+::
+
+  make handoff HANDOFF=build/hc9/final2/handoff PART_WORK=build/hc9/p8 TOP_BUILD=build/t8 \
+    PART_SIGNOFF=build/signoff/snapbuf_part_p8 TOP_SIGNOFF=build/signoff/snapbuf_t8 OWN_CHECKS=build/hc9/final2/own_checks
+  make handoff-check HANDOFF=build/hc9/final2/handoff HANDOFF_CHECK=build/hc9/final2/check
+
+Causes and fixes
+----------------
+
+Each cause was fixed where the views are written.
+``write_timing_model`` still writes each view, one corner a session, and
+``scripts/handoff_model.tcl`` then takes its check and clock-to-output arcs
+again in the same session, with the level's own constraints, and rewrites
+them in the file. Both ``flow/snapbuf_part/abstract.tcl`` and
+``scripts/top_views.tcl`` call it.
+
+- Derates. ``write_timing_model`` moves the SDC's derates aside while it
+  builds the model, so each check arc held its path without OCV. A check arc
+  is now read from the required time at the input, with the level's derates
+  (5%, 10% on the memory macros), each clock launching at its edge there,
+  no uncertainty and single-cycle paths. One timing update gives every
+  input's margin, and the margins equalled those of a search from each input
+  alone at the seven inputs compared that end in register checks. The reader does not derate a check
+  arc.
+- Input slew. The model's constraints are scalars taken at zero slew. The
+  arcs are now tables over six data slews (5 to 400 ps) and four clock pin
+  slews (5 to 120 ps). The clock pin's slew moves every arc through the
+  tree's first stage, 6.3 ps for ``in_valid``'s setup between 0 and 30 ps at
+  SS, and ``axi_rdata[36]``'s path grows by 107.6 ps between 0 and 320 ps of
+  input slew.
+- Early arcs. The model gives each output one clock-to-output arc, from its
+  latest path. Each output now has a late and an early arc over clock pin
+  slew and load. Their times are the derated arrivals with the reader's 5%
+  taken out, since the reader derates a delay arc as it does its own cells,
+  and their load dependence is the model's. In a test cell with a 300 ps and
+  a 100 ps arc between the same pins, OpenSTA kept only the first and timed
+  both setup and hold at 300 ps. The early arc therefore carries a mode value
+  of its own (``timing_view``, ``early``), with which OpenSTA keeps both and
+  takes the smaller for hold, and ``min_delay_flag`` marks it for other
+  readers.
+- Output loads. The model and the times above are read with the output
+  loads set to zero, where the model's load tables start. OpenSTA went on
+  timing the SDC's 5 fF that ``set_load 0`` had replaced until the
+  parasitics were read again, which they now are. On the partition alone
+  this moved ``axi_wdata[67]`` from 671.5 to 657.0 ps at SS, and a first
+  run without it read the views 12.9 to 19.3 ps late at every output group
+  at SS (``build/hc9/after``).
+- The top's tree arcs. ``write_timing_model`` chooses the earliest and
+  latest sink with the partitions' own trees counted, and then writes only
+  the arrival at that sink's pin. ``scripts/top_views.tcl`` now takes each
+  clock pin's arcs over the top's registers and every partition's clock pin
+  plus the tree arcs of its view, without derates, as the model writes them.
+- SDC files. ``make handoff`` writes each level's SDC for ``func`` and
+  ``shift`` with ``scripts/handoff_sdc.tcl``. It reads the level's
+  constraints on its final database with the slow and fast corners loaded,
+  writes them out with ``write_sdc``, so that every port budget stands as a
+  number against a named register or pin, and puts its reason above each
+  exception. An exception without a known reason stops the file, which it
+  did on a copy of the partition's constraints with one false path added.
+  The timing check now reads the top's written SDC of the mode in both
+  sessions, the view's and the flat one, so that both time the same
+  references. Before, flat timing took its mean clock arrival over both
+  levels' registers and the top on the views over the top's alone.
+
+The partition's LEF abstract is byte-identical to that of ``build/p8``
+(SHA-256 e19a775e...).
+
+The partition's views are still written with ``scan_en`` free, so both modes
+read the arcs of all paths. We tried to take the arcs once with ``scan_en``
+held low and once high and to set those that differ under ``when``
+conditions on ``scan_en``, which OpenSTA follows under case analysis
+(commit fb6f6c0). With ``scan_en`` held high the view session found no
+check arc at any input, while flat timing in ``shift`` times the channel
+inputs (154.3 ps of hold at ``u_part5``), so the split was taken out again
+(commit 126368d). We did not trace why.
+
+Results on the fourth routes
+----------------------------
+
+The verdicts of ``build/hc9/final2/check``::
+
+  HANDOFF ABSTRACT snapbuf_part PASS 735 pins, outline and obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6...
+  HANDOFF ABSTRACT snapbuf PASS 4266 pins, outline and obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7...
+  HANDOFF LIBERTY snapbuf_part slow PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf_part typical PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, m...
+  HANDOFF LIBERTY snapbuf_part fast PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf slow PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_clk...
+  HANDOFF LIBERTY snapbuf typical PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf fast PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_clk...
+  HANDOFF LIBERTY snapbuf_part corners PASS the tree arcs of both clocks fall from slow to fast
+  HANDOFF LIBERTY snapbuf corners PASS the tree arcs of both clocks fall from slow to fast
+  HANDOFF TIMING FAIL 17 port groups differ from flat timing by more than 10 ps, logs in /var/cache/addax-tsb...
+  HANDOFF CHECK FAIL 1 of 11 checks, logs in /var/cache/addax-tsb/build/hc9/final2/check
+
+Every check except timing passes at both levels, as before the fix
+(``build/hc9/before``). The tables give, for each port group, the largest
+difference over the eight partitions between the top timed on the
+partition's views and flat timing, positive where the view claims slack
+that flat timing does not find.
+
+Functional mode:
+
+==============================  =========  =========  =========  =========
+Port group, check (ps)          SS before  SS after   FF before  FF after
+==============================  =========  =========  =========  =========
+memory channel inputs, setup    +51.3      -0.1       +27.1      +0.5
+memory channel inputs, hold     +28.3      +2.0       +19.6      +0.6
+memory channel outputs, setup   -11.6      -1.0       -5.9       -0.7
+memory channel outputs, hold    +21.3      +1.4       +11.5      +0.8
+lane inputs, setup              +66.0      +3.0       +34.0      +1.4
+lane inputs, hold               +13.0      +3.5       +10.3      +1.7
+dump ports, setup               -12.7      +6.5       -5.4       +9.2
+dump ports, hold                +168.4     +0.9       +78.0      -1.2
+scan ports, setup               -17.4      -0.6       +16.5      +0.6
+scan ports, hold                -44.7      +1.4       -19.6      +0.8
+==============================  =========  =========  =========  =========
+
+Shift mode:
+
+==============================  =========  =========  =========  =========
+Port group, check (ps)          SS before  SS after   FF before  FF after
+==============================  =========  =========  =========  =========
+memory channel inputs, setup    +24.2      -28.2      +27.1      +0.5
+memory channel inputs, hold     +25.7      +0.9       +19.6      +0.6
+memory channel outputs, setup   -46.0      -35.4      -50.2      -44.9
+memory channel outputs, hold    -14.3      -34.4      -11.7      -22.8
+lane inputs, setup              +66.0      +3.0       +34.0      +1.4
+lane inputs, hold               +13.0      +3.5       +10.3      +1.7
+dump ports, setup               +38.8      +1.8       -5.3       +2.6
+dump ports, hold                +130.1     -37.5      +62.3      -14.0
+scan ports, setup               -309.3     -301.6     -225.3     -210.0
+scan ports, hold                -44.7      -2.3       -19.6      +0.8
+==============================  =========  =========  =========  =========
+
+In ``func`` every group is now within 10 ps at both corners, the largest
+9.2 ps at the dump ports' setup at FF, where 18 of 20 were beyond before.
+In ``shift`` 9 of 20 stay beyond, each with less slack in the view than in
+flat timing. The views are written with ``scan_en`` free and hold the paths
+of both modes, so each arc takes the latest or the earliest path of either.
+The largest is the scan outputs' setup, 301.6 ps at SS with over 8.7 ns of
+slack left in both timings. We did not trace which path sets that arc. In
+all, 9 of 40 comparisons are beyond 10 ps, against 37 before.
+
+The check's failure line counted a group as differing by the text of its
+difference, so it reported 21 groups for ``build/hc9/after`` and 17 for this
+run where 14 and 9 were beyond 10 ps. It now counts by value. The counts of the third routes (36)
+and of the run before the fix (37) are the same either way.
+
+The top's tree arcs (rising edge) from its views:
+
+==============================  =====================  =====================
+Tree arc (ps)                   before                 after
+==============================  =====================  =====================
+``clk`` earliest, slow to fast  380.3, 300.2, 257.1    380.3, 300.2, 257.1
+``clk`` latest                  510.0, 415.8, 367.1    510.0, 415.8, 367.1
+``mem_clk`` earliest            214.2, 178.3, 159.9    395.8, 322.5, 283.8
+``mem_clk`` latest              221.6, 184.6, 165.7    453.1, 368.9, 324.8
+==============================  =====================  =====================
+
+``mem_clk`` reaches only the partitions, and its arcs before held only the
+arrival at their pins. Both clocks' arcs fall from slow to fast in both
+runs, and those of the third routes did not (above).
+
+The top on the partition's views
+--------------------------------
+
+We timed the top's fourth route on the partition's views as they were and
+as they are now, with its sign-off netlist and SPEF and
+``constraints/snapbuf.sdc`` in ``func`` (``build/hc9/top_effect``).
+
+==============================  ===================  ===================
+Top, func (ps)                  ``build/p8/views``   views of 126368d
+==============================  ===================  ===================
+setup at SS, WNS and TNS        -59.1, -2507.7       -59.1, -2507.7
+hold at SS, WNS                 -14.6 (3 endpoints)  +0.8
+setup at FF, WNS                +143.6               +143.6
+hold at FF, WNS and TNS         -43.4, -624.5        -32.4, -532.4
+==============================  ===================  ===================
+
+Setup inside the top is unchanged. The worst hold at both corners is at
+``u_part5/scan_in[6]``, whose hold arc was a scalar at zero slew and is now
+read at the pin's own slew, and the FF misses after it are the dump chain's
+16.9 ps inside the top.
+
+What the views cannot hold
+--------------------------
+
+- Modes, as written now. A Liberty model can hold the two modes apart with
+  ``when`` conditions, and these views do not (above).
+- The block's own OCV. The check arcs carry the level's derates as numbers,
+  so a reader that times with another OCV inside the block needs the views
+  written again.
+- Correlation along the block's tree. Each arc is the worst path of its
+  pin, so a path that leaves a block and returns to it through the reader
+  would lose the common part of the block's tree. No port group of this
+  design has one.
+- Slews beyond the tables, 400 ps at a data pin and 120 ps at a clock pin,
+  which the reader extrapolates.
+- The block's own wire at an output. The load dependence of each output is
+  its driver's at a lumped load, as ``write_timing_model`` builds it, and
+  the block's wire to the pin counts in the pin's capacitance.
+- Early and late arcs are told apart by a mode value, which OpenSTA keeps.
+  Other readers were not tried.
+- The tree arcs are nominal, at zero clock pin slew, for the chip's tree and
+  not for timing.
+
+Not run or unchecked on the fourth routes
+-----------------------------------------
+
+- TT was not timed. Only the partition's views were timed against flat
+  timing, and the top's own views, which come from the same writer, were
+  not.
+- ``make handoff-check-faults`` was not run again on these views, and the
+  check scripts changed only in the SDC files that they read.
+- The views in ``build/p8/views``, on which the top run in ``build/t9``
+  is placed, were written before these changes.
+- The top's GDS holds the partition's third route and no check here
+  compares it with the partition's GDS.
+- ``make handoff-views`` was not run, since neither level signs off.
+- ``make ci`` was not run. None of its steps reads the changed files.
