@@ -300,3 +300,13 @@ and area is the placed cell area in um2.
      - 0
      - 6,440
      - ``snapbuf_part_fifth_route.rst``
+   * - top ECO round on the fourth route, stopped after its global route
+     - top
+     - incremental global route
+     - 9.0
+     - \-
+     - 9.3
+     - 0
+     - \-
+     - \-
+     - ``snapbuf_top_eco.rst``
