@@ -247,8 +247,8 @@ ways, and the top's LEF gives one M9 pin under each pad. The current grid
 has these straps (specification, section Power).
 
 - M9, 2.0 um wide, one of each rail every 6 um, with no signal on M9.
-- M8, 1.6 um wide every 8.976 um, so each horizontal channel has one of
-  each rail, and 1.0 um wide every 4.096 um of each rail over the
+- M8, 1.0 um wide every 4.488 um of each rail, so each horizontal channel
+  has two of each rail, and 1.0 um wide every 4.096 um of each rail over the
   partitions.
 - The partitions' supply pins are single-width M6 straps under the top's M8
   straps, which reach them through M7 sites between the reserved tracks.
@@ -259,15 +259,17 @@ and 1.5% in the top, since the two levels' drops add.
 ============================  ======  ======  ============================================
 Static drop                   VDD     VSS     Run
 ============================  ======  ======  ============================================
-partition                     0.85%   0.85%   partition third route
-top                           1.85%   3.50%   top third route
-both levels                   2.69%   4.33%   ``scripts/ir_split.py`` on the top third route
-top on the current grid       1.48%   1.43%   OpenROAD's estimate, not sign-off
+partition                     0.84%   0.83%   partition fifth route
+top                           1.62%   1.41%   top fourth route
+both levels                   2.46%   2.24%   ``scripts/ir_split.py``, ir check alone on the top fourth route
+top on the current grid       1.30%   1.42%   sign-off's drop scripts on the top fourth route with the current grid's supply wires
 ============================  ======  ======  ============================================
 
-The current grid puts the VSS bumps in the VDD bumps' columns and a bump pin
-on every strap under a pad (run record Top centre channel, supply grid and
-bumps). No top has been routed on it.
+The current grid puts the VSS bumps in the VDD bumps' columns, a bump pin on
+every strap under a pad, V5 cuts on the M5 straps' centre lines and two M8
+straps of each rail in every horizontal channel (run records Top centre
+channel, supply grid and bumps, and Top VDD drop). The top's fifth route is
+the first routed on it.
 
 Power
 -----
