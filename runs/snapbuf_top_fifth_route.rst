@@ -94,3 +94,118 @@ parasitics, as sign-off does, gives setup -8.7 ps at SS on
 -2.1 ps on the trigger inputs, and 68 slew violators on estimated wire. We
 have not found why the flow's session and this one differ by up to 15 ps of
 hold on the same database.
+
+Detailed route
+--------------
+
+The detailed route took 2 hours 12 minutes on ten threads with the global
+route, and about 19 GB. It ended with no violation after five passes::
+
+  [INFO DRT-0199]   Number of violations = 12362.
+  [INFO DRT-0199]   Number of violations = 1480.
+  [INFO DRT-0199]   Number of violations = 704.
+  [INFO DRT-0199]   Number of violations = 19.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The final stage took the GDS of the partition's fifth route.
+
+Sign-off
+--------
+
+The whole run ``build/signoff/snapbuf_t9`` (``--record``, twelve jobs) reads
+the partition's fifth-route views and GDS. It started at 16:21 and was still
+going when this record was written. Of the checks that had reported, setup
+inside the top is met at every corner, and three classes stay open::
+
+  OPEN  slack        27 of 30 items passed, 186 s
+          fail output_setup/func/SS: -0.003324 ns (at least 0), u_part4/axi_wdata[68] to axi4_wdata[68]; 8 of 2079 endpoints miss
+          fail hold/func/FF: -0.009772 ns (at least 0), row2_data[193]$_DFF_P_/QN to row3_data[65]$_DFF_P_/D; 7 of 19299 endpoints miss
+  OPEN  electrical   7 of 13 items passed, 184 s
+          fail slew/func/SS: 43 pins over; worst _35690_/SE 0.4038 ns (at most 0.32)
+
+- The outputs that miss are the memory channels' ``axi*_wdata[67:68]``,
+  whose time is the partition view's clock-to-output arc and the top's port
+  buffer. The partition meets its own output budget there.
+- Hold at FF misses on seven lane-stage paths in the horizontal channels,
+  by up to 9.8 ps, where the repair on global routing's parasitics had left
+  10 ps.
+- The slew misses are the SE pins of enable flops that synthesis mapped to
+  scan cells, on routed nets that the repair's 20% margin did not cover.
+  None of the three is repaired after routing, which the top's ECO round
+  (``runs/snapbuf_top_eco.rst``) is for.
+
+Checks that reported later in the same run:
+
+- clocks: port register skew passes at every corner. Clock slew at TT
+  misses on 7 of 8,726 pins, up to 106.2 ps at
+  ``u_dump_stage7.skid[140]`` against 60 ps.
+- ir passes on both rails, and fails only on the pending row that it
+  emptied, which has left ``signoff/pending``.
+- lvs, routing, gatesim, power, exceptions, constrained and sdc pass.
+
+drc, mutants and levels had not reported when this record was written.
+
+Own checks
+----------
+
+The design targets pass on ``build/t9/snapbuf.final.odb`` (SLVT 15.6% of
+38,065 cells, channels 11.856 and 11.880 um). The rule report finds no
+padding and no reserved track violation and fails on the trunk layers::
+
+  RULE clock trunks: wire by layer M2 244.980 um, M3 342.261 um, M4 689.067 um, M5 315.504 um, M6 5296.904 um, M7 3693.440 um, pin access 859.821 um
+  RULE clock trunks: 356 violations
+
+The 62 trunk and branch nets route on M6 and M7 alone. The rule counts the
+trees that TritonCTS builds below the taps as trunk as well, and there are
+more of them now that the gates have taps of their own (596 counted nets
+against 546). Their wire below M6 outside pin access grew from 441.5 to
+732.0 um.
+
+Flat timing of both final netlists (``scripts/flat_timing.sh`` on this run
+and the partition's fifth route) meets setup at SS (+1.9 ps) and hold at SS
+in both modes, and misses hold at FF by 9.8 ps on one endpoint in both
+modes. The clock targets pass through the hierarchy at SS::
+
+  CLOCK clk: 59350 sinks, insertion 524.8 ps at chain_data[1681]$_DFFE_PP_/CLK, earliest 428.3 ps at u_south.port_data[290]$_DFF_P_/CLK, skew 96.5 ps
+  CLOCK mem_clk: 17464 sinks, insertion 515.2 ps at u_part2/u_read.u_return_buffer.g_half[0].u_macro/wclk, earliest 445.9 ps at u_part7/u_read.return_write_data[122]$_DFFE_PP_/CLK, skew 69.3 ps
+  CLOCK TARGETS PASS insertion at most 600.0 ps, skew at most 100.0 ps
+
+The top's eight scan chains hold 1,045 to 1,147 flops, 11.47 us at 100 MHz.
+
+Results
+-------
+
+=========================================  ===================  ===================
+Item                                       Fourth route         Fifth route
+=========================================  ===================  ===================
+Router violations after detailed routing   0                    0
+Setup WNS inside, func SS (sign-off)       -59.1 ps             met
+Output setup WNS, func SS (sign-off)       -41.1 ps             -3.3 ps
+Hold WNS at FF (sign-off)                  -16.9 ps             -9.8 ps
+Port register skew at SS                   60.9 ps              passes
+Pins over the slew limit, SS / TT / FF     94 / 1 / 1           43 / 28 / 28
+Clock pins over 60 ps at TT                0                    7
+Static drop (sign-off)                     VDD 1.62% over       both rails pass
+``clk`` through the hierarchy, skew         543.3 ps, 120.0 ps   524.8 ps, 96.5 ps
+``mem_clk`` through the hierarchy, skew     497.0 ps, 51.4 ps    515.2 ps, 69.3 ps
+Flat setup at SS, hold at FF               -59.1, -16.9 ps      +1.9, -9.8 ps
+Trunk rule violations                      293                  356
+=========================================  ===================  ===================
+
+The fourth route's flat figures used the partition's third route, this
+route's the fifth.
+
+Open
+----
+
+- Hold at FF on seven lane-stage paths, the memory channel outputs by
+  3.3 ps, slew on 43 pins at SS and clock slew at TT on 7 pins. The top's
+  ECO round is written and tried up to its global route
+  (``runs/snapbuf_top_eco.rst``), and its detailed route has not run.
+- The balance step leaves 15 of the 62 kept trunk nets without their
+  dont_touch (the port nets and 13 branch outputs), found by the ECO trial
+  on the fourth route. The tree step's guard compares the nets themselves,
+  and no change to them has been seen, but the flag should hold.
+- The flow's session and a session that reads the constraints after the
+  parasitics differ by up to 15 ps of hold on the same global route.
+- Trunk rule, scan chain length and drc, mutants and levels, as above.
