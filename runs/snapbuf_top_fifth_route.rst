@@ -209,3 +209,7 @@ Open
 - The flow's session and a session that reads the constraints after the
   parasitics differ by up to 15 ps of hold on the same global route.
 - Trunk rule, scan chain length and drc, mutants and levels, as above.
+
+The README's picture, ``snapbuf_top_overview.png``, is drawn from this
+route's final database and the partition's fifth route by
+``flow/snapbuf/overview_image.tcl`` and ``overview_image.py``.
