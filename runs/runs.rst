@@ -310,3 +310,13 @@ and area is the placed cell area in um2.
      - \-
      - \-
      - ``snapbuf_top_eco.rst``
+   * - top fifth route, decode and reset fixes, gate taps, new grid
+     - top
+     - GDS, sign-off run without drc, mutants and levels
+     - 0
+     - \-
+     - -9.8
+     - 0
+     - 0, not judged
+     - \-
+     - ``snapbuf_top_fifth_route.rst``
