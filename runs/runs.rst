@@ -313,7 +313,7 @@ and area is the placed cell area in um2.
    * - top fifth route, decode and reset fixes, gate taps, new grid
      - top
      - GDS, sign-off run without drc, mutants and levels
-     - 0
+     - -3.3
      - \-
      - -9.8
      - 0
