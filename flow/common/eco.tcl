@@ -9,9 +9,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # delay of one delay buffer, in ps, and eco_hold_chain the most buffers that one endpoint takes.
 # With eco_pin_nets set, a cell that keeps its master and its place changes only the nets of the
 # pins connected anew, where by default every net of a changed cell changes.
+# eco_clock_slew, in ps at the slow corner, turns the clock leaf step on, which stays off at 0.
 foreach {name value} {eco_setup_margin 10 eco_hold_margin 10 eco_slew_margin 20 eco_far_slew 250.0
   eco_far_load_bound 24 eco_far_buffer BUFx6f_ASAP7_75t_L eco_hold_reach 40 eco_hold_step 30
-  eco_hold_chain 6 eco_route_attempts 3 eco_pin_nets 0} {
+  eco_hold_chain 6 eco_route_attempts 3 eco_pin_nets 0 eco_clock_slew 0 eco_clock_leaf_reach 30} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -222,6 +223,47 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   }
   utl::info FLW 983 "ECO: $far_buffers buffers split the far loads of [llength $far_load_nets] nets."
 
+  # CLOCK LEAVES
+  # The tree builder can leave a leaf buffer far from its sinks. On the fifth routed top one BUFx16f
+  # stood 120 um from its seven flops, whose clock pins then slewed 106 ps at TT against 60 ps. A
+  # clock net with a sink slower than eco_clock_slew at the slow corner, whose driver stands more than
+  # eco_clock_leaf_reach um from the centre of its sinks, gets its driver moved to that centre. The
+  # legalizer then places it, and its input net takes the length that the leaf wire loses.
+  set moved_leaves 0
+  if {$eco_clock_slew > 0} {
+    set slow_nets {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+      if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    foreach net_name [dict keys $slow_nets] {
+      set net [$block findNet $net_name]
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {$driver eq "" || [$net isDoNotTouch] || [$driver isFixed]} {
+        puts "ECO clock leaf left: $net_name, driven by a port, a fixed cell or kept"
+        continue
+      }
+      lassign [centre $sinks] x y
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($x - $driver_x / 1000.0) + abs($y - $driver_y / 1000.0)}]
+      puts [format "ECO clock leaf: %s, %d sinks, slowest %.1f ps, driver %s %.1f um from their centre" \
+        $net_name [llength $sinks] [worst_slew [load_slews $net_name]] [$driver getName] $distance]
+      if {$distance <= $eco_clock_leaf_reach} continue
+      set master [$driver getMaster]
+      $driver setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
+      incr moved_leaves
+    }
+  }
+  utl::info FLW 982 "ECO: $moved_leaves clock leaf drivers moved to the centre of their sinks."
+
   # Removing a buffer would join two routed nets, which the incremental route refuses when their wires
   # do not meet (GRT-0267), so the setup repair keeps every buffer.
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
@@ -262,11 +304,11 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   eco_step "timing repair"
 
   # LEGALIZATION
-  # Cells that kept their master stay where they are, so only new and resized cells move.
+  # Cells that kept their master and place stay there, so only new, resized and moved cells move.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original [$inst getName]]} continue
-    if {[lindex [dict get $original [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    if {[lrange [dict get $original [$inst getName]] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

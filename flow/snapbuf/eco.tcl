@@ -16,6 +16,11 @@ proc eco_constraints {} {
 set eco_hold_margin 10
 set eco_slew_margin 20
 
+# CLOCK LEAVES
+# The limit on clock pins is 60 ps at TT, which the round does not load. The slow corner reads
+# more, so the step looks at every leaf over 60 ps there and moves only drivers far from their sinks.
+set eco_clock_slew 60
+
 # CHANGED NETS
 # A delay buffer in front of one pin would otherwise count every net of its cell as changed. A
 # partition's then lost the trunk nets to its clock pins, and a flop's its clock leaf net.
