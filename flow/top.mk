@@ -68,11 +68,12 @@ TOP_FINAL_SOURCE = $(TOP_BUILD)/snapbuf.$(if $(filter eco,$(TOP_FINAL_FROM)),eco
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/$(TOP_FINAL_FROM).hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The
-# folder of the views and the thread count are left out of the hash, so that new views in another
-# folder rerun only the stages that read them, and a stage finished on fewer threads is kept.
+# folder of the views, the thread count, the build folder and the checkout's path are left out of
+# the hash, so that new views in another folder rerun only the stages that read them, a stage
+# finished on fewer threads is kept, and a copied build folder reuses its stages in any worktree.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/stages
-	@hash=$$( (echo "$(subst ",,$(subst NUM_CORES=$(TOP_CORES),,$(subst $(PART_VIEWS),,$(TOP_ORFS))))"; cat $(2)) | sha256sum | cut -c1-16); \
+	@hash=$$( (echo "$(subst ",,$(subst $(CURDIR),,$(subst $(TOP_BUILD),,$(subst NUM_CORES=$(TOP_CORES),,$(subst $(PART_VIEWS),,$(TOP_ORFS))))))"; cat $(2)) | sha256sum | cut -c1-16); \
 	if [ -f $(TOP_BUILD)/stages/$(1).hash ] && [ "$$(cat $(TOP_BUILD)/stages/$(1).hash)" = "$$hash" ] && [ -f $(3) ]; then \
 	  echo "top-$(1): inputs unchanged, $(notdir $(3)) reused"; \
 	else \
