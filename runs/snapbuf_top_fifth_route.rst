@@ -113,9 +113,10 @@ Sign-off
 --------
 
 The whole run ``build/signoff/snapbuf_t9`` (``--record``, twelve jobs) reads
-the partition's fifth-route views and GDS. It started at 16:21 and was still
-going when this record was written. Of the checks that had reported, setup
-inside the top is met at every corner, and three classes stay open::
+the partition's fifth-route views and GDS. It started at 16:21 and stopped
+with the working session before drc, mutants and levels reported, so it
+wrote no ``report.json``. Of the checks that reported, setup inside the top
+is met at every corner, and three classes stay open::
 
   OPEN  slack        27 of 30 items passed, 186 s
           fail output_setup/func/SS: -0.003324 ns (at least 0), u_part4/axi_wdata[68] to axi4_wdata[68]; 8 of 2079 endpoints miss
@@ -143,7 +144,16 @@ Checks that reported later in the same run:
   emptied, which has left ``signoff/pending``.
 - lvs, routing, gatesim, power, exceptions, constrained and sdc pass.
 
-drc, mutants and levels had not reported when this record was written.
+We ran levels again alone on the same layout and views
+(``build/signoff/snapbuf_t9_levels``, from f35fb50). It passes, and fails
+only on its pending row, which has left ``signoff/pending``::
+
+  FAIL  levels       1 of 2 items passed, 10 s
+          fail pending/*: nothing fails under the pending row snapbuf:levels: remove the row
+
+drc and mutants were not judged on this layout. At twelve jobs the top's
+drc took about a minute a window for 379 windows. The IR split between the
+levels needs the run's ``report.json`` and was not made.
 
 Own checks
 ----------
@@ -208,7 +218,7 @@ Open
   and no change to them has been seen, but the flag should hold.
 - The flow's session and a session that reads the constraints after the
   parasitics differ by up to 15 ps of hold on the same global route.
-- Trunk rule, scan chain length and drc, mutants and levels, as above.
+- Trunk rule, scan chain length, drc, mutants and the IR split, as above.
 
 The README's picture, ``snapbuf_top_overview.png``, is drawn from this
 route's final database and the partition's fifth route by
