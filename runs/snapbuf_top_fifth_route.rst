@@ -151,8 +151,8 @@ only on its pending row, which has left ``signoff/pending``::
   FAIL  levels       1 of 2 items passed, 10 s
           fail pending/*: nothing fails under the pending row snapbuf:levels: remove the row
 
-drc and mutants were not judged on this layout. At twelve jobs the top's
-drc took about a minute a window for 379 windows. The IR split between the
+drc and mutants were not judged on this layout. The drc had finished 28
+of its 379 windows when the run stopped. The IR split between the
 levels needs the run's ``report.json`` and was not made.
 
 Own checks
