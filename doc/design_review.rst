@@ -1,18 +1,24 @@
 Design review
 =============
 
-The plan went through two rounds of review by reviewers who had no part in
-it and who worked concrete cases through it. Rows M1 to M4 come from the
-ordering models of the specification, and rows N1 to N6 from the
-implementation: the flow runs in ``runs/`` and a reading of the RTL against
-the specification. Each row gives the failing case, its severity, its
-outcome, the fix or the reason for none, and the bench run (``+test=NAME``),
-model configuration or flow run that covers it. Flow runs are named by the
-title of their record.
+Reviewers with no part in the plan worked cases through it, in two rounds.
+Rows M1 to M4 come from the ordering models of the specification, and rows
+N1 to N9 from the implementation: the flow runs in ``runs/`` and a reading of
+the RTL against the specification. Each row gives the failing case, its
+severity, its outcome, the fix or the reason for none, and the bench run
+(``+test=NAME``), model configuration or flow run that covers it, with that
+run's present outcome. Flow runs are named by the title of their record.
 
-Every bench run exists in both the partition bench and the top bench. All 28
-runs of ``tb/run.sh`` pass at commit d5366a2, and the present outcome of each
-flow run is in its record.
+Every bench run exists in both the partition bench and the top bench. The 12
+runs of each bench pass in the sign-off runs of the layouts of record,
+``build/signoff/snapbuf_part_p9`` (commit 094e601) and
+``build/signoff/snapbuf_t9`` (commit f35fb50), and all 24 pass in
+``tb/run.sh`` at commit cc346d4 (``build/hc10/bench``). The RTL and both
+benches are the same at the three commits. At cc346d4 the ordering
+models end as the specification states (``make model``,
+``build/hc10/model``), ``model/dump_time.py`` gives the table of the
+specification's Dump time section, and ``tests/unit/run_read.sh`` passes
+with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/hc10/unit``).
 
 First round
 -----------
@@ -37,7 +43,8 @@ First round
      - Space reserved per burst at issue, reads issued during the write group,
        dump figure derived from a beat-level model and measured by the bench
        (see the specification, Dump time).
-     - ``workload`` (``dump_cycles``), ``model/dump_time.py``
+     - ``workload`` passes, 39,545 cycles (``dump_cycles``).
+       ``model/dump_time.py`` gives 44,109 to 46,284 at 16.
    * - O2
      - Group 7 of a window 480 rows back in a 512-row ring is read about
        23,600 cycles after the trigger, when its first rows are rewritten, yet
@@ -46,7 +53,7 @@ First round
      - fixed
      - As E1. The header carries only predicted status, and each sample
        carries its own flag.
-     - ``overwrite``
+     - ``overwrite`` passes
    * - E1
      - With ``dump_ready`` low for 110,000 cycles the ring wraps over the
        later groups of a window, which were sent as good because the status
@@ -56,7 +63,7 @@ First round
      - ``dump_err`` per lane and beat. A row is flagged when its slot is
        written again before its last read beat returns, or already at issue,
        in which case no read is made.
-     - ``overwrite``
+     - ``overwrite`` passes
    * - E2
      - ``rst_n`` released at beat 37 stores beamlet 37 as beamlet 0, and
        partitions leaving reset a cycle apart count different first beats.
@@ -65,7 +72,7 @@ First round
      - After a core reset ingest waits for geometry and an epoch packet, which
        precedes beat 0 and zeroes the beat count everywhere. Earlier triggers
        get a "not running" header.
-     - ``core_reset``, ``basic``
+     - ``core_reset`` and ``basic`` pass
    * - E3
      - A core reset truncates a write burst and leaves read data arriving into
        a cleared buffer, separately reset pointers in two domains show stale
@@ -76,8 +83,8 @@ First round
        drains the memory side and clears the write pointers of both
        crossing FIFOs with both sides stopped. A memory reset ends the open
        dump with flagged zeros and ``dump_last``.
-     - ``core_reset``, ``mem_reset``, ``both_resets``, ``reset_sweep``,
-       message model
+     - ``core_reset``, ``mem_reset``, ``both_resets`` and ``reset_sweep``
+       pass. The message model's reset configurations pass.
    * - E4
      - DM 65,535 with coefficient 2^28 - 1 puts the start 253 days ahead, and
        a beamformer that stops mid-bank leaves rows never written, so a dump
@@ -87,7 +94,7 @@ First round
      - Signed 48-bit classification at acceptance, windows at most one ring
        span ahead, bounded wait of 4096 ``mem_clk`` cycles, then flagged
        zeros.
-     - ``extremes``, ``errors``
+     - ``extremes`` and ``errors`` pass
    * - E5
      - A ring length change without an epoch, a ``mem_clk`` read of core
        registers, and a window length reaching ``u_part0`` before the trigger
@@ -98,19 +105,22 @@ First round
        bank boundary, geometry crosses with each bank descriptor, and the
        memory side registers the dump settings once their toggle is seen.
        Triggers follow earlier configuration (see R1).
-     - ``config_race``, ``restart``, crossing bound in Partition timing after
-       the multiplier and crossing fixes
+     - ``config_race`` and ``restart`` pass. Sign-off's crossings check
+       passes at both levels of record.
    * - B1
      - Insertion delay charged against the 455 ps dump budget gives -164 ps.
        Only part holds: port budgets count from the mean arrival, but port
        registers may sit only about 30 ps from it.
      - moderate
-     - fixed in the plan, not measured
-     - Top trunk about 300 ps, partition tree at most 200 ps with LVT
-       buffers, strip port registers on balanced branches of their own. No
-       clock tree has been built yet, so insertion and skew are not measured.
-     - port paths at placement with ideal clocks in Top placement on views of
-       the placed partition
+     - fixed, one port group open
+     - Strip port registers on balanced branches of their own. The shares
+       were derived again from measured stages, at most 345 ps for the top's
+       SLVT trunk and 230 ps for the partition's SLVT tree (specification,
+       Clocking).
+     - Top fifth route with the partition's fifth route. The clock targets
+       pass at SS, and sign-off's port register skew passes at every corner
+       at both levels. The top's memory channel outputs miss setup by 3.3 ps
+       at SS (open).
    * - B2
      - 32 outstanding bursts of 8 beats put 256 beats in flight against a
        128-entry buffer and push a bank drain to 520 memory cycles.
@@ -119,24 +129,27 @@ First round
      - Read beats in flight never exceed the 128 entries. The burst length is
        fixed at 8 beats (see R4) and the deadline rule includes the latency
        (see R5). The values 8 and 32 run in the unit test only (see N2).
-     - ``deadline``, ``model/dump_time.py``, ``tests/unit/run_read.sh``
+     - ``deadline`` passes, worst bank 556 of 683 core cycles.
+       ``tests/unit/run_read.sh`` passes at 8 and 32.
    * - B3
      - With ``dump_*`` pins spread along the north edge about 580 wires cross
        a 16 um strip with 390 usable tracks.
      - serious
      - fixed
-     - ``dump_*`` pins grouped at the middle of the north edge, strips about
-       20 um. The global route leaves 11% of the tracks free at the middle of
-       the north strip. The overflow elsewhere is N3.
-     - global route in Top placement on views of the placed partition
+     - ``dump_*`` pins grouped at the middle of the north edge, north strip
+       21.072 um. The overflow that the first global routes had elsewhere is
+       N3.
+     - Top fifth route. Global routing ends without overflow and detailed
+       routing with no violation.
    * - B4
      - Under MY, M1/M3 and M5 cannot all align, leaving about 480 M5 pins off
        the top's tracks.
      - moderate
-     - fixed in the floorplan, detailed route not run
+     - fixed
      - North and south pins on M5 only, east-column origin chosen for M5, M1
        and M3 of the east column not used at the boundary.
-     - global route in Top placement on views of the placed partition
+     - Top fifth route. Detailed routing ends with no violation, and
+       sign-off's routing and LVS checks pass.
 
 Second round
 ------------
@@ -161,7 +174,7 @@ Second round
        channel's trigger stages, and ``top_south_strip`` inserts it into the
        lane bus in the first cycle without a beat, so every partition sees
        configuration and triggers in one order.
-     - ``config_race``
+     - ``config_race`` passes
    * - R2
      - Halving the ring during a dump makes the new rows of beamlet 63 land on
        the slot of an old row of beamlet 31, which the dump then sends as
@@ -173,7 +186,8 @@ Second round
        every sample of the open dump not yet assembled, the read engine flags
        the rest of the walk once the generation changes, and triggers latch
        the geometry in force while a pending one waits apart.
-     - ``restart``, message model ``no_generation_check``
+     - ``restart`` passes. The message model's ``no_generation_check``
+       fails, as a configuration without the rule must.
    * - R3
      - Rows lost in a memory reset still counted as valid, so a later dump
        sent the older row left in their slots as good.
@@ -183,7 +197,8 @@ Second round
        the clear, and ``part_ingest`` drops the next full bank and restarts
        the ring with a new generation whose first valid row is the bank after
        it. The bench's memory keeps its contents through the reset.
-     - ``mem_reset``, message model ``no_restart_after_reset``
+     - ``mem_reset`` passes. The message model's ``no_restart_after_reset``
+       fails, as it must.
    * - R4
      - With ``OUTSTANDING_READS`` at 8 the bursts were 16 beats, one chunk row
        filled the buffer, and an unaligned group deadlocked.
@@ -191,8 +206,8 @@ Second round
      - fixed
      - ``arlen`` is 7 for every parameter value, and ``part_read_engine``
        bounds the bursts in flight by the parameter and by the 16 slots.
-     - ``workload``, ``tests/unit/run_read.sh`` at 8 and 32, slot model
-       ``bursts_16_one_row``
+     - ``workload`` passes, and ``tests/unit/run_read.sh`` passes at 8 and
+       32. The slot model's ``bursts_16_one_row`` fails, as it must.
    * - R5
      - The deadline rule left out the read latency, so reads issued just
        inside it pushed the last write beat to 512 or 560 memory cycles,
@@ -202,7 +217,8 @@ Second round
      - ``part_axi_write`` raises ``write_pending`` as soon as a bank
        descriptor arrives and ``part_arbiter`` issues no read while it is
        high, so a bank waits behind at most the 128 beats in flight.
-     - ``deadline``, ``workload`` (``bank_to_memory_cycles``)
+     - ``deadline`` passes, and ``workload`` passes with 558 core cycles
+       (``bank_to_memory_cycles``) against 683.
    * - R6
      - A coefficient written during the start-time computation changed the
        later beamlets of the current dump, with no flag.
@@ -211,7 +227,7 @@ Second round
      - ``part_window`` parks a write to a beamlet not yet read in that
        beamlet's start register and writes it to the memory after the scan
        has read the old value.
-     - ``config_race``
+     - ``config_race`` passes
 
 Model findings
 --------------
@@ -234,7 +250,8 @@ Model findings
      - fixed
      - ``part_clear_core`` resumes on the fall of the acknowledge alone and
        requests again when it sees ``memory_restarted``.
-     - ``both_resets``, ``reset_sweep``, message model ``both_resets``
+     - ``both_resets`` and ``reset_sweep`` pass, and so does the message
+       model's ``both_resets``.
    * - M2
      - After a core reset ``ring_generation`` starts again and can equal the
        memory side's old generation, whose ``complete_row`` then lets a
@@ -243,7 +260,8 @@ Model findings
      - fixed, ``write_generation`` kept (N6)
      - The clear empties ``issued_valid`` and ``complete_valid`` in
        ``part_axi_write``.
-     - ``core_reset``, message model ``clear_keeps_progress``
+     - ``core_reset`` passes. The message model's ``clear_keeps_progress``
+       fails, as it must.
    * - M3
      - A memory reset that cleared the slot toggles at once could show the
        core side slots turning full before it has seen the stop.
@@ -251,8 +269,8 @@ Model findings
      - fixed (N5)
      - The full toggles and the walk's done toggle keep their values through
        ``mem_rst_n`` and are cleared only while the clear is acknowledged.
-     - ``mem_reset``, which lands a memory reset on such a slot (not
-       model-checked)
+     - ``mem_reset``, which lands a memory reset on such a slot, passes.
+       The case is not model-checked.
    * - M4
      - A stop status still seen after the acknowledge has fallen would start
        a second clear.
@@ -279,12 +297,14 @@ Implementation findings
      - The partition synthesizes to about 38,000 cells against the 21,000 of
        the plan, so the outline sized for the estimate ran at 79.7%.
      - serious
-     - partition fixed, top outline open
+     - fixed
      - The partition outline follows the synthesized area at 54%. No function
-       is cut to reach the estimate. The top outline was sized for the
-       estimate and no longer holds two columns of four.
+       is cut to reach the estimate. The top outline is built from the
+       partition's, 305.856 um by 603.648 um (specification, Floorplan).
      - Cell counts and the outstanding reads, Partition outline from the
-       synthesized area
+       synthesized area. On the fifth routes sign-off's size checks pass at
+       both levels, and the top's design targets pass with channels of
+       11.856 and 11.880 um.
    * - N2
      - ``OUTSTANDING_READS`` at 8 and 32 cannot run in a sign-off bench,
        because a bench may not override parameters.
@@ -302,7 +322,7 @@ Implementation findings
        chains and the partitions' scan ports on the outer edge add nets that
        cross a partition.
      - serious
-     - fixed at global route, detailed route not run
+     - fixed
      - The global router takes the layer above a block's topmost full-area
        obstruction as blocked too. The top reads the abstract without its M6
        obstruction and blocks M6 over each partition on its outline, so M7
@@ -315,7 +335,9 @@ Implementation findings
        81 (80 on M6, 53 of them along the south edge of ``u_part6``). The
        dump merge still spills into the centre channel beside the top row.
      - Top through routing, Top third route, clock trunk of the plan, Top
-       centre channel, supply grid and bumps
+       centre channel, supply grid and bumps. On the top's fifth route global
+       routing ends without overflow and detailed routing with no violation
+       after five passes.
    * - N4
      - Stitched in the flow after global placement, the six ``clk`` chains
        of a partition hold 1,018 or 1,019 flops and the two ``mem_clk``
@@ -323,9 +345,12 @@ Implementation findings
        10 us.
      - minor
      - open
-     - Fewer flops or more chains. The top's eight chains hold 1,036 to
-       1,134 flops, 11.34 us on the third routed top.
-     - Partition clock tree and global routing, Top through routing
+     - Fewer flops or more chains. On the fifth routes a partition's chains
+       hold 1,053 or 1,054 flops on ``clk`` and 1,089 or 1,090 on
+       ``mem_clk`` (10.90 us), and the top's eight chains 1,045 to 1,147
+       (11.47 us).
+     - Partition fifth route, Top fifth route. Both lengths stand open in
+       ``signoff/pending``.
    * - N5
      - A memory reset sets every full toggle of the return buffer to zero in
        the cycle that raises ``memory_restarted``. A slot whose full and free
@@ -339,7 +364,8 @@ Implementation findings
        handshake is acknowledged (``crossing_clear``), when the core side
        has stopped reading them.
      - ``mem_reset`` lands the reset while lane 7 waits on such a slot, and
-       fails on a copy of the RTL without the fix.
+       passes. When the fix was made it failed on a copy of the RTL without
+       the fix.
    * - N6
      - The clear keeps ``write_generation``, and a memory reset sets it to
        zero. A trigger after either reset, before the first bank of the new
@@ -354,8 +380,8 @@ Implementation findings
        for the new ring's first bank.
      - ``mem_reset`` with ``ring_generation`` at 8 before the reset and
        ``core_reset`` with it at 2, each with a window just ahead of the
-       first bank. Every sample is delivered. Both fail on a copy of the RTL
-       without the fix.
+       first bank. Every sample is delivered and both pass. When the fix was
+       made both failed on a copy of the RTL without it.
    * - N7
      - In a four-state simulation of the partition's netlist, control
        outputs go unknown after reset. ``complete_row`` in the AXI write
@@ -378,7 +404,8 @@ Implementation findings
      - ``post_pdn.tcl`` draws the M6 straps on tracks 32n+13 and 32n+14
        with the kit's ``VIA56`` to the narrow M5 straps, and makes each a
        supply pin. The reserved tracks allow no wider M6 strap.
-     - sign-off ``grid``, ``ir`` and ``lvs`` of the partition
+     - Sign-off's ``grid``, ``ir`` and ``lvs`` checks pass on the
+       partition's fifth route.
    * - N9
      - With ``scan_en`` free in the layout flow, hold repair covers the scan
        inputs, and 8,221 buffers go onto them, about a sixth of the partition's
