@@ -269,7 +269,7 @@ of 284.6 ps. Its port net took 31 ps (``clk``) and 37 ps (``mem_clk``) at SS,
 since the SDC's driving cell (``BUFx4``) drove it across the block to the roots
 of both trees.
 
-Still open at the tree step:
+Still open at the tree step of that trial:
 
 - The mean arrival at SS was about 17 ps over the plan's 200 ps share. The
   specification's budget of 230 ps, derived from the measured stages, holds it.
@@ -279,6 +279,19 @@ Still open at the tree step:
   feed macro clock buffers see 65 to 69 ps. Moving that buffer to its feed
   branch moved the worst pin to the macro (88 ps), left 21 over and cost
   33 ps of setup, so it was not kept.
+
+The routed fifth route settles both (sign-off run
+``build/signoff/snapbuf_part_p9``, commit 8cdb0b8).
+
+======================================  ========  ========  ========
+Item (ps)                               SS        TT        FF
+======================================  ========  ========  ========
+Mean ``clk`` arrival at the flops       201.1     158.0     134.7
+Mean ``mem_clk`` arrival at the flops   218.9     172.4     147.0
+======================================  ========  ========  ========
+
+The skew of either clock is at most 42.2 ps, and the worst clock pin slew at
+TT is 42.0 ps against the 60 ps limit.
 
 Scan order
 ----------
@@ -403,10 +416,15 @@ Every one of the 94 segments left is shorter than 2 um, and 65.3 um of them
 starts within 1 um of a pin. They are steps on M2 to M4 beside a buffer's or
 gate's pin before the via stack rises, 18.9 um of them at the gates' outputs.
 
+The fifth route is the first routed in full with the hook, which routed 484
+trunk nets again with 7,557.6 um of guide on M5 and M6 and 3.2 um below. Its
+rule report counts 73.6 um of trunk wire that breaks the rule, in 84 steps
+of 0.03 to 2.3 um on M2 to M4 beside the pins of leaf buffers and flops,
+and 657.2 um of pin access (run record Partition fifth route).
+
 Still open or unchecked:
 
-- No partition has been routed in full with the hook, so the rule report has
-  not been run on a layout with it.
+- The 84 steps stay violations by the count above.
 - The detailed router weighs the guides only in its first three passes. Later
   passes repair violations without them, and the third route ran four such
   passes. A trunk net ripped up there can still leave M5 and M6, which a route
