@@ -277,54 +277,77 @@ Reset tests
 ~~~~~~~~~~~
 
 Every reset in the benches lasts exactly the minimum of 8 cycles of its own
-clock. Each run below exists in both benches and passes at both levels.
+clock. Each run below exists in both benches. We read its outcome in these
+logs, whose RTL and benches are the same.
+
+====================================================  =======  ==========================
+Log                                                   Commit   Outcome
+====================================================  =======  ==========================
+bench check of ``build/signoff/snapbuf_part_p9``      094e601  12 of 12 runs pass
+bench check of ``build/signoff/snapbuf_t9``           f35fb50  12 of 12 runs pass
+``tb/run.sh``, ``build/hc10/bench``                   cc346d4  24 of 24 runs pass
+``tests/power_up/run.sh``, ``build/hc10/power_up``    cc346d4  36 of 36 runs pass
+====================================================  =======  ==========================
+
+The dump counts below are those of the top bench, in which each dump
+covers all eight partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 60
+   :widths: 20 14 42 24
 
    * - Case
      - Run
      - What the run does
+     - Outcome
    * - Core reset alone, mid-traffic
      - ``core_reset``
      - Resets 1,000 to 1,500 cycles into a dump and, after a geometry
        restart, 100 to 600 cycles into traffic without one (review row N6).
        Each time the ring is restarted and a dump checked.
+     - passes at both levels, 5 dumps, no sample flagged
    * - Memory reset alone, mid-traffic
      - ``mem_reset``
      - Resets during a dump, during a dump held at the output, at a random
        cycle with a window across the reset, at a bank start after geometry
        restarts (review row N6), and while a lane waits on a slot (review
        row N5).
+     - passes at both levels, 9 dumps, every flagged sample expected by the
+       bench
    * - Access in the first cycle after a core reset
      - ``core_reset``, ``both_resets``, ``reset_sweep``
      - A beat and a trigger in the first ``clk`` cycle after ``rst_n``
        rises. The trigger is answered with the header alone.
+     - passes at both levels
    * - Access in the first cycle after a memory reset
      - ``mem_reset``
      - A trigger in the first ``clk`` cycle after ``mem_rst_n`` rises, while
        beats go on. It is taken once the clear has ended and answered with
        the header alone. The bench memory is ready on every channel from the
        first ``mem_clk`` cycle after the release.
+     - passes at both levels
    * - Both resets together
      - ``both_resets``, ``reset_sweep``
      - Both at once during a dump, then both at each of eight successive
        cycles after a bank end.
+     - passes at both levels, 3 and 40 dumps, no sample flagged
    * - Each cycle of a transfer between clocks
      - ``reset_sweep``
      - Core reset, memory reset and both, each at 6 to 13 ``clk`` cycles
        after a bank ends, which moves the reset one cycle at a time across
        the crossing of the bank's descriptor and first write.
+     - passes at both levels, 40 dumps, no sample flagged
    * - Random start state
-     - every run above
+     - every partition run
      - ``tests/power_up/run.sh`` runs each partition run from two random
        register states and from all ones.
+     - 36 of 36 pass, partition only
 
 The sweep covers the crossing at a bank end only. The dump's start toggle,
 the slot toggles, the walk's done toggle and the clear handshake itself are
 reset at the cycles that the runs above happen to reach, not swept cycle by
-cycle.
+cycle. No run starts the top bench from a random register state, so the
+top's own registers have not been tested from one.
 
 Return buffer
 -------------
