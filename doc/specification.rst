@@ -69,14 +69,18 @@ Clocks and crossings
 are asynchronous. In the ``shift`` mode both run at 100 MHz with ``scan_en``
 high. Scan chains stay within one clock domain.
 
-- Each partition has six chains on ``clk`` of 1,032 or 1,033 flops and two on
+- Each partition has six chains on ``clk`` of 1,053 or 1,054 flops and two on
   ``mem_clk`` of 1,089 or 1,090, stitched after the clock tree in clock leaf
-  order. The longest shift takes 10.90 us at 100 MHz (run record Partition
-  third route).
+  order. The longest shift takes 10.90 us at 100 MHz, and the scan shift
+  simulation passes on all eight chains (run record Partition fifth route,
+  commit 8cdb0b8).
 - Every scan port meets a buffer of its own, which repair may not remove. An
   input's buffer stands at its pin and an output's at the chain's last flop.
 - The top's eight chains, 64 to 71, are on ``clk``, since the top has no
-  ``mem_clk`` flops.
+  ``mem_clk`` flops. On the top's fifth route they hold 1,045 to 1,147
+  flops, so the longest shift takes 11.47 us at 100 MHz (run record Top
+  fifth route, commit f35fb50). That record lists no scan shift simulation
+  of the layout.
 - The top's chains walk the west and the east half through strips and
   channels and never cross a partition. Each chain's ports sit on the side
   edge beside its first and last flop. A partition's chain ports sit on its
@@ -449,35 +453,36 @@ the dump header rests on this bound.
 Floorplan
 ---------
 
-The outline is about 254 um by 508 um, twice as tall as wide. The partitions
-sit in two columns of four, ``u_part0`` at the southwest and numbered
-row-major. The west column is placed R0 and the east column MY, so every
-memory port lies on the die edge.
+The outline is 305.856 um by 603.648 um, 1.974 times as tall as wide. The
+partitions sit in two columns of four, ``u_part0`` at the southwest and
+numbered row-major. The west column is placed R0 and the east column MY, so
+every memory port lies on the die edge.
 
 - Channels between partitions are at most 12 um wide. They hold the lane bus
   register stages and the dump chain merge stages.
-- The south and north strips are about 20 um tall. The south strip holds the
-  port registers and the decoder, the north strip the trigger intake and the
-  north merge.
+- The south strip holds the port registers and the decoder, the north strip
+  the trigger intake and the north merge.
 - Top-level buses cross the partitions on M7.
 - Partition origins keep the horizontal tracks (M4, M6 and the reserved M6
   phase) on the top's grid. North and south partition pins are on M5 alone,
   and the east column's origin is chosen so that its M5 tracks match. The top
   does not route to M1 or M3 of the east column.
 
-=================  ========================================================
-Edge               Pins
-=================  ========================================================
-West (outer, R0)   ``axi_*``
-South              lane input
-North              dump output
-East (inner, R0)   clocks, resets, scan, ``part_id``, ``part_ready``
-=================  ========================================================
+=================  =====  ===================================================
+Edge               Layer  Pins
+=================  =====  ===================================================
+West (outer, R0)   M4     ``axi_*``
+South              M5     lane input
+North              M5     dump output
+East (inner, R0)   M4     clocks, resets, scan, ``part_id``, ``part_ready``
+=================  =====  ===================================================
 
-At the top, ``bf_*`` pins sit along the south edge under the column of their
-lane, ``dump_*`` pins are grouped at the middle of the north edge where the
-two column chains meet, ``trig_*`` pins are on the north edge, and each
-``axi<p>_*`` group is on the outer edge beside its partition.
+At the top, ``bf_*`` pins sit on M5 along the south edge under the column of
+their lane. ``dump_*`` pins are grouped on M5 at the middle of the north edge
+where the two column chains meet, with the ``trig_*`` pins beside them to the
+west. Each ``axi<p>_*`` group is on M4 on the outer edge beside its
+partition. The clocks, the resets and ``scan_en`` are on M4 at the south end
+of the west edge. The Integration notes give the positions.
 
 - A partition's ``scan_in`` and ``scan_out`` pins sit on its column's side
   edge, level with the channel or strip below it. A chain net then runs at
@@ -508,10 +513,27 @@ width, and four rows, three channels and two strips give 508 um of height.
 The first synthesis replaced the estimate. At ``OUTSTANDING_READS`` 16 the
 partition has 37,953 cells, about 1.8 times the estimate, and 8 or 32 move the
 count by less than 1% (run record Cell counts and the outstanding reads). We
-keep 16. The partition outline now follows the synthesized area at 54%, and is
-139.104 um by 131.760 um on the current RTL (run record Partition outline from
-the synthesized area). Two such columns and four such rows no longer fit the
-top outline above, which was sized for the estimate.
+keep 16. The partition outline follows the synthesized area at 54% (run
+record Partition outline from the synthesized area). The partition's fifth
+route (commit 8cdb0b8) synthesizes to 38,220 cells, and its outline is
+139.968 um by 131.760 um (sign-off run ``build/signoff/snapbuf_part_p9``).
+
+The top outline is built from that outline. The table gives the placement of
+the top's fifth route (commit f35fb50).
+
+=======================  ============  ===========================================
+Part                     Size (um)     Contents
+=======================  ============  ===========================================
+west margin              6.912         west edge pins
+partition column         139.968       ``u_part0``, 2, 4, 6 at x = 6.912
+centre channel           11.880        trigger stages, clock trunk
+partition column         139.968       ``u_part1``, 3, 5, 7 (MY) from x = 158.760
+east margin              7.128         east edge pins
+south strip              19.968        port registers, decoder
+four partition rows      4 x 131.760   rows at y = 19.968, 163.584, 307.200, 450.816
+three row channels       3 x 11.856    lane and dump chain stages, clock branches
+north strip              21.072        trigger intake, north merge
+=======================  ============  ===========================================
 
 Inside a partition the staging macros lie along the south, the write FIFO,
 return buffer and AXI engines at the outer edge, the realigner and the dump
@@ -548,9 +570,29 @@ the third routed top's extracted trunk. The partition's SLVT tree gives a mean
 arrival of 206.5 ps on ``clk`` and 222.8 ps on ``mem_clk`` with 45.3 ps of
 skew at sign-off on its third route. A partition's latest flop then stands
 about 570 ps from the clock port. The routed trunk came out 20 to 28 ps
-longer than this estimate on the third routed top, so the budget leaves no
-more than a few picoseconds, and the first top routed on the SLVT trunk
-decides it.
+longer than this estimate on the third routed top, so the budget left no
+more than a few picoseconds.
+
+The fifth routes hold it. Flat timing of both final netlists gives these
+late arrivals, with the 5% derate, at the slow and the fast corner
+(``scripts/flat_timing.tcl`` of commit cc346d4 on the sign-off runs
+``build/signoff/snapbuf_t9`` and ``build/signoff/snapbuf_part_p9``, logs in
+``build/hc10``). The partition's own means come from its sign-off run.
+
+====================================================  ================  ================
+Item (ps)                                             SS                FF
+====================================================  ================  ================
+Top trunk, ``clk`` at a partition's port buffer       268.0 to 276.6    202.8 to 210.0
+Top trunk, ``mem_clk`` at a partition's port buffer   244.7 to 268.2    181.2 to 202.2
+Partition tree, mean ``clk`` arrival after its pin    201.1             134.7
+Partition tree, mean ``mem_clk`` arrival              218.9             147.0
+``clk`` insertion and skew through the hierarchy      524.8, 96.5       388.1, 88.8
+``mem_clk`` insertion and skew                        515.2, 69.3       370.4, 52.9
+====================================================  ================  ================
+
+The latest ``clk`` sink is a top register of the dump chain
+(``chain_data[1681]``), and the latest ``mem_clk`` sink a return buffer
+macro of ``u_part2`` at SS.
 
 Port budgets count from the mean clock arrival at the port registers, and
 ASAP7 allows those registers about 30 ps from that mean. The port registers of
@@ -687,13 +729,16 @@ FF      -20.2 to +9.8 ps
 
 The third route missed that limit at SS by 1.0 ps on the north strip's
 registers (46.4 ps). Its north branch carried 47.4 ps of wire where the tree step had
-estimated 25.3 ps, from the 53% detour above.
+estimated 25.3 ps, from the 53% detour above. The fifth route's registers on
+port paths stood -35.5 to +26.2 ps about their mean at SS at its tree step,
+and sign-off's port register skew check passes at every corner on the routed
+layout (run record Top fifth route, commit f35fb50).
 
 Inside a partition the tree builder makes one tree for each clock gate and one
 for the ungated flops, and balances them. Three steps around it keep the
 branches even.
 
-- A clock gate with more than 140 flops is cloned, and each clone drives the
+- A clock gate with more than 64 flops is cloned, and each clone drives the
   flops of one region.
 - Macro clock pins come off before the tree. Afterwards each gets a clock
   buffer of its own, fed one level above the leaf net of the nearest ungated
@@ -702,8 +747,9 @@ branches even.
   routing could not otherwise place.
 
 Leaf clusters hold at most 16 sinks within 25 um, which keeps the slew at
-every clock pin under 60 ps at TT. Global routing keeps clock nets above the
-leaf level on M5 and M6. The router applies that range to every net that
+every clock pin under 60 ps at TT. The partition's fifth route reads 42.0 ps
+at its worst clock pin at TT (sign-off run ``build/signoff/snapbuf_part_p9``).
+Global routing keeps clock nets above the leaf level on M5 and M6. The router applies that range to every net that
 drives only clock buffers, inverters and gates, and leaves leaf nets on the
 signal layers.
 
@@ -777,10 +823,23 @@ and 1.5% in the top, since the drops of the two levels add.
 
 The top's fourth route, on the grid before the centred V5 cuts and the
 second channel strap, read 1.41% on VSS and 1.62% on VDD in sign-off's drop
-check. Sign-off's drop script on the same layout with the present grid reads
-1.42% on VSS and 1.30% on VDD, the worst of both at a partition's middle
-(run record Top VDD drop in the channels). No top has been routed on this
-grid yet.
+check (run record Top VDD drop in the channels). The top's fifth route
+(commit f35fb50) is the first routed on the present grid. The drops of the
+two layouts of record are these.
+
+==============================  =======  =======  =======  ===========================================
+Level                           VDD      VSS      Limit    Sign-off run
+==============================  =======  =======  =======  ===========================================
+partition, fifth route          0.84%    0.83%    1.0%     ``build/signoff/snapbuf_part_p9`` (8cdb0b8)
+top, fifth route                1.27%    1.47%    1.5%     ``build/signoff/snapbuf_t9`` (f35fb50)
+both levels                     2.11%    2.30%    2.5%     sum of the two rows
+==============================  =======  =======  =======  ===========================================
+
+The top's worst points lie at a partition's middle, where the drop analysis
+draws the partition's current (``u_part1`` on VDD, ``u_part2`` on VSS). We
+added the two levels by hand from the ir check's logs.
+``scripts/ir_split.py`` reads a run's report, and the top's run wrote none,
+so the split check has not run on these layouts.
 
 Manufacturability rules
 -----------------------
@@ -796,6 +855,11 @@ These are set by script from the installed kit, at both levels.
 
 The project's rule report, made from the routed databases, shows zero padding
 violations, no block wire on reserved tracks and all trunk wire on its layers.
+On the fifth routes it finds no padding and no reserved track violation at
+either level. It fails on the trunk layers, with 84 violations in the
+partition and 356 in the top, where the trees that the tree builder grows
+below the taps count as trunk (run records Partition fifth route and Top
+fifth route).
 
 Ordering models
 ---------------
