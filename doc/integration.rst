@@ -12,71 +12,72 @@ note.
 Status and runs
 ---------------
 
-Neither level is signed off. The figures below come from the latest routed
-layouts, their sign-off runs and a trial of the hand-off views on them, and
-each figure names its run from this table. Every figure here is to be
-replaced by that of the signed-off layouts.
+The partition is signed off and the top is not. The figures below come from
+the two layouts of record, their sign-off runs and the project's own checks
+on them, and each figure names its run from this table.
 
-=======================  =========  ========  ==================================  ========================================
-Run                      Layout     Commit    Folders                             Run record
-=======================  =========  ========  ==================================  ========================================
-partition third route    partition  df0b4ca   ``build/signoff/snapbuf_part_p7b``  Partition third route
-top third route          top        b066d2e   ``build/signoff/snapbuf``           Top third route, clock trunk of the plan
-partition fourth route   partition  79b4363   ``build/signoff/snapbuf_part_p8``   Partition fourth route
-top fourth route         top        4184f49   ``build/signoff/snapbuf_t8``        Top fourth route
-hand-off trial           both       91c5e09   ``build/h8a/handoff``,              Hand-off views
-                                              ``build/h8a/check``,
-                                              ``build/h8a/check_renamed``
-hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,       Hand-off views
+=======================  =========  ========  =======================================  =====================
+Run                      Layout     Commit    Folders                                  Run record
+=======================  =========  ========  =======================================  =====================
+partition fifth route    partition  8cdb0b8   ``build/p9``,                            Partition fifth route
+                                              ``build/signoff/snapbuf_part_p9``
+top fifth route          top        f35fb50   ``build/t9``,                            Top fifth route
+                                              ``build/signoff/snapbuf_t9``
+flat clocks              both       cc346d4   ``build/hc10``                           this note, Clocks
+hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,            Hand-off views
                                               ``build/hc9/final2/check``
-=======================  =========  ========  ==================================  ========================================
+=======================  =========  ========  =======================================  =====================
 
-The commit of a layout is the one it was built from, and that of a
-hand-off run the checkout that wrote and checked the views. The top third
-route was built on the partition views of the second route, and its GDS
-holds the second route's partition. The hand-off trial pairs it with the
-partition's third route, so its flat figures describe two layouts that have
-not been built together. In the same way the top fourth route was built on
-the partition's third route, and the hand-off of the fourth routes pairs it
-with the partition's fourth route.
+- The partition's sign-off run ran from commit 094e601, whose partition
+  inputs are those of 8cdb0b8 but for the view writer. It ends in SIGNOFF
+  PASS.
+- The top was placed on the partition's fourth-route views and finished
+  with the fifth route's GDS. Its sign-off run reads the fifth route's views
+  and GDS, which keep the fourth route's outline and pins. The run wrote no
+  report. Slack, electrical and clocks stay open, and drc, mutants and
+  levels had not reported when it ended.
+- The flat clock run times both final netlists together at SS and FF with
+  the project's flat timing script, as the own checks of the top's fifth
+  route do at SS.
+- No hand-off views have been written from the layouts of record. The
+  fourth routes' hand-off is the latest, and its figures describe the view
+  writers, not these layouts.
 
 Outline and pins
 ----------------
 
 The top outline is 305.856 um by 603.648 um, with its origin at the lower
-left corner, and these notes take the block as placed R0. The hand-off trial found the LEF
-abstract's outline, pins and layers equal to those of the GDS.
+left corner, and these notes take the block as placed R0. The table gives
+the top's pins by edge, from the DEF of the top's fifth route. Positions are
+the pins' centres along the edge, from its south or west end.
 
-The table gives the top's pins by edge, from the LEF of the hand-off trial.
-Positions are the pins' centres along the edge, from its south or west end.
+==================================  =====  =====  ===========  ===========================================
+Pins                                Edge   Layer  Count        Position (um)
+==================================  =====  =====  ===========  ===========================================
+``bf_data``                         south  M5     512          8.892 to 296.748, under the column of each lane
+``bf_valid``, ``bf_cfg``            south  M5     2            151.836 and 153.804
+``trig_*``                          north  M5     66           124.524 to 130.764
+``dump_*``                          north  M5     527          130.860 to 181.356, the middle of the edge
+``axi0_*``                          west   M4     376          94.668 to 130.668, beside ``u_part0``
+``axi2_*``                          west   M4     376          238.284 to 274.284
+``axi4_*``                          west   M4     376          381.900 to 417.900
+``axi6_*``                          west   M4     376          525.516 to 561.516
+``axi1_*`` to ``axi7_*``            east   M4     4 x 376      the heights of the west column
+``clk``, ``rst_n``                  west   M4     2            1.980 and 3.516
+``mem_clk``                         west   M4     1            5.004
+``mem_rst_n``                       west   M4     1            6.492
+``scan_en``                         west   M4     1            7.980
+``scan_in``, ``scan_out``           west   M4     2 x 36       3.372 to 600.444, the west column's chains and 64 to 67
+``scan_in``, ``scan_out``           east   M4     2 x 36       4.188 to 600.300, the east column's chains and 68 to 71
+``VDD``, ``VSS``                    top    M9     192 each     one on each M9 strap under a bump pad
+==================================  =====  =====  ===========  ===========================================
 
-========================  =====  =====  =======  ===========================================
-Pins                      Edge   Layer  Count    Position (um)
-========================  =====  =====  =======  ===========================================
-``bf_data``               south  M5     512      8.9 to 296.7, under the column of each lane
-``bf_valid``, ``bf_cfg``  south  M5     2        151.8 and 153.8
-partition scan ports      south  M5     128      147.2 to 158.4, under the centre channel
-``trig_*``                north  M5     66       124.5 to 130.8
-``dump_*``                north  M5     527      130.8 to 181.3, the middle of the edge
-``axi0_*``                west   M4     376      94.7 to 130.7, beside ``u_part0``
-``axi2_*``                west   M4     376      238.3 to 274.3
-``axi4_*``                west   M4     376      381.9 to 417.9
-``axi6_*``                west   M4     376      525.5 to 561.5
-``axi1_*`` to ``axi7_*``  east   M4     4 x 376  the heights of the west column
-``clk``, ``rst_n``        west   M4     2        2.0 and 3.5
-``mem_clk``               west   M4     1        5.0
-``mem_rst_n``             west   M4     1        6.5
-``scan_en``               west   M4     1        8.0
-top scan ports            west   M4     8        3.7 to 599.8
-top scan ports            east   M4     8        3.3 to 600.8
-``VDD``, ``VSS``          top    M9     72 each  2 um by 16 um, one under each bump pad
-========================  =====  =====  =======  ===========================================
-
-Signal pins are 0.024 um wide and reach 0.24 um into the block. The
-specification's floorplan now puts each partition's scan ports on its
-column's side edge, level with the channel or strip below it. No routed top
-has that placement yet, so the 128 partition scan ports on the south edge
-will move.
+- Signal pins are 0.024 um wide and reach 0.24 um into the block.
+- The eight scan ports of a partition sit on its column's side edge, level
+  with the channel or strip below it (``u_part0`` and ``u_part1`` at 8.988
+  to 18.972 um). A top chain's ports sit beside its first and last flop.
+- A supply pin is 16 um tall and as wide as the M9 strap under the pad,
+  2.0 um or 1.53 um at a pad's edge.
 
 Routing over the block
 ----------------------
@@ -87,14 +88,15 @@ tracks run horizontally at y = 0.016 + 0.256 n um and the reserved M7 tracks
 vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
 
 - The block blocks these tracks for its own routers at both levels, in the
-  same phase in every partition. The rule reports of the hand-off trial found
-  no block shape on them among the top's 395,199 M6 and M7 shapes and the
-  partition's 34,513.
-- The top's LEF abstract leaves each reserved track open from the wire of the
-  block's track below it to that of the track above it, 0.096 um. Every M6
-  and M7 shape of the top's GDS lies inside the obstructions that remain
-  (hand-off trial). ``write_abstract_lef`` had obstructed M6 and M7 over the
-  whole outline, and ``make handoff`` now cuts the reserved tracks out.
+  same phase in every partition. The rule reports of the fifth routes find
+  no block shape on them among the top's 439,782 M6 and M7 shapes and the
+  partition's 34,421 M6 shapes.
+- The top's LEF abstract leaves each reserved track open from the wire of
+  the block's track below it to that of the track above it, 0.096 um. In the
+  hand-off trial every M6 and M7 shape of the top's GDS lay inside the
+  obstructions that remain. ``write_abstract_lef`` had obstructed M6 and M7
+  over the whole outline, and ``make handoff`` cuts the reserved tracks out.
+  No abstract of the top's fifth route has been written.
 - M8 and M9 carry the block's supply grid and are obstructed over the whole
   outline. M1 to M5 are the block's own.
 
@@ -107,52 +109,48 @@ H-tree on M6 and M7, and then through each partition's own tree on M5 and
 M6. ``mem_clk`` reaches only the partitions. The requirements allow 600 ps of
 insertion and 100 ps of skew per domain through the hierarchy.
 
-Mean arrival at the registers, after the clock pin of the level:
+Through the hierarchy, from the block's pins to every register and macro
+clock pin, flat timing of both final netlists gives these late arrivals
+with the 5% derate (flat clocks run, logs in ``build/hc10``). A
+partition's pin stands for the input of its clock port buffer, the first
+cell inside it. The SS figures equal those of the top's fifth-route record.
+
+======================================  =====================  =====================
+Item (ps)                               SS                     FF
+======================================  =====================  =====================
+``clk`` at the partitions' pins         268.0 to 276.6         202.8 to 210.0
+``clk`` at the top's registers          428.3 to 524.8         299.4 to 388.1
+``clk`` at the partitions' registers    459.5 to 501.8         328.4 to 367.0
+``clk`` insertion, skew                 524.8, 96.5            388.1, 88.8
+``mem_clk`` at the partitions' pins     244.7 to 268.2         181.2 to 202.2
+``mem_clk`` at their registers          445.9 to 515.2         317.5 to 370.4
+``mem_clk`` insertion, skew             515.2, 69.3            370.4, 52.9
+======================================  =====================  =====================
+
+Mean arrival at the registers after the clock pin of each level, from the
+sign-off runs, is given below. The top's sign-off run times the top on the
+partition's views, and its arrivals at the top's registers lie 28 to 35 ps
+under those of flat timing at SS, so the flat figures are the ones to
+match.
 
 ======================================  =====  =====  =====  =====================
 Item (ps)                               SS     TT     FF     Run
 ======================================  =====  =====  =====  =====================
-``clk`` at the top's registers          636.0  504.4  429.8  top third route
-``clk`` at a partition's registers      201.1  158.0  134.7  partition fourth route
-``mem_clk`` at a partition's registers  218.9  172.5  147.2  partition fourth route
+``clk`` at the top's registers          441.3  359.1  316.6  top fifth route
+``clk`` at a partition's registers      201.1  158.0  134.7  partition fifth route
+``mem_clk`` at a partition's registers  218.9  172.4  147.0  partition fifth route
 ======================================  =====  =====  =====  =====================
-
-A partition's registers see the top's trunk to its clock pin as well. Through
-the hierarchy, from the block's pins to every register and macro clock pin:
-
-======================================  =================  =================  ==========================
-Item (ps)                               SS                 FF                 Run
-======================================  =================  =================  ==========================
-``clk`` insertion, skew                 732.8, 104.4       not measured       top third route
-``mem_clk`` insertion, skew             703.8, 116.3       not measured       top third route
-``clk`` insertion, skew                 732.8, 153.1       508.0, 104.5       hand-off trial, flat
-``mem_clk`` insertion, skew             630.0, 70.4        444.8, 55.0        hand-off trial, flat
-======================================  =================  =================  ==========================
-
-The top third route's registers were balanced to the second route's
-partition. Against the third route's faster partition tree, the trial's
-``clk`` skew grows, since the top's registers still come 628.4 to 732.8 ps
-after the pin at SS and the partitions' 579.8 to 643.2 ps.
 
 The chip's tree must clock the chip's registers that talk to the block
 together with the block's port registers, which see each edge the insertion
 above after it reaches the block's clock pin. The top's Liberty views give
 that insertion on each clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``), from the earliest and the latest register of
-either level, without derates and at zero slew on the clock pin (hand-off,
-fourth routes, rising edge).
+``max_clock_tree_path``). No views of the layouts of record have been
+written, so the flat figures above stand until they are.
 
-==============================  =====  =======  =====
-Tree arc of the top (ps)        slow   typical  fast
-==============================  =====  =======  =====
-``clk`` earliest                380.3  300.2    257.1
-``clk`` latest                  510.0  415.8    367.1
-``mem_clk`` earliest            395.8  322.5    283.8
-``mem_clk`` latest              453.1  368.9    324.8
-==============================  =====  =======  =====
-
-The top's port registers stand within 46.4 ps of their mean at SS, 44.8 ps at
-TT and 44.7 ps at FF (top third route), against 45.5 ps allowed.
+Sign-off's port register skew check passes at every corner on both fifth
+routes. The top's port registers must stand within 45.5 ps of their mean.
+The top's clock pins at TT do not all meet their slew limit (Open items).
 
 Port budgets
 ------------
@@ -214,8 +212,9 @@ synchronizer, so the chip may assert and release them in any order.
   section Resets.
 
 The testbenches run every reset at exactly 8 cycles, alone, together, in
-mid-traffic and in each cycle of the bank descriptor's crossing
-(specification, section Reset tests).
+mid-traffic and in each cycle of the bank descriptor's crossing, and every
+such run passes at both levels at commit cc346d4 and in the sign-off runs of
+both fifth routes (specification, section Reset tests).
 
 Scan
 ----
@@ -227,24 +226,25 @@ is chain ``k`` of ``u_part<p>``, and chains 64 to 71 belong to the top.
 =============================  ===========  ==============  =====================
 Chains                         Clock        Flops           Run
 =============================  ===========  ==============  =====================
-0 to 5 of each partition       ``clk``      1,032 or 1,033  partition third route
-6 and 7 of each partition      ``mem_clk``  1,089 or 1,090  partition third route
-64 to 71, the top              ``clk``      1,036 to 1,134  top third route
+0 to 5 of each partition       ``clk``      1,053 or 1,054  partition fifth route
+6 and 7 of each partition      ``mem_clk``  1,089 or 1,090  partition fifth route
+64 to 71, the top              ``clk``      1,045 to 1,147  top fifth route
 =============================  ===========  ==============  =====================
 
-The longest chain takes 11.34 us to load at 100 MHz. ASAP7's scan flop has
+The longest chain takes 11.47 us to load at 100 MHz. ASAP7's scan flop has
 only an inverted output, and each flop takes its scan input from the
 previous flop's ``QN``, so a chain of L flops returns its pattern inverted L
-times. The scan shift simulation (``scripts/scan_shift_sim.sh``) shifted a
-pattern through all 72 chains of the top third route's netlists.
+times. The scan shift simulation (``scripts/scan_shift_sim.sh``) passes on
+the partition's eight chains of its fifth route. It has not run on the
+top's fifth route, where it last passed on the third route's netlists.
 
 Supply
 ------
 
-The block's grid ends on M9, and the chip's bumps feed it from above. In the
-top third route each rail has 72 bumps with 16 um pads on a 50 um pitch both
-ways, and the top's LEF gives one M9 pin under each pad. The current grid
-has these straps (specification, section Power).
+The block's grid ends on M9, and the chip's bumps feed it from above. Each
+rail has 72 bumps with 16 um pads on a 50 um pitch both ways, VDD in rows
+25 to 575 um and VSS in rows 50 to 600 um, both in columns 25 to 275 um. The
+grid has these straps (specification, section Power).
 
 - M9, 2.0 um wide, one of each rail every 6 um, with no signal on M9.
 - M8, 1.0 um wide every 4.488 um of each rail, so each horizontal channel
@@ -254,44 +254,50 @@ has these straps (specification, section Power).
   straps, which reach them through M7 sites between the reserved tracks.
 
 The static drop limit of 2.5% per rail is shared as 1.0% inside a partition
-and 1.5% in the top, since the two levels' drops add.
+and 1.5% in the top, since the two levels' drops add. Sign-off's ir check
+reads these drops.
 
 ============================  ======  ======  ============================================
 Static drop                   VDD     VSS     Run
 ============================  ======  ======  ============================================
 partition                     0.84%   0.83%   partition fifth route
-top                           1.62%   1.41%   top fourth route
-both levels                   2.46%   2.24%   ``scripts/ir_split.py``, ir check alone on the top fourth route
-top on the current grid       1.30%   1.42%   sign-off's drop scripts on the top fourth route with the current grid's supply wires
+top                           1.27%   1.47%   top fifth route
+both levels                   2.11%   2.30%   sum of the two rows
 ============================  ======  ======  ============================================
 
-The current grid puts the VSS bumps in the VDD bumps' columns, a bump pin on
-every strap under a pad, V5 cuts on the M5 straps' centre lines and two M8
-straps of each rail in every horizontal channel (run records Top centre
-channel, supply grid and bumps, and Top VDD drop). The top's fifth route is
-the first routed on it.
+The top's fifth route is the first routed on this grid. We added the two
+levels by hand, since ``scripts/ir_split.py`` reads a run's report and the
+top's sign-off run wrote none.
 
 Power
 -----
 
-Sign-off's power check reads the activity of the top testbench's workload
-run (``+test=workload``) at TT, at the functional clock periods.
+Sign-off's power check reads the activity of the testbench's workload run
+(``+test=workload``) at TT, at the functional clock periods.
 
 ======================  ========  =====================
 Item                    Power     Run
 ======================  ========  =====================
-block                   676.6 mW  top third route
-one partition           81.0 mW   partition third route
-its memory macros       73.5 mW   partition third route
+block                   685.5 mW  top fifth route
+top's own cells         35.4 mW   top fifth route
+one partition           81.3 mW   partition fifth route
+its memory macros       73.5 mW   partition fifth route
 ======================  ========  =====================
 
-The block's figure counts each partition at 80.29 mW, from the partition run
-that was current when the top ran. The activity comes from a simulation
-without cell delays, so glitch power is left out, and the macros' power
-rests on the kit's abstract SRAM views. Both figures are estimates.
+The check counts each partition at the 81.26 mW of the partition run, and we
+added the block's figure from its instance table, since the top's run wrote
+no report. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the macros' power rests on the kit's abstract
+SRAM views. Both figures are estimates.
 
 Timing views
 ------------
+
+No views of the layouts of record have been written yet. This section
+describes the view writers of commit 126368d and their trial on the fourth
+routes. The partition views that the top's fifth route and its sign-off run
+read were written at 8cdb0b8, before the writers' last three changes
+(commits 44c75d6, fb6f6c0 and 126368d).
 
 The Liberty views of both levels start from OpenSTA's ``write_timing_model``,
 one corner a session, and their arcs are then taken again in the same
@@ -309,7 +315,7 @@ session with the level's own constraints (``scripts/handoff_model.tcl``).
 - The partition's views are written with ``scan_en`` free, so both modes
   read the same arcs, those of all paths. The top's views are written in
   ``func``.
-- The clock pins' tree arcs are those of the Clocks section.
+- Each clock pin carries the tree arcs that the Clocks section names.
 
 Timed inside the top against flat timing of both netlists, with the top's
 hand-off SDC of the mode in both, the partition's views differ at its pins
@@ -344,25 +350,31 @@ Open items
 The items of the block stand in ``signoff/pending`` with their figures, and
 those of the views in the run record Hand-off views.
 
-- The partition meets setup and hold at every corner in both modes and
-  leaves 37 pins over the 320 ps slew limit at SS, up to 365 ps at FF
-  (partition fourth route).
-- The top misses setup by 59.1 ps inside and 41.1 ps at its ``dump_data``
-  outputs at SS, and hold by 16.9 ps at FF on the dump chain (top fourth
-  route, on the partition's third route). The memory channels no longer miss
-  in the top's own sign-off run.
-- Insertion and skew through the hierarchy and the static drop of the top
-  miss their limits (tables above).
-- The top's detailed route is clean and its LVS passes (top fourth route).
-  Its DRC had not been judged when these notes were written.
-- Clock trunk wire lies off its layers. In the partition 571.4 um on M2 to
-  M4 breaks the rule, besides 670.1 um of pin access (partition fourth route,
-  Partition units note, section Trunk layers). The top's rule report counts
-  1,056 um on M2 to M5 (hand-off trial).
-- In ``shift`` the partition's views read up to 301.6 ps less slack than
-  flat timing at the scan outputs and up to 44.9 ps at the memory channels
-  and the dump ports, since they are written with ``scan_en`` free (Timing
-  views).
+- The top misses its memory channel outputs by 3.3 ps at SS in sign-off (8
+  of 2,079 endpoints, ``axi4_wdata[68]``), timed through the partition
+  view's clock-to-output arc, from views written at 8cdb0b8 (Timing views).
+  Flat timing of both netlists meets setup at SS with 1.9 ps to spare (top
+  fifth route).
+- Hold misses by 9.8 ps at FF on seven lane-stage paths in the horizontal
+  channels in sign-off, and by 9.8 ps on one endpoint in flat timing (top
+  fifth route).
+- 43 pins of the top exceed the 320 ps slew limit at SS and 28 at TT and FF,
+  up to 404 ps, and 7 of its 8,726 clock pins exceed 60 ps at TT, up to
+  106.2 ps (top fifth route). The top's ECO round is written for these and
+  the two misses above (run record Top ECO stage).
+- DRC, mutants and the levels check have not been judged on the top's fifth
+  route.
+- Clock trunk wire lies off its layers. The partition has 73.6 um in 84
+  steps beside pins on M2 to M4, the top 1,591.8 um below M6 in 356
+  violations, 859.8 um of it pin access (fifth routes, Partition units note,
+  section Trunk layers).
+- The longest scan chain loads in 10.90 us in a partition and 11.47 us in
+  the top, against the plan's aim of about 10 us.
+- The two levels' drops are added by hand, not by the split check.
+- No hand-off views of the layouts of record exist. On the fourth routes the
+  partition's views read up to 301.6 ps less slack than flat timing at the
+  scan outputs in ``shift`` and up to 44.9 ps at the memory channels and the
+  dump ports, since they hold both modes' paths (Timing views).
 - The views hold the block's OCV as numbers, extrapolate beyond their slew
   tables and tell the early arcs apart by a mode value that only OpenSTA has
   been seen to keep (run record Hand-off views, section What the views
