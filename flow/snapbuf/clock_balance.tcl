@@ -123,7 +123,12 @@ proc set_chain {iterm length} {
   set block [ord::get_db_block]
   set chain [expr {[dict exists $::chains $iterm] ? [dict get $::chains $iterm] : {}}]
   set net [$iterm getNet]
-  set kept [$net isDoNotTouch]
+  # The keep belongs to the net ahead of the chain. Read at the pin once a
+  # chain stood there, it came from the chain's own net, which is not kept
+  # until the end, and five branch outputs of the fifth route lost theirs.
+  set head [expr {[llength $chain] ? [[[lindex $chain 0] findITerm A] getNet] : $net}]
+  set kept [$head isDoNotTouch]
+  $head setDoNotTouch 0
   $net setDoNotTouch 0
   while {[llength $chain] < $length} {
     set buffer [odb::dbInst_create $block $::delay_master clock_delay_[incr ::delay_count]]
@@ -150,11 +155,7 @@ proc set_chain {iterm length} {
     set net $upstream
     set chain [lrange $chain 0 end-1]
   }
-  if {[llength $chain]} {
-    [[[lindex $chain 0] findITerm A] getNet] setDoNotTouch $kept
-  } else {
-    $net setDoNotTouch $kept
-  }
+  $head setDoNotTouch $kept
   dict set ::chains $iterm $chain
   llength $chain
 }

@@ -261,8 +261,9 @@ foreach clock {clk mem_clk} {
 # its wire length, and the balance between the branches would be lost.
 # Global connection skips a kept cell, so its supply pins are tied here.
 # TritonCTS connects a tap's input pin again while it splits the tap's sinks,
-# which a kept net refuses (ODB-0373), so the nets are only listed here and
-# clock_balance.tcl keeps them once the tree is built.
+# which a kept net refuses (ODB-0373), so the nets are only listed here, the
+# clock ports' nets with them, and clock_balance.tcl keeps them once the tree
+# is built.
 set trunk_buffers 0
 set ::trunk_nets [dict create]
 foreach inst [$block getInsts] {
@@ -277,7 +278,13 @@ foreach inst [$block getInsts] {
     incr trunk_buffers
   }
 }
-utl::info FLW 972 "$trunk_buffers trunk and branch buffers."
+foreach clock {clk mem_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  dict set ::trunk_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]]
+}
+utl::info FLW 972 "$trunk_buffers trunk and branch buffers, [dict size $::trunk_nets] trunk nets listed."
 
 
 # TREES BELOW THE TAPS
