@@ -17,9 +17,26 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+
+# The legalizer moved five delay buffers of the clock by up to 1.2 um on
+# the fifth route. The clock nets are still special here and keep the
+# guides of their own route, so every cell on them stays in place.
+set held {}
+foreach net [concat $::trunk_nets $::tree_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -48,7 +65,7 @@ if {![info exists ::trunk_nets]} {
 foreach obstruction $::trunk_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-foreach net $::trunk_nets {
+foreach net [concat $::trunk_nets $::tree_nets] {
   $net clearSpecial
 }
 set unguided 0
@@ -107,4 +124,23 @@ dict for {clock figures} $totals {
   puts $stream $line
   utl::info FLW 946 $line
 }
+
+# TREE GUIDES
+# The nets of the trees below the taps and the gates, from their own route
+set upper 0.0
+set lower 0.0
+foreach net $::tree_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set run [expr {abs([$box dx] - [$box dy]) / double($dbu)}]
+    if {[[$guide getLayer] getName] in {M6 M7}} {
+      set upper [expr {$upper + $run}]
+    } else {
+      set lower [expr {$lower + $run}]
+    }
+  }
+}
+set line [format "%d tree nets: guides %.1f um on M6-M7 and %.1f um below" [llength $::tree_nets] $upper $lower]
+puts $stream $line
+utl::info FLW 990 $line
 close $stream

@@ -40,29 +40,67 @@ if {[info commands global_route_stock] eq ""} {
 # direct course, and each of their M6 and M7 runs keeps one track blocked
 # for the main route, which skips them and leaves their guides as they are.
 # The hook after the main route frees the tracks.
+#
+# The trees below the taps and the clock gates count as trunk too: every
+# clock net that drives a buffer, an inverter, a clock gate or a partition's
+# clock pin. In the main route the layer assignment lowers such a net's
+# bottom layer where an edge on M6 or M7 has no track left at its turn, as
+# inside the partition. On the fifth route that gave 28 of them 638.4 um of
+# guides on M4 and M5, and the detailed router followed them. They are
+# routed first with the trunk.
 set block [ord::get_db_block]
 set ::trunk_nets {}
-set other_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set trunk [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] in {clk mem_clk}}]
+set ::tree_nets {}
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm mem_clk] getNet]]
+set visited [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  set kept [llength [$net getBTerms]]
+  set upper 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(trunk|branch)_} [[$iterm getInst] getName]]} {
-      set trunk 1
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(trunk|branch)_} [$inst getName]]} {
+      set kept 1
+    }
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [$inst getMaster]
+    set output NULL
+    if {[$master isBlock]} {
+      set upper 1
+    } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set output [$inst findITerm Y]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getTermCount] > 1} {
+      set upper 1
+      lappend pending [$output getNet]
     }
   }
-  if {$trunk} {
+  if {$kept} {
     lappend ::trunk_nets $net
-  } else {
-    lappend other_nets $net
-    $net setSpecial
+  } elseif {$upper} {
+    lappend ::tree_nets $net
   }
+}
+set first_nets [dict create]
+foreach net [concat $::trunk_nets $::tree_nets] {
+  dict set first_nets [$net getName] 1
+}
+set other_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $first_nets [$net getName]]} continue
+  lappend other_nets $net
+  $net setSpecial
 }
 # The router took a net that ends on the partitions' clock pins for a leaf
 # net and put the row buffers' nets on M4. The first route gives every net
 # the trunk layers.
 set_routing_layers -signal M6-M7 -clock M6-M7
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 set_routing_layers -signal M2-M7 -clock M6-M7
 foreach net $other_nets {
   $net clearSpecial
@@ -84,7 +122,7 @@ proc track_taken {taken key from to} {
   return 0
 }
 set trunk_runs 0
-foreach net $::trunk_nets {
+foreach net [concat $::trunk_nets $::tree_nets] {
   $net setSpecial
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
@@ -115,4 +153,4 @@ foreach net $::trunk_nets {
     incr trunk_runs
   }
 }
-utl::info FLW 944 "[llength $::trunk_nets] trunk nets routed first, $trunk_runs M6 and M7 runs hold a track"
+utl::info FLW 944 "[llength $::trunk_nets] trunk nets and [llength $::tree_nets] tree nets routed first, $trunk_runs M6 and M7 runs hold a track"
