@@ -113,7 +113,8 @@ Through the hierarchy, from the block's pins to every register and macro
 clock pin, flat timing of both final netlists gives these late arrivals
 with the 5% derate (flat clocks run, logs in ``build/hc10``). A
 partition's pin stands for the input of its clock port buffer, the first
-cell inside it. The SS figures equal those of the top's fifth-route record.
+cell inside it. The insertion and skew at SS equal those of the top's
+fifth-route record.
 
 ======================================  =====================  =====================
 Item (ps)                               SS                     FF
