@@ -1,11 +1,12 @@
 Hand-off views
 ==============
 
-This record holds two trials of ``make handoff`` and ``make handoff-check``.
+This record holds three trials of ``make handoff`` and ``make handoff-check``.
 The first, on the third routes, found the faults of the timing views and the
 SDC files. The second, on the fourth routes, times the views as they were
 and as they are written now (section Views written again, on the fourth
-routes).
+routes). The third writes the hand-off from the fifth routes, on which the
+partition signs off (section Hand-off on the fifth routes).
 
 We ran the first trial on the layouts of record, which are not signed off.
 The partition is its third route
@@ -530,3 +531,276 @@ Not run or unchecked on the fourth routes
   compares it with the partition's GDS.
 - ``make handoff-views`` was not run, since neither level signs off.
 - ``make ci`` was not run. None of its steps reads the changed files.
+
+Hand-off on the fifth routes
+----------------------------
+
+We wrote the hand-off of both levels from the layouts of record with the
+scripts of main at commit cc346d4. The partition is its fifth route
+(``build/p9``, commit 8cdb0b8, sign-off run
+``build/signoff/snapbuf_part_p9``, SIGNOFF PASS). The top is its fifth route
+(``build/t9``, commit f35fb50, sign-off run ``build/signoff/snapbuf_t9``),
+placed on the partition's fourth-route views and finished with the fifth
+route's GDS. That sign-off run stopped before it wrote its ``report.json``.
+
+The views in ``build/p9/views`` were written at 8cdb0b8, before the view
+writer's fixes above. We copied the partition's final database and GDS into
+``build/ha10/p9`` and wrote its views there again with the recipe of
+``make part-abstract``, without its dependency on the final stage, one corner
+a session. Every session ran on one thread, three at most at a time.
+
+::
+
+  make -C /opt/orfs/flow DESIGN_CONFIG=flow/snapbuf_part/config.mk WORK_HOME=build/ha10/p9 NUM_CORES=1 ... \
+    run RUN_SCRIPT=flow/snapbuf_part/abstract.tcl VIEW_CORNER=$corner \
+    VIEW_DESIGN=build/ha10/p9/snapbuf_part.final.odb VIEW_DIR=build/ha10/p9/views
+  make handoff HANDOFF=build/ha10/run/handoff PART_WORK=build/ha10/p9 TOP_BUILD=build/t9 \
+    PART_SIGNOFF=build/signoff/snapbuf_part_p9 TOP_SIGNOFF=build/signoff/snapbuf_t9 OWN_CHECKS=build/ha10/run/own_checks
+  make handoff-check HANDOFF=build/ha10/run/handoff HANDOFF_CHECK=build/ha10/run/check
+  make handoff-check-faults HANDOFF=build/ha10/run/handoff HANDOFF_CHECK=build/ha10/run/check
+
+The verdicts of ``build/ha10/run/check``::
+
+  HANDOFF ABSTRACT snapbuf_part PASS 735 pins, outline and obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6...
+  HANDOFF ABSTRACT snapbuf PASS 4266 pins, outline and obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7...
+  HANDOFF LIBERTY snapbuf_part slow PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf_part typical PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, m...
+  HANDOFF LIBERTY snapbuf_part fast PASS 42 ports against the RTL, 733 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf slow PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_clk...
+  HANDOFF LIBERTY snapbuf typical PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_...
+  HANDOFF LIBERTY snapbuf fast PASS 212 ports against the RTL, 4264 bits against the LEF, clocks clk, mem_clk...
+  HANDOFF LIBERTY snapbuf_part corners PASS the tree arcs of both clocks fall from slow to fast
+  HANDOFF LIBERTY snapbuf corners PASS the tree arcs of both clocks fall from slow to fast
+  HANDOFF TIMING FAIL 9 port groups differ from flat timing by more than 10 ps, logs in /var/cache/addax-tsb...
+  HANDOFF CHECK FAIL 1 of 11 checks, logs in /var/cache/addax-tsb/build/ha10/run/check
+
+``make handoff`` wrote both SDC files of each level (2,248 and 2,239
+commands for the partition, 13,259 and 13,251 for the top) and cut the
+reserved tracks out of the top's abstract as before. The rule reports beside
+the views fail on the trunk layers at both levels, with 84 and 356
+violations, the figures of their rows in ``signoff/pending``.
+
+The top's tree arcs now count the fifth route's partition trees.
+
+==============================  =====================  =====================
+Tree arc, rising edge (ps)      fourth routes          fifth routes
+==============================  =====================  =====================
+``clk`` earliest, slow to fast  380.3, 300.2, 257.1    384.9, 316.5, 272.1
+``clk`` latest                  510.0, 415.8, 367.1    492.3, 408.0, 366.0
+``mem_clk`` earliest            395.8, 322.5, 283.8    402.1, 328.2, 289.1
+``mem_clk`` latest              453.1, 368.9, 324.8    479.2, 391.9, 347.3
+==============================  =====================  =====================
+
+The partition's views against those of build/p9
+-----------------------------------------------
+
+The LEF abstract is byte-identical to ``build/p9/views/snapbuf_part.lef``
+(SHA-256 e19a775e...), which is also the fourth route's. The extracted SPEF
+files differ only in their date line. The clock pins' tree arcs are the same
+to the last digit at every corner.
+
+Every Liberty view goes from 899 to 1,356 timing groups. Each arc of the old
+view is still there, now with the level's derates, indexed by slew, and
+each output has an early arc beside the late one. The table gives the new
+value less the old one, for a check at its first table point (5 ps of data
+and clock pin slew) against the old scalar, and for an output at 5 ps of
+clock pin slew over the old load axis. A positive check asks more of the
+top, a negative output time gives the top more.
+
+===============================  =====  ================  ================  ================
+New less old (ps)                pins   slow              typical           fast
+===============================  =====  ================  ================  ================
+memory channel inputs, setup     136    +31.6 to +47.7    +20.9 to +33.4    +13.7 to +26.4
+memory channel inputs, hold      136    +24.0 to +46.0    +17.3 to +31.1    +13.3 to +23.0
+lane inputs, setup               68     +14.9 to +16.8    +11.4 to +12.4    +9.3 to +10.0
+lane inputs, hold                68     +13.9 to +16.9    +10.5 to +12.3    +8.7 to +9.8
+``dump_ready``, setup            1      +24.1 to +24.6    +17.6 to +17.7    +13.9 to +14.1
+``dump_ready``, hold             1      +17.3 to +17.4    +12.9 to +13.4    +10.3 to +10.5
+scan inputs, setup               8      +13.3 to +18.4    +10.2 to +14.5    +8.4 to +12.4
+scan inputs, hold                8      +12.2 to +17.4    +9.1 to +13.5     +7.4 to +11.3
+``rst_n``, setup                 1      +185.2            +145.4            +123.7
+``mem_rst_n``, setup             1      +208.7            +163.7            +139.0
+memory channel outputs, late     185    -14.8 to -10.3    -10.0 to -7.3     -7.8 to -5.3
+dump outputs, late               263    -15.4 to -9.8     -10.7 to -6.8     -8.8 to -5.1
+scan outputs, late               8      -17.3 to -14.1    -10.5 to -8.8     -7.0 to -6.4
+memory channel outputs, early    185    -254.5 to -22.5   -185.4 to -15.8   -145.4 to -11.8
+dump outputs, early              263    -259.1 to -99.7   -172.3 to -66.4   -150.2 to -48.8
+scan outputs, early              8      -32.7 to -24.4    -21.5 to -16.1    -15.6 to -11.9
+===============================  =====  ================  ================  ================
+
+- The checks grow with the derates and the input slew, as on the fourth
+  routes. ``part_id`` and ``scan_en`` move alike.
+- The late outputs lose the SDC's 5 fF output load that the old writer
+  counted into every arc. The reader derates old and new arcs alike.
+- The early arcs are new. The old view timed hold at the top on the latest
+  path of each output.
+- The reset inputs' setup arcs hold the path to the first synchronizer
+  stage under the level's ``set_max_delay -ignore_clock_latency`` bound, so
+  they no longer take credit for the partition's tree (185.2 ps at SS for
+  ``rst_n``). The top bounds ``rst_n`` the same way. No port group of the
+  timing check holds the reset pins, so this is not compared with flat
+  timing.
+- ``scan_en``'s arcs against ``mem_clk`` stay as ``write_timing_model``
+  wrote them, since the constraints give ``scan_en`` an input delay on
+  ``clk`` only.
+
+We timed the top's fifth route on both sets of views with its sign-off
+netlist and SPEF and ``constraints/snapbuf.sdc``, in OpenSTA at SS and FF
+(``build/ha10/compare``). The old views give the sign-off run's figures.
+
+==============================  ===================  ===================
+Top on the views (ps)           ``build/p9/views``   views written now
+==============================  ===================  ===================
+func setup at SS, WNS           -3.3 (8 endpoints)   +8.5
+func hold at SS, WNS            +5.1                 +5.1
+func setup at FF, WNS           +160.7               +160.7
+func hold at FF, WNS            -9.8 (7 endpoints)   -9.8 (7 endpoints)
+shift setup at SS, WNS          +233.0               +175.5
+shift hold at FF, WNS           -9.8 (2 endpoints)   -9.8 (2 endpoints)
+==============================  ===================  ===================
+
+- The top's output miss at SS, ``axi4_wdata[68]`` at -3.3 ps, rests on the
+  old view's late arc from ``u_part4/axi_wdata[68]``. On the new view the
+  same endpoint meets with 8.5 ps, and the timing check below finds the
+  memory channel outputs' setup within 1.0 ps of flat timing. A top placed,
+  repaired or signed off on ``build/p9/views`` therefore chases about 12 ps
+  at SS that the layout does not have.
+- The hold misses at FF lie inside the top and do not move.
+- The new worst setup in shift is ``u_part7/rst_n`` under the 909 ps reset
+  bound, with 175.5 ps left.
+- The larger hold arcs at the partition inputs leave the top's hold WNS at
+  FF where it was, but a top placed on the new views would repair hold at
+  those pins against 8.7 to 23.0 ps more at FF than before.
+
+Views against flat timing on the fifth routes
+---------------------------------------------
+
+The largest difference over the eight partitions for each port group,
+positive where the view claims slack that flat timing does not find. The
+fourth routes' columns are those of ``build/hc9/final2``.
+
+Functional mode:
+
+==============================  ==========  ==========  ==========  ==========
+Port group, check (ps)          SS fourth   SS fifth    FF fourth   FF fifth
+==============================  ==========  ==========  ==========  ==========
+memory channel inputs, setup    -0.1        +0.8        +0.5        +0.5
+memory channel inputs, hold     +2.0        +1.0        +0.6        +0.5
+memory channel outputs, setup   -1.0        -1.0        -0.7        -0.6
+memory channel outputs, hold    +1.4        +1.4        +0.8        +0.9
+lane inputs, setup              +3.0        +0.9        +1.4        +1.8
+lane inputs, hold               +3.5        +3.5        +1.7        +1.8
+dump ports, setup               +6.5        +5.7        +9.2        +5.4
+dump ports, hold                +0.9        +0.8        -1.2        +0.3
+scan ports, setup               -0.6        -0.7        +0.6        +0.9
+scan ports, hold                +1.4        -0.7        +0.8        +0.5
+==============================  ==========  ==========  ==========  ==========
+
+Shift mode:
+
+==============================  ==========  ==========  ==========  ==========
+Port group, check (ps)          SS fourth   SS fifth    FF fourth   FF fifth
+==============================  ==========  ==========  ==========  ==========
+memory channel inputs, setup    -28.2       +0.8        +0.5        +0.5
+memory channel inputs, hold     +0.9        +1.0        +0.6        +0.5
+memory channel outputs, setup   -35.4       -39.4       -44.9       -44.6
+memory channel outputs, hold    -34.4       -27.0       -22.8       -17.4
+lane inputs, setup              +3.0        +0.9        +1.4        +1.8
+lane inputs, hold               +3.5        +3.5        +1.7        +1.8
+dump ports, setup               +1.8        +2.3        +2.6        +3.4
+dump ports, hold                -37.5       -12.7       -14.0       -6.6
+scan ports, setup               -301.6      -287.8      -210.0      -203.3
+scan ports, hold                -2.3        -25.0       +0.8        -16.6
+==============================  ==========  ==========  ==========  ==========
+
+Every functional comparison is within 10 ps, the largest 5.7 ps at the dump
+ports' setup at SS. In shift 9 of 20 are beyond it, each with less slack in
+the view than in flat timing, as on the fourth routes.
+
+Registers behind clock gates in shift
+-------------------------------------
+
+We traced the shift differences to the clock gates. With ``scan_en`` held
+high, OpenSTA carries no clock through the ``ICGx2`` gates, although a gate
+with SE high passes its clock. We counted the register clock pins of the
+partition that have a clock arrival at SS (``build/ha10/probe``)::
+
+  REGISTERS scan_en free: 8507 clocked, 0 without a clock
+  REGISTERS scan_en 1: 1624 clocked, 6883 without a clock
+  REGISTERS scan_en 1, every ENA 0: 1624 clocked, 6883 without a clock
+  REGISTERS scan_en 1, every ENA 1: 1624 clocked, 6883 without a clock
+
+Holding the enable of all 194 gates either way does not bring the clock
+back. Flat timing in shift holds ``scan_en`` high at the top, so it times
+only the 1,624 registers of each partition outside the gates. The views are
+written with ``scan_en`` free, every register clocked, and each arc takes
+the worst path of either mode. Seven of the eight scan outputs leave the
+partition from a register behind a gate, and the 287.8 ps at the scan ports'
+setup comes from such a path, which flat timing in shift does not time.
+
+This is also why the two-mode views of commit fb6f6c0 found no check arc at
+any input with ``scan_en`` high. The constraints give every input delay a
+reference register, and both reference registers sit behind gates.
+
+We tried the two-mode views again, with each input's delay set at its
+clock's edge without the reference register while the arcs are taken. A
+margin does not depend on the input delay, and the slow view written this
+way without the split came out byte-identical to that of
+``build/ha10/run``. With the split, the arcs for ``scan_en`` low equal the
+single-mode arcs at every pin at SS and FF. With ``scan_en`` high 650 arcs
+have no path, among them seven of the eight scan outputs. Timed against
+flat timing in shift at SS (``build/ha10/quick/check``), every group came
+within 3.5 ps::
+
+  HANDOFF TIMING shift SS: scan             setup view    9001.5 ps, flat    9002.0 ps, largest difference    +0.8 ps at u_part1
+  HANDOFF TIMING PASS the view is within 10 ps of flat timing at every port group (SS:shift)
+
+We did not keep this writer. Its shift arcs leave out the registers behind
+the gates, which a reader that carries the clock through a gate with SE
+high would then find without any constraint in shift. The check would pass
+because the view leaves out what flat timing leaves out. The shift
+comparisons can pass only once the shift timing clocks the gated
+registers, and the views stay written with ``scan_en`` free until then.
+We did not check whether the sign-off command's shift scenes see the
+same.
+
+Each check on a spoiled view
+----------------------------
+
+``make handoff-check-faults`` on these views (``build/ha10/run/check/faults``)::
+
+  HANDOFF FAULTS abstract: HANDOFF ABSTRACT snapbuf_part FAIL 1 GDS labels without a LEF pin: axi_rvalid
+  HANDOFF FAULTS liberty: HANDOFF LIBERTY snapbuf_part slow FAIL 1 RTL ports missing from the view: dump_read...
+  HANDOFF FAULTS corners: HANDOFF LIBERTY snapbuf_part corners FAIL 4 tree arcs out of corner order
+  HANDOFF FAULTS timing: HANDOFF TIMING FAIL 10 port groups differ from flat timing by more than 10 ps, logs ...
+  HANDOFF FAULTS PASS each check failed on its spoiled view
+
+The timing check runs the functional mode at SS here, where the good views
+pass, so the spoiled copy shows plainly. With the fast view in the slow
+one's place the memory channel outputs' setup differs from flat timing by
++253.1 ps, against -1.0 ps on the good view.
+
+Small views
+-----------
+
+``make handoff-views`` wrote the 14 small views and their list, 46 MB,
+into ``build/ha10/views`` and refused ``handoff/``, since the top's sign-off
+run has no report::
+
+  HANDOFF VIEWS snapbuf_part: layout of 8cdb0b86cdc9, signoff PASS
+  HANDOFF VIEWS FAIL snapbuf is not signed off on this GDS (unread report .../snapbuf_t9/report.json: ...), so its views stay out of handoff/
+
+The timing check fails on the same views, so nothing is committed under
+``handoff/``.
+
+Not run or unchecked on the fifth routes
+----------------------------------------
+
+- TT was not timed, and the top's own views were not timed against flat
+  timing.
+- The reset pins are in no port group of the timing check.
+- The top's ECO round on a copy of this route was not handed off.
+- No check here compares the partition's GDS with the copy inside the
+  top's GDS.
+- ``make ci`` was not run. No script changed, and none of its steps reads
+  this record.
