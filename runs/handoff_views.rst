@@ -731,7 +731,13 @@ partition that have a clock arrival at SS (``build/ha10/probe``)::
   REGISTERS scan_en 1, every ENA 1: 1624 clocked, 6883 without a clock
 
 Holding the enable of all 194 gates either way does not bring the clock
-back. Flat timing in shift holds ``scan_en`` high at the top, so it times
+back. The gates' SE pins alone stop it, and holding only the 8,498 scan
+flops' SE pins high leaves every register clocked::
+
+  REGISTERS gate SE pins 1: 1624 clocked, 6883 without a clock
+  REGISTERS 8498 flop SE pins 1: 8507 clocked, 0 without a clock
+
+Flat timing in shift holds ``scan_en`` high at the top, so it times
 only the 1,624 registers of each partition outside the gates. The views are
 written with ``scan_en`` free, every register clocked, and each arc takes
 the worst path of either mode. Seven of the eight scan outputs leave the
@@ -760,9 +766,10 @@ the gates, which a reader that carries the clock through a gate with SE
 high would then find without any constraint in shift. The check would pass
 because the view leaves out what flat timing leaves out. The shift
 comparisons can pass only once the shift timing clocks the gated
-registers, and the views stay written with ``scan_en`` free until then.
-We did not check whether the sign-off command's shift scenes see the
-same.
+registers, for example with the shift mode held on the scan flops' SE pins
+in place of the gates', and the views stay written with ``scan_en`` free
+until then. The shift constraints are not changed here, and we did not
+check whether the sign-off command's shift scenes see the same.
 
 Each check on a spoiled view
 ----------------------------
