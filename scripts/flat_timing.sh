@@ -70,7 +70,7 @@ for corner in SS FF; do
   for mode in func shift; do
     log=$work/$mode.$corner.log
     status=$(cat "$work/$mode.$corner.status" 2>/dev/null || echo none)
-    grep -E '^FLAT [a-z]+ [A-Z]+ (setup|hold):|^FLAT (PASS|FAIL)' "$log"
+    grep -E '^FLAT [a-z]+ [A-Z]+ (setup|hold|registers):|^FLAT (PASS|FAIL)' "$log"
     if ! grep -q "^FLAT PASS $mode $corner$" "$log" || [ "$status" != 0 ]; then
       failed=1
       grep -q "^FLAT FAIL" "$log" || { echo "FLAT FAIL $mode $corner ended with status $status"; tail -5 "$log"; }
@@ -87,4 +87,4 @@ if [ "$failed" -eq 1 ]; then
   echo "$kind FAIL, logs in $work"
   exit 1
 fi
-echo "$kind PASS setup and hold at SS and FF in func and shift"
+echo "$kind PASS setup and hold at SS and FF in func and shift, every register clocked"

@@ -147,8 +147,26 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# SLACK
+# SHIFT MODE AT THE SCAN FLOPS
+# The SDC holds scan_en at 1, which leaves every register behind a clock gate without a clock here.
+source [file join [file dirname [info script]] register_clocks.tcl]
+if {$mode eq "shift"} {
+  if {[catch {hold_scan_enable_at_loads} held]} {
+    cannot_run $held
+  }
+  puts "FLAT $label: scan_en held at [lindex $held 0] loads in place of its port, [lindex $held 1] clock gate SE pins left free"
+}
+
+# REGISTER CLOCKS
 set failures {}
+lassign [register_clock_count] clocked unclocked
+puts "FLAT $label registers: $clocked clocked, [llength $unclocked] without a clock"
+if {[llength $unclocked]} {
+  puts "FLAT $label: first registers without a clock [lrange $unclocked 0 4]"
+  lappend failures "[llength $unclocked] registers without a clock"
+}
+
+# SLACK
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]

@@ -38,6 +38,17 @@ if {$session eq "liberty"} {
   if {$partitions ne {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}} {
     cannot_run "partition instances are {$partitions}"
   }
+
+  # The top's own clock gates lose their clock with scan_en held, as in the flat session.
+  source [file join [file dirname [info script]] register_clocks.tcl]
+  if {$mode eq "shift"} {
+    if {[catch {hold_scan_enable_at_loads} held]} {
+      cannot_run $held
+    }
+    puts "HANDOFF TIMING $session $mode $corner: scan_en held at [lindex $held 0] loads in place of its port, [lindex $held 1] clock gate SE pins left free"
+  }
+  lassign [register_clock_count] clocked unclocked
+  puts "HANDOFF TIMING $session $mode $corner registers: $clocked clocked, [llength $unclocked] without a clock"
   set reached 1
 }
 
@@ -60,10 +71,15 @@ if {$session eq "flat"} {
   if {![info exists failures]} {
     cannot_run "flat_timing.tcl stopped before timing the design"
   }
+  puts "HANDOFF TIMING $session $mode $corner registers: $clocked clocked, [llength $unclocked] without a clock"
   set reached 1
 }
 if {![info exists reached]} {
   cannot_run "HANDOFF_SESSION must be liberty or flat"
+}
+# A register without a clock drops its paths from the port groups.
+if {[llength $unclocked]} {
+  cannot_run "[llength $unclocked] registers without a clock, first [lrange $unclocked 0 4]"
 }
 
 # PORT GROUPS

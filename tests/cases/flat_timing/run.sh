@@ -1,7 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=$root/build/checks2/flat_timing_test
+work=${1:-$root/build/checks2/flat_timing_test}
 failed=0
 rm -rf "$work"
 mkdir -p "$work/empty/snapbuf" "$work/empty/snapbuf_part"
@@ -23,4 +23,18 @@ for case in empty no_spef; do
     failed=1
   fi
 done
+
+# REGISTER BEHIND A CLOCK GATE
+# With scan_en held at the port the gated register has no clock. Held at the loads it has one.
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+GATED_LIBS="$kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
+  GATED_SCRIPTS="$root/scripts" sta -no_init -exit -threads 1 "$root/tests/cases/flat_timing/gated.tcl" > "$work/gated.log" 2>&1
+if grep -q '^GATED PASS' "$work/gated.log"; then
+  echo "ok: gated: $(grep '^GATED port held' "$work/gated.log")"
+  echo "ok: gated: $(grep '^GATED loads held' "$work/gated.log")"
+else
+  echo "FAIL: gated, see $work/gated.log"
+  grep '^GATED' "$work/gated.log"
+  failed=1
+fi
 exit $failed
