@@ -159,11 +159,11 @@ if {$mode eq "shift"} {
 
 # REGISTER CLOCKS
 set failures {}
-lassign [register_clock_count] clocked unclocked
-puts "FLAT $label registers: $clocked clocked, [llength $unclocked] without a clock"
-if {[llength $unclocked]} {
-  puts "FLAT $label: first registers without a clock [lrange $unclocked 0 4]"
-  lappend failures "[llength $unclocked] registers without a clock"
+lassign [register_clock_count] registers_clocked registers_unclocked
+puts "FLAT $label registers: $registers_clocked clocked, [llength $registers_unclocked] without a clock"
+if {[llength $registers_unclocked]} {
+  puts "FLAT $label: first registers without a clock [lrange $registers_unclocked 0 4]"
+  lappend failures "[llength $registers_unclocked] registers without a clock"
 }
 
 # SLACK

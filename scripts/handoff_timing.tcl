@@ -47,8 +47,8 @@ if {$session eq "liberty"} {
     }
     puts "HANDOFF TIMING $session $mode $corner: scan_en held at [lindex $held 0] loads in place of its port, [lindex $held 1] clock gate SE pins left free"
   }
-  lassign [register_clock_count] clocked unclocked
-  puts "HANDOFF TIMING $session $mode $corner registers: $clocked clocked, [llength $unclocked] without a clock"
+  lassign [register_clock_count] registers_clocked registers_unclocked
+  puts "HANDOFF TIMING $session $mode $corner registers: $registers_clocked clocked, [llength $registers_unclocked] without a clock"
   set reached 1
 }
 
@@ -71,15 +71,15 @@ if {$session eq "flat"} {
   if {![info exists failures]} {
     cannot_run "flat_timing.tcl stopped before timing the design"
   }
-  puts "HANDOFF TIMING $session $mode $corner registers: $clocked clocked, [llength $unclocked] without a clock"
+  puts "HANDOFF TIMING $session $mode $corner registers: $registers_clocked clocked, [llength $registers_unclocked] without a clock"
   set reached 1
 }
 if {![info exists reached]} {
   cannot_run "HANDOFF_SESSION must be liberty or flat"
 }
 # A register without a clock drops its paths from the port groups.
-if {[llength $unclocked]} {
-  cannot_run "[llength $unclocked] registers without a clock, first [lrange $unclocked 0 4]"
+if {[llength $registers_unclocked]} {
+  cannot_run "[llength $registers_unclocked] registers without a clock, first [lrange $registers_unclocked 0 4]"
 }
 
 # PORT GROUPS
