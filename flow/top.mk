@@ -135,8 +135,8 @@ top-route: top-cts
 # before its detailed route (ECO_STOP_AFTER_GLOBAL_ROUTE) leaves the route's database there, so the
 # stage fails then instead of keeping it as the round's.
 # A round that moves a clock leaf driver times hold on that leaf's old parasitics, and on the fifth
-# route the flops it clocks then launched 27.9 ps earlier at FF than the round had seen. A second
-# round on the first one's database mends that.
+# route the flops it clocks then launched 31.3 ps earlier at FF than the round had seen, and hold
+# fell to -27.9 ps. A second round on the first one's database mends that.
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_BUILD)/snapbuf.eco.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
