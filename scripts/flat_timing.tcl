@@ -125,6 +125,14 @@ proc ::sta::set_output_delay_cmd {pin edge clock clock_edge reference args} {
   ::sta::set_output_delay_on_vertex $pin $edge $clock $clock_edge [::leaf_reference $reference] {*}$args
 }
 
+# SHIFT MODE
+# With scan_en held at 1 OpenSTA passes no clock through the clock gates. Their SE pins are left
+# free before the SDC is read, since the SDC takes its mean clock arrival as it is read.
+source [file join [file dirname [info script]] register_clocks.tcl]
+if {$mode eq "shift" && [catch {free_clock_gate_test_pins} scan_enable]} {
+  cannot_run $scan_enable
+}
+
 # CONSTRAINTS
 # The top's SDC, with the tree built so that port budgets refer to the mean clock arrival. Its mean
 # here covers the registers of both levels.
@@ -147,16 +155,6 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_64x
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# SHIFT MODE AT THE SCAN FLOPS
-# The SDC holds scan_en at 1, which leaves every register behind a clock gate without a clock here.
-source [file join [file dirname [info script]] register_clocks.tcl]
-if {$mode eq "shift"} {
-  if {[catch {hold_scan_enable_at_loads} held]} {
-    cannot_run $held
-  }
-  puts "FLAT $label: scan_en held at [lindex $held 0] loads in place of its port, [lindex $held 1] clock gate SE pins left free"
-}
-
 # REGISTER CLOCKS
 set failures {}
 lassign [register_clock_count] registers_clocked registers_unclocked
@@ -164,6 +162,12 @@ puts "FLAT $label registers: $registers_clocked clocked, [llength $registers_unc
 if {[llength $registers_unclocked]} {
   puts "FLAT $label: first registers without a clock [lrange $registers_unclocked 0 4]"
   lappend failures "[llength $registers_unclocked] registers without a clock"
+}
+if {$mode eq "shift"} {
+  if {[catch {check_scan_enable_loads {*}$scan_enable} message]} {
+    cannot_run $message
+  }
+  puts "FLAT $label: $message"
 }
 
 # SLACK

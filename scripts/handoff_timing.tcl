@@ -26,6 +26,12 @@ if {$session eq "liberty"} {
   if {![link_design snapbuf]} {
     cannot_run "snapbuf did not link"
   }
+
+  # The top's own clock gates pass no clock with scan_en held, as in the flat session.
+  source [file join [file dirname [info script]] register_clocks.tcl]
+  if {$mode eq "shift" && [catch {free_clock_gate_test_pins} scan_enable]} {
+    cannot_run $scan_enable
+  }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(HANDOFF_TOP_SPEF)] 1]
   read_spef $::env(HANDOFF_TOP_SPEF)
   sta::set_path_divider /
@@ -39,16 +45,14 @@ if {$session eq "liberty"} {
     cannot_run "partition instances are {$partitions}"
   }
 
-  # The top's own clock gates lose their clock with scan_en held, as in the flat session.
-  source [file join [file dirname [info script]] register_clocks.tcl]
-  if {$mode eq "shift"} {
-    if {[catch {hold_scan_enable_at_loads} held]} {
-      cannot_run $held
-    }
-    puts "HANDOFF TIMING $session $mode $corner: scan_en held at [lindex $held 0] loads in place of its port, [lindex $held 1] clock gate SE pins left free"
-  }
   lassign [register_clock_count] registers_clocked registers_unclocked
   puts "HANDOFF TIMING $session $mode $corner registers: $registers_clocked clocked, [llength $registers_unclocked] without a clock"
+  if {$mode eq "shift"} {
+    if {[catch {check_scan_enable_loads {*}$scan_enable} message]} {
+      cannot_run $message
+    }
+    puts "HANDOFF TIMING $session $mode $corner: $message"
+  }
   set reached 1
 }
 
