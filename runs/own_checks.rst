@@ -173,9 +173,13 @@ bounds between ``clk`` and ``mem_clk`` and the 10% derate of the memories,
 since the top's SDC sees the partition only as a view. There is one session
 for each of ``func`` and ``shift`` at SS and at FF, two at a time. Each
 reports setup and hold WNS, TNS and the count of violating endpoints, and any
-negative slack fails. Port budgets refer to the register nearest the mean
-clock arrival of both levels together, not of the top alone as in signoff's
-run of the top.
+negative slack fails. Each session also counts the registers at whose clock
+pin both edges of a clock arrive. A register without a clock has no check
+and no path, so a single one fails the session. In ``shift`` the clock
+gates' ``SE`` pins are kept out of the SDC's case on ``scan_en`` (section
+Registers behind clock gates in shift). Port budgets refer to the register
+nearest the mean clock arrival of both levels together, not of the top alone
+as in signoff's run of the top.
 
 The memory channels' delays refer to ``u_partN/mem_clk``, a hierarchical pin
 in the flat design, on which OpenSTA 3.1.0 crashes at the first timing update.
@@ -228,6 +232,98 @@ Without parasitics the partitions' own trees spread ``clk`` over 114.7 ps
 (3,819.7 to 3,934.4 ps behind the top's unbuffered net) and ``mem_clk`` over
 104.5 ps. The 5,184 unloaded drivers are the 647 dummy loads of each
 partition's tree and the eight unused top scan inputs.
+
+Registers behind clock gates in shift
+-------------------------------------
+
+In ``shift`` the SDC holds ``scan_en`` at 1. OpenSTA 3.1.0 turns off a
+cell's unconditional arc as soon as a conditional arc between the same pins
+evaluates to 1, and the kit's ``ICGx2`` has conditional ``CLK`` to ``GCLK``
+arcs that carry only the falling edge (``when`` ``ENA + !ENA * SE`` and
+``!ENA * !SE``). With ``SE`` at 1 the gated clock keeps its falling edge and
+loses the rising one, so the registers behind a gate had no clock, no check
+and no path in flat timing in ``shift``. In silicon a gate with ``SE`` high
+passes its clock. Holding ``ENA`` at 1 does the same in OpenSTA. Nothing
+counted these registers, so the ``shift`` sessions passed on the rest.
+
+The two-register netlist of ``tests/cases/flat_timing/run.sh`` shows the
+cause and the fix::
+
+  GATED port held: 1 clocked, 1 without a clock (gated_flop/CLK)
+  GATED gates free: scan_en at 1 on 2 loads, 1 clock gate SE pins left free, 2 clocked, 0 without a clock
+
+The fix lies in ``scripts/register_clocks.tcl``, which both flat timing and
+the hand-off check's timing sessions source.
+
+- Before the SDC is read, a ``shift`` session follows ``scan_en`` through
+  its buffers to its loads and sets the gates' ``SE`` pins to don't care
+  (``set_logic_dc``). The SDC's own case on the port then reaches the other
+  loads, and the gates keep both edges. A cell other than a buffer between
+  the port and its loads stops the session, since its loads might then not
+  see 1.
+- Every session counts the register clock pins at which both a rising and
+  a falling clock edge arrive. One edge proves nothing, because the gate
+  above still passes the falling one. Any register without a clock fails
+  the session.
+- After the count, a ``shift`` session checks that the SDC holds ``scan_en``
+  at 1 and that each load apart from the gates is at 1.
+
+The gates are set aside before the SDC because the SDC takes its mean clock
+arrival for the port budgets while it is read. We first held the scan flops'
+``SE`` pins at 1 after the SDC and took the case off the port (commit
+af4fa28). That clocked every register too, but the mean had been taken over
+the 17,834 registers outside the gates, and the trigger inputs' hold at FF
+came out 7.5 ps worse than in ``func`` (``u_trigger_intake.held_data[6]``
+at -4.1 ps, ``build/hd10/flat_af4fa28``).
+
+On the fifth routed top with the partition's fifth route::
+
+  FLAT shift SS registers: 76782 clocked, 0 without a clock
+  FLAT shift SS: scan_en at 1 on 76710 loads, 1698 clock gate SE pins left free
+  FLAT shift SS hold: WNS 13.9 ps, TNS 0.0 ps, 0 violating endpoints
+  FLAT shift FF hold: WNS -9.8 ps, TNS -9.8 ps, 1 violating endpoints
+
+==============================  ======================  ======================
+``shift`` session               Before                  After
+==============================  ======================  ======================
+Registers with a clock          17,834 of 76,782        76,782 of 76,782
+SS setup WNS                    +175.1 ps               +175.1 ps
+SS hold WNS                     +32.7 ps                +13.9 ps
+FF setup WNS                    +362.8 ps               +362.8 ps
+FF hold WNS, endpoints          -9.8 ps, 1              -9.8 ps, 1
+==============================  ======================  ======================
+
+The before column is the fifth routes' own-check run of flat timing (its
+logs copied to ``build/hd10/flat_before``), which did not count registers.
+Its count comes from a session of the same netlists without parasitics,
+with the gates' ``SE`` pins held at 1 (below), which gives the gates the
+constants that the case on the port gave them. The after column is
+``build/hd10/flat`` at commit 0177f48. The ``func`` sessions are unchanged
+(+1.9 ps of setup at SS, -9.8 ps of hold at FF) and count every register.
+In ``shift`` hold at SS now equals that of ``func``, and the miss at FF is
+the top's ``row3_data[65]`` as in ``func``. Setup does not move at either
+corner, and we did not read which paths set it.
+
+A copy of the SDC that holds the gates' ``SE`` pins at 1 fails the session
+(``build/hd10/dry2``, without parasitics)::
+
+  FLAT shift SS registers: 17834 clocked, 58948 without a clock
+  FLAT FAIL shift SS 58948 registers without a clock, hold
+
+What is left:
+
+- OpenSTA keeps the scan flops' unconditional ``D`` checks with ``SE`` at 1,
+  so ``shift`` still times the functional paths into ``D``, as before. The
+  FF miss is one of them.
+- The gates are found by cell name (``ICG*``) and pin ``SE``. A clock gate
+  of another name would stay under the case, and the count would then fail.
+- The SDC file that the hand-off writes for ``shift`` takes its reference
+  register with the gates under the case. Its ``clk`` budgets refer to
+  ``u_dump_stage5.skid[200]``, and those of the ``func`` file to
+  ``row2_data[130]``. Both sessions of the hand-off check read the same
+  file, so its comparison is not moved by this.
+- We did not check how the sign-off command's own ``shift`` runs clock these
+  registers.
 
 Design targets
 --------------
