@@ -25,7 +25,8 @@ for case in empty no_spef; do
 done
 
 # REGISTER BEHIND A CLOCK GATE
-# With scan_en held at the port the gated register has no clock. With the gate's SE pin left free it has one.
+# With scan_en held at the port the gated register has no clock. With the gate's SE pin left free
+# it has one.
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 GATED_LIBS="$kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
   GATED_SCRIPTS="$root/scripts" sta -no_init -exit -threads 1 "$root/tests/cases/flat_timing/gated.tcl" > "$work/gated.log" 2>&1
