@@ -35,7 +35,9 @@ hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,     
   with the fifth route's GDS. Its sign-off run reads the fifth route's views
   and GDS, which keep the fourth route's outline and pins. The run wrote no
   report. Slack, electrical and clocks stay open, and drc, mutants and
-  levels had not reported when it ended.
+  levels had not reported when it ended. The levels check, run alone in
+  ``build/signoff/snapbuf_t9_levels``, finds the partition's run PASS and
+  fails only on the pending row that it has emptied.
 - The flat clock run times both final netlists together at SS and FF with
   the project's flat timing script, as the own checks of the top's fifth
   route do at SS.
@@ -363,8 +365,7 @@ those of the views in the run record Hand-off views.
   up to 404 ps, and 7 of its 8,726 clock pins exceed 60 ps at TT, up to
   106.2 ps (top fifth route). The top's ECO round is written for these and
   the two misses above (run record Top ECO stage).
-- DRC, mutants and the levels check have not been judged on the top's fifth
-  route.
+- DRC and mutants have not been judged on the top's fifth route.
 - Clock trunk wire lies off its layers. The partition has 73.6 um in 84
   steps beside pins on M2 to M4, the top 1,591.8 um below M6 in 356
   violations, 859.8 um of it pin access (fifth routes, Partition units note,
