@@ -24,8 +24,8 @@ partition fifth route    partition  8cdb0b8   ``build/p9``,                     
 top fifth route          top        f35fb50   ``build/t9``,                            Top fifth route
                                               ``build/signoff/snapbuf_t9``
 flat clocks              both       cc346d4   ``build/hc10``                           this note, Clocks
-hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,            Hand-off views
-                                              ``build/hc9/final2/check``
+hand-off, fifth routes   both       cc346d4   ``build/ha10/run``,                      Hand-off views
+                                              ``build/hd10/handoff``
 =======================  =========  ========  =======================================  =====================
 
 - The partition's sign-off run ran from commit 094e601, whose partition
@@ -41,9 +41,10 @@ hand-off, fourth routes  both       126368d   ``build/hc9/final2/handoff``,     
 - The flat clock run times both final netlists together at SS and FF with
   the project's flat timing script, as the own checks of the top's fifth
   route do at SS.
-- No hand-off views have been written from the layouts of record. The
-  fourth routes' hand-off is the latest, and its figures describe the view
-  writers, not these layouts.
+- ``make handoff`` wrote the views of both fifth routes at cc346d4, and
+  ``make handoff-check`` passes on them, its timing part run again at
+  0177f48 (``build/hd10/handoff``). They are not committed under
+  ``handoff/``, since the top is not signed off.
 
 Outline and pins
 ----------------
@@ -98,7 +99,8 @@ vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
   hand-off trial every M6 and M7 shape of the top's GDS lay inside the
   obstructions that remain. ``write_abstract_lef`` had obstructed M6 and M7
   over the whole outline, and ``make handoff`` cuts the reserved tracks out.
-  No abstract of the top's fifth route has been written.
+  The abstract of the top's fifth route passes the same check (hand-off,
+  fifth routes).
 - M8 and M9 carry the block's supply grid and are obstructed over the whole
   outline. M1 to M5 are the block's own.
 
@@ -148,8 +150,18 @@ The chip's tree must clock the chip's registers that talk to the block
 together with the block's port registers, which see each edge the insertion
 above after it reaches the block's clock pin. The top's Liberty views give
 that insertion on each clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``). No views of the layouts of record have been
-written, so the flat figures above stand until they are.
+``max_clock_tree_path``), from the earliest and the latest register of
+either level, without derates and at zero slew on the clock pin (hand-off,
+fifth routes, rising edge).
+
+==============================  =====  =======  =====
+Tree arc of the top (ps)        slow   typical  fast
+==============================  =====  =======  =====
+``clk`` earliest                384.9  316.5    272.1
+``clk`` latest                  492.3  408.0    366.0
+``mem_clk`` earliest            402.1  328.2    289.1
+``mem_clk`` latest              479.2  391.9    347.3
+==============================  =====  =======  =====
 
 Sign-off's port register skew check passes at every corner on both fifth
 routes. The top's port registers must stand within 45.5 ps of their mean.
@@ -296,11 +308,10 @@ SRAM views. Both figures are estimates.
 Timing views
 ------------
 
-No views of the layouts of record have been written yet. This section
-describes the view writers of commit 126368d and their trial on the fourth
-routes. The partition views that the top's fifth route and its sign-off run
-read were written at 8cdb0b8, before the writers' last three changes
-(commits 44c75d6, fb6f6c0 and 126368d).
+The views of the fifth routes were written at commit cc346d4. The
+partition views that the top's fifth route and its sign-off run read were
+written at 8cdb0b8, before the writers' last three changes (commits
+44c75d6, fb6f6c0 and 126368d).
 
 The Liberty views of both levels start from OpenSTA's ``write_timing_model``,
 one corner a session, and their arcs are then taken again in the same
@@ -322,30 +333,29 @@ session with the level's own constraints (``scripts/handoff_model.tcl``).
 
 Timed inside the top against flat timing of both netlists, with the top's
 hand-off SDC of the mode in both, the partition's views differ at its pins
-as below (hand-off, fourth routes, largest difference over the eight
+as below (hand-off, fifth routes, largest difference over the eight
 partitions, positive where the view claims slack that flat timing does not
 find).
 
 ==============================  ========  ========  ========  ========
 Port group, check (ps)          func SS   func FF   shift SS  shift FF
 ==============================  ========  ========  ========  ========
-memory channel inputs, setup    -0.1      +0.5      -28.2     +0.5
-memory channel inputs, hold     +2.0      +0.6      +0.9      +0.6
-memory channel outputs, setup   -1.0      -0.7      -35.4     -44.9
-memory channel outputs, hold    +1.4      +0.8      -34.4     -22.8
-lane inputs, setup              +3.0      +1.4      +3.0      +1.4
-lane inputs, hold               +3.5      +1.7      +3.5      +1.7
-dump ports, setup               +6.5      +9.2      +1.8      +2.6
-dump ports, hold                +0.9      -1.2      -37.5     -14.0
-scan ports, setup               -0.6      +0.6      -301.6    -210.0
-scan ports, hold                +1.4      +0.8      -2.3      +0.8
+memory channel inputs, setup    +0.8      +0.5      +0.8      +0.5
+memory channel inputs, hold     +1.0      +0.5      +1.0      +0.5
+memory channel outputs, setup   -1.0      -0.6      -1.0      -0.6
+memory channel outputs, hold    +1.4      +0.9      +1.4      +0.9
+lane inputs, setup              +0.9      +1.8      +0.9      +1.8
+lane inputs, hold               +3.5      +1.8      +3.5      +1.8
+dump ports, setup               +5.7      +5.4      +5.7      +5.4
+dump ports, hold                +0.8      +0.3      +0.8      +0.3
+scan ports, setup               -0.7      +0.9      -0.5      -0.4
+scan ports, hold                -0.7      +0.5      -0.6      +0.5
 ==============================  ========  ========  ========  ========
 
-In ``func`` every port group is within 10 ps. In ``shift`` the views hold
-the functional paths too, and read less slack than the shift mode has at the
-memory channels, the dump ports' hold and the scan outputs, on the safe
-side. The top's own views are written the same way, and no outer level has
-timed them.
+Every port group is within 10 ps in both modes. The shift figures are those
+of flat timing that clocks the registers behind the clock gates in shift.
+The top's own views are written the same way, and no outer level has timed
+them.
 
 Open items
 ----------
@@ -356,8 +366,9 @@ those of the views in the run record Hand-off views.
 - The top misses its memory channel outputs by 3.3 ps at SS in sign-off (8
   of 2,079 endpoints, ``axi4_wdata[68]``), timed through the partition
   view's clock-to-output arc, from views written at 8cdb0b8 (Timing views).
-  Flat timing of both netlists meets setup at SS with 1.9 ps to spare (top
-  fifth route).
+  On the views written at cc346d4 the same endpoint meets with 8.5 ps, and
+  flat timing of both netlists meets setup at SS with 1.9 ps to spare (run
+  records Hand-off views and Top fifth route).
 - Hold misses by 9.8 ps at FF on seven lane-stage paths in the horizontal
   channels in sign-off, and by 9.8 ps on one endpoint in flat timing (top
   fifth route).
@@ -373,10 +384,8 @@ those of the views in the run record Hand-off views.
 - The longest scan chain loads in 10.90 us in a partition and 11.47 us in
   the top, against the plan's aim of about 10 us.
 - The two levels' drops are added by hand, not by the split check.
-- No hand-off views of the layouts of record exist. On the fourth routes the
-  partition's views read up to 301.6 ps less slack than flat timing at the
-  scan outputs in ``shift`` and up to 44.9 ps at the memory channels and the
-  dump ports, since they hold both modes' paths (Timing views).
+- The hand-off views of the fifth routes are not committed, since the top
+  is not signed off.
 - The views hold the block's OCV as numbers, extrapolate beyond their slew
   tables and tell the early arcs apart by a mode value that only OpenSTA has
   been seen to keep (run record Hand-off views, section What the views
