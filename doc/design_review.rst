@@ -120,7 +120,8 @@ First round
      - Top fifth route with the partition's fifth route. The clock targets
        pass at SS, and sign-off's port register skew passes at every corner
        at both levels. The top's memory channel outputs miss setup by 3.3 ps
-       at SS (open).
+       at SS on the partition views of 8cdb0b8 and meet with 8.5 ps on those
+       written at cc346d4 (run record Hand-off views).
    * - B2
      - 32 outstanding bursts of 8 beats put 256 beats in flight against a
        128-entry buffer and push a bank drain to 520 memory cycles.
