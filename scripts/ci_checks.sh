@@ -35,13 +35,14 @@ function_steps() {
   step port-latency bash tests/latency/run.sh
   step four-state bash tests/four_state/run.sh
   step power-up-state bash tests/power_up/run.sh
-  step floorplan-check-fails bash tests/cases/check_floorplan/run.sh
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, TOP NETLIST
 layout_steps() {
   step part-gplace make part-gplace NUM_CORES=4
   step part-early signoff run signoff/snapbuf_part.toml -j "$jobs" --out build/ci/part-early --early build/snapbuf_part/snapbuf_part.gplace.odb
+  # The floorplan check's bad inputs are made from the placed partition, so it follows the placement.
+  step floorplan-check-fails bash tests/cases/check_floorplan/run.sh
   step top-synth make top-synth TOP_CORES=4
   step top-early signoff run signoff/snapbuf.toml -j "$jobs" --out build/ci/top-early --early build/snapbuf/1_synth.v
   # The multiplier proof takes one core for about a minute. It runs beside the function steps,
