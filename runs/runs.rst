@@ -320,3 +320,13 @@ and area is the placed cell area in um2.
      - 0, not judged
      - \-
      - ``snapbuf_top_fifth_route.rst``
+   * - top fifth route, two ECO rounds
+     - top
+     - GDS, sign-off run
+     - 14.1
+     - \-
+     - 4.0
+     - 0
+     - 1 short, drc below
+     - \-
+     - ``snapbuf_top_fifth_route_eco.rst``
