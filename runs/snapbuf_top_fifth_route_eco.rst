@@ -28,8 +28,8 @@ and the fifth route's 3.3 ps output miss came from them.
 Clock leaf
 ----------
 
-The 7 clock pins that slewed 106.2 ps at TT hang on one leaf net. Its
-``BUFx16f`` stood 103.5 um from its seven flops, with a dummy load
+Six of the 7 clock pins that slewed up to 106.2 ps at TT hang on one leaf
+net. Its ``BUFx16f`` stood 103.5 um from its six flops, with a dummy load
 beside it, so the whole leaf wire lay on the far side of the driver. The
 round now has a clock leaf step (commit ac70034). A leaf whose slowest sink
 slews over 60 ps at SS and whose driver stands more than 30 um from the
@@ -107,7 +107,7 @@ levels were still running when this was written. Two checks fail::
   OPEN  clocks       8 of 10 items passed, 1826 s
           fail slew/func/TT: 104.51 ps (at most 60), row0_data[441]$_DFF_P_/CLK; 1 of 8726 pins over
 
-The clock pin left over is the eighth of the fifth route's. It hangs on
+The clock pin left over is the seventh of the fifth route's. It hangs on
 ``clknet_leaf_21_clock_tap_clk_channel2_1_output``, whose ``BUFx16f``
 stands beside three ``u_dump_stage2.skid`` flops and a dummy load, while
 ``row0_data[441]`` stands 90 um away. The centre of the five sinks lies
