@@ -134,16 +134,16 @@ top-route: top-cts
 # that it changed. It starts from the route stage's copy and writes 5_route.odb. A round stopped
 # before its detailed route (ECO_STOP_AFTER_GLOBAL_ROUTE) leaves the route's database there, so the
 # stage fails then instead of keeping it as the round's.
-# A round that moves a clock leaf driver times hold on that leaf's old parasitics, and on the fifth
-# route the flops it clocks then launched 31.3 ps earlier at FF than the round had seen, and hold
-# fell to -27.9 ps. A second round on the first one's database mends that.
+# A round that moves a clock leaf driver or buffers a far clock sink times hold on that leaf's old
+# parasitics. On the fifth route the moved leaf's flops then launched 31.3 ps earlier at FF than the
+# round had seen, and hold fell to -27.9 ps. A second round on the first one's database mends that.
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_BUILD)/snapbuf.eco.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(TOP_BUILD)/snapbuf.routed.odb && \
 	  test -z "$(ECO_STOP_AFTER_GLOBAL_ROUTE)" && \
 	  cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.eco.odb && \
-	  if grep -q "FLW-0982.* [1-9][0-9]* clock leaf drivers moved" $(TOP_BUILD)/logs/5_4_eco.log; then \
+	  if grep -qE "FLW-098[12].* [1-9][0-9]* (clock leaf drivers moved|far clock sinks)" $(TOP_BUILD)/logs/5_4_eco.log; then \
 	    cp $(TOP_BUILD)/snapbuf.eco.odb $(TOP_BUILD)/snapbuf.eco_first.odb && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_second \
 	      ECO_INPUT=$(TOP_BUILD)/snapbuf.eco_first.odb && \

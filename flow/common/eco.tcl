@@ -12,7 +12,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # eco_clock_slew, in ps at the slow corner, turns the clock leaf step on, which stays off at 0.
 foreach {name value} {eco_setup_margin 10 eco_hold_margin 10 eco_slew_margin 20 eco_far_slew 250.0
   eco_far_load_bound 24 eco_far_buffer BUFx6f_ASAP7_75t_L eco_hold_reach 40 eco_hold_step 30
-  eco_hold_chain 6 eco_route_attempts 3 eco_pin_nets 0 eco_clock_slew 0 eco_clock_leaf_reach 30} {
+  eco_hold_chain 6 eco_route_attempts 3 eco_pin_nets 0 eco_clock_slew 0 eco_clock_leaf_reach 30
+  eco_clock_sink_buffer BUFx4f_ASAP7_75t_SL} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -225,11 +226,13 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
 
   # CLOCK LEAVES
   # The tree builder can leave a leaf buffer far from its sinks. On the fifth routed top one BUFx16f
-  # stood 120 um from its seven flops, whose clock pins then slewed 106 ps at TT against 60 ps. A
-  # clock net with a sink slower than eco_clock_slew at the slow corner, whose driver stands more than
-  # eco_clock_leaf_reach um from the centre of its sinks, gets its driver moved to that centre. The
-  # legalizer then places it, and its input net takes the length that the leaf wire loses.
+  # stood 103.5 um from the centre of its six flops, whose clock pins then slewed 106 ps at TT
+  # against 60 ps. A clock net with a sink slower than eco_clock_slew at the slow corner, whose
+  # driver stands more than eco_clock_leaf_reach um from the centre of its sinks, gets its driver
+  # moved to that centre. The legalizer then places it, and its input net takes the length that the
+  # leaf wire loses.
   set moved_leaves 0
+  set sink_buffers 0
   if {$eco_clock_slew > 0} {
     set slow_nets {}
     foreach pin [get_pins -quiet [all_registers -clock_pins]] {
@@ -256,13 +259,31 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
       set distance [expr {abs($x - $driver_x / 1000.0) + abs($y - $driver_y / 1000.0)}]
       puts [format "ECO clock leaf: %s, %d sinks, slowest %.1f ps, driver %s %.1f um from their centre" \
         $net_name [llength $sinks] [worst_slew [load_slews $net_name]] [$driver getName] $distance]
-      if {$distance <= $eco_clock_leaf_reach} continue
+      if {$distance <= $eco_clock_leaf_reach} {
+        # FAR SINKS
+        # A driver amid a cluster can still have one sink far off. On the routed rounds of the fifth
+        # top one flop stood 90 um from a BUFx16f that served three flops beside it and slewed
+        # 104.5 ps at TT. Such a sink gets a buffer of its own beside it, which gives its clock pin a
+        # sharp edge for a few picoseconds of latency.
+        foreach load [load_slews $net_name] {
+          lassign $load pin slew
+          if {$slew <= $eco_clock_slew} continue
+          lassign [pin_location $pin] sink_x sink_y
+          if {abs($sink_x - $driver_x / 1000.0) + abs($sink_y - $driver_y / 1000.0) <= $eco_clock_leaf_reach} continue
+          puts [format "ECO far clock sink: %s, %.1f ps" [get_full_name $pin] $slew]
+          insert_buffer -buffer_cell $eco_clock_sink_buffer -net [get_nets $net_name] -load_pins $pin \
+            -location [list $sink_x $sink_y] -buffer_name clock_sink_buffer_ -net_name clock_sink_net_
+          incr sink_buffers
+        }
+        continue
+      }
       set master [$driver getMaster]
       $driver setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
       incr moved_leaves
     }
   }
   utl::info FLW 982 "ECO: $moved_leaves clock leaf drivers moved to the centre of their sinks."
+  utl::info FLW 981 "ECO: $sink_buffers far clock sinks given a buffer of their own."
 
   # Removing a buffer would join two routed nets, which the incremental route refuses when their wires
   # do not meet (GRT-0267), so the setup repair keeps every buffer.
@@ -408,7 +429,30 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set text [utl::teeStringEnd]
-  if {!$failed} break
+  # LEFT VIOLATIONS
+  # The second round on the fifth top ended with one M6 short between a changed net and the routing
+  # blockage over a partition. The nets that the router's report names lose their wires and are
+  # routed again while attempts remain.
+  if {!$failed} {
+    set report [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+    set violation_nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] {set name}]]
+    close $report
+    # Kept trunk nets and supplies stay as they are, and their violations stay in the report.
+    set reroute {}
+    foreach net_name $violation_nets {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+      lappend reroute $net
+    }
+    if {[llength $reroute] == 0 || $attempt >= $eco_route_attempts} break
+    foreach net $reroute {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 980 "ECO: [llength $reroute] nets with router violations lose their wires, attempt $attempt."
+    continue
+  }
   set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]]
   set pins [lsearch -all -inline -not -glob $pins {*DRT-1231*}]
   if {[llength $pins] == 0 || $attempt >= $eco_route_attempts} {
