@@ -144,6 +144,22 @@ input net, a tree net that the rule counts::
   RULE clock trunks: wire by layer M2 244.242 um, M3 342.513 um, M4 689.412 um, M5 315.676 um, M6 5321.264 um, M7 3754.304 um, pin access 858.932 um
   RULE clock trunks: 362 violations
 
+Flat timing of both final netlists (``scripts/flat_timing.sh`` as of commit
+0177f48, on this run and the partition's fifth route) passes at
+SS and FF in both modes, with every one of the 76,782 registers clocked.
+The clock targets pass through the hierarchy::
+
+  FLAT func SS setup: WNS 3.1 ps, TNS 0.0 ps, 0 violating endpoints
+  FLAT func FF hold: WNS 3.5 ps, TNS 0.0 ps, 0 violating endpoints
+  CLOCK clk: 59350 sinks, insertion 526.7 ps at chain_data[1681]$_DFFE_PP_/CLK, earliest 428.3 ps at u_south.port_data[290]$_DFF_P_/CLK, skew 98.3 ps
+  CLOCK TARGETS PASS insertion at most 600.0 ps, skew at most 100.0 ps
+  FLAT TIMING PASS setup and hold at SS and FF in func and shift, every register clocked
+
+``mem_clk`` reads 515.2 ps with 69.2 ps of skew. Against the fifth route,
+flat setup at SS went from +1.9 to +3.1 ps, flat hold at FF from -9.8 to
++3.5 ps, and the ``clk`` skew from 96.5 to 98.3 ps, the 1.9 ps coming from
+the moved leaf.
+
 The route stage's change that routes every counted net first on M6 and M7
 (``runs/snapbuf_top_trunk_layers.rst``) came after this route.
 
