@@ -1,19 +1,20 @@
 name,figure,value
 snapbuf,bench_bank_to_memory_cycles,558
 snapbuf,bench_dump_cycles,39545
-snapbuf,cell_area_um2,6706.3
+snapbuf,cell_area_um2,6494.91
 snapbuf,core_area_um2,182609
 snapbuf,die_area_um2,184629
-snapbuf,excepted_endpoints,72
-snapbuf,exceptions,7
-snapbuf,hold_slack_ns,-0.192992
+snapbuf,excepted_endpoints,364
+snapbuf,exceptions,15
+snapbuf,hold_slack_ns,0.003961
 snapbuf,max_delays_ns,2.159
+snapbuf,multicycles,34
 snapbuf,period_ns,0.909
-snapbuf,power_mw,676.585
-snapbuf,setup_slack_ns,-0.309523
-snapbuf,synth_cells,25315
-snapbuf,timed_endpoints,42486
-snapbuf,wire_length_um,859240
+snapbuf,power_mw,685.499
+snapbuf,setup_slack_ns,0.014098
+snapbuf,synth_cells,24126
+snapbuf,timed_endpoints,42794
+snapbuf,wire_length_um,736937
 snapbuf_part,cell_area_um2,6440.1
 snapbuf_part,core_area_um2,18149.9
 snapbuf_part,die_area_um2,18442.2
