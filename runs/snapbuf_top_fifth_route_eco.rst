@@ -183,7 +183,15 @@ The route stage's change that routes every counted net first on M6 and M7
 Open
 ----
 
-- The clock pin at ``row0_data[441]`` and the M6 short, as above.
+- The clock pin at ``row0_data[441]`` and the M6 short, as above. The
+  round now buffers a far clock sink and routes again the nets that the
+  router's report names (commit 2e81514). On this layout, stopped after
+  its global route (``build/t12trial``), the new step buffered
+  ``row0_data[441]`` and changed 12 nets with hold at FF kept at 10.0 ps.
+  Neither change has run through a detailed route.
+- The scan shift and four-state simulations of both levels' final netlists
+  were still running on this layout when this was written, and the
+  hand-off views were not written from it.
 - Both rounds and the final stage ran by hand on copies of the build
   folder, so ``make`` has not yet built this layout from one committed
   state. The route stage and the tree step have changed since
