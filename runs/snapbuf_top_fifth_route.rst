@@ -67,16 +67,16 @@ Tree step and global route
 ``clock_report.tcl`` at SS with placement parasitics, on each run's own
 placement:
 
-==========================================  ===============  ===============
-Item                                        Fourth route     Fifth route
-==========================================  ===============  ===============
-Top registers, ``clk`` (ps)                 486.6-609.4      505.5-578.5
-``clk`` skew through the hierarchy (ps)     122.7            77.1
-Port registers from their mean (ps)         -62.4, +42.3     -35.5, +26.2
-``mem_clk`` skew through the hierarchy (ps) 53.7             50.5
-Hold buffers at the tree step               2,341            159
-Setup after the tree step's repair (ps)     -54.7            -2.1
-==========================================  ===============  ===============
+==============================================  ===============  ===============
+Item                                            Fourth route     Fifth route
+==============================================  ===============  ===============
+Top registers, ``clk`` (ps)                     486.6-609.4      505.5-578.5
+``clk`` skew through the hierarchy (ps)         122.7            77.1
+Port registers from their mean (ps)             -62.4, +42.3     -35.5, +26.2
+``mem_clk`` skew through the hierarchy (ps)     53.7             50.5
+Hold buffers at the tree step                   2,341            159
+Setup after the tree step's repair (ps)         -54.7            -2.1
+==============================================  ===============  ===============
 
 Global routing ended without overflow, with the trunk routed first and no
 trunk wire below M6::
