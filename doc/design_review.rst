@@ -3,7 +3,7 @@ Design review
 
 Reviewers with no part in the plan worked cases through it, in two rounds.
 Rows M1 to M4 come from the ordering models of the specification, and rows
-N1 to N9 from the implementation: the flow runs in ``runs/`` and a reading of
+N1 to N10 from the implementation: the flow runs in ``runs/`` and a reading of
 the RTL against the specification. Each row gives the failing case, its
 severity, its outcome, the fix or the reason for none, and the bench run
 (``+test=NAME``), model configuration or flow run that covers it, with that
@@ -418,3 +418,22 @@ Implementation findings
        most of them on the AXI inputs. At the top's tree step the leaf order
        took the buffers on scan inputs from 3,831 to 624 on one placement.
      - Partition third route, specification's Clocking section
+   * - N10
+     - In the four-state run of the fifth routes' netlists, the partitions'
+       ``dump_valid``, ``dump_hdr``, ``dump_last`` and ``dump_ready`` and
+       the top's dump outputs go unknown from 526.6 ns, 36 ports in all, in
+       the second dump. ``length_less_span`` in the window unit has no reset
+       and is loaded only in ``DIFFERENCES``, but the synthesized logic of
+       ``bound_new`` reads it in ``DIFFERENCES`` too. The first windows are
+       then unknown, and ``window_flagged`` carries that through the read
+       engine's descriptor into the full toggles. No 0 or 1 of the register
+       changes the result, so the RTL run passes. Found by
+       ``scripts/four_state_sim.sh`` on the netlists and traced through a
+       dump of ``u_part0``.
+     - minor
+     - fixed
+     - ``length_less_span`` resets with ``core_reset``. The four-state run of
+       the synthesized partition netlist with the top's netlist of its ECO
+       rounds passes with the fix and reports the same 36 ports without it
+       (``build/lead/s11/fsloop``, runs ``it1`` and ``base``).
+     - ``scripts/four_state_sim.sh`` on the netlists

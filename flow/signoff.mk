@@ -49,7 +49,7 @@ signoff:
 signoff-builds:
 	$(call step,part-final,$(MAKE) --no-print-directory part-final NUM_CORES=$(NUM_CORES))
 	$(call step,part-abstract,$(MAKE) --no-print-directory part-abstract NUM_CORES=$(NUM_CORES))
-	$(call step,top-final,$(MAKE) --no-print-directory top-final NUM_CORES=$(NUM_CORES))
+	$(call step,top-final,$(MAKE) --no-print-directory top-final TOP_CORES=$(NUM_CORES))
 
 # SIGNOFF COMMAND
 # Only SIGNOFF PASS signs a level off. OPEN exits 0, so the verdict line is read.

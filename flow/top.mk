@@ -62,8 +62,8 @@ TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/sna
   flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
 TOP_ECO_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/eco.tcl flow/common/eco.tcl \
   flow/snapbuf/clock_wire_rc.tcl flow/common/parasitics.tcl flow/common/padding.tcl flow/common/supply_connect.tcl
-# TOP_FINAL_FROM=eco finishes the ECO round's database in place of the route's.
-TOP_FINAL_FROM ?= route
+# The final stage finishes the ECO round's database. TOP_FINAL_FROM=route finishes the route's.
+TOP_FINAL_FROM ?= eco
 TOP_FINAL_SOURCE = $(TOP_BUILD)/snapbuf.$(if $(filter eco,$(TOP_FINAL_FROM)),eco,routed).odb
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/$(TOP_FINAL_FROM).hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
 

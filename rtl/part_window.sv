@@ -125,12 +125,10 @@ module part_window (
       SELECT_OLDEST: begin
         bound_old <= ring_is_older ? {dump_valid_from_row, 3'b0} : {bound_old[44:0], 3'b0};
       end
-      // L plus the complement of the span is L - 1 less the span, in one adder.
       DIFFERENCES: begin
         bound_before     <= dump_time - bound_old;
         bound_new        <= dump_time - next_time_latched;
         relative_time    <= dump_time[27:0] - {next_time_latched[27:4], 4'b0};
-        length_less_span <= 48'(dump_length) + ~span_samples;
         length_less_one  <= dump_length - 9'd1;
       end
       BOUNDS: begin
@@ -140,6 +138,18 @@ module part_window (
       default: begin
       end
     endcase
+  end
+
+  // Synthesis merges the DIFFERENCES and BOUNDS terms of bound_new, so a netlist reads this
+  // register in DIFFERENCES too. Without the reset, its power-up value makes the first windows
+  // unknown in a four-state netlist run, though no 0 or 1 changes them.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      length_less_span <= '0;
+    end else if (state == DIFFERENCES) begin
+      // L plus the complement of the span is L - 1 less the span, in one adder.
+      length_less_span <= 48'(dump_length) + ~span_samples;
+    end
   end
 
   // COEFFICIENT PORT
