@@ -56,8 +56,8 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/stages/floorplan.hash flow/common/padding.tcl \
   flow/snapbuf/post_global_place.tcl flow/snapbuf/scan_chains.tcl flow/common/supply_connect.tcl \
   flow/snapbuf/post_place.tcl flow/snapbuf/crossing_repeaters.tcl
 TOP_CTS_INPUTS = $(TOP_BUILD)/stages/place.hash flow/snapbuf/clock_tree.mk flow/snapbuf/pre_cts.tcl flow/snapbuf/post_cts.tcl \
-  flow/snapbuf/clock_wire_rc.tcl flow/snapbuf/clock_trunk.tcl flow/snapbuf/clock_balance.tcl flow/snapbuf/clock_report.tcl \
-  flow/snapbuf/crossing_repeaters.tcl
+  flow/snapbuf/clock_wire_rc.tcl flow/snapbuf/clock_trunk.tcl flow/snapbuf/clock_balance.tcl flow/snapbuf/clock_leaves.tcl \
+  flow/snapbuf/clock_report.tcl flow/snapbuf/crossing_repeaters.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/snapbuf/pre_global_route.tcl \
   flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
 TOP_ECO_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/eco.tcl flow/common/eco.tcl \

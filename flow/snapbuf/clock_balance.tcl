@@ -164,6 +164,8 @@ proc chain_length {iterm} {
   expr {[dict exists $::chains $iterm] ? [llength [dict get $::chains $iterm]] : 0}
 }
 
+source $::env(PROJECT_DIR)/flow/snapbuf/clock_leaves.tcl
+
 # TARGET
 estimate_parasitics -placement
 set pin_arrivals [lmap inst [$block getInsts] {
