@@ -38,7 +38,8 @@ module axi_memory (
   // bench observation
   output logic         write_done,          // pulse: last W beat of a burst was taken
   output logic [31:0]  write_done_address,
-  output logic [31:0]  reads_accepted       // AR handshakes since power-up
+  output logic [31:0]  reads_accepted,      // AR handshakes since power-up
+  output logic [31:0]  reads_returned       // last R beats since power-up
 );
 
   import snapbuf_tb_pkg::*;
@@ -236,6 +237,7 @@ module axi_memory (
         if (beat == int'(head_length)) begin
           queue.delete(chosen_index);
           next_beat = 0;
+          reads_returned <= reads_returned + 32'd1;
         end
       end
       beat <= next_beat;
@@ -344,6 +346,7 @@ module axi_memory (
     bus_last_edge  = 0;
     bus_last_write = 1'b0;
     reads_accepted = 0;
+    reads_returned = 0;
     reads_ahead    = 0;
     responses_held = 0;
     reads_before_response = 0;

@@ -68,6 +68,7 @@ longint           option_flag_below_row = -1;
 int               option_flag_from_group = 0;
 longint           option_deliver_from_row = -1;
 bit               option_expect_stopped = 1'b0;  // the next dump finds the ring stopped
+bit               option_may_be_stopped = 1'b0;  // ... or may find it so
 
 // dump port
 int               dump_ready_mode = 1;   // 0 low, 1 high, 2 random
@@ -91,6 +92,20 @@ int               sweep_mem_offset = -1;
 bit               offer_after_reset = 1'b0;    // offer a trigger in the first cycle after a core reset
 bit               offer_after_mem_reset = 1'b0; // ... and in the first core cycle after a memory reset
 bit               mem_release_seen = 1'b0;
+longint           core_release_cycle = -1;     // core cycle of the last release of each reset
+longint           mem_release_cycle = -1;
+int               sweep_trigger_offset = -1;   // reset this many cycles after the next trigger goes out
+bit               sweep_core = 1'b0;           // ... the core, the memory side or both
+bit               sweep_memory = 1'b0;
+int               power_up_core_extra = 0;     // cycles that each reset is held past its minimum at power-up
+int               power_up_memory_extra = 0;
+
+// read events on channel 0 since the last trigger went out, in core cycles
+longint           first_read_cycle = -1;
+longint           first_return_cycle = -1;     // last beat of the first burst
+longint           last_return_cycle = -1;
+logic [31:0]      reads_accepted_seen = '0;
+logic [31:0]      reads_returned_seen = '0;
 logic [15:0]      offer_dm = 16'd1;
 int               core_low_edges = 0;
 int               core_high_edges = 100;
@@ -260,6 +275,18 @@ logic [15:0] launch_dm = 16'd1000;
 
 function automatic void forward(logic [63:0] data);
   logic [47:0] newest_high;
+  first_read_cycle   = -1;
+  first_return_cycle = -1;
+  last_return_cycle  = -1;
+  if (sweep_trigger_offset >= 0) begin
+    if (sweep_core) begin
+      core_reset_at_cycle = core_cycle + longint'(sweep_trigger_offset);
+    end
+    if (sweep_memory) begin
+      mem_reset_at_cycle = core_cycle + longint'(sweep_trigger_offset);
+    end
+    sweep_trigger_offset = -1;
+  end
   dump_running = 1'b1;
   lasts_taken  = 0;
   dumps_forwarded++;
@@ -279,6 +306,7 @@ function automatic void forward(logic [63:0] data);
     if (option_expect_stopped) begin
       item.running = 1'b0;
     end
+    item.may_be_stopped = option_may_be_stopped;
     monitor[p].expect_dump(item);
   end
   option_expect_stopped = 1'b0;
@@ -307,6 +335,7 @@ task automatic core_reset_step();
     end
     if (core_reset_left == 0) begin
       rst_n <= 1'b1;
+      core_release_cycle = core_cycle;
       if (offer_after_reset) begin
         offer_trigger();
       end
@@ -344,8 +373,26 @@ always @(posedge mem_clk) begin
     mem_reset_left--;
     if (mem_reset_left == 0) begin
       mem_rst_n <= 1'b1;
-      mem_release_seen = offer_after_mem_reset;
+      mem_release_seen  = offer_after_mem_reset;
+      mem_release_cycle = core_cycle;
     end
+  end
+end
+
+// READ EVENTS
+always @(posedge mem_clk) begin
+  if (reads_accepted[0] != reads_accepted_seen) begin
+    reads_accepted_seen = reads_accepted[0];
+    if (first_read_cycle < 0) begin
+      first_read_cycle = core_cycle;
+    end
+  end
+  if (reads_returned[0] != reads_returned_seen) begin
+    reads_returned_seen = reads_returned[0];
+    if (first_return_cycle < 0) begin
+      first_return_cycle = core_cycle;
+    end
+    last_return_cycle = core_cycle;
   end
 end
 
@@ -573,14 +620,31 @@ endfunction
 // STARTUP AND SETTINGS
 logic [31:0] test_base = 32'h1000_0000;
 
+// Both resets are low from the start, and each is released after its minimum length
+// unless a test holds it longer, which releases the other one first.
 task automatic power_up();
   rst_n     = 1'b0;
   mem_rst_n = 1'b0;
-  repeat (RESET_LENGTH + 4) @(posedge mem_clk);
-  @(posedge clk);
-  rst_n     <= 1'b1;
-  mem_rst_n <= 1'b1;
+  fork
+    begin
+      repeat (RESET_LENGTH + power_up_core_extra) @(posedge clk);
+      rst_n <= 1'b1;
+    end
+    begin
+      repeat (RESET_LENGTH + power_up_memory_extra) @(posedge mem_clk);
+      mem_rst_n <= 1'b1;
+    end
+  join
   wait_ready(2000);
+endtask
+
+// The runs that measure the recorded dump and bank figures keep the release of their
+// first benches, 17 clk and 12 mem_clk edges, since the phase of mem_clk against the beat
+// stream moves the dump time by up to 2%.
+task automatic power_up_recorded();
+  power_up_core_extra   = 9;
+  power_up_memory_extra = 4;
+  power_up();
 endtask
 
 // One coefficient for each global beamlet.
@@ -642,7 +706,16 @@ initial begin
     seed = 1;
   end
   void'($urandom(seed));
+
+  // The partition runs of resets, restarts, extremes and channel errors meet a memory
+  // that serves reads ahead of older writes and holds write responses back, drawn from
+  // the seed. The top bench keeps the benchmark memory there to stay within its run time.
+  if (!TOP_BENCH && test_name inside {"extremes", "restart", "core_reset", "mem_reset", "both_resets", "errors"}) begin
+    memory_mode = "reorder";
+    memory_reorder = 1'b1;
+  end
   if ($value$plusargs("memory=%s", memory_mode)) begin
+    memory_reorder = 1'b0;
     if (memory_mode == "reorder") begin
       memory_reorder = 1'b1;
     end else if (memory_mode != "in_order") begin
@@ -663,6 +736,7 @@ initial begin
     "reset_sweep": test_reset_sweep();
     "deadline":    test_deadline();
     "case":        test_case();
+    "trigger_race": test_trigger_race();
     default:       extra_test(test_name);
   endcase
   finish_run();

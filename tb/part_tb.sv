@@ -30,6 +30,7 @@ module part_tb;
   logic [0:0]   write_done;
   logic [31:0]  write_done_address [1];
   logic [31:0]  reads_accepted [1];
+  logic [31:0]  reads_returned [1];
 
   `include "bench_common.svh"
 
@@ -98,7 +99,8 @@ module part_tb;
     .error_address      (error_address),
     .write_done         (write_done[0]),
     .write_done_address (write_done_address[0]),
-    .reads_accepted     (reads_accepted[0])
+    .reads_accepted     (reads_accepted[0]),
+    .reads_returned     (reads_returned[0])
   );
 
   snapbuf_part dut (

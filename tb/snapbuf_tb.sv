@@ -34,7 +34,8 @@
     .arvalid(axi``P``_arvalid), .arready(axi``P``_arready), \
     .rdata(axi``P``_rdata), .rresp(axi``P``_rresp), .rlast(axi``P``_rlast), .rvalid(axi``P``_rvalid), .rready(axi``P``_rready), \
     .stall(memory_stall), .read_stall(memory_read_stall), .reorder(memory_reorder), .error_enable(error_enable), .error_address(error_address), \
-    .write_done(write_done[P]), .write_done_address(write_done_address[P]), .reads_accepted(reads_accepted[P]));
+    .write_done(write_done[P]), .write_done_address(write_done_address[P]), .reads_accepted(reads_accepted[P]), \
+    .reads_returned(reads_returned[P]));
 
 `define MEMORY_PORTS(P) \
   .axi``P``_awaddr(axi``P``_awaddr), .axi``P``_awlen(axi``P``_awlen), .axi``P``_awsize(axi``P``_awsize), \
@@ -70,6 +71,7 @@ module snapbuf_tb;
   logic [7:0]   write_done;
   logic [31:0]  write_done_address [8];
   logic [31:0]  reads_accepted [8];
+  logic [31:0]  reads_returned [8];
   logic         memory_stall = 1'b0;      // every channel at once
   logic         memory_reorder = 1'b0;
   logic         memory_read_stall = 1'b0;

@@ -115,6 +115,7 @@ package snapbuf_tb_pkg;
     int          partition;
     int          number;                  // dump count of the run
     bit          running;
+    bit          may_be_stopped;          // a lone header is also right
     logic [47:0] trigger_time;
     logic [15:0] dm;
     int          length;
@@ -135,6 +136,7 @@ package snapbuf_tb_pkg;
 
     function new();
       allow_flags      = 1'b0;
+      may_be_stopped   = 1'b0;
       flag_below_row   = -1;
       flag_from_group  = 0;
       deliver_from_row = 1;
@@ -202,7 +204,7 @@ package snapbuf_tb_pkg;
         fail($sformatf("partition %0d header has bits set outside its fields", partition));
       end
       status = data[79:72];
-      if (!current.running) begin
+      if (!current.running || (current.may_be_stopped && status[0])) begin
         if (!status[0] || !last) begin
           fail($sformatf("partition %0d: ring not running, expected a lone header with status bit 0, got status %h last %0d",
                          partition, status, last));

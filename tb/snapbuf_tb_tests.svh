@@ -43,7 +43,7 @@ task automatic test_workload();
     group = (b % 64) / 8;
     delays[b] = longint'(8 * (53 - (73 * group) / 10)) + longint'($urandom_range(0, 23));
   end
-  power_up();
+  power_up_recorded();
   load_delays(delays, dm);
   latency_watch = 1'b1;
   start_ring(test_base, 6, 256, 48'h1_0000);
@@ -434,6 +434,7 @@ endtask
 task automatic test_core_reset();
   longint delays [512];
   cycle_limit = 150000;
+  power_up_core_extra = 40;
   power_up();
   small_delays(delays, 40);
   load_delays(delays, 1000);
@@ -472,6 +473,7 @@ endtask
 task automatic test_mem_reset();
   longint delays [512];
   cycle_limit = 200000;
+  power_up_memory_extra = 40;
   power_up();
   small_delays(delays, 40);
   load_delays(delays, 1000);
@@ -638,7 +640,7 @@ endtask
 // moves it across the crossing of that bank's descriptor and first write.
 task automatic test_reset_sweep();
   longint delays [512];
-  cycle_limit = 300000;
+  cycle_limit = TOP_BENCH ? 300000 : 3000000;
   power_up();
   for (int b = 0; b < 512; b++) begin
     delays[b] = longint'(b % 8);
@@ -681,6 +683,165 @@ task automatic test_reset_sweep();
     trigger(-1, 1'b1, 16'd1000);
     wait_dumps(20000);
   end
+  if (!TOP_BENCH) begin
+    crossing_sweep(delays);
+    handshake_sweep(delays);
+  end
+endtask
+
+// CROSSING SWEEP
+// Resets at each cycle around the crossings of a dump and of the clear handshake, in the
+// partition bench alone, since every crossing is inside the partition. The dumps start
+// at a bank start and read rows already in memory, so every dump keeps the same timing.
+task automatic sweep_dump(int offset, bit core, bit memory);
+  wait_bank_start();
+  sweep_trigger_offset = offset;
+  sweep_core           = core;
+  sweep_memory         = memory;
+  trigger(-24, 1'b1, 16'd1000);
+  wait_forwarded(dumps_forwarded + 1);
+endtask
+
+// The ring runs again after the reset and a dump checks it, which also leaves the rows
+// that the next sweep dump reads.
+task automatic sweep_recover(bit core, longint delays [512]);
+  wait_core_reset_done();
+  wait_mem_reset_done();
+  wait_dumps(20000);
+  if (core) begin
+    restart_after_core_reset(8, delays, 1000);
+    wait_rows(2);
+  end else begin
+    wait_rows(3);
+    memory_recovered();
+  end
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(20000);
+endtask
+
+// In this dump the start toggle moves 80 cycles after the trigger, the first slot's full
+// toggle 3 cycles after the first read burst is returned, its free toggle 103 cycles after
+// that, and the done toggle 4 cycles after the last burst (seen with a probe of the RTL).
+// Each reset starts from one cycle before the toggle to three after it.
+task automatic crossing_sweep(longint delays [512]);
+  longint toggles [4];
+  string  names [4];
+  offer_after_reset = 1'b0;
+  wait_rows(5);
+  sweep_dump(-1, 1'b0, 1'b0);
+  wait_dumps(20000);
+  toggles[0] = 80;
+  toggles[1] = first_return_cycle - accept_cycle + 3;
+  toggles[2] = first_return_cycle - accept_cycle + 103;
+  toggles[3] = last_return_cycle - accept_cycle + 4;
+  names      = '{"start", "full", "free", "done"};
+  $display("crossing sweep: first read %0d, first return %0d, last return %0d, dump end %0d cycles after the trigger",
+           first_read_cycle - accept_cycle, first_return_cycle - accept_cycle, last_return_cycle - accept_cycle,
+           monitor[FIRST_PARTITION].last_beat_cycle - accept_cycle);
+  for (int t = 0; t < 4; t++) begin
+    for (longint offset = toggles[t] - 1; offset <= toggles[t] + 3; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        sweep_dump(int'(offset), kind != 1, kind != 0);
+        sweep_recover(kind != 1, delays);
+      end
+    end
+    $display("crossing sweep: %s toggle swept by core cycle %0d", names[t], core_cycle);
+  end
+endtask
+
+// HANDSHAKE SWEEP
+// A first reset, and a second one at each cycle from two before the first's release
+// until part_ready has risen again: a memory reset after a core reset, a core reset
+// after a memory reset, and a memory reset after a memory reset. Each pair must end
+// with part_ready high, and the ring is checked once after each kind of pair.
+task automatic handshake_sweep(longint delays [512]);
+  offer_after_reset = 1'b0;
+  for (int order = 0; order < 3; order++) begin
+    bit     first_core;
+    bit     second_core;
+    longint release_offset;
+    longint ready_after;
+    longint start;
+    first_core  = order == 0;
+    second_core = order == 1;
+
+    // first reset alone
+    start = core_cycle + 2;
+    if (first_core) begin
+      core_reset_at_cycle = start;
+    end else begin
+      mem_reset_at_cycle = start;
+    end
+    wait_core_reset_done();
+    wait_mem_reset_done();
+    release_offset = (first_core ? core_release_cycle : mem_release_cycle) - start;
+    while (input_ready()) @(posedge clk);
+    wait_ready(5000);
+    ready_after = core_cycle - (first_core ? core_release_cycle : mem_release_cycle);
+    $display("handshake sweep %0d: release %0d cycles after the start, ready %0d after the release",
+             order, release_offset, ready_after);
+
+    // second reset at each cycle
+    for (longint offset = -2; offset <= ready_after + 1; offset++) begin
+      start = core_cycle + 2;
+      if (first_core) begin
+        core_reset_at_cycle = start;
+      end else begin
+        mem_reset_at_cycle = start;
+      end
+      if (second_core) begin
+        core_reset_at_cycle = start + release_offset + offset;
+      end else if (first_core) begin
+        mem_reset_at_cycle = start + release_offset + offset;
+      end else begin
+        wait_mem_reset_done();
+        mem_reset_at_cycle = start + release_offset + offset;
+      end
+      wait_core_reset_done();
+      wait_mem_reset_done();
+      while (input_ready()) @(posedge clk);
+      wait_ready(5000);
+    end
+    sweep_recover(first_core || second_core, delays);
+  end
+endtask
+
+// TRIGGER AND MEMORY RESET
+// Not a sign-off run. A memory reset at each of the first 24 cycles after a trigger is
+// forwarded, at the ports of a partition that reports ready.
+task automatic test_trigger_race();
+  longint delays [512];
+  cycle_limit = 400000;
+  power_up();
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(b % 8);
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 8, 48'h7000);
+  wait_rows(8);
+  option_may_be_stopped = 1'b1;
+  for (int offset = -12; offset < 24; offset++) begin
+    longint start;
+    wait_bank_start();
+    start = core_cycle;
+    if (offset < 0) begin
+      mem_reset_at_cycle = core_cycle + 16 + longint'(offset);
+      wait_cycles(16);
+      trigger(-24, 1'b1, 16'd1000);
+    end else begin
+      sweep_trigger_offset = offset;
+      sweep_core           = 1'b0;
+      sweep_memory         = 1'b1;
+      trigger(-24, 1'b1, 16'd1000);
+    end
+    wait_forwarded(dumps_forwarded + 1);
+    wait_mem_reset_done();
+    $display("memory reset at %0d, trigger forwarded at %0d", mem_reset_cycle - start, accept_cycle - start);
+    wait_dumps(20000);
+    wait_rows(2);
+    memory_recovered();
+    wait_rows(5);
+  end
 endtask
 
 // SCAN ENABLE RAISED
@@ -706,7 +867,7 @@ task automatic test_deadline();
   for (int b = 0; b < 512; b++) begin
     delays[b] = longint'(8 * 18) + longint'($urandom_range(0, 23));
   end
-  power_up();
+  power_up_recorded();
   load_delays(delays, 1000);
   latency_watch = 1'b1;
   start_ring(test_base, 6, 128, 48'h8000);
