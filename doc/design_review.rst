@@ -18,7 +18,10 @@ benches are the same at the three commits. At cc346d4 the ordering
 models end as the specification states (``make model``,
 ``build/hc10/model``), ``model/dump_time.py`` gives the table of the
 specification's Dump time section, and ``tests/unit/run_read.sh`` passes
-with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/hc10/unit``).
+with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/hc10/unit``). The reset
+tests of the specification (section Reset tests) were extended at 12e0c84,
+where all 24 runs pass again in ``tb/run.sh`` (``build/ha11/bench``) and the
+run ``trigger_race`` fails at both levels (row N10).
 
 First round
 -----------
@@ -84,7 +87,8 @@ First round
        crossing FIFOs with both sides stopped. A memory reset ends the open
        dump with flagged zeros and ``dump_last``.
      - ``core_reset``, ``mem_reset``, ``both_resets`` and ``reset_sweep``
-       pass. The message model's reset configurations pass.
+       pass, the last with a reset at each cycle of the bank's and the
+       dump's crossings. The message model's reset configurations pass.
    * - E4
      - DM 65,535 with coefficient 2^28 - 1 puts the start 253 days ahead, and
        a beamformer that stops mid-bank leaves rows never written, so a dump
@@ -251,8 +255,11 @@ Model findings
      - fixed
      - ``part_clear_core`` resumes on the fall of the acknowledge alone and
        requests again when it sees ``memory_restarted``.
-     - ``both_resets`` and ``reset_sweep`` pass, and so does the message
-       model's ``both_resets``.
+     - ``reset_sweep`` passes with a second reset at each cycle of the clear
+       handshake. On the controller without the fix it fails (``input not
+       ready within 5000 cycles after reset``) while ``core_reset``,
+       ``mem_reset`` and ``both_resets`` pass, so only the sweep covers the
+       case. The message model's ``both_resets`` passes.
    * - M2
      - After a core reset ``ring_generation`` starts again and can equal the
        memory side's old generation, whose ``complete_row`` then lets a
@@ -270,8 +277,9 @@ Model findings
      - fixed (N5)
      - The full toggles and the walk's done toggle keep their values through
        ``mem_rst_n`` and are cleared only while the clear is acknowledged.
-     - ``mem_reset``, which lands a memory reset on such a slot, passes.
-       The case is not model-checked.
+     - ``mem_reset``, which lands a memory reset on such a slot, passes, and
+       so does ``reset_sweep`` with a memory reset at each cycle around the
+       first slot's full and free toggles. The case is not model-checked.
    * - M4
      - A stop status still seen after the acknowledge has fallen would start
        a second clear.
@@ -279,7 +287,7 @@ Model findings
      - not needed
      - The core side watches ``memory_restarted``, which falls before the
        acknowledge rises, not ``mem_clear``.
-     - ``both_resets``, ``reset_sweep``
+     - ``both_resets``, ``reset_sweep``, which pass
 
 Implementation findings
 -----------------------
@@ -437,3 +445,19 @@ Implementation findings
        rounds passes with the fix and reports the same 36 ports without it
        (``build/lead/s11/fsloop``, runs ``it1`` and ``base``).
      - ``scripts/four_state_sim.sh`` on the netlists
+   * - N10
+     - A memory reset whose start the partition sees just after the top
+       forwards a trigger loses that trigger. The intake forwards when every
+       ``part_ready`` is high, two cycles late, and the trigger reaches the
+       window unit several cycles later, where it is taken only while the
+       clear is not running. No partition answers, so the top's dump never
+       ends and ``trig_ready`` stays low until a core reset. Found by the
+       reset tests.
+     - serious
+     - open
+     - Not fixed at 12e0c84. A fix needs a rule in the Interface note, for
+       example that a partition answers every trigger that reaches it, with
+       the header alone while it clears.
+     - ``trigger_race`` (not a sign-off run) fails at both levels with a
+       memory reset starting 7 core cycles before the trigger handshake:
+       ``dump not finished within 20000 cycles``.

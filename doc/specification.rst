@@ -281,20 +281,38 @@ Reset tests
 ~~~~~~~~~~~
 
 Every reset in the benches lasts exactly the minimum of 8 cycles of its own
-clock. Each run below exists in both benches. We read its outcome in these
-logs, whose RTL and benches are the same.
+clock, the power-up reset included. Both resets are low from the start of a
+run and each is released after its own 8 edges, except in ``core_reset``,
+which holds the core reset 40 cycles longer so that the memory side leaves
+reset first, in ``mem_reset``, which holds the memory reset 40 cycles longer,
+and in ``workload`` and ``deadline``, which keep the release of their first
+benches (17 ``clk`` and 12 ``mem_clk`` edges) because their figures are
+recorded and the phase of ``mem_clk`` against the beat stream moves the dump
+time by 2%.
 
-====================================================  =======  ==========================
-Log                                                   Commit   Outcome
-====================================================  =======  ==========================
-bench check of ``build/signoff/snapbuf_part_p9``      094e601  12 of 12 runs pass
-bench check of ``build/signoff/snapbuf_t9``           f35fb50  12 of 12 runs pass
-``tb/run.sh``, ``build/hc10/bench``                   cc346d4  24 of 24 runs pass
-``tests/power_up/run.sh``, ``build/hc10/power_up``    cc346d4  36 of 36 runs pass
-====================================================  =======  ==========================
+The runs below are the sign-off runs unless the table says otherwise. The
+partition runs ``extremes``, ``restart``, ``core_reset``, ``mem_reset``,
+``both_resets`` and ``errors`` meet the reordering memory of the bench (reads
+served ahead of older writes, write responses held back), while the top bench
+keeps the benchmark memory in them to stay within its run time. We read the
+outcomes in these logs.
 
-The dump counts below are those of the top bench, in which each dump
-covers all eight partitions.
+=======================================================  ========  =====================================
+Log                                                      Commit    Outcome
+=======================================================  ========  =====================================
+``tb/run.sh``, ``build/ha11/bench``                      12e0c84   24 of 24 runs pass
+``tests/power_up/run.sh``, ``build/ha11/power_up``       12e0c84   36 of 36 runs pass
+``trigger_race`` in both benches, ``build/ha11/bench``   12e0c84   fails at both levels
+gate-level check of ``build/signoff/snapbuf_part_p9``    094e601   every run passes from four starts
+gate-level check of ``build/signoff/snapbuf_t11``        6d10b72   every run passes from four starts
+=======================================================  ========  =====================================
+
+The gate-level check of sign-off runs every sign-off run on the synthesized
+and the final netlist from three random register states and from all ones.
+Both checks above ran with the benches before 12e0c84, whose power-up held
+both resets for 17 ``clk`` and 12 ``mem_clk`` edges, and the run of the top
+read the RTL of 6d10b72, before the window unit's reset of 010b81c. The dump counts below are those of the top bench, in
+which each dump covers all eight partitions.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +338,10 @@ covers all eight partitions.
        bench
    * - Access in the first cycle after a core reset
      - ``core_reset``, ``both_resets``, ``reset_sweep``
-     - A beat and a trigger in the first ``clk`` cycle after ``rst_n``
-       rises. The trigger is answered with the header alone.
+     - A beat in the first ``clk`` cycle after ``rst_n`` rises, and at the
+       top a trigger offered in that cycle, which is answered with the
+       header alone. The partition bench sends its trigger once
+       ``part_ready`` is high, as the top does.
      - passes at both levels
    * - Access in the first cycle after a memory reset
      - ``mem_reset``
@@ -333,25 +353,60 @@ covers all eight partitions.
    * - Both resets together
      - ``both_resets``, ``reset_sweep``
      - Both at once during a dump, then both at each of eight successive
-       cycles after a bank end.
+       cycles after a bank end, and both at each cycle of the dump's
+       crossings below.
      - passes at both levels, 3 and 40 dumps, no sample flagged
-   * - Each cycle of a transfer between clocks
+   * - Minimum length from a random start state
+     - every run, ``tests/power_up/run.sh``
+     - Power-up with both resets at their minimum, released together, memory
+       side first (``core_reset``) or core side first (``mem_reset``). The
+       script runs each partition run from two random register states and
+       from all ones.
+     - 36 of 36 pass, partition RTL only. The top starts from random states
+       only in the gate-level check.
+   * - Each cycle of the bank's crossing
      - ``reset_sweep``
      - Core reset, memory reset and both, each at 6 to 13 ``clk`` cycles
        after a bank ends, which moves the reset one cycle at a time across
        the crossing of the bank's descriptor and first write.
      - passes at both levels, 40 dumps, no sample flagged
-   * - Random start state
-     - every partition run
-     - ``tests/power_up/run.sh`` runs each partition run from two random
-       register states and from all ones.
-     - 36 of 36 pass, partition only
+   * - Each cycle of a dump's crossings
+     - ``reset_sweep``, partition bench
+     - Core reset, memory reset and both at each cycle from one before to
+       three after the dump's start toggle, the first slot's full toggle, its
+       free toggle and the walk's done toggle move (80, 418, 518 and 2,026
+       cycles after the trigger), 60 dumps, each followed by a checked dump.
+     - passes
+   * - Each cycle of the clear handshake
+     - ``reset_sweep``, partition bench
+     - A second reset at each cycle from two before the first's release until
+       ``part_ready`` rises again: a memory reset after a core reset (29
+       pairs), a core reset after a memory reset (23) and a memory reset
+       after a memory reset (23). Each pair must end with ``part_ready`` high
+       within 5,000 cycles, and a dump is checked after each kind.
+     - passes
+   * - Memory reset around a trigger
+     - ``trigger_race``, not a sign-off run
+     - A memory reset 12 cycles before to 23 cycles after a trigger is
+       taken.
+     - fails at both levels, review row N10
 
-The sweep covers the crossing at a bank end only. The dump's start toggle,
-the slot toggles, the walk's done toggle and the clear handshake itself are
-reset at the cycles that the runs above happen to reach, not swept cycle by
-cycle. No run starts the top bench from a random register state, so the
-top's own registers have not been tested from one.
+The toggle times were read once with a probe of the RTL and stand in the
+bench as offsets from the trigger or from the returned bursts, since a bench
+may not look inside the design. The dump and handshake sweeps run in the
+partition bench alone, because every crossing lies inside the partition and
+the top bench has no run time left for them. With them the partition's
+``reset_sweep`` takes 4.1 s, against 1.0 s before.
+
+We saw the new sweeps fail on bad inputs. The clear controller as it was
+before the message model's finding (no new request while the pointers are
+held) fails the handshake sweep with ``input not ready within 5000 cycles
+after reset`` and passes ``core_reset``, ``mem_reset`` and ``both_resets``. A
+bench that does not tell the checker of the sweep's memory resets fails the
+dump sweep at its first memory reset. Seven changes that drop the clear from
+the crossing synchronizers' resets, clear the done toggle at a memory reset or
+remove the acknowledge dwell pass every reset run, so those parts are either
+redundant or not reached by any test.
 
 Return buffer
 -------------
