@@ -460,4 +460,9 @@ Implementation findings
        the header alone while it clears.
      - ``trigger_race`` (not a sign-off run) fails at both levels with a
        memory reset starting 7 core cycles before the trigger handshake:
-       ``dump not finished within 20000 cycles``.
+       ``dump not finished within 20000 cycles``. A copy of the run that
+       recovers by a core reset after each loss (``build/ha11/race``) loses
+       the trigger at the top for a memory reset starting from 6 core cycles
+       before to 8 after the handshake, and at a partition's lane port for
+       one starting 4 to 7 cycles before a trigger sent with ``part_ready``
+       high.
