@@ -234,6 +234,34 @@ task automatic test_extremes();
   wait_sent();
   trigger(3000000 - 1, 1'b1, 16'h1357);
   wait_dumps(30000);
+
+  // DMs and coefficients that reach every bit of the multiplier's carry-save terms, in
+  // the partition bench alone for run time. In round k below 4, nibble k of the DM is 7
+  // and the coefficient's bits 24:22 are 100, so that the second carry level of that
+  // nibble sees a sum bit with neither a carry nor a fourth row at bit 24. The other
+  // rounds are random.
+  if (!TOP_BENCH) begin
+    for (int round = 0; round < 8; round++) begin
+      int     dm;
+      longint base_delay;
+      if (round < 4) begin
+        longint coefficient;
+        dm = (int'($urandom_range(1, 65535)) & ~(15 << (4 * round))) | (7 << (4 * round));
+        coefficient = (longint'($urandom_range(0, 7)) << 25) | (longint'(4) << 22) | longint'($urandom_range(0, (1 << 22) - 1));
+        base_delay  = (coefficient * longint'(dm)) >> 16;
+      end else begin
+        dm         = int'($urandom_range(1, 65535));
+        base_delay = longint'($urandom) % ((longint'(dm) << 12) - 100);
+      end
+      for (int b = 0; b < 512; b++) begin
+        delays[b] = base_delay + longint'($urandom_range(0, 60));
+      end
+      load_delays(delays, dm);
+      wait_sent();
+      trigger(base_delay - 1, 1'b1, 16'(dm));
+      wait_dumps(30000);
+    end
+  end
   load_coefficients(table_values);
   wait_sent();
 
@@ -249,7 +277,7 @@ task automatic test_extremes();
   load_delays(delays, 1000);
   wait_sent();
   trigger(12, 1'b1, 16'd1000);
-  wait_forwarded(6);
+  wait_forwarded(dumps_forwarded + 1);
   input_on = 1'b0;
   stop_row = longint'(newest_time >> 3);
   for (int p = 0; p < 8; p++) begin
