@@ -18,6 +18,9 @@ top          27 of 30               19 of 20               reordering memory
 partition    29 of 30               16 of 20               reordering memory
 top          27 of 30               18 of 20               N6 fix and reset tests, 50c5b3d
 partition    29 of 30               16 of 20               N6 fix and reset tests, 50c5b3d
+partition    28 of 30               16 of 20               reset sweeps, reordering memory in 8 runs, 12e0c84
+partition    29 of 30               16 of 20               multiplier rounds in ``extremes``, 02ef54a
+top          27 of 30               18 of 20               same benches, 02ef54a
 ===========  =====================  =====================  ===============================
 
 The tests added for the second top run were a sweep of coefficient packets 1
@@ -135,3 +138,61 @@ Reordering memory). In ``basic`` at the partition it served 203 reads ahead
 of older writes and held back 6,317 write responses. None of the survivors in
 either draw rests on the memory's order.
 
+Reset sweeps and the reordering memory in more runs
+---------------------------------------------------
+
+The release list asked for a bench memory that lets a read pass a write to
+another address and holds write responses back, and for the draws again. The
+model has both behaviours in its reordering mode (section Reordering memory),
+which only ``basic`` and ``overwrite`` used. From 12e0c84 the partition runs
+``extremes``, ``restart``, ``core_reset``, ``mem_reset``, ``both_resets`` and
+``errors`` use it as well, with its choices drawn from the run's seed. In those
+six runs it served 795 reads ahead of older writes and held back 43,021 write
+responses. The top bench keeps the benchmark memory in them, since its twelve
+runs already take 36.3 s (``build/signoff/snapbuf_t11``) against the 40 s that
+sign-off asks of all runs together. ``config_race`` runs past its watchdog
+against the slower channel, and ``reset_sweep`` times its resets from one
+calibrated dump, so both stay on the benchmark memory. The same commit added
+the dump and handshake sweeps of ``reset_sweep`` (specification, section Reset
+tests) and the power-up at the minimum reset lengths.
+
+We ran each draw on a clone of the commit with ``signoff run signoff/NAME.toml
+--only design,bench,mutants -j 4``. At 12e0c84 the partition gave 28 of 30 and
+16 of 20 (``build/ha11/mutants_part``, 392 s), with the six survivors of the
+sign-off draw of the partition's fifth route (``build/signoff/snapbuf_part_p9``,
+commit 094e601). None of them changed with the memory, so none rests on the
+memory's order. One of them had no entry above::
+
+   survivor 3 (all): rtl/part_multiplier.sv:29: bit 21 of 'multiplicand & {28{multiplier[4*k + j]}}' stuck at 1 in 'first_sum & row[3]', in the logic of u_read.u_window.u_multiplier.nibble_carry (Yosys's $and, pin B, bit 24 of 30)
+
+It changes the second carry of one nibble at bit 25 when that nibble's sum bit
+24 is one and both its carry and its fourth row are zero there, which needs a
+coefficient with bits 24:22 at 100 against a DM nibble of 7, or a like pattern.
+The bench's coefficients are small except in ``extremes``. Placed by hand in
+each nibble of a copy of the RTL, the mutant failed the older ``extremes`` in
+nibbles 0 and 1 only.
+``extremes`` in the partition bench now adds four dumps in which nibble k of
+the DM is 7 and the coefficient's bits 24:22 are 100, and four with random DMs
+and coefficients. Each placement of the mutant then fails::
+
+   ERROR 64729000: partition 5 header status 02, expected 00
+
+and at 02ef54a the draw catches it (``build/ha11/mutants_part2``, 397 s)::
+
+   3,all,caught,test=extremes,"rtl/part_multiplier.sv:29: bit 21 of 'multiplicand & {28{multiplier[4*k + j]}}' stuck at 1 in 'first_sum & row[3]', ..."
+
+The partition's survivors are now the descriptor FIFO's Gray bit,
+``outstanding < READ_LIMIT``, the descriptor pointer-zero check, ``walk_start``
+loading every cycle and ``compute_in_flight``, each for the reason in the
+table above.
+
+The top draw at 02ef54a gave 27 of 30 and 18 of 20
+(``build/ha11/mutants_top``, 1,693 s), with the five survivors of the sign-off
+draw of the top's layout of record (``build/signoff/snapbuf_t11``): the
+``mem_clear`` term in ``WAIT_REQUEST``, the ``queue_head`` reset value, the write
+FIFO's read enable, ``SETUP_ENDS`` and ``ring_generation[0]``. The top bench
+runs neither the new sweeps nor the multiplier rounds. We placed the first and
+the last of these by hand in a copy of the RTL and ran ``reset_sweep``,
+``mem_reset``, ``core_reset``, ``both_resets`` and ``restart`` in the partition
+bench, and all five runs pass with each, as the table's reasons lead one to
+expect.
