@@ -279,7 +279,7 @@ Model findings
        ``mem_rst_n`` and are cleared only while the clear is acknowledged.
      - ``mem_reset``, which lands a memory reset on such a slot, passes, and
        so does ``reset_sweep`` with a memory reset at each cycle around the
-       first slot's full and free toggles. The case is not model-checked.
+       first full and free toggles of a dump. The case is not model-checked.
    * - M4
      - A stop status still seen after the acknowledge has fallen would start
        a second clear.

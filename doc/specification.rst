@@ -373,7 +373,7 @@ which each dump covers all eight partitions.
    * - Each cycle of a dump's crossings
      - ``reset_sweep``, partition bench
      - Core reset, memory reset and both at each cycle from one before to
-       three after the dump's start toggle, the first slot's full toggle, its
+       three after the dump's start toggle, its first full toggle, its first
        free toggle and the walk's done toggle move (80, 418, 518 and 2,026
        cycles after the trigger), 60 dumps, each followed by a checked dump.
      - passes

@@ -747,8 +747,8 @@ task automatic sweep_recover(bit core, longint delays [512]);
   wait_dumps(20000);
 endtask
 
-// In this dump the start toggle moves 80 cycles after the trigger, the first slot's full
-// toggle 3 cycles after the first read burst is returned, its free toggle 103 cycles after
+// In this dump the start toggle moves 80 cycles after the trigger, the first full toggle
+// 3 cycles after the first read burst is returned, the first free toggle 103 cycles after
 // that, and the done toggle 4 cycles after the last burst (seen with a probe of the RTL).
 // Each reset starts from one cycle before the toggle to three after it.
 task automatic crossing_sweep(longint delays [512]);
