@@ -3,7 +3,7 @@ Design review
 
 Reviewers with no part in the plan worked cases through it, in two rounds.
 Rows M1 to M4 come from the ordering models of the specification, and rows
-N1 to N10 from the implementation: the flow runs in ``runs/`` and a reading of
+N1 to N11 from the implementation: the flow runs in ``runs/`` and a reading of
 the RTL against the specification. Each row gives the failing case, its
 severity, its outcome, the fix or the reason for none, and the bench run
 (``+test=NAME``), model configuration or flow run that covers it, with that
@@ -21,7 +21,10 @@ specification's Dump time section, and ``tests/unit/run_read.sh`` passes
 with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/hc10/unit``). The reset
 tests of the specification (section Reset tests) were extended at 12e0c84,
 where all 24 runs pass again in ``tb/run.sh`` (``build/ha11/bench``) and the
-run ``trigger_race`` fails at both levels (row N10).
+run ``trigger_race`` fails at both levels (row N11). With the fix of row N11
+all 24 runs and ``trigger_race`` at both levels pass in ``tb/run.sh``
+(``build/lead/s11/bench``), and ``trigger_race`` fails at both levels on a
+copy of the RTL without it (``build/lead/s11/nofix``).
 
 First round
 -----------
@@ -445,7 +448,7 @@ Implementation findings
        rounds passes with the fix and reports the same 36 ports without it
        (``build/lead/s11/fsloop``, runs ``it1`` and ``base``).
      - ``scripts/four_state_sim.sh`` on the netlists
-   * - N10
+   * - N11
      - A memory reset whose start the partition sees just after the top
        forwards a trigger loses that trigger. The intake forwards when every
        ``part_ready`` is high, two cycles late, and the trigger reaches the
@@ -454,12 +457,14 @@ Implementation findings
        ends and ``trig_ready`` stays low until a core reset. Found by the
        reset tests.
      - serious
-     - open
-     - Not fixed at 12e0c84. A fix needs a rule in the Interface note, for
-       example that a partition answers every trigger that reaches it, with
-       the header alone while it clears.
-     - ``trigger_race`` (not a sign-off run) fails at both levels with a
-       memory reset starting 7 core cycles before the trigger handshake:
+     - fixed
+     - A trigger that reaches the window unit during the clear waits there
+       (``trigger_waiting``) and opens its dump when the clear ends
+       (specification, Resets, and the Interface note's table of requests
+       that meet).
+     - ``trigger_race`` (not a sign-off run) passes at both levels with the
+       fix. Before it, the run failed at both levels with a memory reset
+       starting 7 core cycles before the trigger handshake:
        ``dump not finished within 20000 cycles``. A copy of the run that
        recovers by a core reset after each loss (``build/ha11/race``) loses
        the trigger at the top for a memory reset starting from 6 core cycles

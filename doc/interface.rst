@@ -282,6 +282,7 @@ Two columns offer a beat in one cycle                             The north merg
 A chain stage is offered a beat from below and its own partition  The stage alternates between them beat by beat.
 Partitions leave reset a cycle apart                              No sample is stored until the epoch packet, which every partition sees at the same position in the stream.
 A trigger before the ring runs                                    Every partition answers with a header whose status bit 0 is set.
+A memory reset's clear starts while a forwarded trigger travels   The trigger waits in the partition's window unit and opens its dump when the clear ends.
 ================================================================  ===========================================================================
 
 Resets
@@ -333,7 +334,7 @@ and test ports are those of the top, with eight scan chains.
 Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 ``part_id``       in     3       partition number, tied in the top
-``part_ready``    out    1       the reset clearing is done and triggers can be taken
+``part_ready``    out    1       the reset clearing is done, so a trigger opens its dump at once
 ``in_valid``      in     1       a lane transfer
 ``in_kind``       in     3       0 sample, 1 trigger, 2 geometry, 3 window, 4 epoch, 5 coefficient
 ``in_data``       in     64      the lane's sample, or the decoded packet

@@ -231,10 +231,15 @@ A memory reset alone does the following.
   generation, its first valid row being the first row of the bank that starts
   filling. Rows from before the reset, and rows that could not reach memory,
   are never read again.
-- The ring is stopped from the clear until that restart. A partition takes a
-  trigger only once the clear has ended (``part_ready`` high), and a trigger
-  taken before the restart is answered with the header alone, as when the
-  ring is not running.
+- The ring is stopped from the clear until that restart. A partition opens a
+  dump only once the clear has ended (``part_ready`` high), and a dump opened
+  before the restart is answered with the header alone, as when the ring is
+  not running.
+- A trigger that reaches the window unit during the clear waits there and
+  opens its dump when the clear ends. The top forwards a trigger only while
+  every partition is ready, but a memory reset can start a clear while the
+  trigger travels south. Its time and DM stay in the lane registers, since
+  the top forwards no other trigger until every partition has answered.
 
 The handshake is the one of the Partition units note, with these rules.
 
@@ -389,7 +394,9 @@ which each dump covers all eight partitions.
      - ``trigger_race``, not a sign-off run
      - A memory reset 12 cycles before to 23 cycles after a trigger is
        taken.
-     - fails at both levels, review row N10
+     - passes at both levels since the window unit keeps a trigger that
+       arrives during the clear (review row N11), and failed at both levels
+       before
 
 The toggle times were read once with a probe of the RTL and stand in the
 bench as offsets from the trigger or from the returned bursts, since a bench

@@ -60,7 +60,19 @@ module part_window (
   // TRIGGER INTAKE
   logic [47:0] next_time_latched;
 
-  assign dump_accept = trigger_valid && !dump_open && !core_clear && state == IDLE;
+  // A trigger that arrives during a clear waits for its end. A memory reset can start the clear
+  // after the top has forwarded the trigger, and a trigger lost there left the top's dump open.
+  logic trigger_waiting;
+
+  assign dump_accept = (trigger_valid || trigger_waiting) && !dump_open && !core_clear && state == IDLE;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || dump_accept) begin
+      trigger_waiting <= 1'b0;
+    end else if (trigger_valid) begin
+      trigger_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
