@@ -711,9 +711,14 @@ task automatic test_reset_sweep();
     trigger(-1, 1'b1, 16'd1000);
     wait_dumps(20000);
   end
+  // The top bench takes five points of the trigger sweep, from 6 cycles before the
+  // trigger handshake to 8 after it, to stay within its run time.
   if (!TOP_BENCH) begin
     crossing_sweep(delays);
     handshake_sweep(delays);
+    trigger_race_sweep(-12, 23, 1);
+  end else begin
+    trigger_race_sweep(-4, 8, 3);
   end
 endtask
 
@@ -835,20 +840,13 @@ task automatic handshake_sweep(longint delays [512]);
 endtask
 
 // TRIGGER AND MEMORY RESET
-// Not a sign-off run. A memory reset at each of the first 24 cycles after a trigger is
-// forwarded, at the ports of a partition that reports ready.
-task automatic test_trigger_race();
-  longint delays [512];
-  cycle_limit = 400000;
-  power_up();
-  for (int b = 0; b < 512; b++) begin
-    delays[b] = longint'(b % 8);
-  end
-  load_delays(delays, 1000);
-  start_ring(test_base, 6, 8, 48'h7000);
-  wait_rows(8);
+// A memory reset from some cycles before to some cycles after a trigger is taken, so that
+// its clear starts while the trigger travels to the window unit. Every trigger must be
+// answered, with the header alone or with flagged beats.
+task automatic trigger_race_sweep(int first, int last, int step);
   option_may_be_stopped = 1'b1;
-  for (int offset = -12; offset < 24; offset++) begin
+  wait_rows(5);
+  for (int offset = first; offset <= last; offset += step) begin
     longint start;
     wait_bank_start();
     start = core_cycle;
@@ -870,6 +868,20 @@ task automatic test_trigger_race();
     memory_recovered();
     wait_rows(5);
   end
+  option_may_be_stopped = 1'b0;
+endtask
+
+// Not a sign-off run. The whole sweep, one cycle apart, in either bench.
+task automatic test_trigger_race();
+  longint delays [512];
+  cycle_limit = 400000;
+  power_up();
+  for (int b = 0; b < 512; b++) begin
+    delays[b] = longint'(b % 8);
+  end
+  load_delays(delays, 1000);
+  start_ring(test_base, 6, 8, 48'h7000);
+  trigger_race_sweep(-12, 23, 1);
 endtask
 
 // SCAN ENABLE RAISED
