@@ -709,8 +709,10 @@ initial begin
 
   // The partition runs of resets, restarts, extremes and channel errors meet a memory
   // that serves reads ahead of older writes and holds write responses back, drawn from
-  // the seed. The top bench keeps the benchmark memory there to stay within its run time.
-  if (!TOP_BENCH && test_name inside {"extremes", "restart", "core_reset", "mem_reset", "both_resets", "errors"}) begin
+  // the seed. The top bench keeps the benchmark memory there to stay within its run time,
+  // and so does mem_reset, whose held dump must begin its flush with a beat that needs
+  // no read, which only the benchmark memory's timing gives.
+  if (!TOP_BENCH && test_name inside {"extremes", "restart", "core_reset", "both_resets", "errors"}) begin
     memory_mode = "reorder";
     memory_reorder = 1'b1;
   end
