@@ -864,9 +864,8 @@ task automatic trigger_race_sweep(int first, int last, int step);
     wait_mem_reset_done();
     $display("memory reset at %0d, trigger forwarded at %0d", mem_reset_cycle - start, accept_cycle - start);
     wait_dumps(20000);
-    wait_rows(2);
+    wait_rows(3);
     memory_recovered();
-    wait_rows(5);
   end
   option_may_be_stopped = 1'b0;
 endtask
