@@ -24,7 +24,9 @@ where all 24 runs pass again in ``tb/run.sh`` (``build/ha11/bench``) and the
 run ``trigger_race`` fails at both levels (row N11). With the fix of row N11
 all 24 runs and ``trigger_race`` at both levels pass in ``tb/run.sh``
 (``build/lead/s11/bench``), and ``trigger_race`` fails at both levels on a
-copy of the RTL without it (``build/lead/s11/nofix``).
+copy of the RTL without it (``build/lead/s11/nofix``). From 2a49e03 the
+sign-off run ``reset_sweep`` carries the trigger sweep at both levels, and at
+1ceae1e all 24 runs and ``trigger_race`` pass (``build/ha11/bench``).
 
 First round
 -----------
@@ -462,7 +464,10 @@ Implementation findings
        (``trigger_waiting``) and opens its dump when the clear ends
        (specification, Resets, and the Interface note's table of requests
        that meet).
-     - ``trigger_race`` (not a sign-off run) passes at both levels with the
+     - ``reset_sweep`` passes at both levels with a memory reset around a
+       trigger (specification, Reset tests), and fails at both levels on the
+       window unit before the fix (``build/ha11/bad_nofix``).
+       ``trigger_race`` (not a sign-off run) passes at both levels with the
        fix. Before it, the run failed at both levels with a memory reset
        starting 7 core cycles before the trigger handshake:
        ``dump not finished within 20000 cycles``. A copy of the run that

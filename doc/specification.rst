@@ -296,18 +296,21 @@ recorded and the phase of ``mem_clk`` against the beat stream moves the dump
 time by 2%.
 
 The runs below are the sign-off runs unless the table says otherwise. The
-partition runs ``extremes``, ``restart``, ``core_reset``, ``mem_reset``,
-``both_resets`` and ``errors`` meet the reordering memory of the bench (reads
-served ahead of older writes, write responses held back), while the top bench
-keeps the benchmark memory in them to stay within its run time. We read the
+partition runs ``extremes``, ``restart``, ``core_reset``, ``both_resets`` and
+``errors`` meet the reordering memory of the bench (reads served ahead of
+older writes, write responses held back), while the top bench keeps the
+benchmark memory in them to stay within its run time. ``mem_reset`` keeps it
+at both levels, because its held dump must begin the flush with a beat that
+needs no read, which only the benchmark memory's timing gives. We read the
 outcomes in these logs.
 
 =======================================================  ========  =====================================
 Log                                                      Commit    Outcome
 =======================================================  ========  =====================================
-``tb/run.sh``, ``build/ha11/bench``                      12e0c84   24 of 24 runs pass
-``tests/power_up/run.sh``, ``build/ha11/power_up``       12e0c84   36 of 36 runs pass
-``trigger_race`` in both benches, ``build/ha11/bench``   12e0c84   fails at both levels
+``tb/run.sh``, ``build/ha11/bench``                      1ceae1e   24 of 24 runs pass
+``trigger_race`` in both benches, ``build/ha11/bench``   1ceae1e   passes at both levels
+``tests/power_up/run.sh``, ``build/ha11/power_up``       1ceae1e   36 of 36 runs pass
+CI run, ``build/ha11/ci_c8e088c``                        c8e088c   13 of 13 steps pass
 gate-level check of ``build/signoff/snapbuf_part_p9``    094e601   every run passes from four starts
 gate-level check of ``build/signoff/snapbuf_t11``        6d10b72   every run passes from four starts
 =======================================================  ========  =====================================
@@ -316,8 +319,9 @@ The gate-level check of sign-off runs every sign-off run on the synthesized
 and the final netlist from three random register states and from all ones.
 Both checks above ran with the benches before 12e0c84, whose power-up held
 both resets for 17 ``clk`` and 12 ``mem_clk`` edges, and the run of the top
-read the RTL of 6d10b72, before the window unit's reset of 010b81c. The dump counts below are those of the top bench, in
-which each dump covers all eight partitions.
+read the RTL of 6d10b72, before the window unit's changes of 010b81c and
+37f845c. The dump counts below are those of the top bench, in which each dump
+covers all eight partitions.
 
 .. list-table::
    :header-rows: 1
@@ -391,19 +395,27 @@ which each dump covers all eight partitions.
        within 5,000 cycles, and a dump is checked after each kind.
      - passes
    * - Memory reset around a trigger
-     - ``trigger_race``, not a sign-off run
-     - A memory reset 12 cycles before to 23 cycles after a trigger is
-       taken.
+     - ``reset_sweep``, and ``trigger_race`` (not a sign-off run)
+     - A memory reset from 12 cycles before to 23 cycles after a trigger is
+       taken, one cycle apart, in the partition's ``reset_sweep`` and in
+       ``trigger_race`` at both levels (36 dumps). The top's ``reset_sweep``
+       takes five of these points, from 6 cycles before the trigger
+       handshake to 8 after it.
      - passes at both levels since the window unit keeps a trigger that
-       arrives during the clear (review row N11), and failed at both levels
-       before
+       arrives during the clear (review row N11). On the window unit before
+       that change ``reset_sweep`` fails at both levels (``dump not finished
+       within 20000 cycles``, ``build/ha11/bad_nofix``)
 
 The toggle times were read once with a probe of the RTL and stand in the
 bench as offsets from the trigger or from the returned bursts, since a bench
 may not look inside the design. The dump and handshake sweeps run in the
 partition bench alone, because every crossing lies inside the partition and
-the top bench has no run time left for them. With them the partition's
-``reset_sweep`` takes 4.1 s, against 1.0 s before.
+the top bench has no run time left for them. With them and the trigger sweep
+the partition's ``reset_sweep`` takes 2.4 s of the 5.8 s that its twelve
+runs take one after another at 1ceae1e (``build/ha11/part_sequential.txt``).
+The top's twelve runs take 24.8 s that way (``build/ha11/top_sequential.txt``),
+and 41.4 s in the bench check of the CI run of c8e088c, beside the CI's
+other steps, against the 40 s that sign-off asks of all runs together.
 
 We saw the new sweeps fail on bad inputs. The clear controller as it was
 before the message model's finding (no new request while the pointers are

@@ -21,6 +21,8 @@ partition    29 of 30               16 of 20               N6 fix and reset test
 partition    28 of 30               16 of 20               reset sweeps, reordering memory in 8 runs, 12e0c84
 partition    29 of 30               16 of 20               multiplier rounds in ``extremes``, 02ef54a
 top          27 of 30               18 of 20               same benches, 02ef54a
+partition    29 of 30               16 of 20               window unit of 37f845c, trigger sweep, CI run of c8e088c
+top          27 of 30               18 of 20               window unit of 37f845c, trigger sweep, CI run of c8e088c
 ===========  =====================  =====================  ===============================
 
 The tests added for the second top run were a sweep of coefficient packets 1
@@ -145,10 +147,15 @@ The release list asked for a bench memory that lets a read pass a write to
 another address and holds write responses back, and for the draws again. The
 model has both behaviours in its reordering mode (section Reordering memory),
 which only ``basic`` and ``overwrite`` used. From 12e0c84 the partition runs
-``extremes``, ``restart``, ``core_reset``, ``mem_reset``, ``both_resets`` and
-``errors`` use it as well, with its choices drawn from the run's seed. In those
-six runs it served 795 reads ahead of older writes and held back 43,021 write
-responses. The top bench keeps the benchmark memory in them, since its twelve
+``extremes``, ``restart``, ``core_reset``, ``both_resets`` and ``errors`` use
+it as well, with its choices drawn from the run's seed, and so did
+``mem_reset`` until c8e088c. In those five runs at c8e088c
+(``build/ha11/bench``) it served 640 reads ahead of older writes and held back
+32,435 write responses, but no read met a row whose response was still held
+back, which only ``overwrite`` does (12 times). ``mem_reset`` went back to
+the benchmark memory because against the reordering one its held dump no
+longer began the flush with a beat that needs no read, and the realigner's
+``flush_zero`` branch (``part_realigner.sv:367``) went uncovered. The top bench keeps the benchmark memory in them, since its twelve
 runs already take 36.3 s (``build/signoff/snapbuf_t11``) against the 40 s that
 sign-off asks of all runs together. ``config_race`` runs past its watchdog
 against the slower channel, and ``reset_sweep`` times its resets from one
@@ -196,3 +203,12 @@ the last of these by hand in a copy of the RTL and ran ``reset_sweep``,
 ``mem_reset``, ``core_reset``, ``both_resets`` and ``restart`` in the partition
 bench, and all five runs pass with each, as the table's reasons lead one to
 expect.
+
+The window unit changed at 37f845c (design review N11), and ``reset_sweep``
+gained the trigger sweep at 2a49e03. The clean-clone CI run of c8e088c
+(``build/ha11/ci_c8e088c``, 1,414 s, all 13 steps pass) drew again at both
+levels. The partition gave 29 of 30 and 16 of 20 and the top 27 of 30 and 18
+of 20, with the same survivors as above, and coverage is 100% of lines and
+branches at both levels (1,036 lines and 485 branches in the partition). At
+2a49e03, with ``mem_reset`` still on the reordering memory, the partition's
+coverage had missed the realigner's ``flush_zero`` branch.
