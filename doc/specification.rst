@@ -299,8 +299,8 @@ The runs below are the sign-off runs unless the table says otherwise. The
 partition runs ``extremes``, ``restart``, ``core_reset``, ``both_resets`` and
 ``errors`` meet the reordering memory of the bench (reads served ahead of
 older writes, write responses held back), while the top bench keeps the
-benchmark memory in them to stay within its run time. ``mem_reset`` keeps it
-at both levels, because its held dump must begin the flush with a beat that
+benchmark memory in them to stay within its run time. ``mem_reset`` keeps the
+benchmark memory at both levels, because its held dump must begin the flush with a beat that
 needs no read, which only the benchmark memory's timing gives. We read the
 outcomes in these logs.
 
