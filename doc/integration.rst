@@ -221,15 +221,20 @@ synchronizer, so the chip may assert and release them in any order.
   clearing handshake.
 - After a core reset the ring runs once a geometry packet and then an epoch
   packet have arrived, and ``trig_ready`` stays low until the clearing ends.
+- A memory reset at any time around a trigger loses no trigger. A trigger that
+  reaches a partition while the memory reset's clearing runs waits there and
+  opens its dump when the clearing ends.
 - The block's SDC bounds each reset from its pin to every synchronizer's
   first stage, ``rst_n`` within 909 ps and ``mem_rst_n`` within 1,250 ps.
 - The cycles in which each output is held quiet are in the Interface note,
   section Resets.
 
-The testbenches run every reset at exactly 8 cycles, alone, together, in
-mid-traffic and in each cycle of the bank descriptor's crossing, and every
-such run passes at both levels at commit cc346d4 and in the sign-off runs of
-both fifth routes (specification, section Reset tests).
+The testbenches run every reset at exactly 8 cycles, from power-up, alone,
+together and in mid-traffic. The partition bench also lands a reset in each
+cycle of the dump's crossings and of the clearing handshake, and both benches
+sweep a memory reset around a trigger. Every such run passes at both levels
+at commit 1ceae1e (specification, section Reset tests). The sign-off runs of
+the fifth routes ran the earlier set.
 
 Scan
 ----
