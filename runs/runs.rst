@@ -330,3 +330,13 @@ and area is the placed cell area in um2.
      - 1 short, drc below
      - \-
      - ``snapbuf_top_fifth_route_eco.rst``
+   * - partition sixth route, by make signoff from one commit
+     - partition
+     - GDS, sign-off run without the function checks
+     - 16.4
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,455
+     - ``snapbuf_part_sixth_route.rst``
