@@ -228,11 +228,85 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
 
+# AXI INPUT DELAY CHAINS
 # The AXI inputs may change as the clock enters the partition, so each needs about the tree's delay
-# of hold buffering beside its pin. The platform bars the HB delay cells with every other *xp* cell,
-# and plain buffers took 2,543 cells there in an ECO trial, so the delay cells are freed for repair.
+# of hold buffering beside its pin. The repair below inserts a delay cell at every driver of a
+# failing path in each pass, the port and its input buffer alike, and counts the cell's delay at the
+# fast corner against setup slack at the slow one. On the build of 37f845c it left six HB4 cells on
+# axi_rdata[18], 141.7 ps of hold slack at FF and -113.2 ps of setup at SS. Each input therefore
+# gets its chain here first, sized from its own slacks, and the chain's nets and the input buffer's
+# output are kept from the repair. Inputs whose setup slack caps the chain, the ready and valid
+# inputs, are left the rest of their hold to the repair inside their logic.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+# HB4xp67 driving its like in a chain at the pin, at FF and at SS (same build).
+set delay_fast 48
+set delay_slow 116
+set hold_target 20
+set setup_reserve 60
+set chained_ports 0
+set chain_cells 0
+set kept_nets {}
+foreach port [get_ports $channel_inputs] {
+  set port_name [get_full_name $port]
+  # A path end lives only until the next search, so each slack is read at once.
+  set hold_path [find_timing_paths -from $port -path_delay min -corner fast]
+  if {![llength $hold_path]} continue
+  set hold_slack [get_property $hold_path slack]
+  set setup_path [find_timing_paths -from $port -path_delay max]
+  if {![llength $setup_path]} continue
+  set setup_slack [get_property $setup_path slack]
+  set wanted [expr {int(ceil(($hold_target - $hold_slack) / $delay_fast))}]
+  set allowed [expr {int(floor(($setup_slack - $setup_reserve) / $delay_slow))}]
+  set count [expr {max(0, min($wanted, $allowed))}]
+  if {$count == 0} continue
+  if {$count < $wanted} {
+    utl::info FLW 991 "$port_name takes $count of $wanted delay cells, setup slack [format %.1f $setup_slack] ps."
+  }
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$delay_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
+  regsub -all {[][]} $port_name _ base
+  set net $port_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $block $delay_master ${base}delay_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${base}delay_$index]
+    [$cell findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      lappend kept_nets [[$load findITerm Y] getNet]
+    }
+  }
+  lappend kept_nets $port_net
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend kept_nets [$block findNet ${base}delay_$index]
+  }
+  incr chained_ports
+  incr chain_cells $count
+}
+utl::info FLW 992 "$chain_cells delay cells on $chained_ports AXI inputs."
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# The platform bars the HB delay cells with every other *xp* cell, and plain buffers took 2,543
+# cells there in an ECO trial, so the delay cells are freed for repair.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 repair_timing_helper
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
