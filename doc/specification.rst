@@ -698,6 +698,17 @@ maximum budgets take the corner that makes them tighter and the inputs'
 minimum takes the fast corner, where hold binds. The partition's sign-off
 configuration holds the inputs' maximum to at least 250 ps.
 
+The tree step builds these hold buffers itself before the generic hold
+repair runs. Each AXI input gets a chain of ``HB4xp67`` delay cells beside
+its pin, as many as its hold slack at FF asks for, counted at 48 ps a cell,
+but no more than its setup slack at SS allows at 116 ps a cell. The repair
+may not add to the chain's nets. Left to itself, the repair inserted a cell
+at the port and another behind the input buffer in each pass, and on one
+build it stacked six cells on ``axi_rdata[18]`` and missed setup by 113 ps.
+The ready and valid inputs also feed logic with little setup slack, so their
+chains stop short and the repair places the rest of their hold delay inside
+that logic.
+
 Scan ports carry data only in the ``shift`` mode. In functional mode
 ``scan_en`` is low, so every SI pin is deselected and ``scan_in`` reaches
 nothing that is used, and ``scan_out`` is read only by test equipment in the
