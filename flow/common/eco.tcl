@@ -231,8 +231,50 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   # driver stands more than eco_clock_leaf_reach um from the centre of its sinks, gets its driver
   # moved to that centre. The legalizer then places it, and its input net takes the length that the
   # leaf wire loses.
+  # SPREAD LEAVES
+  # A driver amid its sinks can still be too weak for the leaf's wire. On the partition's seventh
+  # route one BUFx12 stood 6 um from the centre of 16 flops spread over 15 by 31 um, and its far
+  # clock pins slewed 73 ps at TT. A buffer that drives slow sinks near it gets a twin of the same
+  # master on the same input net, which takes the half of the sinks along the leaf's longer side.
+  proc split_leaf {net driver} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set master [$driver getMaster]
+    set twin [odb::dbInst_create $block $master [$driver getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $half {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $half] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $half] - [$master getHeight] / 2}]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    utl::info FLW 994 "ECO: [$net getName] split, [llength $half] of [llength $sinks] sinks on [$twin getName]."
+  }
+
   set moved_leaves 0
   set sink_buffers 0
+  set split_leaves 0
   if {$eco_clock_slew > 0} {
     set slow_nets {}
     foreach pin [get_pins -quiet [all_registers -clock_pins]] {
@@ -265,15 +307,23 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
         # top one flop stood 90 um from a BUFx16f that served three flops beside it and slewed
         # 104.5 ps at TT. Such a sink gets a buffer of its own beside it, which gives its clock pin a
         # sharp edge for a few picoseconds of latency.
+        set near_slow 0
         foreach load [load_slews $net_name] {
           lassign $load pin slew
           if {$slew <= $eco_clock_slew} continue
           lassign [pin_location $pin] sink_x sink_y
-          if {abs($sink_x - $driver_x / 1000.0) + abs($sink_y - $driver_y / 1000.0) <= $eco_clock_leaf_reach} continue
+          if {abs($sink_x - $driver_x / 1000.0) + abs($sink_y - $driver_y / 1000.0) <= $eco_clock_leaf_reach} {
+            incr near_slow
+            continue
+          }
           puts [format "ECO far clock sink: %s, %.1f ps" [get_full_name $pin] $slew]
           insert_buffer -buffer_cell $eco_clock_sink_buffer -net [get_nets $net_name] -load_pins $pin \
             -location [list $sink_x $sink_y] -buffer_name clock_sink_buffer_ -net_name clock_sink_net_
           incr sink_buffers
+        }
+        if {$near_slow > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+          split_leaf $net $driver
+          incr split_leaves
         }
         continue
       }
@@ -284,6 +334,7 @@ if {[env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
   }
   utl::info FLW 982 "ECO: $moved_leaves clock leaf drivers moved to the centre of their sinks."
   utl::info FLW 981 "ECO: $sink_buffers far clock sinks given a buffer of their own."
+  utl::info FLW 995 "ECO: $split_leaves clock leaves split between two drivers."
 
   # Removing a buffer would join two routed nets, which the incremental route refuses when their wires
   # do not meet (GRT-0267), so the setup repair keeps every buffer.
