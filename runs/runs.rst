@@ -340,3 +340,13 @@ and area is the placed cell area in um2.
      - 0
      - 6,455
      - ``snapbuf_part_sixth_route.rst``
+   * - partition seventh route, N11 fix, AXI delay chains and ECO fixes
+     - partition
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - 14.1
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 6,458
+     - ``snapbuf_part_seventh_route.rst``

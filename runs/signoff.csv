@@ -15,17 +15,17 @@ snapbuf,setup_slack_ns,0.014098
 snapbuf,synth_cells,24126
 snapbuf,timed_endpoints,42794
 snapbuf,wire_length_um,736937
-snapbuf_part,cell_area_um2,6440.1
+snapbuf_part,cell_area_um2,6457.76
 snapbuf_part,core_area_um2,18149.9
 snapbuf_part,die_area_um2,18442.2
 snapbuf_part,excepted_endpoints,2040
 snapbuf_part,exceptions,17
-snapbuf_part,hold_slack_ns,0.006709
+snapbuf_part,hold_slack_ns,0.007273
 snapbuf_part,max_delays_ns,12.159
 snapbuf_part,multicycles,34
 snapbuf_part,period_ns,0.909
-snapbuf_part,power_mw,81.258
-snapbuf_part,setup_slack_ns,0.016813
-snapbuf_part,synth_cells,38220
+snapbuf_part,power_mw,81.4359
+snapbuf_part,setup_slack_ns,0.014075
+snapbuf_part,synth_cells,38558
 snapbuf_part,timed_endpoints,36502
-snapbuf_part,wire_length_um,295922
+snapbuf_part,wire_length_um,303608
