@@ -81,13 +81,13 @@ set_output_delay {*}$memory_reference -max $memory_budget $memory_scan_outputs
 set_output_delay {*}$memory_reference -min 0 $memory_scan_outputs
 
 # AXI channel
-# The top counts each channel's 500 ps from this partition's mem_clk pin, and the port registers here
-# see the partition's tree some time later. Counted from their mean arrival, an AXI output therefore
-# leaves that latency outside as well, and an AXI input arrives that much earlier, at the latest
-# 500 ps less the latency and at the earliest the latency before the mean. Both add the top's port
-# buffer (23 and 24 ps on the third routed top). The latency is measured on the built tree and is 0
-# before it. With two corners loaded, the maximum budgets take the corner that makes them tighter
-# and the inputs' minimum takes the fast corner, where hold binds.
+# An AXI input is due 500 ps after the mean clock arrival at the port registers, as the controller
+# sees the clock at the registers, plus the top's port buffer (23 and 24 ps on the third routed top).
+# The top counts each channel from this partition's mem_clk pin, which the registers see the tree's
+# latency later, so an AXI output leaves that latency outside as well, and an input may change as
+# early as the latency before the mean. The latency is measured on the built tree and is 0 before
+# it. With two corners loaded, the outputs' budget takes the corner that makes it tighter and the
+# inputs' minimum takes the fast corner, where hold binds.
 set channel_latencies {}
 set scenes [sta::scenes]
 if {[llength $scenes] > 1} {
@@ -99,7 +99,7 @@ if {[llength $scenes] > 1} {
 }
 set top_port_buffer 30
 set channel_output_budget [expr {$memory_budget + [tcl::mathfunc::max {*}$channel_latencies] + $top_port_buffer}]
-set channel_input_budget [expr {$memory_budget + $top_port_buffer - [tcl::mathfunc::min {*}$channel_latencies]}]
+set channel_input_budget [expr {$memory_budget + $top_port_buffer}]
 set channel_input_minimum [expr {-[tcl::mathfunc::min {*}$channel_latencies]}]
 
 set channel_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]

@@ -22,24 +22,37 @@ module part_arbiter (
 );
 
   // GRANT
-  // A read starts only with no bank waiting, and an address once offered stays until taken.
-  assign request_taken = request_valid && !write_pending && !mem_draining && !mem_clear
-                      && (!axi_arvalid || axi_arready);
+  // A read starts only with no bank waiting. The address register has a spare behind it, so the
+  // grant does not wait for arready and the port keeps its whole input budget. An address once
+  // offered stays until taken.
+  logic        spare_valid;
+  logic [31:7] spare_address;
+  logic        offer_free;
+
+  assign request_taken = request_valid && !write_pending && !mem_draining && !mem_clear && !spare_valid;
+  assign offer_free    = !axi_arvalid || axi_arready;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset) begin
       axi_arvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (offer_free) begin
+      axi_arvalid <= spare_valid || request_taken;
+      spare_valid <= 1'b0;
     end else if (request_taken) begin
-      axi_arvalid <= 1'b1;
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      spare_valid <= 1'b1;
     end
   end
 
   // Bursts start on a chunk boundary, so the low seven address bits are zero and have no flops.
   always_ff @(posedge mem_clk) begin
-    if (request_taken) begin
+    if (offer_free && spare_valid) begin
+      axi_araddr[31:7] <= spare_address;
+    end else if (offer_free && request_taken) begin
       axi_araddr[31:7] <= request_address[31:7];
+    end
+    if (!offer_free && request_taken) begin
+      spare_address <= request_address[31:7];
     end
   end
 

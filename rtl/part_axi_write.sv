@@ -11,7 +11,7 @@ module part_axi_write (
   input  logic [44:0]  descriptor_row,
   input  logic [31:0]  descriptor_base,
   input  logic [4:0]   descriptor_log2,
-  input  logic [3:0]   descriptor_generation,
+  input  logic         descriptor_first,
 
   // WRITE FIFO
   input  logic [4:0]   committed_rows,
@@ -28,7 +28,7 @@ module part_axi_write (
   output logic         complete_valid,
   output logic [44:0]  issued_row,
   output logic         issued_valid,
-  output logic [3:0]   write_generation,
+  output logic [1:0]   write_ring,           // first banks taken since the clear
 
   // AXI4 WRITE CHANNELS
   output logic [31:0]  axi_awaddr,
@@ -46,10 +46,11 @@ module part_axi_write (
   // Banks whose responses are still due, oldest at the head. Two at most, so
   // a third bank waits until the oldest one completes.
   logic [44:0] queue_row [2];
-  logic [3:0]  queue_generation [2];
+  logic [1:0]  queue_ring [2];
   logic        queue_head;
   logic [1:0]  queue_count;
   logic [5:0]  response_count;
+  logic        response_taken;
   logic        response;
   logic        bank_complete;
 
@@ -223,11 +224,21 @@ module part_axi_write (
   assign buffer_last = data_buffer[data_head[7]][128];
 
   // RESPONSES
+  // bvalid is registered before any logic, so that the port has the whole input budget. bready is
+  // high out of reset, so a response is counted one cycle after its handshake.
   logic [7:0] writes_outstanding;
 
   assign axi_bready = !mem_reset;
 
-  assign response      = axi_bvalid && axi_bready && (writes_outstanding != '0);
+  always_ff @(posedge mem_clk) begin
+    if (mem_reset) begin
+      response_taken <= 1'b0;
+    end else begin
+      response_taken <= axi_bvalid;
+    end
+  end
+
+  assign response      = response_taken && (writes_outstanding != '0);
   assign bank_complete = response && (queue_count != 2'd0) && (response_count == 6'd63);
 
   // Counts of outstanding transfers are reset by the memory reset alone.
@@ -258,7 +269,7 @@ module part_axi_write (
   always_ff @(posedge mem_clk) begin
     if (descriptor_pop) begin
       queue_row[queue_head ^ queue_count[0]]        <= descriptor_row;
-      queue_generation[queue_head ^ queue_count[0]] <= descriptor_generation;
+      queue_ring[queue_head ^ queue_count[0]]       <= descriptor_first ? write_ring + 2'd1 : write_ring;
     end
   end
 
@@ -266,21 +277,18 @@ module part_axi_write (
   // A bank counts as issued from its descriptor onward, a few cycles before
   // its first address, which errs on the safe side for the read checks.
   always_ff @(posedge mem_clk) begin
-    if (mem_reset) begin
-      write_generation <= '0;
-      issued_valid     <= 1'b0;
-      complete_valid   <= 1'b0;
-    end else if (mem_clear) begin
-      issued_valid     <= 1'b0;
-      complete_valid   <= 1'b0;
+    if (mem_reset || mem_clear) begin
+      write_ring     <= '0;
+      issued_valid   <= 1'b0;
+      complete_valid <= 1'b0;
     end else begin
-      if (bank_complete && (queue_generation[queue_head] == write_generation)) begin
+      if (bank_complete && (queue_ring[queue_head] == write_ring)) begin
         complete_valid <= 1'b1;
       end
       if (descriptor_pop) begin
-        write_generation <= descriptor_generation;
-        issued_valid     <= 1'b1;
-        if (descriptor_generation != write_generation) begin
+        issued_valid <= 1'b1;
+        if (descriptor_first) begin
+          write_ring     <= write_ring + 2'd1;
           complete_valid <= 1'b0;
         end
       end
@@ -291,7 +299,7 @@ module part_axi_write (
   always_ff @(posedge mem_clk) begin
     if (mem_reset) begin
       complete_row <= '0;
-    end else if (bank_complete && (queue_generation[queue_head] == write_generation)) begin
+    end else if (bank_complete && (queue_ring[queue_head] == write_ring)) begin
       complete_row <= queue_row[queue_head];
     end
   end

@@ -8,7 +8,7 @@ module part_descriptor_fifo (
   input  logic [44:0] push_row,
   input  logic [31:0] push_base,
   input  logic [4:0]  push_log2,
-  input  logic [3:0]  push_generation,
+  input  logic        push_first,
   output logic        full,
 
   // MEMORY SIDE
@@ -20,11 +20,11 @@ module part_descriptor_fifo (
   output logic [44:0] pop_row,
   output logic [31:0] pop_base,
   output logic [4:0]  pop_log2,
-  output logic [3:0]  pop_generation,
+  output logic        pop_first,
   output logic        write_pointer_zero
 );
 
-  localparam int DESCRIPTOR_BITS = 45 + 32 + 5 + 4;
+  localparam int DESCRIPTOR_BITS = 45 + 32 + 5 + 1;
 
   // Two-bit pointers, where Gray and binary differ only in the low bit.
   function automatic logic [1:0] gray_convert(input logic [1:0] value);
@@ -40,7 +40,7 @@ module part_descriptor_fifo (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_pointer[0]] <= {push_row, push_base, push_log2, push_generation};
+      entry[write_pointer[0]] <= {push_row, push_base, push_log2, push_first};
     end
   end
 
@@ -76,7 +76,7 @@ module part_descriptor_fifo (
   assign available          = read_pointer != gray_convert(write_gray_seen);
   assign write_pointer_zero = write_gray_seen == '0;
 
-  assign {pop_row, pop_base, pop_log2, pop_generation} = entry[read_pointer[0]];
+  assign {pop_row, pop_base, pop_log2, pop_first} = entry[read_pointer[0]];
 
   // POINTER CROSSINGS
   for (genvar i = 0; i < 2; i++) begin : g_sync

@@ -20,12 +20,15 @@ module part_ingest (
   output logic         descriptor_push,
   output logic         bank_accept,            // one cycle after the push
   output logic         bank_select,            // bank handed to the drain
+  output logic         descriptor_first,       // the bank pushed is its ring's first
 
   // RING STATE
   output logic         ring_running,
   output logic [31:0]  ring_base,
   output logic [4:0]   ring_log2,
-  output logic [3:0]   ring_generation,
+  output logic         ring_restart,
+  output logic         ring_pushed,            // the ring in force has pushed a bank
+  output logic [1:0]   pushed_rings,           // first banks pushed since the clear
   output logic [44:0]  valid_from_row,
   output logic [47:0]  next_time,
   output logic [8:0]   window_length,
@@ -79,7 +82,6 @@ module part_ingest (
   logic        accept;
   logic        epoch_start;
   logic        boundary_restart;
-  logic        ring_restart;
 
   assign accept           = bank_end && ring_running && !core_clear && !drain_busy && !descriptor_full;
   assign epoch_start      = epoch_packet && geometry_seen && !core_clear;
@@ -156,11 +158,24 @@ module part_ingest (
     end
   end
 
+  // RING IDENTITY
+  // The memory side counts the first banks it takes as pushed_rings counts those pushed. No bank is
+  // pushed during a clear, and the memory side zeroes its count within the same handshake.
+  assign descriptor_first = !ring_pushed;
+
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      ring_generation <= '0;
-    end else if (ring_restart) begin
-      ring_generation <= ring_generation + 4'd1;
+    if (core_reset || core_clear) begin
+      ring_pushed  <= 1'b0;
+      pushed_rings <= '0;
+    end else begin
+      if (ring_restart) begin
+        ring_pushed <= 1'b0;
+      end else if (accept) begin
+        ring_pushed <= 1'b1;
+      end
+      if (accept && !ring_pushed) begin
+        pushed_rings <= pushed_rings + 2'd1;
+      end
     end
   end
 

@@ -13,13 +13,14 @@ module part_read_engine #(
   input  logic             complete_valid,
   input  logic [44:0]      issued_row,
   input  logic             issued_valid,
-  input  logic [3:0]       write_generation,
+  input  logic [1:0]       write_ring,
 
   // DUMP SETTINGS HELD ON THE CORE SIDE
   input  logic             start_toggle,
   input  logic [31:0]      dump_base,
   input  logic [4:0]       dump_log2,
-  input  logic [3:0]       dump_generation,
+  input  logic [1:0]       dump_ring,
+  input  logic             dump_replaced,
   input  logic [44:0]      dump_valid_from_row,
   input  logic [8:0]       dump_length,
   input  logic [43:0]      dump_chunk_base,
@@ -60,6 +61,7 @@ module part_read_engine #(
 
   // CROSSINGS
   logic        start_sync;
+  logic        replaced_sync;
   logic [15:0] free_sync;
 
   sync_bit u_start_sync (
@@ -67,6 +69,13 @@ module part_read_engine #(
     .reset (mem_reset || mem_clear),
     .in    (start_toggle),
     .out   (start_sync)
+  );
+
+  sync_bit u_replaced_sync (
+    .clk   (mem_clk),
+    .reset (mem_reset || mem_clear),
+    .in    (dump_replaced),
+    .out   (replaced_sync)
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_free_sync
@@ -85,7 +94,7 @@ module part_read_engine #(
   logic        walk_start;
   logic [31:0] held_base;
   logic [4:0]  held_log2;
-  logic [3:0]  held_generation;
+  logic [1:0]  held_ring;
   logic [44:0] held_valid_from_row;
   logic [8:0]  held_length;
   logic [43:0] held_chunk_base;
@@ -94,7 +103,7 @@ module part_read_engine #(
     if (walk_start) begin
       held_base           <= dump_base;
       held_log2           <= dump_log2;
-      held_generation     <= dump_generation;
+      held_ring           <= dump_ring;
       held_valid_from_row <= dump_valid_from_row;
       held_length         <= dump_length;
       held_chunk_base     <= dump_chunk_base;
@@ -320,7 +329,9 @@ module part_read_engine #(
   // CHUNK CHECKS
   // Every check compares registered descriptor fields with the write progress and is
   // registered itself, so the decision uses results one cycle old. Progress only moves
-  // forward within a generation, and the check after the read catches the rest.
+  // forward within a ring, and the check after the read catches the rest. Progress is the
+  // dump ring's only while write_ring equals the dump's count, and the overwrite tests
+  // apply only then.
   logic        check_valid;
   logic        check_old_first;
   logic        check_old_second;
@@ -328,7 +339,6 @@ module part_read_engine #(
   logic        check_over_second;
   logic        check_complete;
   logic        check_match;
-  logic        check_ahead;
   logic        check_free;
   logic [15:0] slot_reserved;     // a read of the slot is in flight
   // Only the sign of each row difference is kept.
@@ -339,14 +349,14 @@ module part_read_engine #(
   logic [44:0] over_second_difference;
   logic [44:0] complete_difference;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  generation_difference;
+  logic        ring_match;
 
   assign old_first_difference   = desc_row - held_valid_from_row;
   assign old_second_difference  = {desc_row[44:1], 1'b1} - held_valid_from_row;
   assign over_first_difference  = issued_row - desc_threshold;
   assign over_second_difference = issued_row - {desc_threshold[44:1], 1'b1};
   assign complete_difference    = complete_row - {desc_row[44:1], 1'b1};
-  assign generation_difference  = write_generation - held_generation;
+  assign ring_match             = issued_valid && write_ring == held_ring;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset || mem_clear) begin
@@ -359,21 +369,20 @@ module part_read_engine #(
   always_ff @(posedge mem_clk) begin
     check_old_first   <= old_first_difference[44];
     check_old_second  <= old_second_difference[44];
-    check_over_first  <= issued_valid && !over_first_difference[44];
-    check_over_second <= issued_valid && !over_second_difference[44];
+    check_over_first  <= ring_match && !over_first_difference[44];
+    check_over_second <= ring_match && !over_second_difference[44];
     check_complete    <= complete_valid && !complete_difference[44];
-    check_match       <= issued_valid && generation_difference == 4'd0;
-    check_ahead       <= issued_valid && generation_difference != 4'd0 && !generation_difference[3];
+    check_match       <= ring_match;
     check_free        <= !slot_reserved[desc_slot] && slot_full_toggle[desc_slot] == free_sync[desc_slot];
   end
 
   // DECISION
-  // A generation behind the dump's is a ring whose first bank has not reached memory
-  // yet, so its rows count as not written. Any other change of generation after the
-  // trigger flags the rest of the dump. Until the first descriptor after a clear or a
-  // memory reset, write_generation still holds the old ring's value or zero, so no
-  // generation counts as equal or ahead and the chunk waits.
-  logic        generation_seen;
+  // While the dump's ring is in force, write_ring lies 0 to 3 counts behind the dump's,
+  // since the descriptor FIFO holds two banks. Behind, the ring's first bank has not been
+  // taken yet and the chunk waits. Once the core side reports the ring replaced, the rest
+  // of the dump is flagged. A later ring needs a full bank before its first descriptor,
+  // far longer than the report's synchronizer, so write_ring never passes the dump's count
+  // unseen.
   logic        stale;
   logic        stale_now;
   logic        timed_out;
@@ -388,14 +397,14 @@ module part_read_engine #(
   logic        bank_event;
   logic        last_complete_valid;
   logic        last_complete_parity;
-  logic [3:0]  last_generation;
+  logic [1:0]  last_ring;
 
   logic        tracking;
 
-  // The generation checks of the first cycle after the start still compare with the
-  // previous dump's settings, so tracking starts a cycle later.
+  // The ring check of the first cycle after the start still compares with the previous
+  // dump's count, so tracking starts a cycle later.
   assign tracking    = walk_state != WALK_IDLE && walk_state != LOAD_SETTINGS;
-  assign stale_now   = stale || (tracking && (check_ahead || (generation_seen && !check_match)));
+  assign stale_now   = stale || (tracking && replaced_sync);
   assign row_flags   = {check_old_second || check_over_second, check_old_first || check_over_first};
   assign flag_chunk  = desc_flagged || stale_now || &row_flags;
   assign rows_ready  = check_complete && check_match;
@@ -409,24 +418,20 @@ module part_read_engine #(
 
   assign bank_event = complete_valid != last_complete_valid
                    || complete_row[0] != last_complete_parity
-                   || write_generation != last_generation;
+                   || write_ring != last_ring;
 
   always_ff @(posedge mem_clk) begin
     last_complete_valid  <= complete_valid;
     last_complete_parity <= complete_row[0];
-    last_generation      <= write_generation;
+    last_ring            <= write_ring;
   end
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset || mem_clear || !tracking) begin
-      generation_seen <= 1'b0;
-      stale           <= 1'b0;
-      timed_out       <= 1'b0;
-      wait_cycles     <= '0;
+      stale       <= 1'b0;
+      timed_out   <= 1'b0;
+      wait_cycles <= '0;
     end else begin
-      if (check_match) begin
-        generation_seen <= 1'b1;
-      end
       stale <= stale_now;
       if (!waiting || bank_event) begin
         wait_cycles <= '0;
@@ -537,7 +542,7 @@ module part_read_engine #(
 
   assign finish_first_difference  = issued_row[THRESHOLD_BITS-1:0] - head_threshold;
   assign finish_second_difference = issued_row[THRESHOLD_BITS-1:0] - (head_threshold | 24'd1);
-  assign burst_failed             = burst_error || beat_response != 2'b00 || write_generation != held_generation;
+  assign burst_failed             = burst_error || beat_response != 2'b00 || write_ring != held_ring || replaced_sync;
 
   always_ff @(posedge mem_clk) begin
     if (mem_reset) begin

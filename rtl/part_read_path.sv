@@ -12,7 +12,9 @@ module part_read_path #(
   input  logic         ring_running,
   input  logic [31:0]  ring_base,
   input  logic [4:0]   ring_log2,
-  input  logic [3:0]   ring_generation,
+  input  logic         ring_restart,
+  input  logic         ring_pushed,
+  input  logic [1:0]   pushed_rings,
   input  logic [44:0]  valid_from_row,
   input  logic [47:0]  next_time,
   input  logic [8:0]   window_length,
@@ -35,7 +37,7 @@ module part_read_path #(
   input  logic         complete_valid,
   input  logic [44:0]  issued_row,
   input  logic         issued_valid,
-  input  logic [3:0]   write_generation,
+  input  logic [1:0]   write_ring,
 
   // AXI READ CHANNELS
   output logic [31:0]  axi_araddr,
@@ -66,7 +68,8 @@ module part_read_path #(
   logic [3:0]       dump_status;
   logic [8:0]       dump_length;
   logic [4:0]       dump_log2;
-  logic [3:0]       dump_generation;
+  logic [1:0]       dump_ring;
+  logic             dump_replaced;
   logic             start_toggle;
   logic [31:0]      dump_base;
   logic [44:0]      dump_valid_from_row;
@@ -82,7 +85,9 @@ module part_read_path #(
     .ring_running        (ring_running),
     .ring_base           (ring_base),
     .ring_log2           (ring_log2),
-    .ring_generation     (ring_generation),
+    .ring_restart        (ring_restart),
+    .ring_pushed         (ring_pushed),
+    .pushed_rings        (pushed_rings),
     .valid_from_row      (valid_from_row),
     .next_time           (next_time),
     .window_length       (window_length),
@@ -101,7 +106,8 @@ module part_read_path #(
     .dump_status         (dump_status),
     .dump_length         (dump_length),
     .dump_log2           (dump_log2),
-    .dump_generation     (dump_generation),
+    .dump_ring           (dump_ring),
+    .dump_replaced       (dump_replaced),
     .start_toggle        (start_toggle),
     .dump_base           (dump_base),
     .dump_valid_from_row (dump_valid_from_row),
@@ -140,11 +146,12 @@ module part_read_path #(
     .complete_valid       (complete_valid),
     .issued_row           (issued_row),
     .issued_valid         (issued_valid),
-    .write_generation     (write_generation),
+    .write_ring           (write_ring),
     .start_toggle         (start_toggle),
     .dump_base            (dump_base),
     .dump_log2            (dump_log2),
-    .dump_generation      (dump_generation),
+    .dump_ring            (dump_ring),
+    .dump_replaced        (dump_replaced),
     .dump_valid_from_row  (dump_valid_from_row),
     .dump_length          (dump_length),
     .dump_chunk_base      (dump_chunk_base),
@@ -213,7 +220,6 @@ module part_read_path #(
     .core_reset          (core_reset),
     .core_clear          (core_clear),
     .part_id             (part_id),
-    .ring_generation     (ring_generation),
     .dump_accept         (dump_accept),
     .windows_ready       (windows_ready),
     .header_only         (header_only),
@@ -222,7 +228,7 @@ module part_read_path #(
     .dump_status         (dump_status),
     .dump_length         (dump_length),
     .dump_log2           (dump_log2),
-    .dump_generation     (dump_generation),
+    .dump_replaced       (dump_replaced),
     .start_phases        (start_phases),
     .dump_open           (dump_open),
     .slot_full_toggle    (slot_full_toggle),

@@ -4,7 +4,6 @@ module part_realigner (
   input  logic             core_reset,
   input  logic             core_clear,
   input  logic [2:0]       part_id,
-  input  logic [3:0]       ring_generation,
 
   // WINDOW UNIT
   input  logic             dump_accept,
@@ -15,7 +14,7 @@ module part_realigner (
   input  logic [3:0]       dump_status,
   input  logic [8:0]       dump_length,
   input  logic [4:0]       dump_log2,
-  input  logic [3:0]       dump_generation,
+  input  logic             dump_replaced,     // the dump's ring has been replaced
   input  logic [64*4-1:0]  start_phases,      // start time mod 16 of each beamlet
   output logic             dump_open,
 
@@ -105,7 +104,7 @@ module part_realigner (
       if (core_clear) begin
         flushing <= 1'b1;
       end
-      if (!header_only && ring_generation != dump_generation) begin
+      if (!header_only && dump_replaced) begin
         restarted <= 1'b1;
       end
     end

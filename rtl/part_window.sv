@@ -8,7 +8,9 @@ module part_window (
   input  logic             ring_running,
   input  logic [31:0]      ring_base,
   input  logic [4:0]       ring_log2,
-  input  logic [3:0]       ring_generation,
+  input  logic             ring_restart,
+  input  logic             ring_pushed,
+  input  logic [1:0]       pushed_rings,
   input  logic [44:0]      valid_from_row,
   input  logic [47:0]      next_time,
   input  logic [8:0]       window_length,
@@ -31,7 +33,8 @@ module part_window (
   output logic [3:0]       dump_status,
   output logic [8:0]       dump_length,
   output logic [4:0]       dump_log2,
-  output logic [3:0]       dump_generation,
+  output logic [1:0]       dump_ring,          // count of the dump ring's first bank
+  output logic             dump_replaced,      // the ring or the clear has changed since the trigger
 
   // SETTINGS HELD FOR THE MEMORY SIDE
   output logic             start_toggle,
@@ -63,8 +66,11 @@ module part_window (
   // A trigger that arrives during a clear waits for its end. A memory reset can start the clear
   // after the top has forwarded the trigger, and a trigger lost there left the top's dump open.
   logic trigger_waiting;
+  logic arrival_running;
+  logic running_at_arrival;
 
-  assign dump_accept = (trigger_valid || trigger_waiting) && !dump_open && !core_clear && state == IDLE;
+  assign dump_accept        = (trigger_valid || trigger_waiting) && !dump_open && !core_clear && state == IDLE;
+  assign running_at_arrival = trigger_valid ? ring_running : arrival_running;
 
   always_ff @(posedge clk) begin
     if (core_reset || dump_accept) begin
@@ -74,24 +80,40 @@ module part_window (
     end
   end
 
+  // The realigner reads header_only until its dump closes, so it changes only when the next dump opens.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       header_only <= 1'b0;
     end else if (dump_accept) begin
-      header_only <= !ring_running;
+      header_only <= !running_at_arrival;
     end
   end
 
+  // SETTINGS AT THE TRIGGER'S ARRIVAL
+  // A trigger arrives only after the previous dump's last beat, so these are free by then.
   always_ff @(posedge clk) begin
-    if (dump_accept) begin
+    if (trigger_valid) begin
+      arrival_running     <= ring_running;
       dump_time           <= trigger_time;
       dump_dm             <= trigger_dm;
       dump_length         <= window_length;
       dump_log2           <= ring_log2;
-      dump_generation     <= ring_generation;
+      dump_ring           <= pushed_rings + 2'(!ring_pushed);
       dump_base           <= ring_base;
       dump_valid_from_row <= valid_from_row;
       next_time_latched   <= next_time;
+    end
+  end
+
+  // RING REPLACED
+  // Any restart or clear from the arrival on ends the dump's ring, a restart in the arrival cycle too.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dump_replaced <= 1'b0;
+    end else if (trigger_valid) begin
+      dump_replaced <= ring_restart || core_clear;
+    end else if (ring_restart || core_clear) begin
+      dump_replaced <= 1'b1;
     end
   end
 
@@ -182,8 +204,9 @@ module part_window (
   logic [27:0] start_register [64];
   logic [27:0] coef_read_data;
 
-  // The scan counts as running from the trigger, so writes during the bound states park.
-  assign scanning     = state != IDLE && !scan_index[6];
+  // The scan counts as running from the trigger's arrival, so writes while it waits and during the
+  // bound states park. A trigger that finds the ring stopped gives a header alone and parks nothing.
+  assign scanning     = (state != IDLE || (trigger_waiting && arrival_running)) && !scan_index[6];
   assign write_direct = coef_write && !(scanning && 7'(coef_index) >= scan_index);
   assign write_parked = coef_write && !write_direct;
   assign port_write   = write_direct || restore_valid;
@@ -353,7 +376,7 @@ module part_window (
     if (core_reset) begin
       dump_status <= '0;
     end else if (dump_accept) begin
-      dump_status <= {3'b0, !ring_running};
+      dump_status <= {3'b0, !running_at_arrival};
     end else if (landing_start) begin
       dump_status[1] <= dump_status[1] || wholly_old;
       dump_status[2] <= dump_status[2] || too_new;
@@ -371,9 +394,11 @@ module part_window (
     end else begin
       case (state)
         IDLE: begin
-          if (dump_accept && ring_running) begin
-            state      <= NEWEST;
+          if (trigger_valid) begin
             scan_index <= '0;
+          end
+          if (dump_accept && running_at_arrival) begin
+            state <= NEWEST;
           end
         end
         NEWEST:         state <= RING_OLDEST;

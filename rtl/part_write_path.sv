@@ -15,7 +15,9 @@ module part_write_path (
   output logic         ring_running,
   output logic [31:0]  ring_base,
   output logic [4:0]   ring_log2,
-  output logic [3:0]   ring_generation,
+  output logic         ring_restart,
+  output logic         ring_pushed,
+  output logic [1:0]   pushed_rings,
   output logic [44:0]  valid_from_row,
   output logic [47:0]  next_time,
   output logic [8:0]   window_length,
@@ -38,7 +40,7 @@ module part_write_path (
   output logic         complete_valid,
   output logic [44:0]  issued_row,
   output logic         issued_valid,
-  output logic [3:0]   write_generation,
+  output logic [1:0]   write_ring,
 
   // AXI4 WRITE CHANNELS
   output logic [31:0]  axi_awaddr,
@@ -61,6 +63,7 @@ module part_write_path (
   logic        descriptor_push;
   logic        bank_accept;
   logic        bank_select;
+  logic        descriptor_first;
 
   part_ingest u_ingest (
     .clk                   (clk),
@@ -77,10 +80,13 @@ module part_write_path (
     .descriptor_push       (descriptor_push),
     .bank_accept           (bank_accept),
     .bank_select           (bank_select),
+    .descriptor_first      (descriptor_first),
     .ring_running          (ring_running),
     .ring_base             (ring_base),
     .ring_log2             (ring_log2),
-    .ring_generation       (ring_generation),
+    .ring_restart          (ring_restart),
+    .ring_pushed           (ring_pushed),
+    .pushed_rings          (pushed_rings),
     .valid_from_row        (valid_from_row),
     .next_time             (next_time),
     .window_length         (window_length),
@@ -185,7 +191,7 @@ module part_write_path (
   logic [44:0] descriptor_row;
   logic [31:0] descriptor_base;
   logic [4:0]  descriptor_log2;
-  logic [3:0]  descriptor_generation;
+  logic        descriptor_first_bank;
   logic        descriptor_pointer_zero;
 
   part_descriptor_fifo u_descriptor_fifo (
@@ -196,7 +202,7 @@ module part_write_path (
     .push_row           (next_time[47:3]),
     .push_base          (ring_base),
     .push_log2          (ring_log2),
-    .push_generation    (ring_generation),
+    .push_first         (descriptor_first),
     .full               (descriptor_full),
     .mem_clk            (mem_clk),
     .mem_reset          (mem_reset),
@@ -206,7 +212,7 @@ module part_write_path (
     .pop_row            (descriptor_row),
     .pop_base           (descriptor_base),
     .pop_log2           (descriptor_log2),
-    .pop_generation     (descriptor_generation),
+    .pop_first          (descriptor_first_bank),
     .write_pointer_zero (descriptor_pointer_zero)
   );
 
@@ -223,7 +229,7 @@ module part_write_path (
     .descriptor_row        (descriptor_row),
     .descriptor_base       (descriptor_base),
     .descriptor_log2       (descriptor_log2),
-    .descriptor_generation (descriptor_generation),
+    .descriptor_first      (descriptor_first_bank),
     .committed_rows        (committed_rows),
     .read_row              (read_row),
     .read_enable           (fifo_read_enable),
@@ -236,7 +242,7 @@ module part_write_path (
     .complete_valid        (complete_valid),
     .issued_row            (issued_row),
     .issued_valid          (issued_valid),
-    .write_generation      (write_generation),
+    .write_ring            (write_ring),
     .axi_awaddr            (axi_awaddr),
     .axi_awvalid           (axi_awvalid),
     .axi_awready           (axi_awready),

@@ -94,7 +94,9 @@ module snapbuf_part #(
   logic        ring_running;
   logic [31:0] ring_base;
   logic [4:0]  ring_log2;
-  logic [3:0]  ring_generation;
+  logic        ring_restart;
+  logic        ring_pushed;
+  logic [1:0]  pushed_rings;
   logic [44:0] valid_from_row;
   logic [47:0] next_time;
   logic [8:0]  window_length;
@@ -115,7 +117,7 @@ module snapbuf_part #(
   logic        complete_valid;
   logic [44:0] issued_row;
   logic        issued_valid;
-  logic [3:0]  write_generation;
+  logic [1:0]  write_ring;
 
   part_write_path u_write (
     .clk              (clk),
@@ -129,7 +131,9 @@ module snapbuf_part #(
     .ring_running     (ring_running),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
-    .ring_generation  (ring_generation),
+    .ring_restart     (ring_restart),
+    .ring_pushed      (ring_pushed),
+    .pushed_rings     (pushed_rings),
     .valid_from_row   (valid_from_row),
     .next_time        (next_time),
     .window_length    (window_length),
@@ -150,7 +154,7 @@ module snapbuf_part #(
     .complete_valid   (complete_valid),
     .issued_row       (issued_row),
     .issued_valid     (issued_valid),
-    .write_generation (write_generation),
+    .write_ring       (write_ring),
     .axi_awaddr       (axi_awaddr),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
@@ -173,7 +177,9 @@ module snapbuf_part #(
     .ring_running     (ring_running),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
-    .ring_generation  (ring_generation),
+    .ring_restart     (ring_restart),
+    .ring_pushed      (ring_pushed),
+    .pushed_rings     (pushed_rings),
     .valid_from_row   (valid_from_row),
     .next_time        (next_time),
     .window_length    (window_length),
@@ -194,7 +200,7 @@ module snapbuf_part #(
     .complete_valid   (complete_valid),
     .issued_row       (issued_row),
     .issued_valid     (issued_valid),
-    .write_generation (write_generation),
+    .write_ring       (write_ring),
     .axi_araddr       (axi_araddr),
     .axi_arvalid      (axi_arvalid),
     .axi_arready      (axi_arready),

@@ -16,7 +16,6 @@ package snapbuf_pkg;
   localparam int WRITE_BEATS     = 4;      // beats per write burst, one row of 8 samples
   localparam int RING_LOG2_MIN   = 6;
   localparam int RING_LOG2_MAX   = 20;
-  localparam int GENERATION_BITS = 4;
 
   // LANE BUS KINDS
   localparam logic [2:0] KIND_SAMPLE   = 3'd0;

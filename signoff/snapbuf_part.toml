@@ -52,8 +52,7 @@ reason = "AXI4 fields that are fixed by the burst format: four-beat row writes, 
 # PORT BUDGETS
 # Every core port meets a top register in the channel beside the partition, so each side takes
 # about half of the core period. The entries name the port groups one by one, since a later entry
-# can only tighten a "*" entry and the AXI inputs' budget is below the core ports' (specification,
-# Clocking).
+# can only tighten a "*" entry.
 [[timing.port]]
 name = "in_*"
 input_ns = [0.0, 0.43]
@@ -81,12 +80,10 @@ output_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# The top holds each channel to 500 ps from the partition's mem_clk pin, so counted from the mean
-# arrival here an input has 500 ps less the tree's latency plus the top's port buffer, 0.307 ns at
-# SS on the third route
+# The memory ports' 500 ps each way, counted from the mean clock arrival at the port registers
 [[timing.port]]
 name = "axi_*"
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
