@@ -16,19 +16,14 @@ set eco_hold_margin 10
 # The clock leaf step is on at the limit that sign-off sets at TT, read at SS.
 set eco_clock_slew 60
 
-# CELL NAMES
-# The tree step of commit 92972a8 gave each AXI delay cell the name of the net that it drives, and
-# the written netlist cannot hold a cell and a net of one name, so sign-off could not read it. Such
-# a cell takes the suffix _cell here, before the round records the cells it starts from.
-proc eco_keep {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] eq "NULL"} continue
-    $inst rename [$inst getName]_cell
-    incr renamed
-  }
-  utl::info FLW 993 "ECO: $renamed cells renamed apart from their nets."
-}
-
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+# LEFT VIOLATIONS
+# The common script goes on after its last route attempt whatever the router left, so the round
+# fails on any violation in the router's report.
+set report [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "eco.tcl: the detailed route left $violations violations, listed in 5_route_eco_drc.rpt"
+}

@@ -220,8 +220,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(PART_SDC_FILE)
 # The flow leaves scan_en free, and after the tree its paths to the early clock gates missed setup by
-# 116 ps at the functional period. scan_en changes only under the 100 MHz shift clock, and sign-off
-# times it in shift mode, so the flow bounds it by the shift period.
+# 116 ps at the functional period. scan_en changes only under the 100 MHz shift clock, and both
+# sign-off modes hold it constant, so the flow bounds it by the shift period, the settling time that
+# the integration notes give.
 set_max_delay 10000 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -271,7 +272,7 @@ foreach port [get_ports $channel_inputs] {
   regsub -all {[][]} $port_name _ base
   set net $port_net
   for {set index 1} {$index <= $count} {incr index} {
-    set cell [odb::dbInst_create $block $delay_master ${base}delay_$index]
+    set cell [odb::dbInst_create $block $delay_master ${base}delay_${index}_cell]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
