@@ -84,10 +84,57 @@ foreach {field value width} {
 # The top has no mem_clk register, so at_mean_arrival gives the ideal clock.
 # Once the tree is built, each channel counts from the clock at the mem_clk pin
 # of the partition that owns it, the last point the top reaches through the
-# partition's timing model. The partition's tree delay therefore counts
-# against the channel here, and the partition's own budgets have to leave
-# room for it.
+# partition's timing model. Its port registers see the clock the partition's
+# mean tree latency after that pin, and an input is due 500 ps after their
+# mean arrival, as the partition's SDC times it. The inputs' maximum therefore
+# adds that latency. Their minimum and the outputs stay at the pin, where the
+# partition's SDC leaves the latency outside.
 set channel_budget 500
+
+# The partition's view step writes the latency beside its views, a file a
+# corner. A session takes sign-off's corner, or else those of the partition
+# views it has loaded, and of two the larger latency. A partition without
+# arcs is a black box that no path enters.
+set partition_latency 0
+set partition_views {}
+foreach cell [get_lib_cells -quiet */snapbuf_part] {
+  if {[llength [$cell timing_arc_sets]]} {
+    lappend partition_views [lindex [split [get_full_name $cell] /] 0]
+  }
+}
+if {[llength $partition_views] || [llength [get_cells -quiet u_part0/*]]} {
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set partition_corners [list $::env(SIGNOFF_ROLE)]
+  } else {
+    set partition_corners [lsort -unique [lmap library $partition_views {
+      string range $library [string length snapbuf_part_] end
+    }]]
+  }
+  if {![llength $partition_corners]} {
+    error "snapbuf.sdc: no corner for the partitions' mem_clk latency; set SIGNOFF_ROLE"
+  }
+  set figure_folder build/snapbuf_part/views
+  if {[info exists ::env(PART_VIEWS)]} {
+    set figure_folder $::env(PART_VIEWS)
+  }
+  set latencies {}
+  foreach corner $partition_corners {
+    set figure_file [file join $figure_folder snapbuf_part_${corner}_mean_arrival.txt]
+    if {![file readable $figure_file]} {
+      error "snapbuf.sdc: no $figure_file"
+    }
+    set stream [open $figure_file]
+    set figures [read $stream]
+    close $stream
+    if {![regexp -line {^mem_clk ([0-9.]+)$} $figures -> latency]} {
+      error "snapbuf.sdc: no mem_clk figure in $figure_file"
+    }
+    lappend latencies $latency
+  }
+  set partition_latency [tcl::mathfunc::max {*}$latencies]
+}
+set channel_input_budget [expr {$channel_budget + $partition_latency}]
+
 for {set index 0} {$index < 8} {incr index} {
   set reference $memory
   if {"-reference_pin" in $core} {
@@ -95,20 +142,23 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set memory_inputs [get_ports -filter "direction == input" axi${index}_*]
   set memory_outputs [get_ports -filter "direction == output" axi${index}_*]
-  set_input_delay {*}$reference -max $channel_budget $memory_inputs
+  set_input_delay {*}$reference -max $channel_input_budget $memory_inputs
   set_input_delay {*}$reference -min 0 $memory_inputs
   set_output_delay {*}$reference -max $channel_budget $memory_outputs
   set_output_delay {*}$reference -min 0 $memory_outputs
 }
 
 # Scan enable, free in the flow alone
+# The chip changes scan_en at a shift edge and gives it one shift period to
+# settle before the next edge, the capture edge too (integration notes, Scan).
+# The flow bounds every path from scan_en by that time, at the top's SE pins
+# and through the partitions' views at theirs, so that repair buffers its
+# tree to meet it. Hold stays at the launch edge.
+set scan_enable_settling 10000
 if {$mode eq "flow"} {
   set_input_delay {*}$core 0 [get_ports scan_en]
-  # scan_en changes only between shift and capture, with both clocks at the
-  # shift period, so the flow gives its paths that period.
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  # Hold stays at the launch edge.
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # scan_en settles within one shift period
+  set_max_delay $scan_enable_settling -from [get_ports scan_en]
 }
 
 # Scan chains

@@ -170,5 +170,6 @@ part-abstract: part-final
 	    VIEW_CORNER=$$corner VIEW_DESIGN=$(PART_WORK)/snapbuf_part.final.odb VIEW_DIR=$(PART_VIEWS_DIR) \
 	    > /dev/null && \
 	  test -s $(PART_VIEWS_DIR)/snapbuf_part_$$corner.lib || exit 1; \
+	  test -s $(PART_VIEWS_DIR)/snapbuf_part_$${corner}_mean_arrival.txt || exit 1; \
 	done
 	test -s $(PART_VIEWS_DIR)/snapbuf_part.lef

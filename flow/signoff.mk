@@ -77,6 +77,13 @@ signoff-scripts:
 	  openroad -exit -no_init -threads 1 scripts/rule_report.tcl)
 	$(call step,rule-report-top,RULE_LEVEL=top RULE_DESIGN=$(TOP_FINAL_ODB) \
 	  openroad -exit -no_init -threads 1 scripts/rule_report.tcl)
+	$(call step,scan-enable-part,SCAN_ENABLE_LEVEL=part SCAN_ENABLE_DESIGN=$(PART_FINAL_ODB) \
+	  SCAN_ENABLE_LIBS="$(call orfs_print,SLOW_LIB_FILES)" SCAN_ENABLE_SPEF=$(PART_SIGNOFF)/parasitics/SS.spef \
+	  openroad -exit -no_init -threads 1 scripts/scan_enable_arrival.tcl)
+	$(call step,scan-enable-top,SCAN_ENABLE_LEVEL=top SCAN_ENABLE_DESIGN=$(TOP_FINAL_ODB) \
+	  SCAN_ENABLE_LIBS="$(call orfs_print,SLOW_LIB_FILES) $(PART_VIEWS_OUT)/snapbuf_part_slow.lib" \
+	  SCAN_ENABLE_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PART_VIEWS=$(PART_VIEWS_OUT) \
+	  openroad -exit -no_init -threads 1 scripts/scan_enable_arrival.tcl)
 	$(call step,scan-shift-part,bash scripts/scan_shift_sim.sh $(PART_SIGNOFF)/layout/final.v $(PART_CHAINS) \
 	  snapbuf_part $(OWN_CHECKS)/scan_shift_part)
 	$(call step,scan-shift-top,$(MAKE) --no-print-directory -s $(OWN_CHECKS)/scan_top/chains.txt && \
@@ -109,14 +116,15 @@ $(OWN_CHECKS)/four_state_netlist/snapbuf.sv: $(PART_SIGNOFF)/layout/final.v $(TO
 # Every step below must have run and passed.
 SIGNOFF_STEPS = part-final part-abstract top-final signoff-part signoff-top flat-timing clock-targets \
   design-targets-part-floorplan design-targets-part design-targets-top latency-bench latency-targets \
-  ir-split rule-report-part rule-report-top scan-shift-part scan-shift-top four-state-netlist
+  ir-split rule-report-part rule-report-top scan-enable-part scan-enable-top scan-shift-part scan-shift-top \
+  four-state-netlist
 
 signoff-verdict:
 	@failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
 	  result=$(OWN_CHECKS)/$$name.result; \
 	  if [ ! -f $$result ]; then printf '%-32s did not run\n' $$name; failed=1; continue; fi; \
-	  verdict=$$(grep -E '^(SIGNOFF|FLAT TIMING|CLOCK TARGETS|DESIGN TARGETS|LATENCY TARGETS|IR SPLIT|RULE|SCAN|FOUR STATE|LATENCY) (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(OWN_CHECKS)/$$name.log | tail -1); \
+	  verdict=$$(grep -E '^(SIGNOFF|FLAT TIMING|CLOCK TARGETS|DESIGN TARGETS|LATENCY TARGETS|IR SPLIT|RULE|SCAN ENABLE|SCAN|FOUR STATE|LATENCY) (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(OWN_CHECKS)/$$name.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict=$$(tail -1 $(OWN_CHECKS)/$$name.log | cut -c1-80); \
 	  printf '%-32s %-14s %s\n' "$$name" "$$(cat $$result)" "$$verdict"; \
 	  grep -q '^pass' $$result || failed=1; \

@@ -50,6 +50,7 @@ TOP_SETTINGS = flow/snapbuf/config.mk constraints/snapbuf.sdc flow/common/parasi
 TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/stages/synth.hash $(PART_LEF) \
   $(PART_VIEWS)/snapbuf_part_slow.lib $(PART_VIEWS)/snapbuf_part_fast.lib \
+  $(PART_VIEWS)/snapbuf_part_slow_mean_arrival.txt $(PART_VIEWS)/snapbuf_part_fast_mean_arrival.txt \
   flow/snapbuf/outline.tcl flow/snapbuf/partitions.tcl flow/snapbuf/pins.tcl flow/snapbuf/pdn.tcl \
   flow/snapbuf/bumps.tcl flow/snapbuf/supply_stacks.tcl flow/snapbuf/reserved_tracks.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/stages/floorplan.hash flow/common/padding.tcl \

@@ -401,6 +401,50 @@ it reports written in the same form: the good pair passes (1.880% together on
 the worse rail), and a partition at 1.04%, a top at 1.55%, a report without
 ``ir``, a rail without a figure and two swapped reports fail.
 
+Scan enable arrival
+-------------------
+
+Both sign-off modes hold ``scan_en`` constant, so no sign-off run times its
+paths. ``scripts/scan_enable_arrival.tcl`` runs in OpenROAD on one database,
+with ``SCAN_ENABLE_LEVEL`` (``part`` or ``top``), ``SCAN_ENABLE_DESIGN``, the
+slow corner's Liberty in ``SCAN_ENABLE_LIBS`` and, for a routed database,
+the level's SS parasitics from its sign-off run in ``SCAN_ENABLE_SPEF``.
+
+- It reads the level's SDC with ``scan_en`` free, with propagated clocks
+  on a routed database, and bounds every path from ``scan_en`` by the
+  settling time of the integration notes, section Scan (10,000 ps, or
+  ``SCAN_ENABLE_BOUND``).
+- The pins are the ``SE`` pins of every scan flop and clock gate and, at the
+  top, each partition's ``scan_en`` pin, which its view times with the
+  partition's own ``SE`` pins behind it.
+- It prints the ten worst pins, the latest arrival after the port and the
+  worst slack. A pin with negative slack fails it. A missing port, no scan
+  flop or clock gate, a pin that ``scan_en`` does not reach, a library of
+  another corner, a missing view or SPEF, or a database of the other level
+  stop it as ``cannot run``.
+
+On the partition of commit ef8e419 placed through global placement
+(``build/c14_part``, placement estimate, ideal clocks)::
+
+  SCAN ENABLE part: 8509 scan flop and 129 clock gate SE pins, 0 partition pins, placement estimate, ideal clocks
+  SCAN ENABLE PASS part latest arrival 391.3 ps, worst slack 9095.4 ps against 10000 ps
+
+=================================  ==================================================
+Input                              Result
+=================================  ==================================================
+placed partition                   pass, slack 9,095.4 ps
+the same, bound of 500 ps          fail, 8,638 of 8,638 pins late, slack -404.6 ps
+``scan_en`` port removed           fail, cannot run, no port ``scan_en``
+FF libraries                       fail, cannot run, not of the slow corner
+judged as the top                  fail, cannot run, the database holds
+                                   ``snapbuf_part``
+``make signoff`` step, no SPEF     fail, cannot run, missing ``SS.spef``
+=================================  ==================================================
+
+The slack adds the partition's 430 ps input delay of ``scan_en`` and the
+``SE`` setup time to the arrival. The check has not run on a routed
+database of either level, nor at the top.
+
 Sign-off and hand-off targets
 -----------------------------
 
@@ -416,9 +460,9 @@ and fails if any failed.
 - Flat timing, the clock targets from its SS session, the design targets on
   the partition's floorplan and final databases and the top's final one, the
   latency bench and the latency targets on the top's signoff bench logs, the
-  IR split, the rule report at both levels, the scan shift simulation of the
-  partition's and the whole chip's final netlists, and the four-state bench on
-  both final netlists.
+  IR split, the rule report and the scan enable arrival at both levels, the
+  scan shift simulation of the partition's and the whole chip's final
+  netlists, and the four-state bench on both final netlists.
 
 ``make handoff`` copies into ``build/handoff/snapbuf_part`` and
 ``build/handoff/snapbuf`` each level's GDS, LEF, Liberty at slow, typical and

@@ -137,6 +137,7 @@ if {$mode eq "shift" && [catch {free_clock_gate_test_pins} scan_enable]} {
 # The top's SDC, with the tree built so that port budgets refer to the mean clock arrival. Its mean
 # here covers the registers of both levels.
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

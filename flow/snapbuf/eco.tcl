@@ -1,13 +1,11 @@
 # CONSTRAINTS
 # The top's SDC with the tree built, as the tree step reads it. The port budgets count from the mean
-# arrival at the port registers, so the SDC is read after the extracted parasitics. scan_en stays
-# untimed as after the tree step. Sign-off holds it by case analysis in both modes, and its 8,700
-# loads hang on repair chains that read 6 to 18 ns at SS against the shift period.
+# arrival at the port registers, so the SDC is read after the extracted parasitics. scan_en keeps
+# the SDC's bound of one shift period.
 proc eco_constraints {} {
   set ::clock_tree_built 1
   source $::env(TOP_SDC_FILE)
   set_propagated_clock [all_clocks]
-  set_false_path -from [get_ports scan_en]
 }
 
 # MARGINS

@@ -5,12 +5,8 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Both sign-off modes hold scan_en by case analysis. In the flow its 8,700
-# loads hang on chains of buffers from repair_design that read 6 to 18 ns at
-# SS against the shift period, and the repair after the tree only churned on
-# them, so the flow leaves scan_en's own paths untimed here. Its slew and load
-# stay repaired, and the shift paths between flops stay timed.
-set_false_path -from [get_ports scan_en]
+# scan_en's paths keep the SDC's bound of one shift period, so that the
+# repair below buffers its 8,700 loads to meet it.
 
 # Inputs that go straight to a partition pin meet no register of the top.
 # Their hold counts from the partition's clock pin, while the partition's

@@ -15,7 +15,6 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 
 # The legalizer moved five delay buffers of the clock by up to 1.2 um on

@@ -1,9 +1,7 @@
 # SETUP REPAIR
 # Global placement ran without its timing passes, so the placed netlist is
-# repaired here and legalized again. Both sign-off modes hold scan_en, and
-# the repair spent minutes on its chains of load buffers, so its paths are
-# left out here as after the tree.
-set_false_path -from [get_ports scan_en]
+# repaired here and legalized again. scan_en's paths keep the SDC's bound of
+# one shift period, so that the repair buffers its tree to settle in time.
 estimate_parasitics -placement
 # Buffer removal took the repeaters off the long port nets and left bare
 # wire behind an upsized port buffer.

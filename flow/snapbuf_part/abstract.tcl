@@ -31,6 +31,15 @@ if {[$block designIsRouted 0]} {
 }
 {*}$parasitics
 
+# MEAN CLOCK ARRIVAL
+# The top times each memory channel's inputs from the mean mem_clk arrival at the registers here,
+# counted from the clock pin, which it reads from this file (constraints/snapbuf.sdc).
+set stream [open $::env(VIEW_DIR)/snapbuf_part_${corner}_mean_arrival.txt w]
+foreach clock {clk mem_clk} {
+  puts $stream [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $stream
+
 # The top times the partition's clock pins from its own tree.
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay max -group_path_count 1 -format end

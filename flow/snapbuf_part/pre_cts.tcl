@@ -2,6 +2,61 @@ source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 
 set block [ord::get_db_block]
 
+# AXI INPUT REGISTERS
+# An AXI input is due 530 ps after the registers' mean clock arrival and may change as early as the
+# clock enters the partition, so its path needs the tree's delay of hold buffering at the fast
+# corner and must stay short at the slow one. The tree step builds that chain at the pin. Placed by
+# their other pins, the capturing flops stood up to 60 um from it, and the chain's last cell drove
+# that wire (-285 ps of setup at SS on axi_rdata[37] after the global route). Each input that feeds
+# one flop through its input buffer, and at most one gate of the flop's synchronous reset, therefore
+# has them all moved to its pin here.
+proc single_sink {inst} {
+  set output [lindex [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0]
+  set sinks [lmap iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $sinks] != 1} {
+    return NULL
+  }
+  return [lindex $sinks 0]
+}
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match axi_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set cells [list $buffer]
+  set sink [single_sink $buffer]
+  if {$sink ne "NULL" && [[$sink getMTerm] getName] ne "D" && [[$sink getInst] findITerm CLK] eq "NULL"} {
+    lappend cells [$sink getInst]
+    set sink [single_sink [$sink getInst]]
+  }
+  if {$sink eq "NULL" || [[$sink getMTerm] getName] ne "D"} continue
+  lappend cells [$sink getInst]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr moved
+}
+if {$moved < 132} {
+  error "pre_cts.tcl: $moved AXI input flops found at a single load, 132 expected (rdata, rresp, rlast, bvalid)"
+}
+detailed_placement
+check_placement
+utl::info FLW 967 "$moved AXI input flops and their input buffers moved to their pins."
+
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, clocked well before the flops, and balances
 # the rest against it. The pins come off here and post_cts.tcl hangs them on the register tree.
