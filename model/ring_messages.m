@@ -7,21 +7,23 @@ const
   OUTSTANDING : 2;      -- read bursts in flight
   DESC_DEPTH  : 2;      -- bank descriptor crossing
   QUEUE_DEPTH : 2;      -- memory request and response queues per direction
-  GENERATIONS : 4;      -- ring generation counter wraps
-  LIVES       : 6;      -- checker's own count of ring starts, never wraps
+  RING_COUNTS : 4;      -- two-bit pushed_rings and write_ring
   TRIGGERS    : 2;
-  RESTARTS    : 1;      -- epoch or geometry while running
+  RESTARTS    : 1;      -- epoch, geometry or dropped bank while running
   MEM_RESETS  : 1;
   CORE_RESETS : 1;
+  LIVES       : RESTARTS + MEM_RESETS + CORE_RESETS + 2;   -- checker's own count of ring starts
 
   -- Each switch, set false, removes one rule of the specification.
   -- run_models.sh checks that every one of them is then caught.
-  WAIT_FOR_RESPONSE  : true;   -- read a row only after its write response
-  CHECK_AFTER_READ   : true;   -- flag a chunk whose slot was reissued during the read
-  RESTART_AFTER_MEM  : true;   -- new generation and first row after a memory reset
-  CLEAR_PROGRESS     : true;   -- the clear empties issued and complete rows
-  STICKY_GENERATION  : true;   -- a generation change ends the dump's reads
-  FLAG_AFTER_RESTART : true;   -- the core side flags what it has not sent
+  WAIT_FOR_RESPONSE      : true;   -- read a row only after its write response
+  CHECK_AFTER_READ       : true;   -- flag a read whose ring moved or whose slot was reissued
+  RESTART_AFTER_MEM      : true;   -- new ring and first row after a memory reset
+  CLEAR_PROGRESS         : true;   -- the clear zeroes write_ring and empties the progress
+  COUNT_FIRST_BANKS      : true;   -- count first banks pushed, not ring starts
+  MEMORY_FLAGS_REPLACED  : true;   -- the memory side flags the rest once it sees dump_replaced
+  REPLACED_CROSSES_FIRST : true;   -- dump_replaced crosses before a later ring's first bank
+  CORE_FLAGS_REPLACED    : true;   -- the core side flags what it has not sent
 
 type
   row_t    : 0..ROWS-1;
@@ -30,7 +32,7 @@ type
   length_t : 2..SLOTS;
   chunk_t  : 0..CHUNKS-1;
   index_t  : 0..WINDOW_MAX-1;
-  gen_t    : 0..GENERATIONS-1;
+  ring_t   : 0..RING_COUNTS-1;
   life_t   : 0..LIVES-1;
   half_t   : 0..1;
 
@@ -39,11 +41,19 @@ type
     life : life_t;
   end;
 
+  -- The memory side reads ring only with COUNT_FIRST_BANKS false. Otherwise
+  -- it counts first banks itself, and ring checks that the counts agree.
   descriptor_t : record
     row    : row_t;
-    gen    : gen_t;
+    first  : boolean;
+    ring   : ring_t;
     life   : life_t;
     length : length_t;
+  end;
+
+  bank_t : record
+    row  : row_t;
+    ring : ring_t;
   end;
 
   write_request_t : record
@@ -67,7 +77,7 @@ type
   settings_t : record
     first      : chunk_t;
     count      : 1..WINDOW_MAX;
-    gen        : gen_t;
+    ring       : ring_t;
     life       : life_t;
     length     : length_t;
     valid_from : count_t;
@@ -83,16 +93,17 @@ var
   running        : boolean;
   restart_due    : boolean;      -- memory reset seen, restart at next bank
   next_row       : count_t;
-  ring_gen       : gen_t;
   ring_life      : life_t;
   ring_length    : length_t;
+  ring_pushed    : boolean;      -- the ring in force has pushed a bank
+  pushed_rings   : ring_t;
   valid_from     : count_t;
   triggers_left  : 0..TRIGGERS;
   restarts_left  : 0..RESTARTS;
   dump_open      : boolean;
   dump           : settings_t;
   dump_sent      : 0..WINDOW_MAX;
-  dump_flag_rest : boolean;
+  dump_replaced  : boolean;
   memory_busy    : boolean;      -- the memory side has not reported the dump done
 
   -- CROSSINGS
@@ -108,18 +119,17 @@ var
   mem_state       : mem_state_t;
   mem_resets_left : 0..MEM_RESETS;
   core_resets_left: 0..CORE_RESETS;
-  write_gen       : gen_t;       -- undefined until a descriptor after a clear
+  replaced_seen   : boolean;     -- dump_replaced after its synchronizer
+  write_ring      : ring_t;
   issued_row      : row_t;       -- undefined while not issued_valid
   issued_valid    : boolean;
   complete_row    : row_t;
   complete_valid  : boolean;
-  inflight        : array [0..QUEUE_DEPTH-1] of descriptor_t;
+  inflight        : array [0..QUEUE_DEPTH-1] of bank_t;
   inflight_count  : 0..QUEUE_DEPTH;
   read_active     : boolean;
   read_set        : settings_t;
   read_next       : 0..WINDOW_MAX;
-  read_seen       : boolean;
-  read_sticky     : boolean;
   read_tags       : array [0..OUTSTANDING-1] of read_tag_t;
   read_count      : 0..OUTSTANDING;
 
@@ -134,9 +144,9 @@ var
   r_count       : 0..QUEUE_DEPTH;
 
 -- FUNCTIONS
-function next_gen(g : gen_t) : gen_t;
+function next_ring(r : ring_t) : ring_t;
 begin
-  return (g + 1) % GENERATIONS;
+  return (r + 1) % RING_COUNTS;
 end;
 
 function first_row(k : index_t) : row_t;
@@ -149,18 +159,16 @@ begin
   return 2 * (s.first + s.count) - 1;
 end;
 
-procedure start_life();
+-- Every ring start replaces the dump's ring, if a trigger is in force.
+procedure start_ring();
 begin
   assert ring_life < LIVES - 1 "ghost life counter too small";
   ring_life := ring_life + 1;
-  ring_gen := next_gen(ring_gen);
-end;
-
-procedure end_dump_with_flags();
-begin
-  if dump_open & FLAG_AFTER_RESTART then
-    dump_flag_rest := true;
+  ring_pushed := false;
+  if !COUNT_FIRST_BANKS then
+    pushed_rings := next_ring(pushed_rings);
   end;
+  dump_replaced := true;
 end;
 
 procedure undefine_read_engine();
@@ -168,8 +176,6 @@ begin
   read_active := false;
   undefine read_set;
   read_next := 0;
-  read_seen := false;
-  read_sticky := false;
 end;
 
 procedure clear_returned();
@@ -182,34 +188,20 @@ end;
 
 procedure clear_progress();
 begin
-  undefine write_gen;
+  write_ring := 0;
   issued_valid := false;
   undefine issued_row;
   complete_valid := false;
   undefine complete_row;
 end;
 
--- A descriptor of a new generation starts its progress afresh.
-procedure see_generation(g : gen_t);
+-- Progress is the dump ring's only while the counts match.
+function ring_match(s : settings_t) : boolean;
 begin
-  if isundefined(write_gen) | write_gen != g then
-    write_gen := g;
-    issued_valid := false;
-    undefine issued_row;
-    complete_valid := false;
-    undefine complete_row;
-    if read_active then
-      if read_seen & STICKY_GENERATION then
-        read_sticky := true;
-      end;
-      if g = read_set.gen then
-        read_seen := true;
-      end;
-    end;
-  end;
+  return issued_valid & write_ring = s.ring;
 end;
 
--- Slot of row r was issued again, or is being written, in this generation.
+-- Slot of row r was issued again, or is being written, in this ring.
 function reissued(r : count_t; s : settings_t) : boolean;
 begin
   return issued_valid & issued_row >= r + s.length;
@@ -225,20 +217,25 @@ begin
 end;
 
 -- RING INPUT AND CONFIGURATION
+-- A ring's first bank is pushed a whole bank after its start, long after
+-- dump_replaced has crossed to the memory side, so it waits for the crossing.
 rule "bank full"
-  running & core_state = CORE_RUN & next_row < ROWS & desc_count < DESC_DEPTH
+  running & core_state = CORE_RUN & !restart_due & next_row < ROWS
+  & desc_count < DESC_DEPTH
+  & (ring_pushed | !dump_replaced | replaced_seen | mem_state != MEM_RUN
+     | !REPLACED_CROSSES_FIRST)
 ==>
 begin
-  if restart_due then
-    restart_due := false;
-    start_life();
-    valid_from := next_row;
+  if COUNT_FIRST_BANKS & !ring_pushed then
+    pushed_rings := next_ring(pushed_rings);
   end;
   desc[desc_count].row := next_row;
-  desc[desc_count].gen := ring_gen;
+  desc[desc_count].first := !ring_pushed;
+  desc[desc_count].ring := pushed_rings;
   desc[desc_count].life := ring_life;
   desc[desc_count].length := ring_length;
   desc_count := desc_count + 1;
+  ring_pushed := true;
   next_row := next_row + 1;
 end;
 
@@ -247,10 +244,9 @@ rule "epoch restart"
 ==>
 begin
   restarts_left := restarts_left - 1;
-  start_life();
+  start_ring();
   next_row := 0;
   valid_from := 0;
-  end_dump_with_flags();
 end;
 
 rule "geometry restart at bank boundary"
@@ -258,10 +254,30 @@ rule "geometry restart at bank boundary"
 ==>
 begin
   restarts_left := restarts_left - 1;
-  start_life();
+  start_ring();
   ring_length := (ring_length = SLOTS ? 2 : SLOTS);
   valid_from := next_row;
-  end_dump_with_flags();
+end;
+
+-- A full descriptor FIFO or a busy drain drops the bank.
+rule "bank dropped"
+  running & core_state = CORE_RUN & restarts_left > 0 & !restart_due
+  & next_row < ROWS
+==>
+begin
+  restarts_left := restarts_left - 1;
+  start_ring();
+  next_row := next_row + 1;
+  valid_from := next_row;
+end;
+
+rule "restart after the clear"
+  running & core_state = CORE_RUN & restart_due
+==>
+begin
+  restart_due := false;
+  start_ring();
+  valid_from := next_row;
 end;
 
 rule "geometry and epoch after core reset"
@@ -269,7 +285,7 @@ rule "geometry and epoch after core reset"
 ==>
 begin
   running := true;
-  start_life();
+  start_ring();
   next_row := 0;
   valid_from := 0;
 end;
@@ -286,7 +302,11 @@ ruleset count : 1..WINDOW_MAX do
     triggers_left := triggers_left - 1;
     dump.first := first;
     dump.count := count;
-    dump.gen := ring_gen;
+    if !COUNT_FIRST_BANKS | ring_pushed then
+      dump.ring := pushed_rings;
+    else
+      dump.ring := next_ring(pushed_rings);
+    end;
     dump.life := ring_life;
     dump.length := ring_length;
     dump.valid_from := valid_from;
@@ -296,7 +316,7 @@ ruleset count : 1..WINDOW_MAX do
                   | window_rows_end(dump) + 1 > newest + ring_length;
     dump_open := true;
     dump_sent := 0;
-    dump_flag_rest := false;
+    dump_replaced := false;
     memory_busy := true;
     settings := dump;
     settings_full := true;
@@ -305,8 +325,8 @@ end;
 end;
 
 -- CORE SIDE SENDS RETURNED CHUNKS
--- After a restart the rest of the dump is flagged, but its slots are still
--- taken in order so that the memory side can finish its walk.
+-- Once the ring is replaced the rest of the dump is flagged, but its slots are
+-- still taken in order so that the memory side can finish its walk.
 rule "send chunk"
   dump_open & core_state = CORE_RUN & returned[dump_sent].full
 ==>
@@ -315,7 +335,7 @@ begin
   entry := returned[dump_sent];
   undefine returned[dump_sent];
   returned[dump_sent].full := false;
-  if !dump_flag_rest then
+  if !(CORE_FLAGS_REPLACED & dump_replaced) then
     for h : half_t do
       if !entry.flag[h] then
         if isundefined(entry.data[h].row) then
@@ -342,6 +362,7 @@ rule "issue write burst"
   & inflight_count < QUEUE_DEPTH
 ==>
 var d : descriptor_t;
+    new_ring : boolean;
 begin
   d := desc[0];
   for i := 0 to DESC_DEPTH - 2 do
@@ -351,12 +372,28 @@ begin
   end;
   undefine desc[DESC_DEPTH - 1];
   desc_count := desc_count - 1;
-  see_generation(d.gen);
+  if COUNT_FIRST_BANKS then
+    new_ring := d.first;
+    if d.first then
+      write_ring := next_ring(write_ring);
+    end;
+    if write_ring != d.ring then
+      error "ring counts out of step";
+    end;
+  else
+    new_ring := write_ring != d.ring;
+    write_ring := d.ring;
+  end;
+  if new_ring then
+    complete_valid := false;
+    undefine complete_row;
+  end;
   aw_queue[aw_count].slot := d.row % d.length;
   aw_queue[aw_count].data.row := d.row;
   aw_queue[aw_count].data.life := d.life;
   aw_count := aw_count + 1;
-  inflight[inflight_count] := d;
+  inflight[inflight_count].row := d.row;
+  inflight[inflight_count].ring := write_ring;
   inflight_count := inflight_count + 1;
   issued_row := d.row;
   issued_valid := true;
@@ -365,13 +402,13 @@ end;
 rule "write response"
   b_count > 0
 ==>
-var d : descriptor_t;
+var b : bank_t;
 begin
   if inflight_count = 0 then
     error "write response with nothing outstanding";
   end;
   b_count := b_count - 1;
-  d := inflight[0];
+  b := inflight[0];
   for i := 0 to QUEUE_DEPTH - 2 do
     if i + 1 < inflight_count then
       inflight[i] := inflight[i + 1];
@@ -379,15 +416,25 @@ begin
   end;
   undefine inflight[QUEUE_DEPTH - 1];
   inflight_count := inflight_count - 1;
-  if !isundefined(write_gen) & d.gen = write_gen then
-    complete_row := d.row;
+  if b.ring = write_ring then
+    complete_row := b.row;
     complete_valid := true;
   end;
 end;
 
 -- MEMORY SIDE READ ENGINE
+-- The synchronizer is held clear while the memory side is cleared.
+rule "memory side sees dump_replaced"
+  mem_state != MEM_CLEAR & replaced_seen != dump_replaced
+==>
+begin
+  replaced_seen := dump_replaced;
+end;
+
+-- The window scan lies between the trigger and the walk, so the trigger's
+-- clearing of dump_replaced has crossed before the settings do.
 rule "dump settings arrive"
-  settings_full & mem_state = MEM_RUN
+  settings_full & mem_state = MEM_RUN & (dump_replaced | !replaced_seen)
 ==>
 begin
   if read_active then
@@ -398,8 +445,6 @@ begin
   read_set := settings;
   undefine settings;
   read_next := 0;
-  read_sticky := false;
-  read_seen := !isundefined(write_gen) & write_gen = read_set.gen;
 end;
 
 ruleset timeout : boolean do
@@ -408,16 +453,19 @@ ruleset timeout : boolean do
     & read_count < OUTSTANDING & ar_count < QUEUE_DEPTH
   ==>
   var r0 : count_t;
+      match : boolean;
       flag : array [half_t] of boolean;
       wait : boolean;
       all_flagged : boolean;
   begin
     r0 := 2 * (read_set.first + read_next);
+    match := ring_match(read_set);
     wait := false;
     for h : half_t do
-      flag[h] := read_set.outside | read_sticky | r0 + h < read_set.valid_from
-               | (read_seen & reissued(r0 + h, read_set));
-      if !flag[h] & !(read_seen & row_complete(r0 + h)) then
+      flag[h] := read_set.outside | (MEMORY_FLAGS_REPLACED & replaced_seen)
+               | r0 + h < read_set.valid_from
+               | (match & reissued(r0 + h, read_set));
+      if !flag[h] & !(match & row_complete(r0 + h)) then
         wait := true;
       end;
     end;
@@ -475,7 +523,8 @@ begin
   if mem_state = MEM_RUN & read_active then
     r0 := 2 * (read_set.first + tag.index);
     for h : half_t do
-      if read_sticky | (CHECK_AFTER_READ & reissued(r0 + h, read_set)) then
+      if (MEMORY_FLAGS_REPLACED & replaced_seen)
+         | (CHECK_AFTER_READ & (write_ring != read_set.ring | reissued(r0 + h, read_set))) then
         tag.flag[h] := true;
       end;
     end;
@@ -539,10 +588,11 @@ begin
   running := false;
   restart_due := false;
   next_row := 0;
-  ring_gen := 0;
+  ring_pushed := false;
+  pushed_rings := 0;
   valid_from := 0;
   dump_open := false;
-  dump_flag_rest := false;
+  dump_replaced := false;
   dump_sent := 0;
   undefine dump;
   memory_busy := false;
@@ -559,6 +609,7 @@ begin
   mem_resets_left := mem_resets_left - 1;
   mem_state := MEM_CLEAR;
   ack := false;
+  replaced_seen := false;
   clear_progress();
   undefine inflight;
   inflight_count := 0;
@@ -602,18 +653,24 @@ rule "memory side acknowledges"
 ==>
 begin
   mem_state := MEM_CLEAR;
+  replaced_seen := false;
   if CLEAR_PROGRESS then
     clear_progress();
   end;
   ack := true;
 end;
 
+-- The clear replaces the ring, and no descriptor is pushed or taken until
+-- both counts are zero.
 rule "core clears its side"
   core_state = CORE_REQUEST & ack
 ==>
 begin
   desc_count := 0;
   undefine desc;
+  ring_pushed := false;
+  pushed_rings := 0;
+  dump_replaced := true;
   clear_returned();
   memory_busy := false;
   settings_full := false;
@@ -654,16 +711,17 @@ begin
   running := false;
   restart_due := false;
   next_row := 0;
-  ring_gen := 0;
   ring_life := 0;
   ring_length := SLOTS;
+  ring_pushed := false;
+  pushed_rings := 0;
   valid_from := 0;
   triggers_left := TRIGGERS;
   restarts_left := RESTARTS;
   dump_open := false;
   undefine dump;
   dump_sent := 0;
-  dump_flag_rest := false;
+  dump_replaced := false;
   undefine desc;
   desc_count := 0;
   settings_full := false;
@@ -675,6 +733,7 @@ begin
   mem_state := MEM_RUN;
   mem_resets_left := MEM_RESETS;
   core_resets_left := CORE_RESETS;
+  replaced_seen := false;
   clear_progress();
   undefine inflight;
   inflight_count := 0;
@@ -692,7 +751,7 @@ end;
 
 -- PROPERTIES
 invariant "a closed dump leaves nothing to send"
-  dump_open | memory_busy | core_state != CORE_RUN | !(returned[0].full | returned[1].full);
+  dump_open | memory_busy | core_state != CORE_RUN | forall k : index_t do !returned[k].full end;
 
 liveness "every dump ends"
   !dump_open;

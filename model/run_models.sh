@@ -63,14 +63,21 @@ check() {
 check ring_messages restart_and_memory_reset pass  CORE_RESETS 0
 check ring_messages restart_and_core_reset   pass  MEM_RESETS 0
 check ring_messages both_resets              pass  RESTARTS 0
+check ring_messages two_restarts             pass  RESTARTS 2 MEM_RESETS 0 CORE_RESETS 0 TRIGGERS 1
 
 check ring_messages read_before_response     fail  WAIT_FOR_RESPONSE false  MEM_RESETS 0 CORE_RESETS 0
 check ring_messages no_check_after_read      fail  CHECK_AFTER_READ false   MEM_RESETS 0 CORE_RESETS 0
-check ring_messages no_generation_check      fail  STICKY_GENERATION false FLAG_AFTER_RESTART false MEM_RESETS 0 CORE_RESETS 0
-check ring_messages core_flags_alone         pass  STICKY_GENERATION false  MEM_RESETS 0 CORE_RESETS 0
-check ring_messages memory_flags_alone       pass  FLAG_AFTER_RESTART false MEM_RESETS 0 CORE_RESETS 0
+check ring_messages no_replaced_flags        fail  MEMORY_FLAGS_REPLACED false CORE_FLAGS_REPLACED false MEM_RESETS 0 CORE_RESETS 0
+check ring_messages core_flags_alone         pass  MEMORY_FLAGS_REPLACED false MEM_RESETS 0 CORE_RESETS 0
+check ring_messages memory_flags_alone       pass  CORE_FLAGS_REPLACED false MEM_RESETS 0 CORE_RESETS 0
+check ring_messages replaced_crosses_late    fail  REPLACED_CROSSES_FIRST false CORE_FLAGS_REPLACED false MEM_RESETS 0 CORE_RESETS 0
 check ring_messages no_restart_after_reset   fail  RESTART_AFTER_MEM false  RESTARTS 0
 check ring_messages clear_keeps_progress     fail  CLEAR_PROGRESS false     RESTARTS 0
+
+# Four ring starts without a bank bring a count of starts back to the value
+# of a ring still in memory. One window chunk keeps the run short.
+check ring_messages count_ring_starts        fail  COUNT_FIRST_BANKS false RESTARTS 4 MEM_RESETS 0 CORE_RESETS 0 TRIGGERS 1 WINDOW_MAX 1
+check ring_messages one_bit_ring_count       fail  RING_COUNTS 2 RESTARTS 2 MEM_RESETS 0 CORE_RESETS 0 TRIGGERS 1
 
 # RETURN BUFFER SLOTS
 check return_slots  bursts_8_outstanding_2   pass

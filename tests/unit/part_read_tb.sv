@@ -18,7 +18,9 @@ module part_read_tb #(
   logic         ring_running;
   logic [31:0]  ring_base;
   logic [4:0]   ring_log2;
-  logic [3:0]   ring_generation;
+  logic         ring_restart;
+  logic         ring_pushed;
+  logic [1:0]   pushed_rings;
   logic [44:0]  valid_from_row;
   logic [47:0]  next_time;
   logic [8:0]   window_length;
@@ -39,7 +41,7 @@ module part_read_tb #(
   logic         complete_valid;
   logic [44:0]  issued_row;
   logic         issued_valid;
-  logic [3:0]   write_generation;
+  logic [1:0]   write_ring;
   logic [31:0]  axi_araddr;
   logic         axi_arvalid;
   logic         axi_arready;
@@ -66,7 +68,9 @@ module part_read_tb #(
     .ring_running     (ring_running),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
-    .ring_generation  (ring_generation),
+    .ring_restart     (ring_restart),
+    .ring_pushed      (ring_pushed),
+    .pushed_rings     (pushed_rings),
     .valid_from_row   (valid_from_row),
     .next_time        (next_time),
     .window_length    (window_length),
@@ -87,7 +91,7 @@ module part_read_tb #(
     .complete_valid   (complete_valid),
     .issued_row       (issued_row),
     .issued_valid     (issued_valid),
-    .write_generation (write_generation),
+    .write_ring       (write_ring),
     .axi_araddr       (axi_araddr),
     .axi_arvalid      (axi_arvalid),
     .axi_arready      (axi_arready),
@@ -186,7 +190,7 @@ module part_read_tb #(
     if (!mem_reset && axi_arvalid && axi_arready) begin
       longint start;
       if (reads_forbidden) begin
-        fail("read issued after the ring moved to a new generation");
+        fail("read issued for a ring replaced or not yet in memory");
       end
       start = mem_cycle + LATENCY;
       if (start < bus_free + (bus_reads ? 0 : TURNAROUND)) begin
@@ -469,7 +473,9 @@ module part_read_tb #(
     ring_running     = 1'b0;
     ring_base        = 32'h1234_0000;
     ring_log2        = 5'd10;
-    ring_generation  = 4'd3;
+    ring_restart     = 1'b0;
+    ring_pushed      = 1'b1;
+    pushed_rings     = 2'd3;
     valid_from_row   = 45'd1000;
     next_time        = 48'd0;
     window_length    = 9'd256;
@@ -488,7 +494,7 @@ module part_read_tb #(
     complete_valid   = 1'b0;
     issued_row       = '0;
     issued_valid     = 1'b0;
-    write_generation = 4'd3;
+    write_ring       = 2'd3;
     written_row      = '0;
     repeat (10) @(posedge mem_clk);
     mem_reset = 1'b0;
@@ -611,9 +617,12 @@ module part_read_tb #(
     when = {written_row, 3'd0} - 48'd3000;
     trigger(when, 16'd100);
     repeat (3000) @(posedge clk);
-    ring_generation  = 4'd4;
-    write_generation = 4'd4;
-    restart_beat     = beat_err.size();
+    @(negedge clk);
+    ring_restart = 1'b1;
+    ring_pushed  = 1'b0;
+    restart_beat = beat_err.size();
+    @(negedge clk);
+    ring_restart = 1'b0;
     repeat (20) @(posedge mem_clk);
     reads_forbidden = 1'b1;
     wait_dump(60000);
@@ -625,6 +634,19 @@ module part_read_tb #(
         fail($sformatf("beat %0d after a restart not flagged", k));
       end
     end
+
+    // a ring whose first bank has not reached memory is waited for
+    // The bench's memory stands for the new ring's rows.
+    trigger(when, 16'd100);
+    reads_forbidden = 1'b1;
+    repeat (2000) @(posedge mem_clk);
+    @(negedge clk);
+    reads_forbidden = 1'b0;
+    ring_pushed     = 1'b1;
+    pushed_rings    = pushed_rings + 2'd1;
+    write_ring      = write_ring + 2'd1;
+    wait_dump(60000);
+    check_dump(when, 16'd100, 256, status_of(when, 16'd100, 256), 1'b0, 1'b0, 45'h0fff_ffff_ffff);
 
     // a memory reset during the dump, then the clearing and a normal dump
     trigger(when, 16'd100);

@@ -28,7 +28,9 @@ module part_write_tb;
   logic         ring_running;
   logic [31:0]  ring_base;
   logic [4:0]   ring_log2;
-  logic [3:0]   ring_generation;
+  logic         ring_restart;
+  logic         ring_pushed;
+  logic [1:0]   pushed_rings;
   logic [44:0]  valid_from_row;
   logic [47:0]  next_time;
   logic [8:0]   window_length;
@@ -46,7 +48,7 @@ module part_write_tb;
   logic         complete_valid;
   logic [44:0]  issued_row;
   logic         issued_valid;
-  logic [3:0]   write_generation;
+  logic [1:0]   write_ring;
   logic [31:0]  axi_awaddr;
   logic         axi_awvalid;
   logic         axi_awready = 1'b0;
@@ -69,7 +71,9 @@ module part_write_tb;
     .ring_running     (ring_running),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
-    .ring_generation  (ring_generation),
+    .ring_restart     (ring_restart),
+    .ring_pushed      (ring_pushed),
+    .pushed_rings     (pushed_rings),
     .valid_from_row   (valid_from_row),
     .next_time        (next_time),
     .window_length    (window_length),
@@ -89,7 +93,7 @@ module part_write_tb;
     .complete_valid   (complete_valid),
     .issued_row       (issued_row),
     .issued_valid     (issued_valid),
-    .write_generation (write_generation),
+    .write_ring       (write_ring),
     .axi_awaddr       (axi_awaddr),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
@@ -310,9 +314,19 @@ module part_write_tb;
     wlast_before   = axi_wlast;
   end
 
+  // RING STARTS
+  int ring_starts = 0;
+
+  always @(posedge clk) begin
+    if (ring_restart) begin
+      ring_starts <= ring_starts + 1;
+    end
+  end
+
   // RING CHECK
-  // Compares every complete row of the current generation that the ring still
-  // holds with the samples that were sent.
+  // Compares every complete row of the ring in force that memory still holds
+  // with the samples that were sent. The memory side has taken this ring's
+  // first bank once its count of first banks equals the core side's.
   task automatic check_ring(input string label, input logic [31:0] base, input logic [4:0] log2);
     logic [44:0] first;
     logic [44:0] last;
@@ -321,8 +335,9 @@ module part_write_tb;
 
     feeding = 1'b0;
     core_cycles(3000);
-    if (!complete_valid || write_generation != ring_generation) begin
-      fail($sformatf("%s: no complete bank of generation %0d", label, ring_generation));
+    if (!complete_valid || !ring_pushed || write_ring != pushed_rings) begin
+      fail($sformatf("%s: no complete bank of this ring (ring %0d, memory side at %0d)", label,
+                     pushed_rings, write_ring));
       feeding = 1'b1;
       return;
     end
@@ -347,7 +362,7 @@ module part_write_tb;
         end
       end
     end
-    $display("%s: generation %0d, rows %0d to %0d checked, %0d wrong beats", label, ring_generation, first, last, wrong);
+    $display("%s: ring %0d, rows %0d to %0d checked, %0d wrong beats", label, pushed_rings, first, last, wrong);
     if (rows == 0 || wrong != 0) begin
       fail($sformatf("%s: ring contents", label));
     end
@@ -362,7 +377,7 @@ module part_write_tb;
   endtask
 
   // SEQUENCE
-  logic [3:0]  generation_before;
+  int          starts_before;
   logic [44:0] expected_row;
   int          restarts;
 
@@ -394,7 +409,7 @@ module part_write_tb;
     if (!ring_running || valid_from_row != 45'd10_000) begin
       fail("epoch did not start the ring at its row");
     end
-    generation_before = ring_generation;
+    starts_before = ring_starts;
     measure_base = 32'h4000_0000;
     measure_log2 = 5'd7;
     bank_end_row.delete();
@@ -402,7 +417,7 @@ module part_write_tb;
     measure = 1'b1;
     core_cycles(683 * 12);
     measure = 1'b0;
-    if (ring_generation != generation_before) begin
+    if (ring_starts != starts_before) begin
       fail("bank dropped at full input");
     end
     $display("full bank to last write beat, worst of 12: %0d core cycles (limit 683)", worst_bank_ps / 909);
@@ -423,13 +438,13 @@ module part_write_tb;
     // geometry while running, effective at the next bank boundary
     memory_mode = FAST;
     core_cycles(300);
-    generation_before = ring_generation;
+    starts_before = ring_starts;
     send_geometry(32'h5000_0040, 5'd6);
     expected_row = stream_time[47:3] + 45'd1;
     if (ring_log2 != 5'd7) begin
       fail("geometry applied before the bank boundary");
     end
-    wait (ring_generation != generation_before);
+    wait (ring_starts != starts_before);
     core_cycles(2);
     if (valid_from_row != expected_row || ring_log2 != 5'd6 || ring_base != 32'h5000_0000) begin
       fail("geometry restart");
@@ -438,10 +453,10 @@ module part_write_tb;
     check_ring("geometry change", 32'h5000_0000, 5'd6);
 
     // memory too slow, banks are dropped and the ring restarts
-    generation_before = ring_generation;
+    starts_before = ring_starts;
     memory_mode = SLOW;
     core_cycles(683 * 5);
-    restarts = int'(ring_generation - generation_before);
+    restarts = ring_starts - starts_before;
     $display("slow memory: %0d ring restarts", restarts);
     if (restarts == 0) begin
       fail("no bank dropped against a slow memory");
@@ -451,7 +466,7 @@ module part_write_tb;
     check_ring("after dropped banks", 32'h5000_0000, 5'd6);
 
     // memory reset in the middle of a burst
-    generation_before = ring_generation;
+    starts_before = ring_starts;
     wait_mid_burst();
     @(negedge mem_clk) mem_reset = 1'b1;
     repeat (8) @(negedge mem_clk);
@@ -461,8 +476,8 @@ module part_write_tb;
     mem_reset = 1'b0;
     wait (part_ready);
     wait (ring_running);
-    if (ring_generation == generation_before) begin
-      fail("no new generation after the memory reset");
+    if (ring_starts == starts_before) begin
+      fail("no ring restart after the memory reset");
     end
     core_cycles(683 * 4);
     check_ring("after memory reset", 32'h5000_0000, 5'd6);
@@ -497,10 +512,10 @@ module part_write_tb;
 
     // epoch in the middle of a bank
     core_cycles(300);
-    generation_before = ring_generation;
+    starts_before = ring_starts;
     send_epoch(48'd7_777_000);
     core_cycles(2);
-    if (ring_generation == generation_before || valid_from_row != 45'd7_777_000 / 8) begin
+    if (ring_starts == starts_before || valid_from_row != 45'd7_777_000 / 8) begin
       fail("epoch restart");
     end
     core_cycles(683 * 4);
