@@ -14,11 +14,12 @@ runs of each bench pass in the sign-off runs of the layouts of record,
 ``build/signoff/snapbuf_part_p9`` (commit 094e601) and
 ``build/signoff/snapbuf_t9`` (commit f35fb50), and all 24 pass in
 ``tb/run.sh`` at commit cc346d4 (``build/hc10/bench``). The RTL and both
-benches are the same at the three commits. At cc346d4 the ordering
-models end as the specification states (``make model``,
-``build/hc10/model``), ``model/dump_time.py`` gives the table of the
-specification's Dump time section, and ``tests/unit/run_read.sh`` passes
-with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/hc10/unit``). The reset
+benches are the same at the three commits. At cc346d4
+``model/dump_time.py`` gives the table of the specification's Dump time
+section. On the RTL of the ring count (commit 9d8f4ad) the ordering models
+end as the specification states (``model/run_models.sh``,
+``build/model_ring/run_models.log``), and ``tests/unit/run_read.sh`` passes
+with ``OUTSTANDING_READS`` at 8, 16 and 32 (``build/unit_ring``). The reset
 tests of the specification (section Reset tests) were extended at 12e0c84,
 where all 24 runs pass again in ``tb/run.sh`` (``build/ha11/bench``) and the
 run ``trigger_race`` fails at both levels (row N11). With the fix of row N11
@@ -192,12 +193,15 @@ Second round
        defined geometry.
      - serious
      - fixed
-     - Ring generation in ``part_ingest``. After a restart the realigner flags
-       every sample of the open dump not yet assembled, the read engine flags
-       the rest of the walk once the generation changes, and triggers latch
-       the geometry in force while a pending one waits apart.
-     - ``restart`` passes. The message model's ``no_generation_check``
-       fails, as a configuration without the rule must.
+     - A 4-bit ring generation in ``part_ingest`` at the time, now the ring
+       count and ``dump_replaced`` of the specification's Ordering over AXI.
+       After a restart the realigner flags every sample of the open dump not
+       yet assembled, the read engine flags the rest of the walk, and triggers
+       latch the geometry in force while a pending one waits apart.
+     - ``restart`` passes. The message model's ``no_replaced_flags``,
+       ``count_ring_starts`` and ``one_bit_ring_count`` fail, as
+       configurations without those rules must, and ``two_restarts``
+       passes.
    * - R3
      - Rows lost in a memory reset still counted as valid, so a later dump
        sent the older row left in their slots as good.
@@ -205,8 +209,8 @@ Second round
      - fixed
      - ``part_clear_memory`` raises ``memory_restarted``, the core side runs
        the clear, and ``part_ingest`` drops the next full bank and restarts
-       the ring with a new generation whose first valid row is the bank after
-       it. The bench's memory keeps its contents through the reset.
+       the ring, whose first valid row is the bank after it. The bench's
+       memory keeps its contents through the reset.
      - ``mem_reset`` passes. The message model's ``no_restart_after_reset``
        fails, as it must.
    * - R4
@@ -266,13 +270,14 @@ Model findings
        ``mem_reset`` and ``both_resets`` pass, so only the sweep covers the
        case. The message model's ``both_resets`` passes.
    * - M2
-     - After a core reset ``ring_generation`` starts again and can equal the
-       memory side's old generation, whose ``complete_row`` then lets a
+     - After a core reset ``ring_generation`` started again and could equal
+       the memory side's old generation, whose ``complete_row`` then let a
        trigger read the old ring.
      - serious
-     - fixed, ``write_generation`` kept (N6)
+     - fixed
      - The clear empties ``issued_valid`` and ``complete_valid`` in
-       ``part_axi_write``.
+       ``part_axi_write``, and zeroes both ring counts (``pushed_rings``,
+       ``write_ring``).
      - ``core_reset`` passes. The message model's ``clear_keeps_progress``
        fails, as it must.
    * - M3
@@ -381,19 +386,20 @@ Implementation findings
        passes. When the fix was made it failed on a copy of the RTL without
        the fix.
    * - N6
-     - The clear keeps ``write_generation``, and a memory reset sets it to
+     - The clear kept ``write_generation``, and a memory reset set it to
        zero. A trigger after either reset, before the first bank of the new
-       ring reaches memory, finds the dump's generation 1 to 7 behind it,
-       and the whole dump is flagged instead of waiting. Found by reading the
+       ring reached memory, found the dump's generation 1 to 7 behind it,
+       and the whole dump was flagged instead of waiting. Found by reading the
        RTL.
      - minor
      - fixed
-     - Rows not yet written are waited for, reset or not. The read engine
-       counts no generation as equal or ahead until the first descriptor
-       after the clear or the reset (``issued_valid``), so the chunk waits
-       for the new ring's first bank.
-     - ``mem_reset`` with ``ring_generation`` at 8 before the reset and
-       ``core_reset`` with it at 2, each with a window just ahead of the
+     - Rows not yet written are waited for, reset or not. The read engine then
+       counted no generation as equal or ahead until the first descriptor
+       after the clear or the reset (``issued_valid``). Now the clear zeroes
+       both ring counts, and the chunk waits until ``write_ring`` equals
+       ``dump_ring`` with ``issued_valid`` high.
+     - ``mem_reset`` with eight ring restarts before the reset and
+       ``core_reset`` with two, each with a window just ahead of the
        first bank. Every sample is delivered and both pass. When the fix was
        made both failed on a copy of the RTL without it.
    * - N7

@@ -184,7 +184,8 @@ Ports                                  Clock        Budget (ps)      Counted fro
 ``trig_ready``                         ``clk``      455 out          the same
 ``dump_ready``                         ``clk``      455 in           the same
 ``dump_*`` outputs                     ``clk``      455 out          the same
-``axi<p>_*``                           ``mem_clk``  500 in, 500 out  the clock at ``u_part<p>``'s ``mem_clk`` pin
+``axi<p>_*`` inputs                    ``mem_clk``  500 in           mean arrival at ``u_part<p>``'s registers
+``axi<p>_*`` outputs                   ``mem_clk``  500 out          the clock at ``u_part<p>``'s ``mem_clk`` pin
 scan ports of a ``clk`` chain          ``clk``      500 in, 500 out  mean ``clk`` arrival at the top's registers
 scan ports of a ``mem_clk`` chain      ``mem_clk``  500 in, 500 out  the clock at the chain's partition's ``mem_clk`` pin
 ``rst_n``, ``mem_rst_n``               none         asynchronous     see Resets
@@ -196,9 +197,13 @@ scan ports of a ``mem_clk`` chain      ``mem_clk``  500 in, 500 out  the clock a
   low, and their setup is held to the shift period (10 ``clk`` or 8
   ``mem_clk`` cycles). The testbenches assert that ``scan_en`` stays low in
   every functional test.
-- A memory channel counts from its partition's ``mem_clk`` pin, the last
-  point that the top sees through the partition's timing model, so the
-  partition's tree lies inside the channel's budget.
+- The top sees a partition only through its timing model, up to its
+  ``mem_clk`` pin. The top's SDC therefore times a channel's inputs at 500 ps
+  plus the partition's mean ``mem_clk`` latency after that pin, which the
+  partition's view step writes beside its views for each corner. A channel's
+  outputs and its inputs' minimum count from the pin, so an input may change
+  from the clock edge at the pin on, and the partition's tree lies inside
+  the outputs' budget.
 - The hand-off holds an SDC for each mode and level, in which every budget
   stands as a number against a named register or pin and every exception
   has its reason above it. It needs no other script.
@@ -210,8 +215,8 @@ Resets
 ------
 
 ``rst_n`` resets the core side and ``mem_rst_n`` the memory side. Each is
-asserted asynchronously at its pin and released through a two-stage
-synchronizer, so the chip may assert and release them in any order.
+asynchronous at its pin, and both its assertion and its release pass a
+two-stage synchronizer, so the chip may assert and release them in any order.
 
 - Each must be held low for at least 8 cycles of its own clock, with that
   clock running. The other reset may stay high.
@@ -257,6 +262,25 @@ previous flop's ``QN``, so a chain of L flops returns its pattern inverted L
 times. The scan shift simulation (``scripts/scan_shift_sim.sh``) passes on
 the partition's eight chains of its fifth route. It has not run on the
 top's fifth route, where it last passed on the third route's netlists.
+
+``scan_en`` stays constant while the chains shift and while the block
+captures. The chip changes it at a clock edge, counted like the port
+budgets from the mean ``clk`` arrival at the top's registers, and lets
+10 ns pass before the next edge. This settling time is one shift period, so
+the capture edge may follow the last shift edge at 100 MHz, and the first
+shift edge the capture edge.
+
+- Within the settling time ``scan_en`` reaches every ``SE`` pin, of the scan
+  flops and the clock gates at both levels, ahead of its setup time. The
+  layout flow bounds every path from ``scan_en`` by that time at both
+  levels, and its repair buffers the tree to meet it. The partition's flow counts
+  430 ps of it outside the partition's pin.
+- Sign-off holds ``scan_en`` constant in both modes and times none of these
+  paths. ``scripts/scan_enable_arrival.tcl`` reports the latest arrival at
+  the ``SE`` pins on each level's final layout at SS and fails on any pin
+  past the bound. At the top, each partition's own pins count through the
+  setup arc of its view at ``scan_en``.
+- The check has not run on a final layout of either level.
 
 Supply
 ------

@@ -20,8 +20,8 @@ Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 ``clk``           in     1       core clock, 1.1 GHz
 ``mem_clk``       in     1       memory clock, 800 MHz, asynchronous to ``clk``
-``rst_n``         in     1       core reset, asynchronous assertion at the pin
-``mem_rst_n``     in     1       memory reset, asynchronous assertion at the pin
+``rst_n``         in     1       core reset, asynchronous at the pin, synchronized in both directions
+``mem_rst_n``     in     1       memory reset, asynchronous at the pin, synchronized in both directions
 ``scan_en``       in     1       scan shift enable, 0 in functional mode
 ``scan_in``       in     72      scan chain inputs
 ``scan_out``      out    72      scan chain outputs
@@ -74,23 +74,25 @@ Port              Dir    Width   Description
 ``trig_data``     in     64      bits 63:16 sample time ``T``, bits 15:0 dispersion measure ``DM``
 ================  =====  ======  =====================================================
 
-``trig_ready`` is high when the trigger holding register is empty, every
-partition has finished its reset clearing, and ``rst_n`` has been released. It
-is low during a core reset as the Resets section states, follows the
-partitions' readiness two cycles late, and is low for at least one cycle after
-each accepted trigger. A trigger is held until no dump is in progress and every
-partition is ready, and is then forwarded, so one trigger can wait while a dump
-runs. A dump is in progress from the cycle its trigger is forwarded until the
-beat with ``dump_last`` of the last of the eight partitions has been taken at
-the dump port.
+``trig_ready`` is high when the trigger holding register is empty and every
+partition has finished its reset clearing. It is low from the 4th ``clk`` edge
+of ``rst_n`` low (Resets), and a trigger taken at an earlier edge of the reset
+is lost with it. It follows the partitions' readiness two cycles late, and is
+low for at least one cycle after each accepted trigger. A trigger is held until
+no dump is in progress and every partition is ready, and is then forwarded, so
+one trigger can wait while a dump runs. A dump is in progress from the cycle
+its trigger is forwarded until the beat with ``dump_last`` of the last of the
+eight partitions has been taken at the dump port.
 
 A forwarded trigger enters the beamformer's stream in the south strip. When
 no dump is in progress, every beat that is on ``bf_`` in the cycle of the
-trigger handshake or in the six cycles after it goes ahead of the trigger, and
-the trigger takes the next cycle without a beat. So a configuration packet up
-to six cycles after the handshake still applies to the dump, and any later
-one does not. A trigger that waits behind a dump counts the same seven cycles
-from its forwarding.
+trigger handshake or in the five cycles after it goes ahead of the trigger, and
+the trigger takes the first cycle without a beat from the sixth after the
+handshake on. So a configuration packet up to six cycles after the handshake
+applies to the dump, and a later one applies only while every cycle from the
+sixth up to it carries a beat. A trigger that waits behind a dump is forwarded
+in the cycle in which the last ``dump_last`` is taken, and counts these cycles
+from that cycle as from a handshake.
 
 Dump output (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +119,8 @@ latched when the trigger reached the partition. Data beat ``g*L + t`` (group
 ``g`` = 0 to 7, offset ``t`` = 0 to ``L``-1) carries in lane ``i`` the sample
 of local beamlet ``b = 8*g + i`` at sample time ``S[b] + t``, where ``S[b]`` is
 that beamlet's window start. Global beamlet is ``64*dump_src + b``. When the
-ring is not running, the dump is the header alone, with ``dump_last`` set.
+ring is not running at the trigger's arrival, the dump is the header alone, with
+``dump_last`` set.
 
 Beats of one partition leave in order. Beats of different partitions interleave
 at beat granularity in an order that is not specified, and the receiver sorts
@@ -126,25 +129,25 @@ them by ``dump_src``.
 The header beat has these fields. Bits not listed are zero, and ``dump_err`` is
 zero on a header.
 
-=========  =============================================================
+=========  ==============================================================================
 Bits       Field
-=========  =============================================================
+=========  ==============================================================================
 47:0       trigger sample time ``T``
 63:48      dispersion measure ``DM``
 66:64      partition
 79:72      status
 88:80      window length ``L``
-100:96     ring length in rows, as a power of two
-=========  =============================================================
+100:96     ring length in rows, as a power of two, of no meaning when status bit 0 is set
+=========  ==============================================================================
 
-============  =======================================================================
+============  ====================================================================================
 Status bit    Meaning
-============  =======================================================================
-0             the ring was not running, so the header is the whole dump
+============  ====================================================================================
+0             the ring was not running at the trigger's arrival, so the header is the whole dump
 1             some window lies wholly before the oldest valid row and is sent as zeros
 2             some window ends more than one ring span after the newest sample and is sent as zeros
 3             some window starts before the oldest valid row without lying wholly before it
-============  =======================================================================
+============  ====================================================================================
 
 A sample with its ``dump_err`` bit set is zero. It could not be delivered
 because its row was never written, was overwritten before or while it was read,
@@ -197,7 +200,7 @@ Configuration packets
 
 A beat with ``bf_cfg`` high is a configuration packet. Bits 7:0 hold the
 opcode. A packet with any other opcode, or with a field out of its range, is
-ignored as a whole.
+ignored as a whole. Bits that no field uses are ignored.
 
 ==========  ============  ========================================================
 Opcode      Packet        Fields
@@ -218,8 +221,9 @@ Rules:
 - The epoch packet restarts the ring. It must arrive before beat 0 of a time
   step, and it zeroes the beat count in every partition. Samples already in a
   partly filled bank are dropped.
-- A geometry packet takes effect at once while the ring is stopped, and at the
-  next bank boundary while it runs. Either way it restarts the ring, so rows
+- A geometry packet takes effect at the next bank boundary while the ring
+  runs, and restarts the ring there. While the ring is stopped it takes effect
+  at once, and it does not start the ring. The next epoch does. Either way rows
   written before it are no longer valid.
 - A window or coefficient packet affects only dumps whose trigger reaches the
   partitions after it.
@@ -236,20 +240,21 @@ The start of the window of local beamlet ``b`` is
 ``DM`` and ``coef[b]`` unsigned. The window covers ``S[b]`` to ``S[b] + L - 1``.
 
 The coefficients, ``L`` and the ring geometry in force in the ring are latched
-when the trigger reaches the partition. Configuration packets that arrive
-later, including one that arrives while the start times are still being
-computed, change only later dumps.
+when the trigger reaches the partition, also when the trigger then waits there
+for a clear or for the partition's previous dump to close. Configuration
+packets that arrive later, including one that arrives while the trigger waits
+or while the start times are still being computed, change only later dumps.
 
 Windows and validity
 --------------------
 
 Rows are numbered by sample time divided by 8. When the trigger reaches a
-partition, the newest sample is the last sample stored before it, and the
-oldest valid row is the later of the ring's first row (set by the epoch, a
-geometry restart or the recovery from a memory reset) and the newest row less
-the ring length plus one. Comparisons use signed 48-bit differences, so a start
-time that wrapped below zero lies before the oldest valid row and its window
-is wholly old.
+partition, the newest sample is the last sample time of the time step before
+the one being received, and the oldest valid row is the later of the ring's
+first row (set by the epoch, a geometry restart or the recovery from a memory
+reset) and the newest row less the ring length plus one. Comparisons use
+signed 48-bit differences, so a start time that wrapped below zero lies before
+the oldest valid row and its window is wholly old.
 
 A window is sent as zeros, with every ``dump_err`` bit set and no read issued,
 when it lies wholly before the oldest valid row (status bit 1) or when it ends
@@ -257,15 +262,25 @@ more than one ring span after the newest sample (status bit 2). Otherwise each
 16-sample chunk is handled on its own:
 
 - A chunk whose rows are older than the ring's first row is flagged.
-- A chunk whose ring slots have been written again, or are being written, when
-  its read would be issued is flagged and not read.
+- A chunk whose ring slots the dump's ring has written again, or is writing,
+  when its read would be issued is flagged and not read. Writes of an earlier
+  ring do not count.
 - A chunk whose slots start to be written again before its last read beat
   returns is flagged after the read.
-- A chunk whose rows are not written yet is waited for. If no bank reaches
-  memory for 4096 ``mem_clk`` cycles while a chunk waits, that chunk and every
-  later chunk of the dump that is not yet written are flagged.
-- After a ring restart or a memory reset every sample of the open dump that has
-  not been sent yet is flagged.
+- A chunk whose rows the dump's ring has not written yet is waited for,
+  whatever restarts came before the trigger. A bank reaches memory when the
+  response of its last write burst returns. If no bank reaches memory for 4096
+  ``mem_clk`` cycles while a chunk waits, that chunk and every later chunk of
+  the dump that is not yet written are flagged.
+- After a ring restart by a packet or a bank's last beat that reaches the
+  partition after the trigger, or after a memory reset, every sample of the
+  open dump that has not been sent yet is flagged, and the dump still ends
+  with ``dump_last``. Up to two beats that the partition had assembled, and at
+  the top up to seven beats of each partition already in its column chain and
+  the north merge (one fewer for each row north of the south row), leave
+  unchanged. For a ring restart these are the beats assembled or in the chain
+  at the end of the 2nd ``clk`` cycle after the one in which the restarting
+  packet, or the bank's last beat, reaches the partition.
 
 Where requests meet
 -------------------
@@ -282,7 +297,7 @@ Two columns offer a beat in one cycle                             The north merg
 A chain stage is offered a beat from below and its own partition  The stage alternates between them beat by beat.
 Partitions leave reset a cycle apart                              No sample is stored until the epoch packet, which every partition sees at the same position in the stream.
 A trigger before the ring runs                                    Every partition answers with a header whose status bit 0 is set.
-A memory reset's clear starts while a forwarded trigger travels   The trigger waits in the partition's window unit and opens its dump when the clear ends.
+A memory reset's clear starts while a forwarded trigger travels   The trigger waits in the partition's window unit and opens its dump, with the settings of its arrival, when the clear ends.
 ================================================================  ===========================================================================
 
 Resets
@@ -295,16 +310,22 @@ least 8 cycles of its own clock, with that clock running. The other reset may
 stay high.
 
 - A core reset alone stops ingest until the geometry and an epoch arrive again.
-  The memory side completes any write burst it has started, collects every
-  write response, drops read data until no read is outstanding, and then
-  acknowledges. Until the acknowledge, ``trig_ready`` is low and the ring is
-  stopped. An open dump is lost without ``dump_last``, and the dump output is
-  idle while ``rst_n`` is low.
+  No ``awvalid`` or ``arvalid`` of a new address rises after the 7th
+  ``mem_clk`` edge after ``rst_n`` falls at the pin, and at most one further
+  read address follows the one then offered on AR. The memory side completes
+  any write burst it has started, collects every write response, drops read
+  data until no read is outstanding, and then acknowledges. Until the
+  acknowledge, ``trig_ready`` is low and the ring is stopped. An open dump is
+  lost without ``dump_last``, and the dump output is idle while ``rst_n`` is
+  low. The coefficients are kept, except a coefficient packet taken between a
+  trigger's arrival and the end of its start-time computation, which the reset
+  may lose.
 - A memory reset alone ends an open dump with flagged zero beats and
   ``dump_last``. The partitions keep counting beats, drop the rows that cannot
-  reach memory, clear both sides of each crossing by the same acknowledge, and
-  restart the ring at the next bank boundary after it. Rows from before the
-  reset are no longer valid.
+  reach memory, and clear both sides of each crossing by the same acknowledge.
+  The ring restarts at the first bank boundary after ``part_ready`` rises again
+  (at the top, after ``trig_ready`` rises), unless an epoch restarts it first.
+  Rows from before the reset are no longer valid.
 - The memory keeps its contents through ``mem_rst_n``, and only the memory
   controller's queues are dropped. A slot whose row was lost therefore still
   holds an older row, which is why lost rows are flagged.
@@ -313,10 +334,12 @@ stay high.
   low, or high after the release.
 
   ====================================================  ===============================================
-  Outputs                                               Held
+  Ports                                                 Held or taken
   ====================================================  ===============================================
   ``trig_ready``, ``dump_valid``, ``part_ready``        low from the 4th ``clk`` edge of ``rst_n`` low
                                                         until the 2nd edge after its release
+  ``bf_*``, and a partition's ``in_*``                  taken from the 3rd ``clk`` edge after the
+                                                        release of ``rst_n``
   ``awvalid``, ``wvalid``, ``arvalid``                  low from the 4th ``mem_clk`` edge of
                                                         ``mem_rst_n`` low until its release
   ``bready``, ``rready``                                low from the 4th ``mem_clk`` edge of
@@ -361,8 +384,10 @@ coefficient     bits 27:0 coefficient, bits 37:32 local beamlet
 ==============  =====================================================================
 
 The top forwards only packets whose fields are in range. A partition accepts
-one transfer per cycle and never stalls its input.
+one transfer per cycle and never stalls its input. A trigger may follow the
+partition's previous ``dump_last`` from the next cycle.
 
-A partition's beat leaves as two transfers, lanes 0 to 3 first. The two
+A partition's beat leaves as two transfers, lanes 0 to 3 first. As at the top,
+``dump_hdr`` and ``dump_last`` are zero while ``dump_valid`` is low. The two
 transfers of a beat are never separated by another partition's transfer in the
 column chains.

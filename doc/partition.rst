@@ -18,12 +18,14 @@ Write path
   ``4*k + s/2``, so one read of both macros at address ``4*k + m`` gives beat
   ``m`` of row ``k`` (the earlier sample in bits 63:0).
 - Configuration keeps the geometry in force and the pending one, the window
-  length, the epoch and the ring generation, and passes coefficient packets and
-  triggers on to the read path. Beat counting continues while the ring is
-  stopped by a memory reset, so alignment is kept.
+  length, the epoch and the count of rings that have pushed a bank
+  (``pushed_rings``), and passes coefficient packets and triggers on to the
+  read path. Beat counting continues while the ring is stopped by a memory
+  reset, so alignment is kept.
 - Drain reads the full bank, row by row, into the write FIFO (``regfile_64x128``,
   written on ``clk`` and read on ``mem_clk``) and sends the bank's descriptor
-  (absolute row, base, ring length, generation) through a small crossing FIFO.
+  (absolute row, base, ring length, ``first_bank``) through a small crossing
+  FIFO. ``first_bank`` marks the first bank that its ring pushed.
 - The AXI write engine sends each row as one burst of four beats, collects the
   write responses, and reports progress to the read path.
 - The clear controller runs the request and acknowledge that clear both sides
@@ -58,7 +60,9 @@ Signal                 Width   Meaning
 ``ring_running``       1       geometry and epoch have arrived, the ring is not stopped
 ``ring_base``          32      geometry in force in the ring
 ``ring_log2``          5       ring length in rows, as a power of two
-``ring_generation``    4       advances at every ring restart (epoch, geometry, memory reset, dropped bank)
+``ring_restart``       1       a ring restart (epoch, geometry, dropped bank, restart after a clear), one cycle
+``ring_pushed``        1       the ring in force has pushed a bank
+``pushed_rings``       2       first banks pushed since the clear
 ``valid_from_row``     45      first row of the ring since its last restart
 ``next_time``          48      sample time of the time step being received
 ``window_length``      9       ``L`` of the last window packet
@@ -89,10 +93,10 @@ Signal                 Width   Meaning
 ``crossing_clear``     1       the clear is acknowledged, so the toggles to the core side may be cleared
 ``write_pending``      1       a full bank is waiting, or its write bursts are not all issued yet
 ``complete_row``       45      newest row whose 64 write responses have all returned
-``complete_valid``     1       ``complete_row`` is meaningful (some bank of this generation is done)
+``complete_valid``     1       ``complete_row`` is meaningful (some bank of the ring counted by ``write_ring`` is done)
 ``issued_row``         45      newest row whose first write burst has been issued
 ``issued_valid``       1       ``issued_row`` is meaningful
-``write_generation``   4       generation of the newest bank descriptor received
+``write_ring``         2       first banks taken since the clear
 =====================  ======  ==========================================================================
 
 Memory domain, from the read path.
@@ -119,7 +123,8 @@ After a memory reset the memory side starts with ``mem_clear`` high and raises
 ``memory_restarted`` and raises ``core_clear``. The read path ends
 any open dump with flagged zero beats and ``dump_last`` and raises
 ``read_quiet``. The same request and acknowledge then clear both sides, and the
-ring restarts at the next bank boundary with a new generation.
+ring restarts at the first bank boundary after the clear, unless an epoch
+restarts it first.
 
 The toggles that the memory side sends to the core side (the return buffer's
 full toggles and the end of the walk) keep their values through a memory reset.
@@ -141,7 +146,7 @@ uses half ``h = q mod 2``. Beamlet ``i`` of a group needs chunks
 
 The read engine issues chunk row by chunk row, skipping chunks that a beamlet
 does not need. Within a row it issues the chunks in order of falling start
-phase (start time mod 16, ties by lane), which is the order in which the
+phase (start time mod 16, ties by rising lane), which is the order in which the
 realigner frees their slots. A burst waits until its slot is free, which means
 that no read into it is in flight and its full and free toggles are equal. The memory side marks a slot full, with one error bit per row of
 the chunk, when the burst's last beat has been written or when the chunk is
@@ -156,9 +161,13 @@ the beats in flight to 128 whatever the parameter.
 Arbiter
 -------
 
-No read is issued while ``write_pending`` is high. The write path raises it as
-soon as a bank is full on the core side and drops it once the bank's 64 write
-bursts have been issued, so a bank waits behind at most 128 beats of reads.
+No read is taken from the read engine while ``write_pending`` is high. The
+write path raises it as soon as a bank is full on the core side and drops it
+once the bank's 64 write bursts have been issued. The arbiter holds the address
+offered on AR and a spare behind it, so that ``arready`` reaches no further
+than these two registers. Up to two reads taken before ``write_pending`` rose
+may therefore still go out after it. They count among the outstanding reads, so
+a bank still waits behind at most 128 beats of reads.
 Reads issued after that are served after the writes, and their data follows
 the write group on the bus.
 
@@ -166,43 +175,60 @@ Write path rules
 ----------------
 
 - A geometry packet that takes effect at a bank boundary leaves the bank that
-  has just filled with the old geometry and generation. The new generation
-  starts with the next bank.
+  has just filled in the old ring, with the old geometry. The new ring starts
+  with the next bank.
 - A geometry packet still pending when an epoch arrives takes effect with the
   epoch.
 - An epoch or geometry packet that arrives during a clear takes effect at the
   first bank boundary after the clear. ``ring_running`` stays low until then,
-  so a trigger in that gap gets a header-only dump.
-- ``write_generation``, ``issued_row`` and ``issued_valid`` follow the bank
-  descriptor as soon as the memory side takes it, a few cycles before the
-  bank's first write burst. ``complete_valid`` falls when the first descriptor
-  of a new generation is taken.
+  so a trigger in that gap gets a header-only dump. An epoch after the clear
+  and before that boundary restarts the ring at once.
+- ``issued_row`` and ``issued_valid`` follow the bank descriptor when the
+  memory side takes it, 2 to 7 ``mem_clk`` cycles before the bank's first
+  ``awvalid``, or earlier while the bank's first row waits for room in the
+  write FIFO, which only W frees.
+- ``pushed_rings`` counts the descriptors pushed with ``first_bank`` and
+  ``write_ring`` those taken, and ``complete_valid`` falls when such a
+  descriptor is taken. Both counts are zeroed within the clear handshake
+  (``pushed_rings`` during ``core_clear``, ``write_ring`` by ``mem_clear`` or
+  the memory reset), and no descriptor is pushed or taken in between, so they
+  stay in step.
 - The write FIFO's Gray pointers count whole rows, so the memory side never
   sees part of a row.
 - The core side of the clear handshake trusts an acknowledge only after its
   request has been high for 15 ``clk`` cycles, which covers the round trip
   through both synchronizers while the ``mem_clk`` period is below 2.5 ``clk``
   periods (true in both modes).
-- A bank that fills while the other is still draining, or while the
-  descriptor FIFO is full, is dropped and the ring restarts. Neither happens at
-  full input against the benchmark memory.
+- A bank is dropped, and the ring restarts, when the write data of earlier
+  banks still to be sent on W is more than the 16 rows (64 beats) that the
+  write FIFO holds as the bank fills. It is dropped when more than 67 beats
+  remain in the cycle in which its last beat reaches the partition, and kept
+  when at most 64 remain four ``clk`` cycles before that cycle. This does not
+  happen at full input against the benchmark memory.
 
 Read path rules
 ---------------
 
-- The memory side compares ``write_generation`` with the dump's generation.
-  Equal, the chunk is checked normally. Behind (never matched yet, distance of
-  8 or more modulo 16), its rows count as not written and the wait bound
-  applies. Ahead, or changed after it had matched, the rest of the dump is
-  flagged. So a trigger just after an epoch waits for the first bank of the
-  new generation instead of being flagged.
-- The core side flags every sample it assembles after ``ring_generation``
-  changes during a dump. Up to two beats already assembled leave unchanged.
+- When the trigger arrives, the window unit latches ``dump_ring`` as
+  ``pushed_rings`` + 1 if the ring in force has pushed no bank yet, else as
+  ``pushed_rings``.
+- The memory side takes ``issued_row`` and ``complete_row`` as the dump ring's
+  only while ``issued_valid`` is high and ``write_ring`` equals ``dump_ring``.
+  Then the chunk is checked normally. Otherwise its rows count as not written,
+  the overwrite checks do not apply, and the wait bound applies. So a trigger
+  just after an epoch waits for the first bank of the new ring instead of
+  being flagged.
+- The window unit clears ``dump_replaced`` when a trigger arrives and sets it
+  at every ring restart or core clear after that, a restart in the cycle of
+  arrival included. Once it is set the realigner flags every sample it
+  assembles, and up to two beats already assembled leave unchanged. The read
+  engine sees it through a two-flop synchronizer, and from then on flags every
+  later chunk without a read and every read that returns.
 - The newest sample is ``next_time - 1``, and the oldest valid row is the
   later of ``valid_from_row`` and the newest row less ``2^log2`` plus one.
-- Rows that are old or overwritten are flagged one by one, and a chunk is read
-  if either of its rows is usable. Unwritten, timed-out, generation and
-  whole-window flags cover both rows.
+- Rows older than the ring's first row or overwritten are flagged one by one,
+  and a chunk is read if either of its rows is usable. Unwritten, timed-out,
+  replaced-ring and whole-window flags cover both rows.
 - The overwrite check after the last beat compares the low 24 bits of the row
   threshold, which is exact while a dump lasts less than 2^24 rows.
 - Bursts are always eight beats. ``OUTSTANDING_READS`` above 16 acts as 16,
@@ -215,7 +241,7 @@ Read path rules
   status is final.
 - ``dump_last`` waits for the memory side's done toggle, so a new trigger never
   finds the memory side still walking the previous dump.
-- ``arvalid`` rises only while ``write_pending`` is low, and an address already
+- A read is taken only while ``write_pending`` is low, and an address already
   offered stays until it is taken.
 
 Clock tree

@@ -48,7 +48,7 @@ lane stages                 ``clk``      one register stage per horizontal chann
 trigger intake              ``clk``      holding register for one waiting trigger, ``trig_ready``
 dump chain stages           ``clk``      one merge stage above each partition, valid/ready with skid
 north merge                 ``clk``      takes the two columns in turn, one beat each
-ingest and configuration    ``clk``      beat and time-step counts, staging writes, geometry, epoch, generation
+ingest and configuration    ``clk``      beat and time-step counts, staging writes, geometry, epoch, ``pushed_rings``
 drain                       ``clk``      full bank into the write FIFO, bank descriptor
 AXI write engine            ``mem_clk``  AW and W, write responses, progress to the read path
 clear controller            both         request and acknowledge after either reset
@@ -100,13 +100,14 @@ is sampled across the domains without a qualifier.
 - The write FIFO and the return buffer are two-clock macros with pointers or
   slot toggles passed through two-stage synchronizers.
 - The bank descriptor FIFO carries the absolute row, base, ring length and
-  generation of each bank, so the memory side never reads core configuration.
+  ``first_bank`` of each bank, so the memory side never reads core
+  configuration.
 - The dump settings are held in core registers and qualified by a toggle. The
   memory side reports the end of its walk by a toggle.
-- The clear request and acknowledge and the memory side's stop status are
-  single bits through synchronizers. ``write_pending`` is a ``mem_clk``
-  register built from the descriptor FIFO's synchronized write pointer, and
-  has no crossing of its own.
+- The clear request and acknowledge, the memory side's stop status and
+  ``dump_replaced`` are single bits through synchronizers. ``write_pending``
+  is a ``mem_clk`` register built from the descriptor FIFO's synchronized
+  write pointer, and has no crossing of its own.
 
 Configuration and triggers
 --------------------------
@@ -125,11 +126,14 @@ The trigger is held in the north strip until no dump is in progress, as the
 Interface note states. The trip south adds its channel stages to the trigger's
 latency, which no requirement bounds.
 
-Each partition latches, when the trigger reaches it, the window length, the
-ring geometry in force in the ring (not a pending geometry), the generation,
-the first valid row and the time of the next sample. The window unit then
-scans the coefficient memory, one beamlet a cycle, and computes each start
-time. The scan counts as running from the trigger.
+Each partition latches, when the trigger reaches its window unit, the window
+length, the ring geometry in force in the ring (not a pending geometry),
+whether the ring runs, ``dump_ring``, the first valid row and the time of the
+next sample. It does so also for a trigger that then waits for a clear or for
+the previous dump to close. The window unit then scans the coefficient memory,
+one beamlet a cycle, and computes each start time. The scan counts as running
+from the trigger's arrival, including the wait of a trigger that arrives while
+the ring runs.
 
 - A coefficient packet for a beamlet that the scan has already read is written
   to the memory at once.
@@ -149,55 +153,89 @@ Ordering over AXI
 
 Every transaction uses ID 0, so reads are returned in order and write responses
 in order, but the memory may serve reads and writes in any order between them.
-The rules below are checked by the message model. They hold for each chunk of
-16 samples (two rows) of a beamlet, with ``R`` the ring length in rows.
+The message model checks the rules below, the ring count among them (see
+Ordering models). They hold for each chunk of 16 samples (two rows) of a
+beamlet, with ``R`` the ring length in rows.
 
+- Each bank descriptor carries ``first_bank``, set on the first bank that its
+  ring pushes. The core side counts the first banks it pushes in
+  ``pushed_rings`` and the memory side those it takes in ``write_ring``, two
+  bits each. When a trigger arrives, the window unit latches ``dump_ring`` as
+  ``pushed_rings`` + 1 if the ring in force has pushed no bank yet, else as
+  ``pushed_rings``.
+- Write progress (``issued_row``, ``complete_row``) is the dump ring's only
+  while ``issued_valid`` is high and ``write_ring`` equals ``dump_ring``.
+  Without that match the chunk waits, because the dump's ring has not reached
+  memory yet, and the overwrite tests below do not apply.
 - A row is read only after its write response has returned
   (``complete_row``), never on the strength of its burst having been issued.
-- Before issue, a row whose slot has been issued again in this generation
+- Before issue, a row whose slot the dump's ring has issued again
   (``issued_row >= row + R``) is flagged. A chunk whose two rows are both
   flagged is not read, and its slot is marked full with both error bits.
 - After the last read beat returns, the same test is made again, since a write
   issued after the read may have been served before it.
-- The memory side compares the dump's generation with ``write_generation``
-  modulo 16. Equal, the chunk is checked as above. Behind by 8 to 15, the
-  chunk waits, because the first bank of a freshly restarted ring may not have
-  reached memory yet. Ahead by 1 to 7, or changed after the two had been
-  equal once, every later chunk of the dump is flagged, and so is every read
-  that returns after the change (sticky for the dump).
-- Until the first bank descriptor after a clear or a memory reset
-  (``issued_valid`` low), the chunk waits whatever the two generations are.
-  ``write_generation`` then still holds the old ring's value or zero, which
-  says nothing about the new ring.
-- The core side flags every sample of the open dump not yet sent once
-  ``ring_generation`` differs from the dump's generation. It keeps taking the
-  return buffer slots in order while it does, so that the memory side can end
-  its walk.
+- The window unit clears ``dump_replaced`` when a trigger arrives and sets it
+  at every ring restart (epoch, geometry, dropped bank, restart after a clear)
+  and every core clear after that, a restart in the cycle of arrival included.
+  Once it is set, the core side flags every sample of the open dump not yet
+  sent. It keeps taking the return buffer slots in order while it does, so
+  that the memory side can end its walk.
+- The memory side sees ``dump_replaced`` through a two-flop synchronizer.
+  From then on every later chunk of the dump is flagged without a read, and so
+  is every read that returns.
 - The next trigger is taken only after the memory side has reported the end of
   the previous walk.
 - The wait bound counts ``mem_clk`` cycles in which a chunk waits and no bank
   reaches memory, and is 4096. Once it has run out, every later chunk that is
-  not written yet is flagged without a wait. A new generation needs a full
-  bank, which takes at least 497 ``mem_clk`` cycles, so the 4-bit generation
-  cannot wrap back to the dump's value within the bound.
+  not written yet is flagged without a wait.
 
-Either of the two generation rules alone keeps stale data out of a dump (runs
-``core_flags_alone`` and ``memory_flags_alone`` below). We keep both, the core
-rule because it gives the outcome that the Interface note states and the memory
-rule because it stops reads into a ring whose geometry has changed.
+Two bits of ring count suffice. The descriptor FIFO holds two descriptors, so
+while the dump's ring is in force ``dump_ring - write_ring`` is 0 to 3 modulo
+4, and 0 means the match. A later ring needs a whole bank, at least 512 ``clk``
+cycles, before its first descriptor is pushed, while ``dump_replaced`` reaches
+the memory side within three ``mem_clk`` cycles. So ``write_ring`` cannot come
+round to ``dump_ring`` before the memory side knows that the dump's ring was
+replaced, whatever the number and spacing of epochs, geometry restarts,
+dropped banks, memory stalls and memory resets before or during the dump. In
+the message model two bits hold through two restarts around a trigger, and one
+bit lets a later ring's rows out as the dump's (runs ``two_restarts`` and
+``one_bit_ring_count``).
+
+We count first banks, not ring starts. Four ring starts without a bank
+reaching memory bring a count of starts back to the value of a ring still in
+memory, and that ring's rows then go out unflagged (run ``count_ring_starts``).
+
+The ring count alone does not keep stale rows out of a dump, even with a
+single restart. When a trigger arrives before its ring has pushed a bank and
+a bank is then dropped, the next ring's first bank takes the count that the
+trigger predicted, and its progress passes for the dump's (run
+``no_replaced_flags``). The two flag rules on ``dump_replaced`` close that
+case.
+
+- Either rule alone is enough in the message model (runs
+  ``core_flags_alone`` and ``memory_flags_alone``).
+- The memory rule alone is enough only because ``dump_replaced`` reaches the
+  memory side before the later ring's first bank (run
+  ``replaced_crosses_late``).
+
+We keep both, the core rule because it gives the outcome that the Interface
+note states and the memory rule because it stops reads into a ring that has
+been replaced.
 
 Resets and clearing
 -------------------
 
-Both resets are asynchronous at the pins and synchronized in each partition by
-``reset_sync``. The top synchronizes the core reset three times, once for each
+Both resets are asynchronous at the pins, and both the assertion and the
+release of each pass a two-stage synchronizer, ``reset_sync``, in each
+partition. The top synchronizes the core reset three times, once for each
 strip and once for the trigger intake beside its pins, since ``trig_ready`` is
 masked by the reset in the cycle it asserts. The three may release a cycle
 apart. Nothing is in flight between them then, because the intake forwards a
-trigger only once every partition reports ready after its clear. Every flop has a synchronous reset or none. Each reset must be
-held low for at least 8 cycles of its own clock with that clock running. The
-synchronizer needs two of them to pass the assertion, the synchronous reset
-needs one edge to act, and the remaining five are margin. Nothing in the
+trigger only once every partition reports ready after its clear. Every flop
+has a synchronous reset or none. Each reset must be held low for at least 8
+cycles of its own clock with that clock running. The synchronizer needs two of
+them to pass the assertion, the synchronous reset needs one edge to act, and
+the remaining five are margin. Nothing in the
 clearing depends on the length beyond that, because the handshake that clears
 the crossings continues after the release. The cycles in which each port is
 held quiet are given in the Interface note, section Resets.
@@ -227,19 +265,17 @@ A memory reset alone does the following.
   The request is dropped only once the dump has closed, so a dump held at the
   output also holds back the clear and the restart of the ring.
 - The partitions keep counting beats. At the first bank boundary after the
-  handshake the bank just filled is dropped and the ring restarts with a new
-  generation, its first valid row being the first row of the bank that starts
-  filling. Rows from before the reset, and rows that could not reach memory,
-  are never read again.
+  handshake the bank just filled is dropped and the ring restarts, its first
+  valid row being the first row of the bank that starts filling, unless an
+  epoch has restarted it first. Rows from before the reset, and rows that
+  could not reach memory, are never read again.
 - The ring is stopped from the clear until that restart. A partition opens a
-  dump only once the clear has ended (``part_ready`` high), and a dump opened
-  before the restart is answered with the header alone, as when the ring is
-  not running.
+  dump only once the clear has ended (``part_ready`` high), and a trigger that
+  arrives while the ring is stopped is answered with the header alone.
 - A trigger that reaches the window unit during the clear waits there and
-  opens its dump when the clear ends. The top forwards a trigger only while
-  every partition is ready, but a memory reset can start a clear while the
-  trigger travels south. Its time and DM stay in the lane registers, since
-  the top forwards no other trigger until every partition has answered.
+  opens its dump when the clear ends, with the settings latched at its
+  arrival. The top forwards a trigger only while every partition is ready,
+  but a memory reset can start a clear while the trigger travels south.
 
 The handshake is the one of the Partition units note, with these rules.
 
@@ -261,10 +297,12 @@ The handshake is the one of the Partition units note, with these rules.
   acknowledge has fallen therefore cannot occur, and the plan's rule that
   ``mem_clear`` falls two cycles ahead of the acknowledge is not needed.
 - The clear empties the memory side's progress (``issued_valid`` and
-  ``complete_valid``). Without this, a core reset resets ``ring_generation``
-  and can repeat an old generation while ``complete_row`` still describes the
-  old ring (run ``clear_keeps_progress``). ``write_generation`` keeps its
-  value through the clear, and a memory reset sets it to zero.
+  ``complete_valid``) and zeroes both ring counts, ``pushed_rings`` during
+  ``core_clear`` and ``write_ring`` by ``mem_clear`` or the memory reset. No
+  descriptor is pushed or taken in between, so the two counts stay in step.
+  Run ``clear_keeps_progress`` keeps both the progress and ``write_ring``
+  through the clear and fails on the model's check that every descriptor
+  taken carries the memory side's own count.
 - The write pointers of the write FIFO and of the descriptor FIFO, the return
   buffer's full toggles and the walk's done toggle are cleared only inside
   the handshake (``crossing_clear``). The read pointers, the free and start
@@ -273,11 +311,10 @@ The handshake is the one of the Partition units note, with these rules.
   inside the handshake.
 
 A trigger taken after either reset, before the first bank of the new ring
-has reached memory, waits for that bank like any row not yet written, and its
-rows are flagged only once the wait bound runs out. Rows not yet written are
-always waited for, so a reset does not change the outcome. Comparing with the
-kept ``write_generation`` instead flagged the whole dump whenever the old
-value lay 1 to 7 ahead of the new ring's (Design review note, N6).
+has reached memory, finds ``write_ring`` behind ``dump_ring`` and waits for
+that bank like any row not yet written, and its rows are flagged only once the
+wait bound runs out. Rows not yet written are always waited for, so a reset
+does not change the outcome.
 
 Both resets together behave as a core reset followed by a memory reset, with
 one handshake for both.
@@ -440,9 +477,9 @@ Partition units note.
 - A slot is reserved when its burst is issued and released by the realigner
   when it has passed the chunk's last sample. ``rready`` therefore stays high.
 - The read engine walks the chunk rows in order and, within a row, the lanes
-  in order of falling start phase (start time mod 16, ties by lane), skipping
-  chunks that a lane does not need. That is the order in which the realigner
-  frees the slots. A chunk waits at the head of the walk until its slot is
+  in order of falling start phase (start time mod 16, ties by rising lane),
+  skipping chunks that a lane does not need. That is the order in which the
+  realigner frees the slots. A chunk waits at the head of the walk until its slot is
   free, so no later chunk overtakes it.
 - At any output offset a group needs at most two adjacent chunk rows, so the
   in-order walk over two rows of slots never deadlocks. A 16-beat burst would
@@ -467,8 +504,9 @@ Margin                                 472 + about 4 of crossing = 476 mem cycle
 =====================================  ==========================================================
 
 The worst wait holds because ``write_pending`` rises as soon as a bank is full
-and no read is issued while it is high, so a bank waits behind at most the 128
-read beats already in flight.
+and no read is taken while it is high. The two reads that the arbiter may still
+hold count as outstanding, so a bank waits behind at most the 128 read beats
+already in flight.
 
 Dump time
 ~~~~~~~~~
@@ -950,18 +988,47 @@ Ordering models
 ---------------
 
 Two Murphi models check the ordering before the AXI engines are trusted.
-``model/run_models.sh`` builds each configuration with rumur and runs it, and
-each configuration must end as stated. A configuration that must fail has one
+``model/run_models.sh`` builds each configuration with rumur and runs it on
+one thread, and each configuration must end as stated. A run that takes more
+than 300 s (``MODEL_SECONDS``) fails. A configuration that must fail has one
 rule of this specification taken out, which shows that the checks can see it.
 
 The message model (``ring_messages.m``) has one memory with a write and a read
 queue that it may serve in any order between them, in-order write responses
 and read data, the write engine, the read engine, a ring of four rows (two
 after a geometry change) in two chunks, six rows per ring start and one
-beamlet. It checks that a delivered, unflagged row is exactly the row written
-for it in the dump's ring start, that chunks are delivered in order, that a
-message no state expects is an error, and that from every state every dump can
-end, the channel can empty and both sides can run again.
+beamlet. It carries the ring identity of the RTL.
+
+- Each descriptor has ``first_bank``, and ``pushed_rings``, ``write_ring``
+  and ``dump_ring`` are two-bit counts, latched and compared as in Ordering
+  over AXI.
+- ``dump_replaced`` is cleared by the trigger and set by every ring start and
+  every clear. The memory side sees it through a crossing of its own.
+- Epochs, geometry restarts, dropped banks, the restart after a clear, both
+  resets and the clear handshake are rules of their own.
+
+It checks the following.
+
+- A delivered, unflagged row is exactly the row written for it in the dump's
+  ring. The model tells rings apart by a count of its own that never wraps.
+- Chunks are delivered in order.
+- Every descriptor that the memory side takes carries the count that
+  ``write_ring`` reaches with it, so the two ring counts stay in step.
+- A message that no state expects is an error.
+- From every state every dump can end, the channel can empty and both sides
+  can run again.
+
+The model has no clock, so two timing facts of the RTL enter it as guards on
+its rules.
+
+- A later ring pushes its first bank only after the memory side has seen
+  ``dump_replaced``. In the RTL that bank follows the ring's start by a whole
+  bank, far longer than the synchronizer of ``dump_replaced`` takes (see
+  Ordering over AXI).
+- The memory side takes a dump's settings only after the trigger's clearing
+  of ``dump_replaced`` has crossed. In the RTL the start-time scan, at least
+  64 ``clk`` cycles, lies between the trigger's arrival and the moment the
+  memory side reads the dump's settings.
 
 The slot model (``return_slots.m``) runs the read engine and the realigner
 edge by edge on their own clocks, with full and free toggles through two-stage
@@ -970,32 +1037,138 @@ beamlets, two groups, chunks of 4 samples, windows of 16 and every start
 offset. It checks that the realigner never reads a slot holding another chunk
 and that every dump ends.
 
-============================  =========  ===========  ==============================================
-Configuration                 Outcome    States       Shows
-============================  =========  ===========  ==============================================
-restart_and_memory_reset      pass       4,301,053    a ring restart and a memory reset in one run
-restart_and_core_reset        pass       5,512,778    a ring restart and a core reset
-both_resets                   pass       1,104,134    both resets in any order and overlap
-read_before_response          fail       7,895        reading on issue returns a row not yet written
-no_check_after_read           fail       72,128       a write served before the read is missed
-no_generation_check           fail       36,392       a geometry restart sends new rows as old ones
-core_flags_alone              pass       707,310      the core generation rule alone is enough
-memory_flags_alone            pass       636,494      the memory generation rule alone is enough
-no_restart_after_reset        fail       37,364       rows lost to a memory reset are sent as good
-clear_keeps_progress          fail       91,341       stale progress after a core reset
-bursts_8_outstanding_2        pass       207,756      8-beat bursts, two bursts in flight
-bursts_8_outstanding_4        pass       214,672      8-beat bursts, four bursts in flight
-bursts_8_outstanding_1        pass       182,360      8-beat bursts, one burst in flight
-bursts_16_one_row             fail       203,792      16-beat bursts deadlock on an unaligned group
-============================  =========  ===========  ==============================================
+The runs below end as stated (``build/model_ring/run_models.log``,
+``MODELS PASS``). A message run has two triggers unless the table says one.
 
-The three passing message runs take under 90 seconds each, and the whole script about
-five minutes on one core.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 12 8 26
+
+   * - Message model run
+     - Disturbances
+     - Outcome
+     - States
+     - Seconds
+     - Shows
+   * - ``restart_and_memory_reset``
+     - a restart, a memory reset
+     - pass
+     - 5,081,194
+     - 81
+     - a ring restart and a memory reset in one run
+   * - ``restart_and_core_reset``
+     - a restart, a core reset
+     - pass
+     - 6,741,403
+     - 122
+     - a ring restart and a core reset in one run
+   * - ``both_resets``
+     - both resets
+     - pass
+     - 1,183,540
+     - 19
+     - both resets in any order and overlap
+   * - ``two_restarts``
+     - two restarts, one trigger
+     - pass
+     - 4,094,105
+     - 73
+     - two bits of ring count hold through two restarts
+   * - ``read_before_response``
+     - a restart
+     - fail
+     - 6,198
+     - 0
+     - reading on issue sends a row not yet written
+   * - ``no_check_after_read``
+     - a restart
+     - fail
+     - 86,634
+     - 1
+     - a write served before the read is missed
+   * - ``no_replaced_flags``
+     - a restart
+     - fail
+     - 22,355
+     - 0
+     - the ring count alone sends a later ring's rows as the dump's
+   * - ``core_flags_alone``
+     - a restart
+     - pass
+     - 788,295
+     - 12
+     - the core flag rule alone is enough
+   * - ``memory_flags_alone``
+     - a restart
+     - pass
+     - 775,780
+     - 12
+     - the memory flag rule alone is enough
+   * - ``replaced_crosses_late``
+     - a restart
+     - fail
+     - 28,316
+     - 0
+     - the memory flag rule alone needs ``dump_replaced`` to cross before the
+       first bank
+   * - ``no_restart_after_reset``
+     - both resets
+     - fail
+     - 39,605
+     - 0
+     - rows lost to a memory reset are sent as good
+   * - ``clear_keeps_progress``
+     - both resets
+     - fail
+     - 18,492
+     - 0
+     - the ring counts fall out of step after a clear
+   * - ``count_ring_starts``
+     - four restarts, one trigger, windows of one chunk
+     - fail
+     - 9,454,943
+     - 64
+     - a count of ring starts comes back to a ring still in memory
+   * - ``one_bit_ring_count``
+     - two restarts, one trigger
+     - fail
+     - 659,441
+     - 5
+     - one bit of ring count sends a later ring's rows as the dump's
+
+===========================  =======  =========  =======  ==============================================
+Slot model run               Outcome  States     Seconds  Shows
+===========================  =======  =========  =======  ==============================================
+``bursts_8_outstanding_2``   pass     207,756    5        8-beat bursts, two bursts in flight
+``bursts_8_outstanding_4``   pass     214,672    5        8-beat bursts, four bursts in flight
+``bursts_8_outstanding_1``   pass     182,360    4        8-beat bursts, one burst in flight
+``bursts_16_one_row``        fail     203,792    5        16-beat bursts deadlock on an unaligned group
+===========================  =======  =========  =======  ==============================================
+
+The unit benches test the ring count on the RTL. In the read path's bench
+(``tests/unit/run_read.sh``) a ring replaced during a dump is flagged from
+then on with no further read, and a trigger whose ring has not reached memory
+issues no read for 2,000 ``mem_clk`` cycles and is delivered once the counts
+move. Both benches pass (``build/unit_ring``), and each of these changes to
+the RTL makes one fail (``build/unit_ring/mut``).
+
+===========================================  =================================
+Change                                       Bench that fails
+===========================================  =================================
+read engine ignores ``dump_replaced``        ``run_read.sh``, 759 errors
+ring match ignores ``write_ring``            ``run_read.sh``, 2,422 errors
+``pushed_rings`` never counts                ``run_write.sh``, 7 errors
+===========================================  =================================
 
 What the models leave out:
 
 - A ring restart, a memory reset and a core reset all in one run take more
   than five minutes, so each pair is checked instead.
+- A passing run with three or more ring restarts takes more than five
+  minutes. The passing runs have at most two, so for more the two-bit
+  argument of Ordering over AXI stands alone.
+- The model has no time beyond the two guards above. The wait bound may run
+  out at any point of a wait.
 - Bursts are atomic in the message model, and the beat order within a burst
   is not modeled. The arbiter and its timing are not modeled, since they do not
   change order.
@@ -1003,7 +1176,6 @@ What the models leave out:
   interleavings. Its stop status is the memory side's cleared state, where
   the RTL has ``memory_restarted``, so the RTL's handshake is close to the
   model's but not the same.
-- The model keeps the crossing state through the reset of one domain, and
-  forgets ``write_generation`` at a clear. The RTL does neither, except for
-  the two write pointers (see Resets and clearing).
+- The model keeps the crossing state through the reset of one domain, which
+  the RTL does only for the two write pointers (see Resets and clearing).
 - The slot model does not flag chunks without a read and has no reset.
