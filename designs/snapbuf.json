@@ -85,7 +85,9 @@
       "+test=both_resets",
       "+test=reset_sweep",
       "+test=deadline",
-      "+test=errors"
+      "+test=errors",
+      "+test=ring_replaced",
+      "+test=waiting_trigger"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,7 +78,11 @@
       "+test=both_resets",
       "+test=reset_sweep",
       "+test=deadline",
-      "+test=errors"
+      "+test=errors",
+      "+test=ring_alias",
+      "+test=ring_replaced",
+      "+test=epoch_back",
+      "+test=waiting_trigger"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,7 @@ module axi_memory (
 
   // bench controls
   input  logic         stall,               // hold every channel, as a busy controller would
+  input  logic         response_stall,      // give no write response
   input  logic         read_stall,          // take no read address
   input  logic         reorder,             // reads pass older writes, responses are held back
   input  logic         error_enable,        // reads of error_address answer SLVERR
@@ -128,7 +129,7 @@ module axi_memory (
     arready = rst_n && !stall && !read_stall && ((queue_count + ((awvalid && awready) ? 1 : 0)) < QUEUE_DEPTH);
     wready  = rst_n && !stall && head_write && bus_ready && due;
     rvalid  = rst_n && !stall && head_read && bus_ready && due;
-    bvalid  = rst_n && response_waiting && (edge_count >= response_release);
+    bvalid  = rst_n && !response_stall && response_waiting && (edge_count >= response_release);
     rlast   = rvalid && (beat == int'(head_length));
     rresp   = (rvalid && error_enable && head_address == error_address) ? 2'b10 : 2'b00;
     rdata   = '0;

@@ -47,6 +47,8 @@ logic [47:0]      newest_time = 48'd0;
 logic [511:0]     config_queue [$];
 bit               config_then_trigger [$];
 longint           banks_completed = 0;
+logic [6:0]       stream_mark = '0;     // goes into every sample value
+bit               mark_epochs = 1'b0;   // each epoch moves the mark on
 
 // triggers
 typedef struct {
@@ -61,6 +63,7 @@ bit               dump_running = 1'b0;
 int               lasts_taken = 0;
 int               dumps_forwarded = 0;
 longint           accept_cycle = 0;
+logic [63:0]      last_trigger_data = '0;
 
 // per-dump options, read when a trigger is forwarded
 bit               option_allow_flags = 1'b0;
@@ -77,6 +80,7 @@ longint           dump_end_row [8];      // input row when each partition's last
 
 // write addresses
 longint           recent_rows [$];
+int               recent_row_limit = 6;  // banks that count as ended lately
 logic [31:0]      previous_base = '0;
 int               previous_log2 = 6;
 
@@ -150,6 +154,10 @@ function automatic void apply_packet(logic [511:0] packet);
     end
     OPCODE_EPOCH: begin
       epoch_cycle = core_cycle;
+      epochs_sent++;
+      if (mark_epochs) begin
+        stream_mark++;
+      end
       in_time = {packet[63:19], 3'd0};
       in_beat = 0;
       newest_time = in_time - 48'd1;
@@ -180,22 +188,44 @@ function automatic void restart_latency_watch();
   bank_cycle_queue.delete();
 endfunction
 
-// PACKET BEHIND A TRIGGER
-// One configuration packet goes out a given number of stream slots after the slot that
-// the trigger takes, so that it meets the window unit in a chosen state.
-bit           follow_armed = 1'b0;
-int           follow_offset = 0;
-logic [511:0] follow_packet;
+// PACKETS BEHIND A TRIGGER
+// Configuration packets go out given numbers of stream slots after the slot that the
+// trigger takes, so that they meet the window unit in a chosen state. Offsets rise
+// along the queue.
+typedef struct {
+  int           offset;
+  logic [511:0] packet;
+} follow_t;
+follow_t      follow_queue [$];
 longint       trigger_slot = -1;
+
+task automatic follow_trigger(int offset, logic [511:0] packet);
+  follow_t item;
+  item.offset = offset;
+  item.packet = packet;
+  follow_queue.push_back(item);
+endtask
+
+// A trigger transfer at a given core cycle, whatever part_ready and the open dump say.
+// Only the partition bench drives one.
+longint       timed_trigger_cycle = -1;
+logic [63:0]  timed_trigger_data;
+bit           trigger_after_last = 1'b0;   // ... or in the cycle after the next dump_last
 
 // INPUT STREAM
 task automatic input_step();
   emit_nothing();
   input_phase = (input_phase + 1) % 4;
-  if (follow_armed && trigger_slot >= 0 && core_cycle == trigger_slot + longint'(follow_offset)) begin
-    follow_armed = 1'b0;
-    emit_config(follow_packet);
-    apply_packet(follow_packet);
+  if (timed_trigger_cycle >= 0 && core_cycle == timed_trigger_cycle) begin
+    timed_trigger_cycle = -1;
+    emit_trigger(timed_trigger_data);
+    return;
+  end
+  if (follow_queue.size() > 0 && trigger_slot >= 0 && core_cycle == trigger_slot + longint'(follow_queue[0].offset)) begin
+    follow_t item;
+    item = follow_queue.pop_front();
+    emit_config(item.packet);
+    apply_packet(item.packet);
     return;
   end
   if (input_phase == 3) begin
@@ -221,7 +251,7 @@ task automatic input_step();
     if (beats_budget > 0) begin
       beats_budget--;
     end
-    emit_samples(in_beat, in_time);
+    emit_samples(in_beat, in_time, stream_mark);
     newest_time = in_time;
     if (in_beat == 63) begin
       in_beat = 0;
@@ -251,7 +281,7 @@ function automatic void bank_complete(longint row);
     slot_writes[int'(row % (longint'(1) << ring.ring_log2))] = 0;
   end
   recent_rows.push_back(row);
-  if (recent_rows.size() > 6) begin
+  if (recent_rows.size() > recent_row_limit) begin
     void'(recent_rows.pop_front());
   end
   // A geometry packet takes effect at the bank boundary after it.
@@ -269,6 +299,7 @@ endfunction
 
 longint      geometry_restart_cycle = -1;
 longint      epoch_cycle = -1;
+longint      epochs_sent = 0;
 bit          launch_trigger_next = 1'b0;
 longint      launch_offset = 0;
 logic [15:0] launch_dm = 16'd1000;
@@ -290,11 +321,13 @@ function automatic void forward(logic [63:0] data);
   dump_running = 1'b1;
   lasts_taken  = 0;
   dumps_forwarded++;
+  last_trigger_data = data;
   newest_high = input_on ? newest_time + 48'd1 : newest_time;
   for (int p = FIRST_PARTITION; p <= LAST_PARTITION; p++) begin
     dump_expect item;
     item = ring.expectation(p, data[63:16], data[15:0], newest_time, newest_high);
     item.number      = dumps_forwarded;
+    item.mark        = stream_mark;
     item.allow_flags = option_allow_flags;
     if (option_flag_below_row >= 0) begin
       item.flag_below_row  = option_flag_below_row;
@@ -584,7 +617,7 @@ endtask
 function automatic void on_mem_reset();
   mem_reset_cycle = core_cycle;
   if (ring.running) begin
-    ring.generation++;
+    ring.restarts++;
   end
   ring.first_row_known   = 1'b0;
   ring.first_row         = longint'(in_time >> 3) + 1;
@@ -739,6 +772,10 @@ initial begin
     "deadline":    test_deadline();
     "case":        test_case();
     "trigger_race": test_trigger_race();
+    "ring_alias":    test_ring_alias();
+    "ring_replaced": test_ring_replaced();
+    "epoch_back":    test_epoch_back();
+    "waiting_trigger": test_waiting_trigger();
     default:       extra_test(test_name);
   endcase
   finish_run();

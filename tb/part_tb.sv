@@ -62,6 +62,7 @@ module part_tb;
   logic         error_enable = 1'b0;
   logic [31:0]  error_address = '0;
   logic         memory_stall = 1'b0;
+  logic         memory_response_stall = 1'b0;
   logic         memory_reorder = 1'b0;
   logic         memory_read_stall = 1'b0;
 
@@ -93,6 +94,7 @@ module part_tb;
     .rvalid             (axi_rvalid),
     .rready             (axi_rready),
     .stall              (memory_stall),
+    .response_stall     (memory_response_stall),
     .read_stall         (memory_read_stall),
     .reorder            (memory_reorder),
     .error_enable       (error_enable),
@@ -191,10 +193,10 @@ module part_tb;
     in_data  <= fields;
   endtask
 
-  task automatic emit_samples(int beat_number, logic [47:0] sample_time);
+  task automatic emit_samples(int beat_number, logic [47:0] sample_time, logic [6:0] mark);
     in_valid <= 1'b1;
     in_kind  <= KIND_SAMPLE;
-    in_data  <= sample_value(64 * PARTITION + beat_number, sample_time);
+    in_data  <= sample_value(64 * PARTITION + beat_number, sample_time, mark);
   endtask
 
   // TRIGGERS
@@ -223,14 +225,18 @@ module part_tb;
 
   task automatic idle_slot();
     if (trigger_waiting && part_ready && !dump_running && rst_n && core_high_edges > 2) begin
-      in_valid <= 1'b1;
-      in_kind  <= KIND_TRIGGER;
-      in_data  <= trigger_data_waiting;
       trigger_waiting = 1'b0;
-      accept_cycle    = core_cycle;
-      trigger_slot    = core_cycle;
-      forward(trigger_data_waiting);
+      emit_trigger(trigger_data_waiting);
     end
+  endtask
+
+  task automatic emit_trigger(logic [63:0] data);
+    in_valid <= 1'b1;
+    in_kind  <= KIND_TRIGGER;
+    in_data  <= data;
+    accept_cycle = core_cycle;
+    trigger_slot = core_cycle;
+    forward(data);
   endtask
 
   function automatic bit input_ready();
@@ -282,6 +288,11 @@ module part_tb;
         if (dump_last) begin
           dump_end_row[PARTITION] = longint'(in_time >> 3);
           dump_running = 1'b0;
+          // The transfer driven at this edge is the one of the next cycle.
+          if (trigger_after_last) begin
+            trigger_after_last  = 1'b0;
+            timed_trigger_cycle = core_cycle;
+          end
         end
       end
     end

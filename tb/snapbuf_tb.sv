@@ -33,7 +33,7 @@
     .araddr(axi``P``_araddr), .arlen(axi``P``_arlen), .arsize(axi``P``_arsize), .arburst(axi``P``_arburst), \
     .arvalid(axi``P``_arvalid), .arready(axi``P``_arready), \
     .rdata(axi``P``_rdata), .rresp(axi``P``_rresp), .rlast(axi``P``_rlast), .rvalid(axi``P``_rvalid), .rready(axi``P``_rready), \
-    .stall(memory_stall), .read_stall(memory_read_stall), .reorder(memory_reorder), .error_enable(error_enable), .error_address(error_address), \
+    .stall(memory_stall), .response_stall(memory_response_stall), .read_stall(memory_read_stall), .reorder(memory_reorder), .error_enable(error_enable), .error_address(error_address), \
     .write_done(write_done[P]), .write_done_address(write_done_address[P]), .reads_accepted(reads_accepted[P]), \
     .reads_returned(reads_returned[P]));
 
@@ -73,6 +73,7 @@ module snapbuf_tb;
   logic [31:0]  reads_accepted [8];
   logic [31:0]  reads_returned [8];
   logic         memory_stall = 1'b0;      // every channel at once
+  logic         memory_response_stall = 1'b0;
   logic         memory_reorder = 1'b0;
   logic         memory_read_stall = 1'b0;
   logic         error_enable = 1'b0;
@@ -138,16 +139,21 @@ module snapbuf_tb;
     bf_data  <= packet;
   endtask
 
-  task automatic emit_samples(int beat_number, logic [47:0] sample_time);
+  task automatic emit_samples(int beat_number, logic [47:0] sample_time, logic [6:0] mark);
     logic [511:0] beat;
     for (int j = 0; j < 8; j++) begin
-      beat[64 * j +: 64] = sample_value(64 * j + beat_number, sample_time);
+      beat[64 * j +: 64] = sample_value(64 * j + beat_number, sample_time, mark);
     end
     bf_valid <= 1'b1;
     bf_data  <= beat;
   endtask
 
   task automatic idle_slot();
+  endtask
+
+  // The top inserts triggers itself, so no test times one on the stream.
+  task automatic emit_trigger(logic [63:0] data);
+    fail("a timed trigger transfer exists only at the partition port");
   endtask
 
   function automatic bit input_ready();

@@ -25,11 +25,13 @@ package snapbuf_tb_pkg;
   endfunction
 
   // SAMPLE CONTENT
-  // Every sample is a hash of global beamlet and sample time, so a stale row,
-  // another beamlet's row or an unwritten beat never passes as the right one.
-  function automatic logic [63:0] sample_value(int beamlet, logic [47:0] sample_time); /* verilator no_inline_task */
+  // Every sample is a hash of global beamlet, sample time and stream mark, so a stale
+  // row, another beamlet's row or an unwritten beat never passes as the right one. Runs
+  // that count their epochs in the mark tell a ring from an older one that stored the
+  // same sample times. Mark 0 gives the values of the reference model.
+  function automatic logic [63:0] sample_value(int beamlet, logic [47:0] sample_time, logic [6:0] mark = '0); /* verilator no_inline_task */
     logic [63:0] z;
-    z = {7'd0, 9'(beamlet), sample_time} + 64'h9E37_79B9_7F4A_7C15;
+    z = {mark, 9'(beamlet), sample_time} + 64'h9E37_79B9_7F4A_7C15;
     z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
     z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
     return z ^ (z >> 31);
@@ -114,6 +116,7 @@ package snapbuf_tb_pkg;
   class dump_expect;
     int          partition;
     int          number;                  // dump count of the run
+    logic [6:0]  mark;                    // stream mark of the ring at the trigger
     bit          running;
     bit          may_be_stopped;          // a lone header is also right
     logic [47:0] trigger_time;
@@ -135,6 +138,7 @@ package snapbuf_tb_pkg;
     int          flag_after_beat;         // ... and only from this data beat on, past those already built
 
     function new();
+      mark             = '0;
       allow_flags      = 1'b0;
       may_be_stopped   = 1'b0;
       flag_below_row   = -1;
@@ -203,6 +207,10 @@ package snapbuf_tb_pkg;
       if (data[71:67] != 0 || data[95:89] != 0 || data[511:101] != 0) begin
         fail($sformatf("partition %0d header has bits set outside its fields", partition));
       end
+      // L is the one latched at the trigger's arrival, in a lone header too.
+      if (data[88:80] != 9'(current.length)) begin
+        fail($sformatf("partition %0d header L %0d, expected %0d", partition, data[88:80], current.length));
+      end
       status = data[79:72];
       if (!current.running || (current.may_be_stopped && status[0])) begin
         if (!status[0] || !last) begin
@@ -213,9 +221,6 @@ package snapbuf_tb_pkg;
       end
       if (status[0] || last) begin
         fail($sformatf("partition %0d: ring running, got status %h last %0d", partition, status, last));
-      end
-      if (data[88:80] != 9'(current.length)) begin
-        fail($sformatf("partition %0d header L %0d, expected %0d", partition, data[88:80], current.length));
       end
       if (data[100:96] != 5'(current.ring_log2)) begin
         fail($sformatf("partition %0d header ring log2 %0d, expected %0d", partition, data[100:96], current.ring_log2));
@@ -242,7 +247,7 @@ package snapbuf_tb_pkg;
         sample_time   = current.start[local_beamlet] + 48'(offset);
         row           = longint'(sample_time >> 3);
         value         = data[64*lane +: 64];
-        wanted        = sample_value(64 * partition + local_beamlet, sample_time);
+        wanted        = sample_value(64 * partition + local_beamlet, sample_time, current.mark);
         must_flag     = current.wholly_old[local_beamlet] || current.too_new[local_beamlet];
         if (row < current.flag_below_row && group >= current.flag_from_group) begin
           must_flag = 1'b1;
@@ -349,33 +354,35 @@ package snapbuf_tb_pkg;
     longint      invalid_below_row;   // rows below it must be flagged, whatever first_row is
     longint      deliver_from_row;    // rows from here are delivered for certain
     int          length;
-    int          generation;          // ring restarts since the last core reset
+    int          restarts;            // since the last core reset
     logic [27:0] coef [512];
 
     function new();
       running           = 1'b0;
-      generation        = 0;
+      restarts          = 0;
       geometry_seen     = 1'b0;
       pending_geometry  = 1'b0;
       first_row_known   = 1'b1;
       first_row         = 0;
       invalid_below_row = -1;
       deliver_from_row  = 0;
-      length            = 8;
+      length            = 256;
       base              = '0;
       ring_log2         = 6;
       foreach (coef[i]) coef[i] = '0;
     endfunction
 
+    // The window length is 256 until a window packet arrives.
     function void core_reset();
       running          = 1'b0;
-      generation       = 0;
+      restarts         = 0;
       geometry_seen    = 1'b0;
       pending_geometry = 1'b0;
+      length           = 256;
     endfunction
 
     function void restart(longint row);
-      generation++;
+      restarts++;
       first_row         = row;
       first_row_known   = 1'b1;
       invalid_below_row = row;

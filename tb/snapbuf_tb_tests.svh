@@ -375,12 +375,10 @@ task automatic test_config_race();
     foreach (values[j]) values[j] = coef_for_delay(longint'((slot * 7 + j * 5) % 50), 1000);
     input_on = 1'b0;
     wait_cycles(12);
-    follow_packet = coef_packet(63 - 3 * slot, values);
-    follow_offset = slot;
-    trigger_slot  = -1;
-    follow_armed  = 1'b1;
+    trigger_slot = -1;
+    follow_trigger(slot, coef_packet(63 - 3 * slot, values));
     trigger(-1, 1'b1, 16'd1000);
-    while (follow_armed) @(posedge clk);
+    while (follow_queue.size() > 0) @(posedge clk);
     input_on = 1'b1;
     wait_dumps(30000);
   end
@@ -480,16 +478,15 @@ task automatic test_core_reset();
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(40000);
 
-  // Reset in mid-traffic without a dump, one geometry restart later. The clear keeps
-  // write_generation at 2 while the new ring starts again at 1, and a window just ahead
-  // of the new ring's first bank must wait for it rather than come back flagged (design
-  // review N6).
+  // Reset in mid-traffic without a dump, one geometry restart later. The clear zeroes
+  // the ring counts of both sides, and a window just ahead of the new ring's first bank
+  // must wait for it rather than come back flagged (design review N6).
   send(geometry_packet(test_base, 6));
   wait_sent();
   wait_bank_start();
   wait_bank_start();
   wait_cycles(int'($urandom_range(100, 600)));
-  $display("ring generation %0d before the core reset", ring.generation);
+  $display("%0d ring restarts before the core reset", ring.restarts);
   reset_core_then_offer(16'd78);
   wait_dumps(5000);
   restart_after_core_reset(32, delays, 1000);
@@ -584,18 +581,18 @@ task automatic test_mem_reset();
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(40000);
 
-  // Reset at a bank start, so that the ring restarts at the next boundary, with
-  // ring_generation at 8 before the reset after geometry restarts. The memory side's
-  // generation zero then lies 7 ahead of the dump's, and a window just ahead of the
-  // restart must still wait for the new ring's first bank rather than come back flagged
-  // (design review N6). Each geometry packet restarts the ring at the end of its bank.
+  // Reset at a bank start after eight geometry restarts, so that the ring restarts at
+  // the next boundary after the clear, which zeroes the ring counts of both sides. A
+  // window just ahead of the restart must wait for the new ring's first bank rather than
+  // come back flagged (design review N6). Each geometry packet restarts the ring at the
+  // end of its bank.
   wait_bank_start();
-  while (ring.generation < 8) begin
+  while (ring.restarts < 8) begin
     send(geometry_packet(test_base, 6));
     wait_sent();
     wait_bank_start();
   end
-  $display("ring generation %0d before the memory reset", ring.generation);
+  $display("%0d ring restarts before the memory reset", ring.restarts);
   mem_reset_pulse();
   wait_bank_start();
   memory_recovered();
@@ -1033,6 +1030,392 @@ task automatic test_errors();
   @(posedge mem_clk);
   memory_stall <= 1'b0;
   input_on = 1'b1;
+  wait_dumps(20000);
+endtask
+
+// RING IDENTITY
+// Epochs, dropped banks and geometry restarts can start rings that never reach memory,
+// so a dump must never take an older ring's progress for its own. These runs count their
+// epochs in the sample values, so that a row of an older ring that stored the same
+// sample times fails the value check.
+
+// A case runs when +only= names it, or when +only= is not given.
+function automatic bit case_selected(string name);
+  string only;
+  if (!$value$plusargs("only=%s", only)) begin
+    return 1'b1;
+  end
+  for (int i = 0; i < only.len(); i++) begin
+    if (only.substr(i, i) == name) begin
+      return 1'b1;
+    end
+  end
+  return 1'b0;
+endfunction
+
+task automatic send_then_trigger_forwarded(logic [511:0] packet, longint offset, logic [15:0] dm);
+  int forwarded;
+  forwarded = dumps_forwarded;
+  send_then_trigger(packet, offset, dm);
+  wait_forwarded(forwarded + 1);
+endtask
+
+// Wait until the input has sent a given number of whole time steps since now.
+task automatic wait_steps(int steps);
+  logic [47:0] first;
+  first = in_time;
+  while (in_time - first < 48'(steps)) @(posedge clk);
+endtask
+
+// Epochs 1 to most_steps time steps apart, fewer than a bank, so that no bank reaches
+// memory between them. A step may run one longer, when its first beat goes out before
+// the epoch. The times are far from any ring.
+task automatic epochs_in_a_row(int count, int most_steps);
+  for (int k = 0; k < count; k++) begin
+    wait_steps(int'($urandom_range(1, most_steps)));
+    send(epoch_packet({in_time[47:12] + 36'(k + 1) * 36'h1000, 12'd0}));
+    wait_sent();
+  end
+endtask
+
+// Every open or waiting dump flags what it sends from the epoch that replaced its ring on.
+task automatic flag_from_next_epoch();
+  longint sent;
+  sent = epochs_sent;
+  while (epochs_sent == sent) @(posedge clk);
+  flag_open_dumps_after(epoch_cycle);
+endtask
+
+// The memory controller takes no address or data and gives no response for a number of
+// bank times, which AXI allows. Each bank that fills meanwhile is dropped.
+task automatic silence_memory(int banks);
+  memory_stall          = 1'b1;
+  memory_response_stall = 1'b1;
+  repeat (banks) wait_bank_start();
+  memory_stall          = 1'b0;
+  memory_response_stall = 1'b0;
+endtask
+
+// Delays of 0 to 15 samples, so that a trigger 16 samples after a row start reads
+// unaligned windows from that row on.
+task automatic identity_delays();
+  longint delays [512];
+  small_delays(delays, 15);
+  load_delays(delays, 1000);
+  wait_sent();
+endtask
+
+// Windows from the first rows of a ring that an epoch starts now. Epochs between the
+// ring in memory and this one reach no memory.
+task automatic trigger_after_epochs(int epochs, logic [47:0] last_epoch);
+  epochs_in_a_row(epochs - 1, 5);
+  wait_steps(int'($urandom_range(1, 5)));
+  set_options(1'b0, -1, 0, -1);
+  send_then_trigger_forwarded(epoch_packet(last_epoch), 17, 16'd1000);
+  $display("ring identity: %0d epochs, trigger %h, windows from row %0d", epochs, last_trigger_data[63:16],
+           longint'(last_epoch >> 3));
+endtask
+
+task automatic test_ring_alias();
+  logic [47:0] first_epoch;
+  cycle_limit = 250000;
+  power_up();
+  mark_epochs = 1'b1;
+  identity_delays();
+  first_epoch = 48'h10_0000;
+  start_ring(test_base, 6, 32, first_epoch);
+
+  // Sixteen epochs, the last to times that the first ring stored. The rows are
+  // waited for and come from the new ring, not from the first.
+  wait_rows(40);
+  if (case_selected("a")) begin
+    trigger_after_epochs(16, first_epoch + 48'd160);
+    wait_dumps(20000);
+  end
+
+  // Nine epochs and fifteen between the ring in memory and the trigger's ring. The
+  // rows are waited for.
+  if (case_selected("b")) begin
+    wait_rows(6);
+    trigger_after_epochs(9, {in_time[47:3] + 45'd4000, 3'd0});
+    wait_dumps(20000);
+    wait_rows(6);
+    trigger_after_epochs(15, {in_time[47:3] + 45'd9000, 3'd0});
+    wait_dumps(20000);
+  end
+
+  // A silent memory for 13 bank times drops the 13 banks that end meanwhile, each a
+  // ring restart. The trigger comes right after, and its rows are written once the
+  // memory answers again. The bank held in the drain reaches memory 13 bank times late,
+  // outside the write check's usual window of recent banks.
+  if (case_selected("c")) begin
+    wait_rows(30);
+    wait_bank_start();
+    recent_row_limit = 24;
+    silence_memory(13);
+    ring.restart(longint'(in_time >> 3));
+    set_options(1'b0, -1, 0, -1);
+    // windows from the row now filling
+    trigger(17, 1'b1, 16'd1000);
+    wait_dumps(20000);
+    wait_rows(4);
+    recent_row_limit = 6;
+  end
+
+  // the ring still delivers
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(20000);
+endtask
+
+task automatic test_ring_replaced();
+  logic [47:0] far_epoch;
+  int          rounds_extra [2] = '{8, 15};
+  cycle_limit = 250000;
+  power_up();
+  mark_epochs = 1'b1;
+  identity_delays();
+  start_ring(test_base, 6, 256, 48'h20_0000);
+
+  // A dump of 256 samples, replaced a few hundred cycles after its header by 16
+  // epochs, the last 2^40 samples before the dump's rows. Banks keep reaching memory,
+  // so only the replacement can end the dump.
+  if (case_selected("d")) begin
+    wait_rows(40);
+    trigger(-270, 1'b1, 16'd1000);
+    wait_forwarded(dumps_forwarded + 1);
+    while (!monitor[FIRST_PARTITION].open) @(posedge clk);
+    wait_cycles(300);
+    // At the top a second trigger waits in the holding register until the dump ends,
+    // and takes the window packet sent meanwhile. By then its windows lie far beyond
+    // the last ring and come back as zeros.
+    if (TOP_BENCH) begin
+      trigger(0, 1'b1, 16'd1000);
+      send(window_packet(32));
+      wait_sent();
+    end
+    far_epoch = {last_trigger_data[63:19] - 45'(longint'(1) << 37), 3'd0};
+    fork
+      flag_from_next_epoch();
+    join_none
+    epochs_in_a_row(15, 5);
+    wait_steps(int'($urandom_range(1, 5)));
+    send(epoch_packet(far_epoch));
+    wait_sent();
+    wait_dumps(TOP_BENCH ? 30000 : 20000);
+  end
+
+  // An epoch and at once a trigger into the new ring's first rows, then 8 or 15 more
+  // epochs 1 to 3 time steps apart, the last 2^40 samples before the dump's rows. The
+  // dump waits for the new ring, so the first epoch after the trigger ends it. The top
+  // bench leaves this case to the partition bench, to stay within its run time.
+  if (case_selected("e") && !TOP_BENCH) begin
+    foreach (rounds_extra[i]) begin
+      wait_rows(4);
+      send(window_packet(64));
+      set_options(1'b0, -1, 0, -1);
+      send_then_trigger_forwarded(epoch_packet({in_time[47:3] + 45'd5000, 3'd0}), 17, 16'd1000);
+      far_epoch = {last_trigger_data[63:19] - 45'(longint'(1) << 37), 3'd0};
+      fork
+        flag_from_next_epoch();
+      join_none
+      epochs_in_a_row(rounds_extra[i] - 1, 3);
+      wait_steps(int'($urandom_range(1, 3)));
+      send(epoch_packet(far_epoch));
+      wait_sent();
+      wait_dumps(20000);
+    end
+  end
+
+  // the last ring delivers
+  send(window_packet(32));
+  wait_sent();
+  wait_rows(8);
+  trigger(-1, 1'b1, 16'd1000);
+  wait_dumps(20000);
+endtask
+
+// An epoch that moves time back, by 100 rows, by 20 rows to times that the old ring
+// stored, and by 2^24 + 3 rows, and a few cycles later a trigger into the new ring's
+// rows from the third on. The old ring's issued rows lie above them, more than a ring
+// span in the first and last case, and must not count as their overwrite.
+task automatic test_epoch_back();
+  logic [47:0] epoch;
+  longint      back_rows [3] = '{100, 20, (longint'(1) << 24) + 3};
+  cycle_limit = 150000;
+  power_up();
+  mark_epochs = 1'b1;
+  identity_delays();
+  start_ring(test_base, 6, 32, 48'h4000_0000);
+  foreach (back_rows[i]) begin
+    wait_rows(30);
+    epoch = {in_time[47:3] - 45'(back_rows[i]), 3'd0};
+    set_options(1'b0, -1, 0, -1);
+    send_then_trigger_forwarded(epoch_packet(epoch), 8 * 2 + 16, 16'd1000);
+    $display("epoch back by %0d rows to %h, trigger %h, %0d cycles after the epoch", back_rows[i], epoch,
+             last_trigger_data[63:16], accept_cycle - epoch_cycle);
+    wait_dumps(20000);
+  end
+endtask
+
+// WAITING TRIGGER
+// A trigger that reaches the window unit during a clear waits there for its end, and
+// keeps the window length and the coefficients in force at its arrival. The packets
+// that follow it change later dumps only.
+
+// Coefficients of local beamlet 9, for a delay of the given number of samples.
+function automatic logic [511:0] beamlet_delay_packet(longint delay);
+  logic [27:0] values [8];
+  foreach (values[j]) values[j] = coef_for_delay(delay, 1000);
+  return coef_packet(9, values);
+endfunction
+
+// At the partition port. The trigger comes 7 cycles after part_ready falls for a
+// memory reset, while the ring is stopped, and a window and a coefficient packet follow
+// it before the clear ends. The dump is the header alone, with L latched at arrival.
+task automatic waiting_in_clear();
+  longint clear_cycle;
+  mem_reset_request = RESET_LENGTH;
+  while (input_ready()) @(posedge clk);
+  clear_cycle           = core_cycle;
+  option_expect_stopped = 1'b1;
+  timed_trigger_data    = {newest_time - 48'd40, 16'd1000};
+  timed_trigger_cycle   = clear_cycle + 7;
+  trigger_slot          = -1;
+  follow_trigger(8, window_packet(8));
+  follow_trigger(9, beamlet_delay_packet(20));
+  while (follow_queue.size() > 0) @(posedge clk);
+  if (input_ready()) begin
+    fail("part_ready rose before the window packet, so the trigger did not wait in the clear");
+  end
+  wait_mem_reset_done();
+  wait_dumps(5000);
+  wait_rows(6);
+  memory_recovered();
+endtask
+
+// At the partition port. Triggers at each cycle around the fall of part_ready for a
+// memory reset, so that one reaches the window unit just as the clear starts with the
+// ring still running. That one waits for the clear with a dump of flagged samples to
+// come, and the packets behind it must not change its L or its start times. A
+// coefficient for a delay beyond the ring would show in the header's status.
+task automatic waiting_at_clear_start();
+  longint      start;
+  longint      fall;
+  logic [27:0] kept [8];
+  foreach (kept[j]) kept[j] = ring.coef[64 * j + 9];
+
+  // delay from the reset to the fall of part_ready
+  start              = core_cycle + 4;
+  mem_reset_at_cycle = start;
+  while (input_ready()) @(posedge clk);
+  fall = core_cycle - start;
+  wait_mem_reset_done();
+  wait_rows(6);
+  memory_recovered();
+
+  for (longint offset = fall - 3; offset <= fall + 2; offset++) begin
+    int forwarded;
+    forwarded             = dumps_forwarded;
+    start                 = core_cycle + 4;
+    mem_reset_at_cycle    = start;
+    timed_trigger_data    = {newest_time - 48'd8, 16'd1000};
+    timed_trigger_cycle   = start + offset - 2;
+    trigger_slot          = -1;
+    option_may_be_stopped = 1'b1;
+    follow_trigger(2, window_packet(8));
+    follow_trigger(3, beamlet_delay_packet(2000));
+    wait_forwarded(forwarded + 1);
+    option_may_be_stopped = 1'b0;
+    if (monitor[FIRST_PARTITION].pending.size() > 0) begin
+      monitor[FIRST_PARTITION].pending[0].status_known = 1'b1;
+      monitor[FIRST_PARTITION].pending[0].status       = '0;
+    end
+    flag_open_dumps_after(core_cycle);
+    wait_mem_reset_done();
+    wait_dumps(20000);
+    send(window_packet(16));
+    send(coef_packet(9, kept));
+    wait_sent();
+    wait_rows(6);
+    memory_recovered();
+  end
+endtask
+
+// At the partition port. The trigger comes in the cycle after the previous dump_last,
+// the earliest that the port allows, and a window and a coefficient packet in the two
+// cycles after it. The packets are queued once the first trigger's slot has passed,
+// since their offsets count from the newest slot.
+task automatic waiting_behind_dump(int length);
+  int forwarded;
+  forwarded = dumps_forwarded;
+  trigger(-1, 1'b1, 16'd1000);
+  wait_forwarded(forwarded + 1);
+  wait_cycles(4);
+  timed_trigger_data = {newest_time - 48'd8, 16'd1000};
+  trigger_after_last = 1'b1;
+  follow_trigger(1, window_packet(length));
+  follow_trigger(2, beamlet_delay_packet(longint'(length)));
+  wait_dumps(30000);
+  if (dumps_forwarded != forwarded + 2) begin
+    fail("no trigger in the cycle after dump_last");
+  end
+endtask
+
+// At the top. The memory reset falls 1 to 4 cycles after the trigger handshake and a
+// window packet follows the trigger's slot by 1 to 8 cycles, so the trigger reaches
+// the partitions around the start of their clear. The beamformer pauses around the
+// trigger, so that its slot is the seventh cycle after the handshake.
+task automatic waiting_at_top();
+  int slots [2] = '{1, 8};
+  for (int reset_offset = 1; reset_offset <= 4; reset_offset++) begin
+    foreach (slots[i]) begin
+      int forwarded;
+      forwarded             = dumps_forwarded;
+      input_on              = 1'b0;
+      wait_cycles(12);
+      trigger_slot          = -1;
+      option_may_be_stopped = 1'b1;
+      sweep_trigger_offset  = reset_offset;
+      sweep_core            = 1'b0;
+      sweep_memory          = 1'b1;
+      follow_trigger(slots[i], window_packet(8));
+      trigger(-8, 1'b1, 16'd1000);
+      wait_forwarded(forwarded + 1);
+      while (follow_queue.size() > 0) @(posedge clk);
+      input_on = 1'b1;
+      wait_mem_reset_done();
+      wait_dumps(20000);
+      option_may_be_stopped = 1'b0;
+      send(window_packet(16));
+      wait_sent();
+      wait_rows(3);
+      memory_recovered();
+    end
+  end
+endtask
+
+task automatic test_waiting_trigger();
+  cycle_limit = 200000;
+  power_up();
+  identity_delays();
+  start_ring(test_base, 6, 16, 48'h50_0000);
+  wait_rows(6);
+  if (!TOP_BENCH) begin
+    waiting_in_clear();
+    trigger(-1, 1'b1, 16'd1000);
+    wait_dumps(20000);
+    send(window_packet(16));
+    wait_sent();
+    waiting_at_clear_start();
+    waiting_behind_dump(24);
+    waiting_behind_dump(8);
+  end else begin
+    waiting_at_top();
+  end
+
+  // the ring delivers with the settings sent last
+  wait_rows(4);
+  trigger(-1, 1'b1, 16'd1000);
   wait_dumps(20000);
 endtask
 
