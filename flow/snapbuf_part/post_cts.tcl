@@ -238,12 +238,29 @@ report_clock_skew -setup -digits 1
 # gets its chain here first, sized from its own slacks, and the chain's nets and the input buffer's
 # output are kept from the repair. Inputs whose setup slack caps the chain, the ready and valid
 # inputs, are left the rest of their hold to the repair inside their logic.
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-# HB4xp67 driving its like in a chain at the pin, at FF and at SS (same build).
-set delay_fast 48
-set delay_slow 116
-set hold_target 20
-set setup_reserve 60
+# At the 530 ps budget an input may spend about 3.4 times at SS what it must spend at FF. HB4xp67
+# takes 2.9 times its fast delay at SS and BUFx2 only 2.5, so the chain is of BUFx2. Chains of four
+# HB4 fell 25 ps short of hold, and the global route's repair then put a buffer after each of their
+# cells, which ended at -83 ps of setup on axi_rdata[47].
+# A point the distance in from a pin, across the core edge nearest to it
+proc inward_point {box core distance width height} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gaps [list [expr {$x - [$core xMin]}] [expr {[$core xMax] - $x}] \
+    [expr {$y - [$core yMin]}] [expr {[$core yMax] - $y}]]
+  set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set x [expr {$x + [lindex {1 -1 0 0} $edge] * $distance}]
+  set y [expr {$y + [lindex {0 0 1 -1} $edge] * $distance}]
+  list [expr {int(min(max($x, [$core xMin]), [$core xMax] - $width))}] \
+    [expr {int(min(max($y, [$core yMin]), [$core yMax] - $height))}]
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# BUFx2 driving its like in a chain at the pin, at FF and at SS, with the parasitics of this step
+# (build of 7096da8).
+set delay_fast 11
+set delay_slow 29
+set hold_target 15
+set setup_reserve 50
 set chained_ports 0
 set chain_cells 0
 set kept_nets {}
@@ -267,13 +284,13 @@ foreach port [get_ports $channel_inputs] {
   set port_net [$bterm getNet]
   set loads [$port_net getITerms]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$delay_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
   regsub -all {[][]} $port_name _ base
   set net $port_net
   for {set index 1} {$index <= $count} {incr index} {
     set cell [odb::dbInst_create $block $delay_master ${base}delay_${index}_cell]
-    $cell setLocation $x $y
+    # Cells evenly spaced in order from the pin to the flop, which pre_cts.tcl put 20 um in
+    set distance [expr {$index * 20000 / ($count + 1)}]
+    $cell setLocation {*}[inward_point $box $core $distance [$delay_master getWidth] [$delay_master getHeight]]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $block ${base}delay_$index]

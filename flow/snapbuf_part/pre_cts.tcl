@@ -9,7 +9,19 @@ set block [ord::get_db_block]
 # their other pins, the capturing flops stood up to 60 um from it, and the chain's last cell drove
 # that wire (-285 ps of setup at SS on axi_rdata[37] after the global route). Each input that feeds
 # one flop through its input buffer, and at most one gate of the flop's synchronous reset, therefore
-# has them all moved to its pin here.
+# has them all moved in from its pin here, as far as the delay chain of the tree step will reach.
+# A point the distance in from a pin, across the core edge nearest to it
+proc inward_point {box core distance width height} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gaps [list [expr {$x - [$core xMin]}] [expr {[$core xMax] - $x}] \
+    [expr {$y - [$core yMin]}] [expr {[$core yMax] - $y}]]
+  set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set x [expr {$x + [lindex {1 -1 0 0} $edge] * $distance}]
+  set y [expr {$y + [lindex {0 0 1 -1} $edge] * $distance}]
+  list [expr {int(min(max($x, [$core xMin]), [$core xMax] - $width))}] \
+    [expr {int(min(max($y, [$core yMin]), [$core yMax] - $height))}]
+}
 proc single_sink {inst} {
   set output [lindex [lmap iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -25,6 +37,9 @@ proc single_sink {inst} {
   return [lindex $sinks 0]
 }
 set core [$block getCoreArea]
+# The tree step spreads the chain between pin and flop. Packed at the pin, 2,424 chain cells were
+# scattered over 25 um by the legalizer, and their wires cost up to 180 ps at SS.
+set register_depth 20000
 set moved 0
 foreach bterm [$block getBTerms] {
   if {![string match axi_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
@@ -43,9 +58,7 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   foreach inst $cells {
     set master [$inst getMaster]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
+    $inst setLocation {*}[inward_point $box $core $register_depth [$master getWidth] [$master getHeight]]
     $inst setPlacementStatus PLACED
   }
   incr moved
@@ -55,7 +68,7 @@ if {$moved < 132} {
 }
 detailed_placement
 check_placement
-utl::info FLW 967 "$moved AXI input flops and their input buffers moved to their pins."
+utl::info FLW 909 "$moved AXI input flops and their input buffers moved to their pins."
 
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, clocked well before the flops, and balances
