@@ -85,9 +85,7 @@
       "+test=both_resets",
       "+test=reset_sweep",
       "+test=deadline",
-      "+test=errors",
-      "+test=ring_replaced",
-      "+test=waiting_trigger"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,11 +78,7 @@
       "+test=both_resets",
       "+test=reset_sweep",
       "+test=deadline",
-      "+test=errors",
-      "+test=ring_alias",
-      "+test=ring_replaced",
-      "+test=epoch_back",
-      "+test=waiting_trigger"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

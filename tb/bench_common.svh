@@ -772,10 +772,6 @@ initial begin
     "deadline":    test_deadline();
     "case":        test_case();
     "trigger_race": test_trigger_race();
-    "ring_alias":    test_ring_alias();
-    "ring_replaced": test_ring_replaced();
-    "epoch_back":    test_epoch_back();
-    "waiting_trigger": test_waiting_trigger();
     default:       extra_test(test_name);
   endcase
   finish_run();

@@ -409,10 +409,11 @@ task automatic test_config_race();
   wait_rows(2);
 endtask
 
-// RING RESTART BY GEOMETRY
+// RING RESTARTS
+// Geometry restarts, then the ring identity cases below.
 task automatic test_restart();
   longint delays [512];
-  cycle_limit = 200000;
+  cycle_limit = TOP_BENCH ? 200000 : 500000;
   power_up();
   small_delays(delays, 60);
   load_delays(delays, 1000);
@@ -449,6 +450,8 @@ task automatic test_restart();
   wait_rows(12);
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(60000);
+
+  ring_cases();
 endtask
 
 // CORE RESET
@@ -497,7 +500,7 @@ endtask
 // MEMORY RESET
 task automatic test_mem_reset();
   longint delays [512];
-  cycle_limit = 200000;
+  cycle_limit = 300000;
   power_up_memory_extra = 40;
   power_up();
   small_delays(delays, 40);
@@ -633,6 +636,9 @@ task automatic test_mem_reset();
   wait_rows(8);
   trigger(-1, 1'b1, 16'd1000);
   wait_dumps(40000);
+
+  // triggers that wait in the clear of a memory reset
+  waiting_cases();
 endtask
 
 // BOTH RESETS
@@ -1035,23 +1041,36 @@ endtask
 
 // RING IDENTITY
 // Epochs, dropped banks and geometry restarts can start rings that never reach memory,
-// so a dump must never take an older ring's progress for its own. These runs count their
+// so a dump must never take an older ring's progress for its own. These cases count their
 // epochs in the sample values, so that a row of an older ring that stored the same
 // sample times fails the value check.
 
-// A case runs when +only= names it, or when +only= is not given.
+// A case runs when +only= names it in a list separated by commas, or when +only= is not
+// given. Steps without a name always run.
 function automatic bit case_selected(string name);
   string only;
+  int    first;
   if (!$value$plusargs("only=%s", only)) begin
     return 1'b1;
   end
-  for (int i = 0; i < only.len(); i++) begin
-    if (only.substr(i, i) == name) begin
-      return 1'b1;
+  first = 0;
+  for (int i = 0; i <= only.len(); i++) begin
+    if (i == only.len() || only.substr(i, i) == ",") begin
+      if (only.substr(first, i - 1) == name) begin
+        return 1'b1;
+      end
+      first = i + 1;
     end
   end
   return 1'b0;
 endfunction
+
+// A new ring at an epoch, in the geometry in force.
+task automatic new_ring(int length, logic [47:0] epoch);
+  send(window_packet(length));
+  send(epoch_packet(epoch));
+  wait_sent();
+endtask
 
 task automatic send_then_trigger_forwarded(logic [511:0] packet, longint offset, logic [15:0] dm);
   int forwarded;
@@ -1116,29 +1135,27 @@ task automatic trigger_after_epochs(int epochs, logic [47:0] last_epoch);
            longint'(last_epoch >> 3));
 endtask
 
-task automatic test_ring_alias();
+task automatic ring_alias_cases();
   logic [47:0] first_epoch;
-  cycle_limit = 250000;
-  power_up();
-  mark_epochs = 1'b1;
-  identity_delays();
   first_epoch = 48'h10_0000;
-  start_ring(test_base, 6, 32, first_epoch);
+  new_ring(32, first_epoch);
 
   // Sixteen epochs, the last to times that the first ring stored. The rows are
   // waited for and come from the new ring, not from the first.
   wait_rows(40);
-  if (case_selected("a")) begin
+  if (case_selected("alias")) begin
     trigger_after_epochs(16, first_epoch + 48'd160);
     wait_dumps(20000);
   end
 
   // Nine epochs and fifteen between the ring in memory and the trigger's ring. The
   // rows are waited for.
-  if (case_selected("b")) begin
+  if (case_selected("nine_epochs")) begin
     wait_rows(6);
     trigger_after_epochs(9, {in_time[47:3] + 45'd4000, 3'd0});
     wait_dumps(20000);
+  end
+  if (case_selected("fifteen_epochs")) begin
     wait_rows(6);
     trigger_after_epochs(15, {in_time[47:3] + 45'd9000, 3'd0});
     wait_dumps(20000);
@@ -1148,7 +1165,7 @@ task automatic test_ring_alias();
   // ring restart. The trigger comes right after, and its rows are written once the
   // memory answers again. The bank held in the drain reaches memory 13 bank times late,
   // outside the write check's usual window of recent banks.
-  if (case_selected("c")) begin
+  if (case_selected("silence")) begin
     wait_rows(30);
     wait_bank_start();
     recent_row_limit = 24;
@@ -1167,19 +1184,15 @@ task automatic test_ring_alias();
   wait_dumps(20000);
 endtask
 
-task automatic test_ring_replaced();
+task automatic ring_replaced_cases();
   logic [47:0] far_epoch;
   int          rounds_extra [2] = '{8, 15};
-  cycle_limit = 250000;
-  power_up();
-  mark_epochs = 1'b1;
-  identity_delays();
-  start_ring(test_base, 6, 256, 48'h20_0000);
+  new_ring(256, 48'h20_0000);
 
   // A dump of 256 samples, replaced a few hundred cycles after its header by 16
   // epochs, the last 2^40 samples before the dump's rows. Banks keep reaching memory,
   // so only the replacement can end the dump.
-  if (case_selected("d")) begin
+  if (case_selected("replaced")) begin
     wait_rows(40);
     trigger(-270, 1'b1, 16'd1000);
     wait_forwarded(dumps_forwarded + 1);
@@ -1208,7 +1221,7 @@ task automatic test_ring_replaced();
   // epochs 1 to 3 time steps apart, the last 2^40 samples before the dump's rows. The
   // dump waits for the new ring, so the first epoch after the trigger ends it. The top
   // bench leaves this case to the partition bench, to stay within its run time.
-  if (case_selected("e") && !TOP_BENCH) begin
+  if (case_selected("replaced_early") && !TOP_BENCH) begin
     foreach (rounds_extra[i]) begin
       wait_rows(4);
       send(window_packet(64));
@@ -1238,14 +1251,10 @@ endtask
 // stored, and by 2^24 + 3 rows, and a few cycles later a trigger into the new ring's
 // rows from the third on. The old ring's issued rows lie above them, more than a ring
 // span in the first and last case, and must not count as their overwrite.
-task automatic test_epoch_back();
+task automatic epoch_back_cases();
   logic [47:0] epoch;
   longint      back_rows [3] = '{100, 20, (longint'(1) << 24) + 3};
-  cycle_limit = 150000;
-  power_up();
-  mark_epochs = 1'b1;
-  identity_delays();
-  start_ring(test_base, 6, 32, 48'h4000_0000);
+  new_ring(32, 48'h4000_0000);
   foreach (back_rows[i]) begin
     wait_rows(30);
     epoch = {in_time[47:3] - 45'(back_rows[i]), 3'd0};
@@ -1254,6 +1263,43 @@ task automatic test_epoch_back();
     $display("epoch back by %0d rows to %h, trigger %h, %0d cycles after the epoch", back_rows[i], epoch,
              last_trigger_data[63:16], accept_cycle - epoch_cycle);
     wait_dumps(20000);
+  end
+endtask
+
+// A trigger into the first bank of a new ring, and then no bank for longer than the
+// wait bound, because the input stops. The ring's first row is odd, so the first bank
+// completes the chunk that the windows need, and that completion alone must let it be
+// read. Windows of 8 with zero delays lie wholly in that row.
+task automatic first_bank_case();
+  longint      delays [512];
+  logic [47:0] epoch;
+  foreach (delays[b]) delays[b] = 0;
+  load_delays(delays, 1000);
+  epoch = {in_time[47:4] + 44'd200, 4'd8};
+  new_ring(8, epoch);
+  wait_rows(1);
+  input_on = 1'b0;
+  set_options(1'b0, -1, 0, -1);
+  trigger(longint'(epoch), 1'b0, 16'd1000);
+  $display("first bank: ring from row %0d, input stopped at time %h", longint'(epoch >> 3), newest_time);
+  wait_dumps(20000);
+  input_on = 1'b1;
+endtask
+
+// The partition bench alone takes the cases that the top would not finish within its
+// run time.
+task automatic ring_cases();
+  mark_epochs = 1'b1;
+  identity_delays();
+  if (!TOP_BENCH) begin
+    ring_alias_cases();
+  end
+  ring_replaced_cases();
+  if (!TOP_BENCH && case_selected("epoch_back")) begin
+    epoch_back_cases();
+  end
+  if (case_selected("first_bank")) begin
+    first_bank_case();
   end
 endtask
 
@@ -1394,21 +1440,25 @@ task automatic waiting_at_top();
   end
 endtask
 
-task automatic test_waiting_trigger();
-  cycle_limit = 200000;
-  power_up();
+task automatic waiting_cases();
   identity_delays();
-  start_ring(test_base, 6, 16, 48'h50_0000);
-  wait_rows(6);
+  send(window_packet(16));
+  wait_sent();
   if (!TOP_BENCH) begin
-    waiting_in_clear();
-    trigger(-1, 1'b1, 16'd1000);
-    wait_dumps(20000);
-    send(window_packet(16));
-    wait_sent();
-    waiting_at_clear_start();
-    waiting_behind_dump(24);
-    waiting_behind_dump(8);
+    if (case_selected("waiting_in_clear")) begin
+      waiting_in_clear();
+      trigger(-1, 1'b1, 16'd1000);
+      wait_dumps(20000);
+      send(window_packet(16));
+      wait_sent();
+    end
+    if (case_selected("waiting_at_clear_start")) begin
+      waiting_at_clear_start();
+    end
+    if (case_selected("waiting_behind_dump")) begin
+      waiting_behind_dump(24);
+      waiting_behind_dump(8);
+    end
   end else begin
     waiting_at_top();
   end
