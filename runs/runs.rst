@@ -350,6 +350,16 @@ and area is the placed cell area in um2.
      - 0
      - 6,458
      - ``snapbuf_part_seventh_route.rst``
+   * - partition eighth route, ring count, AXI inputs at 500 ps from the mean
+     - partition
+     - detailed route, ECO round not run
+     - 2.3
+     - \-
+     - -7.9
+     - 0
+     - 0
+     - \-
+     - ``snapbuf_part_eighth_route.rst``
    * - top sixth route, on the partition's seventh route
      - top
      - detailed route, ECO round failed

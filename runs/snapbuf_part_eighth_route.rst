@@ -61,3 +61,27 @@ Global route
 
 The global route ended without overflow at +2.3 ps of setup at SS and
 -7.9 ps of hold at FF (``build/lead/s14/grt_sta9.log``).
+
+Detailed route
+--------------
+
+The detailed route reached zero violations after 37 passes in 150.3
+minutes at twelve threads and 19.5 GB, against 82.6 minutes for the seventh
+route. Its passes went from 28,366 violations to 821 by the fourth and then
+took 33 more passes over the last few::
+
+  [INFO DRT-0199]   Number of violations = 0.
+
+What did not run
+----------------
+
+- The ECO round started on the routed database and was stopped before it
+  ended, so that this state could land within the session. It is the next
+  stage of the build, and it has the -7.9 ps hold miss from ``axi_awready``
+  to mend.
+- No final database, GDS, views or sign-off run exists for this partition
+  yet, and the top has not been laid out on it. Whether the AXI inputs keep
+  their slack with extracted parasitics is not known.
+- The route's long tail of passes is not explained yet. The chains add 2,415
+  cells in bands 20 um deep beside the AXI pins, and the congestion there
+  has not been looked at.
