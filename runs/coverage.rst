@@ -101,12 +101,12 @@ The head pointer copies and the N6 fix add points at both levels, and both
 levels stay at 100%. We ran ``signoff run signoff/NAME.toml --only
 design,bench,coverage,mutants -j 2`` on a clean clone of commit 50c5b3d.
 
-==========  =========================  =========================
-Level       Before (lines, branches)   After (lines, branches)
-==========  =========================  =========================
-partition   995 of 995, 470 of 470     1,003 of 1,003, 473 of 473
-top         1,191 of 1,191, 569 of 569 1,199 of 1,199, 572 of 572
-==========  =========================  =========================
+==========  ==========================  ==========================
+Level       Before (lines, branches)    After (lines, branches)
+==========  ==========================  ==========================
+partition   995 of 995, 470 of 470      1,003 of 1,003, 473 of 473
+top         1,191 of 1,191, 569 of 569  1,199 of 1,199, 572 of 572
+==========  ==========================  ==========================
 
 The reset tests and the N6 cases add 2.9% to the top bench's simulated
 cycles, from 974,002 at 69fb6b0 to 1,002,163 over the twelve runs, and the

@@ -191,23 +191,24 @@ Open
   Neither change has run through a detailed route.
 - The hand-off views were not written from this layout.
 
-The scan shift simulation of both levels' final netlists shifted a pattern
-through all 72 chains, the top's longest 1,147 flops (11.47 us)::
+- The scan shift simulation of both levels' final netlists shifted a
+  pattern through all 72 chains, the top's longest 1,147 flops
+  (11.47 us)::
 
-  SCAN PASS 72 chains
+    SCAN PASS 72 chains
 
-The four-state simulation of the same netlists fails, and fails alike on
-the fifth route's netlists without the rounds (``build/signoff/snapbuf_t9``
-with the partition's fifth route). The partitions' dump handshake goes
-unknown once dumps run, after reset::
+- The four-state simulation of the same netlists fails, and fails alike on
+  the fifth route's netlists without the rounds (``build/signoff/snapbuf_t9``
+  with the partition's fifth route). The partitions' dump handshake goes
+  unknown once dumps run, after reset::
 
-  unknown: dut.u_part0.dump_valid at 526640 ps
-  unknown: dut.u_part0.dump_last at 527548 ps
-  unknown: dut.u_part0.dump_ready at 528456 ps
-  FOUR STATE FAIL 36 control ports unknown after reset
+    unknown: dut.u_part0.dump_valid at 526640 ps
+    unknown: dut.u_part0.dump_last at 527548 ps
+    unknown: dut.u_part0.dump_ready at 528456 ps
+    FOUR STATE FAIL 36 control ports unknown after reset
 
-The third route's netlists passed it. We have not traced the cause on the
-fifth routes, and it stays open.
+  The third route's netlists passed it. We have not traced the cause on the
+  fifth routes, and it stays open.
 - Both rounds and the final stage ran by hand on copies of the build
   folder, so ``make`` has not yet built this layout from one committed
   state. The route stage and the tree step have changed since

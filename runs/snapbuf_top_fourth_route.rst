@@ -41,16 +41,16 @@ the gates are now cloned above 64 flops and take the SLVT ``ICGx2`` (commit
 (commit 4184f49). Figures of ``clock_report.tcl`` at SS with placement
 parasitics, on the same placement:
 
-==========================================  ===========  ===========  ===========
-Item                                        ICGx1, 140   ICGx2, 64    and gate
-                                                                      clusters
-==========================================  ===========  ===========  ===========
-Clock gate clones added                     56           127          127
-Top registers, ``clk`` (ps)                 502.5-683.5  486.6-615.5  486.6-609.4
-``clk`` skew through the hierarchy (ps)     183.4        128.8        122.7
-Port registers from their mean (ps)         -77.4, +49.2 -61.8, +49.0 -62.4, +42.3
-``mem_clk`` skew through the hierarchy (ps) 53.7         53.7         53.7
-==========================================  ===========  ===========  ===========
+============================================  ============  ============  ============
+Item                                          ICGx1, 140    ICGx2, 64     and gate
+                                                                          clusters
+============================================  ============  ============  ============
+Clock gate clones added                       56            127           127
+Top registers, ``clk`` (ps)                   502.5-683.5   486.6-615.5   486.6-609.4
+``clk`` skew through the hierarchy (ps)       183.4         128.8         122.7
+Port registers from their mean (ps)           -77.4, +49.2  -61.8, +49.0  -62.4, +42.3
+``mem_clk`` skew through the hierarchy (ps)   53.7          53.7          53.7
+============================================  ============  ============  ============
 
 The trunk reaches the partitions' ``clk`` pins at 327.7 to 328.9 ps and their
 ``mem_clk`` pins at 312.0 to 312.6 ps. Two causes of the remaining skew are
