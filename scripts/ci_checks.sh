@@ -37,6 +37,7 @@ function_steps() {
   step port-latency bash tests/latency/run.sh
   step four-state bash tests/four_state/run.sh
   step power-up-state bash tests/power_up/run.sh
+  step top-smoke bash tests/unit/run_top.sh
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, TOP NETLIST

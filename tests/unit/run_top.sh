@@ -3,12 +3,12 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 rtl_dir=${RTL_DIR:-rtl}
-standin=${STANDIN:-}
+standin=${STANDIN:-tests/unit/part_standin.sv}
 work=${WORK_DIR:-build/top_unit/top_tb}
 
-# The smoke test needs a behavioural stand-in for snapbuf_part, which is not kept in the repository.
-if [ -z "$standin" ] || [ ! -f "$standin" ]; then
-  echo "run_top: set STANDIN to a stand-in partition file"
+# STANDIN may name another behavioural stand-in for snapbuf_part.
+if [ ! -f "$standin" ]; then
+  echo "run_top: no stand-in partition at $standin"
   exit 1
 fi
 mkdir -p "$(dirname "$work")"

@@ -283,13 +283,15 @@ module top_tb;
   // DUMP PORT CHECKS
   logic         held_valid;
   logic [524:0] held_beat;
-  logic         reset_before;
+  int unsigned  reset_edges;
 
+  // The Interface note (Resets) holds dump_valid low from the 4th clk edge
+  // that samples rst_n low, counted at the pin.
   always @(posedge clk) begin
-    reset_before <= dut.reset_north;
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
     if (in_reset) begin
       if (dut.reset_north && trig_ready) fail("trig_ready during reset");
-      if (reset_before && dump_valid) fail("dump_valid during reset");
+      if (!rst_n && reset_edges >= 4 && dump_valid) fail("dump_valid during reset");
       held_valid <= 1'b0;
     end else if (checking) begin
       if (held_valid && (!dump_valid || {dump_src, dump_last, dump_hdr, dump_err, dump_data} != held_beat)) begin
