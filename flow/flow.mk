@@ -124,10 +124,19 @@ part-route: part-cts
 # The ECO round repairs on the routed layout's extracted parasitics and routes again only the nets
 # that it changed. It starts from the route stage's own copy, so that a rerun does not repair its
 # own result, and writes 5_route.odb, which the final stage replaces with the database it finishes.
+# A round whose detailed route failed in its process (FLW-0999, flow/common/eco.tcl) runs again from
+# its global route's database in a new process, at most PART_ECO_RESUMES times.
+PART_ECO_RESUMES ?= 3
 part-eco: part-route
 	$(call part_stage,eco,$(PART_ECO_INPUTS),$(PART_WORK)/snapbuf_part.eco.odb,\
-	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$(PART_WORK)/snapbuf_part.routed.odb && \
+	  ( $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	      ECO_INPUT=$(PART_WORK)/snapbuf_part.routed.odb || \
+	    { log=5_4_eco; for resume in $$(seq $(PART_ECO_RESUMES)); do \
+	        grep -q "FLW-0999" $(PART_LOGS)/$$log.log || exit 1; \
+	        log=5_4_eco_resume$$resume; \
+	        $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl RUN_LOG_NAME_STEM=$$log \
+	          ECO_RESUME_ROUTE=1 ECO_INPUT=$(PART_WORK)/snapbuf_part.routed.odb && exit 0; \
+	      done; exit 1; } ) && \
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.eco.odb)
 	$(call part_check,eco)
 

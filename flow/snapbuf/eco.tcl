@@ -50,62 +50,6 @@ proc eco_keep {} {
     dict set ::kept_trunk [$net getName] [net_pins $net]
   }
   utl::info FLW 988 "ECO: [dict size $::kept_trunk] trunk and branch nets kept."
-  # A resumed route first takes the wires of the nets that a failed router call left to it.
-  set reroute $::env(RESULTS_DIR)/5_4_eco_reroute.txt
-  if {![env_var_exists_and_non_empty ECO_RESUME_ROUTE]} {
-    file delete $reroute
-  } elseif {[file exists $reroute]} {
-    set stream [open $reroute]
-    set names [lsort -unique [split [string trim [read $stream]] \n]]
-    close $stream
-    set block [ord::get_db_block]
-    set destroyed 0
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    utl::info FLW 996 "ECO: $destroyed of [llength $names] nets in [file tail $reroute] lose their wires before the resumed route."
-  }
-}
-
-# ONE ROUTER CALL A PROCESS
-# detailed_route called again in the process where it failed does not read the design again (no
-# DRT-0149 or DRT-0150 in the log) and goes on from the state that the failed call left. On the
-# sixth route the first two calls stopped on DRT-1231. The second and third began their first pass
-# with 1,059 and 1,122 violations at 10 %, against 140 for the first call, and the third kept 993
-# from its third pass to its eighth: 650 of its 719 shorts between two nets lay on shapes of a
-# changed net that the router never wrote to the database, 579 of them on the 3.99 um lines between
-# the tiles of a first pass. So a second call in one process is refused. The nets that lost their
-# wires since the first call go to 5_4_eco_reroute.txt and the round stops with FLW-0999; the stage
-# runs it again from the global route's database (ECO_RESUME_ROUTE), where eco_keep takes those
-# wires before the router starts.
-rename detailed_route eco_detailed_route_once
-proc detailed_route {args} {
-  set routed [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      dict set routed [$net getName] 1
-    }
-  }
-  if {![info exists ::eco_routed_at_first_call]} {
-    set ::eco_routed_at_first_call $routed
-    return [eco_detailed_route_once {*}$args]
-  }
-  set lost {}
-  dict for {name unused} $::eco_routed_at_first_call {
-    if {![dict exists $routed $name]} {
-      lappend lost $name
-    }
-  }
-  set stream [open $::env(RESULTS_DIR)/5_4_eco_reroute.txt a]
-  foreach name $lost {
-    puts $stream $name
-  }
-  close $stream
-  utl::error FLW 999 "ECO: detailed route called again in one process, [llength $lost] nets listed to lose\
-    their wires ([lrange $lost 0 9]); run the round again with ECO_RESUME_ROUTE=1."
 }
 
 # ROUTING LAYERS
