@@ -53,9 +53,11 @@ PART_ROUTE_INPUTS = $(PART_WORK)/cts.hash $(PROJECT_ROOT)/flow/snapbuf_part/rout
   $(PROJECT_ROOT)/flow/common/padding.tcl
 PART_ECO_INPUTS = $(PART_WORK)/route.hash $(PROJECT_ROOT)/flow/snapbuf_part/eco.tcl \
   $(PROJECT_ROOT)/flow/common/eco.tcl
-# The final stage finishes the ECO round's database. PART_FINAL_FROM=route finishes the route's.
-PART_FINAL_FROM ?= eco
-PART_FINAL_SOURCE = $(PART_WORK)/snapbuf_part.$(if $(filter eco,$(PART_FINAL_FROM)),eco,routed).odb
+PART_SWAP_INPUTS = $(PART_WORK)/eco.hash $(PROJECT_ROOT)/flow/snapbuf_part/vt_swap.tcl
+# The final stage finishes the VT swap's database. PART_FINAL_FROM=eco finishes the ECO round's and
+# PART_FINAL_FROM=route the route's.
+PART_FINAL_FROM ?= swap
+PART_FINAL_SOURCE = $(PART_WORK)/snapbuf_part.$(if $(filter route,$(PART_FINAL_FROM)),routed,$(PART_FINAL_FROM)).odb
 PART_FINAL_INPUTS = $(PART_WORK)/$(PART_FINAL_FROM).hash
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The checks
@@ -73,7 +75,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-gplace part-place part-cts part-route part-eco part-final
+.PHONY: part-synth part-floorplan part-gplace part-place part-cts part-route part-eco part-swap part-final
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_INPUTS),$(PART_RESULTS)/1_synth.odb,\
@@ -139,6 +141,13 @@ part-eco: part-route
 	      done; exit 1; } ) && \
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/snapbuf_part.eco.odb)
 	$(call part_check,eco)
+
+# The VT swap mends the last setup misses on the ECO round's wires and extraction.
+part-swap: part-eco
+	$(call part_stage,swap,$(PART_SWAP_INPUTS),$(PART_WORK)/snapbuf_part.swap.odb,\
+	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapbuf_part/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
+	    SWAP_INPUT=$(PART_WORK)/snapbuf_part.eco.odb SWAP_SPEF=$(PART_RESULTS)/5_4_eco_after.spef \
+	    SWAP_OUTPUT=$(PART_WORK)/snapbuf_part.swap.odb)
 
 part-final: part-$(PART_FINAL_FROM)
 	$(call part_stage,final,$(PART_FINAL_INPUTS),$(PART_RESULTS)/6_final.gds,\
