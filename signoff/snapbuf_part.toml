@@ -175,8 +175,15 @@ gated_by = ["mem_clear"]
 reason = "the start toggle moves once a dump's windows are ready, and the memory-side clear holds its synchronizer at zero"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_read.dump_replaced"]
+to = ["u_read.u_engine.u_replaced_sync.stage1"]
+gated_by = ["mem_clear"]
+reason = "the replaced flag is a level that rises at most once after a trigger's arrival and falls only at the next arrival, before that dump's start toggle moves, and the memory-side clear holds its synchronizer at zero"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_read.dump_base", "u_read.dump_log2", "u_read.dump_generation", "u_read.dump_valid_from_row", "u_read.dump_length", "u_read.dump_chunk_base"]
+from = ["u_read.dump_base", "u_read.dump_log2", "u_read.dump_ring", "u_read.dump_valid_from_row", "u_read.dump_length", "u_read.dump_chunk_base"]
 to = ["u_read.u_engine.held_*"]
 reason = "dump settings are held on the core side for the whole dump and captured when the start toggle's copy through u_read.u_engine.u_start_sync moves, while it is stable"
 
