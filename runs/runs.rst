@@ -352,13 +352,13 @@ and area is the placed cell area in um2.
      - ``snapbuf_part_seventh_route.rst``
    * - partition eighth route, ring count, AXI inputs at 500 ps from the mean
      - partition
-     - detailed route, ECO round not run
-     - 2.3
-     - \-
-     - -7.9
+     - GDS, whole sign-off run, only the record failed
+     - 10.6
+     - 0
+     - 9.3
      - 0
      - 0
-     - \-
+     - 6,515
      - ``snapbuf_part_eighth_route.rst``
    * - top sixth route, on the partition's seventh route
      - top
