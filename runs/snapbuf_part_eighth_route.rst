@@ -211,6 +211,9 @@ What did not run
 
 - The top has not been laid out to the end on these views. Its global
   route on them ended without overflow at +4.4 ps of setup at SS and
-  +9.1 ps of hold at FF (``build/snapbuf/logs/5_1_grt.log``).
+  +9.1 ps of hold at FF (``build/snapbuf/logs/5_1_grt.log``). Its
+  detailed route was killed by the kernel for lack of memory after 32
+  minutes, at 3,608 violations halfway through the first pass, while a CI
+  run and the release run shared the machine (``build/lead/s15/top_route.log``).
 - The four-state simulation needs a top routed on this partition.
 - The dense west band stays as it is.
