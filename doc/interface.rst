@@ -324,7 +324,9 @@ stay high.
   ``dump_last``. The partitions keep counting beats, drop the rows that cannot
   reach memory, and clear both sides of each crossing by the same acknowledge.
   The ring restarts at the first bank boundary after ``part_ready`` rises again
-  (at the top, after ``trig_ready`` rises), unless an epoch restarts it first.
+  (at the top, each partition at the first bank boundary after its own clear,
+  which can come before ``trig_ready`` rises and is at the latest the first
+  after it), unless an epoch restarts it first.
   Rows from before the reset are no longer valid.
 - The memory keeps its contents through ``mem_rst_n``, and only the memory
   controller's queues are dropped. A slot whose row was lost therefore still
