@@ -168,7 +168,11 @@ flow/flow.mk part-abstract``, passes every check but the record
   SIGNOFF FAIL snapbuf_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record held the seventh route's figures, and ``runs/signoff.csv`` now
-holds this run's.
+holds this run's. The release run on the same database, with that record,
+passes every check in 5,412 s at three jobs
+(``build/signoff/snapbuf_part_release``)::
+
+  SIGNOFF PASS snapbuf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ====================================  ==============  ==============
 Item                                  Seventh route   Eighth route
