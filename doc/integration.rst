@@ -16,21 +16,20 @@ The partition is signed off and the top is not. The figures below come from
 the two layouts of record, their sign-off runs and the project's own checks
 on them, and each figure names its run from this table.
 
-=======================  =========  ========  =======================================  =====================
-Run                      Layout     Commit    Folders                                  Run record
-=======================  =========  ========  =======================================  =====================
-partition fifth route    partition  8cdb0b8   ``build/p9``,                            Partition fifth route
-                                              ``build/signoff/snapbuf_part_p9``
-top fifth route          top        f35fb50   ``build/t9``,                            Top fifth route
+=======================  =========  ========  ========================================  ======================
+Run                      Layout     Commit    Folders                                   Run record
+=======================  =========  ========  ========================================  ======================
+partition eighth route   partition  f18c37c   ``build/snapbuf_part``,                   Partition eighth route
+                                              ``build/signoff/snapbuf_part_release``
+top fifth route          top        f35fb50   ``build/t9``,                             Top fifth route
                                               ``build/signoff/snapbuf_t9``
-flat clocks              both       cc346d4   ``build/hc10``                           this note, Clocks
-hand-off, fifth routes   both       cc346d4   ``build/ha10/run``,                      Hand-off views
+flat clocks              both       cc346d4   ``build/hc10``                            this note, Clocks
+hand-off, fifth routes   both       cc346d4   ``build/ha10/run``,                       Hand-off views
                                               ``build/hd10/handoff``
-=======================  =========  ========  =======================================  =====================
+=======================  =========  ========  ========================================  ======================
 
-- The partition's sign-off run ran from commit 094e601, whose partition
-  inputs are those of 8cdb0b8 but for the view writer. It ends in SIGNOFF
-  PASS.
+- The partition's release run on the eighth route's final database ends in
+  SIGNOFF PASS with 29 checks passed.
 - The top was placed on the partition's fourth-route views and finished
   with the fifth route's GDS. Its sign-off run reads the fifth route's views
   and GDS, which keep the fourth route's outline and pins. The run wrote no
@@ -91,9 +90,9 @@ tracks run horizontally at y = 0.016 + 0.256 n um and the reserved M7 tracks
 vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
 
 - The block blocks these tracks for its own routers at both levels, in the
-  same phase in every partition. The rule reports of the fifth routes find
-  no block shape on them among the top's 439,782 M6 and M7 shapes and the
-  partition's 34,421 M6 shapes.
+  same phase in every partition. The rule reports of the top's fifth route
+  and the partition's eighth route find no block shape on them among the
+  top's 439,782 M6 and M7 shapes and the partition's 38,657 M6 shapes.
 - The top's LEF abstract leaves each reserved track open from the wire of
   the block's track below it to that of the track above it, 0.096 um. In the
   hand-off trial every M6 and M7 shape of the top's GDS lay inside the
@@ -138,13 +137,13 @@ partition's views, and its arrivals at the top's registers lie 28 to 35 ps
 under those of flat timing at SS, so the flat figures are the ones to
 match.
 
-======================================  =====  =====  =====  =====================
+======================================  =====  =====  =====  ======================
 Item (ps)                               SS     TT     FF     Run
-======================================  =====  =====  =====  =====================
+======================================  =====  =====  =====  ======================
 ``clk`` at the top's registers          441.3  359.1  316.6  top fifth route
-``clk`` at a partition's registers      201.1  158.0  134.7  partition fifth route
-``mem_clk`` at a partition's registers  218.9  172.4  147.0  partition fifth route
-======================================  =====  =====  =====  =====================
+``clk`` at a partition's registers      200.2  157.2  133.9  partition eighth route
+``mem_clk`` at a partition's registers  218.4  172.2  146.9  partition eighth route
+======================================  =====  =====  =====  ======================
 
 The chip's tree must clock the chip's registers that talk to the block
 together with the block's port registers, which see each edge the insertion
@@ -163,9 +162,10 @@ Tree arc of the top (ps)        slow   typical  fast
 ``mem_clk`` latest              479.2  391.9    347.3
 ==============================  =====  =======  =====
 
-Sign-off's port register skew check passes at every corner on both fifth
-routes. The top's port registers must stand within 45.5 ps of their mean.
-The top's clock pins at TT do not all meet their slew limit (Open items).
+Sign-off's port register skew check passes at every corner on the
+partition's eighth route and the top's fifth route. The top's port
+registers must stand within 45.5 ps of their mean. The top's clock pins
+at TT do not all meet their slew limit (Open items).
 
 Port budgets
 ------------
@@ -239,7 +239,8 @@ together and in mid-traffic. The partition bench also lands a reset in each
 cycle of the dump's crossings and of the clearing handshake, and both benches
 sweep a memory reset around a trigger. Every such run passes at both levels
 at commit 1ceae1e (specification, section Reset tests). The sign-off runs of
-the fifth routes ran the earlier set.
+the partition's eighth route ran them, and that of the top's fifth route the
+earlier set.
 
 Scan
 ----
@@ -248,19 +249,19 @@ The block has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``,
 shifted with ``scan_en`` high and both clocks at 100 MHz. Chain ``8p + k``
 is chain ``k`` of ``u_part<p>``, and chains 64 to 71 belong to the top.
 
-=============================  ===========  ==============  =====================
+=============================  ===========  ==============  ======================
 Chains                         Clock        Flops           Run
-=============================  ===========  ==============  =====================
-0 to 5 of each partition       ``clk``      1,053 or 1,054  partition fifth route
-6 and 7 of each partition      ``mem_clk``  1,089 or 1,090  partition fifth route
+=============================  ===========  ==============  ======================
+0 to 5 of each partition       ``clk``      1,052 or 1,053  partition eighth route
+6 and 7 of each partition      ``mem_clk``  1,098           partition eighth route
 64 to 71, the top              ``clk``      1,045 to 1,147  top fifth route
-=============================  ===========  ==============  =====================
+=============================  ===========  ==============  ======================
 
 The longest chain takes 11.47 us to load at 100 MHz. ASAP7's scan flop has
 only an inverted output, and each flop takes its scan input from the
 previous flop's ``QN``, so a chain of L flops returns its pattern inverted L
 times. The scan shift simulation (``scripts/scan_shift_sim.sh``) passes on
-the partition's eight chains of its fifth route. It has not run on the
+the partition's eight chains of its eighth route. It has not run on the
 top's fifth route, where it last passed on the third route's netlists.
 
 ``scan_en`` stays constant while the chains shift and while the block
@@ -280,7 +281,9 @@ shift edge the capture edge.
   the ``SE`` pins on each level's final layout at SS and fails on any pin
   past the bound. At the top, each partition's own pins count through the
   setup arc of its view at ``scan_en``.
-- The check has not run on a final layout of either level.
+- On the partition's eighth route the latest arrival is 561.8 ps after the
+  partition's pin, with a worst slack of 8,876.3 ps against the 10 ns
+  period. The check has not run on a final layout of the top.
 
 Supply
 ------
@@ -304,9 +307,9 @@ reads these drops.
 ============================  ======  ======  ============================================
 Static drop                   VDD     VSS     Run
 ============================  ======  ======  ============================================
-partition                     0.84%   0.83%   partition fifth route
+partition                     0.84%   0.83%   partition eighth route
 top                           1.27%   1.47%   top fifth route
-both levels                   2.11%   2.30%   sum of the two rows
+both levels                   2.11%   2.30%   partition eighth route plus top fifth route
 ============================  ======  ======  ============================================
 
 The top's fifth route is the first routed on this grid. We added the two
@@ -319,20 +322,20 @@ Power
 Sign-off's power check reads the activity of the testbench's workload run
 (``+test=workload``) at TT, at the functional clock periods.
 
-======================  ========  =====================
+======================  ========  ======================
 Item                    Power     Run
-======================  ========  =====================
+======================  ========  ======================
 block                   685.5 mW  top fifth route
 top's own cells         35.4 mW   top fifth route
-one partition           81.3 mW   partition fifth route
-its memory macros       73.5 mW   partition fifth route
-======================  ========  =====================
+one partition           81.4 mW   partition eighth route
+its memory macros       73.5 mW   partition eighth route
+======================  ========  ======================
 
-The check counts each partition at the 81.26 mW of the partition run, and we
-added the block's figure from its instance table, since the top's run wrote
-no report. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the macros' power rests on the kit's abstract
-SRAM views. Both figures are estimates.
+The check counts each partition at the 81.26 mW of the partition's fifth
+route, and we added the block's figure from its instance table, since the
+top's run wrote no report. The activity comes from a simulation without
+cell delays, so glitch power is left out, and the macros' power rests on
+the kit's abstract SRAM views. Both figures are estimates.
 
 Timing views
 ------------
@@ -406,11 +409,11 @@ those of the views in the run record Hand-off views.
   106.2 ps (top fifth route). The top's ECO round is written for these and
   the two misses above (run record Top ECO stage).
 - DRC and mutants have not been judged on the top's fifth route.
-- Clock trunk wire lies off its layers. The partition has 73.6 um in 84
-  steps beside pins on M2 to M4, the top 1,591.8 um below M6 in 356
-  violations, 859.8 um of it pin access (fifth routes, Partition units note,
-  section Trunk layers).
-- The longest scan chain loads in 10.90 us in a partition and 11.47 us in
+- Clock trunk wire lies off its layers. The partition's eighth route has
+  100 violations on M2 to M4 in its rule report, and the top's fifth route
+  1,591.8 um below M6 in 356 violations, 859.8 um of it pin access
+  (Partition units note, section Trunk layers).
+- The longest scan chain loads in 10.98 us in a partition and 11.47 us in
   the top, against the plan's aim of about 10 us.
 - The two levels' drops are added by hand, not by the split check.
 - The hand-off views of the fifth routes are not committed, since the top
