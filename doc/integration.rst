@@ -16,33 +16,32 @@ The partition is signed off and the top is not. The figures below come from
 the two layouts of record, their sign-off runs and the project's own checks
 on them, and each figure names its run from this table.
 
-=======================  =========  ========  ========================================  ======================
-Run                      Layout     Commit    Folders                                   Run record
-=======================  =========  ========  ========================================  ======================
-partition eighth route   partition  f18c37c   ``build/snapbuf_part``,                   Partition eighth route
-                                              ``build/signoff/snapbuf_part_release``
-top fifth route          top        f35fb50   ``build/t9``,                             Top fifth route
-                                              ``build/signoff/snapbuf_t9``
-flat clocks              both       cc346d4   ``build/hc10``                            this note, Clocks
-hand-off, fifth routes   both       cc346d4   ``build/ha10/run``,                       Hand-off views
-                                              ``build/hd10/handoff``
-=======================  =========  ========  ========================================  ======================
+=========================  =========  ========  ========================================  ======================
+Run                        Layout     Commit    Folders                                   Run record
+=========================  =========  ========  ========================================  ======================
+partition eighth route     partition  f18c37c   ``build/snapbuf_part``,                   Partition eighth route
+                                                ``build/signoff/snapbuf_part_release``
+top seventh route          top        2bc8116   ``build/snapbuf``,                        Top seventh route
+                                                ``build/signoff/snapbuf``
+flat clocks                both       2bc8116   ``build/lead/s16/own/flat_timing``        this note, Clocks
+flat clocks, fifth routes  both       cc346d4   ``build/hc10``                            this note, Clocks
+hand-off, fifth routes     both       cc346d4   ``build/ha10/run``,                       Hand-off views
+                                                ``build/hd10/handoff``
+=========================  =========  ========  ========================================  ======================
 
 - The partition's release run on the eighth route's final database ends in
   SIGNOFF PASS with 29 checks passed.
-- The top was placed on the partition's fourth-route views and finished
-  with the fifth route's GDS. Its sign-off run reads the fifth route's views
-  and GDS, which keep the fourth route's outline and pins. The run wrote no
-  report. Slack, electrical and clocks stay open, and drc, mutants and
-  levels had not reported when it ended. The levels check, run alone in
-  ``build/signoff/snapbuf_t9_levels``, finds the partition's run PASS and
-  fails only on the pending row that it has emptied.
-- The flat clock run times both final netlists together at SS and FF with
-  the project's flat timing script, as the own checks of the top's fifth
-  route do at SS.
-- ``make handoff`` wrote the views of both fifth routes at cc346d4, and
-  ``make handoff-check`` passes on them, its timing part run again at
-  0177f48 (``build/hd10/handoff``). They are not committed under
+- The top's seventh route is laid out on the partition's eighth-route views
+  and is the top's layout of record. The top's sign-off run fails electrical
+  on nine slew pins (run record Top seventh route). DRC and LVS pass.
+- The flat clocks run times both final netlists together at SS and FF with
+  the project's flat timing script, among the own checks of the top's
+  seventh route. The fifth routes' flat clocks run did the same on the
+  fifth routes.
+- The hand-off views are those of the two fifth routes, and none were
+  written from the layouts of record. ``make handoff`` wrote them at
+  cc346d4, and ``make handoff-check`` passes on them, its timing part run
+  again at 0177f48 (``build/hd10/handoff``). They are not committed under
   ``handoff/``, since the top is not signed off.
 
 Outline and pins
@@ -50,7 +49,7 @@ Outline and pins
 
 The top outline is 305.856 um by 603.648 um, with its origin at the lower
 left corner, and these notes take the block as placed R0. The table gives
-the top's pins by edge, from the DEF of the top's fifth route. Positions are
+the top's pins by edge, from the DEF of the top's seventh route. Positions are
 the pins' centres along the edge, from its south or west end.
 
 ==================================  =====  =====  ===========  ===========================================
@@ -90,9 +89,9 @@ tracks run horizontally at y = 0.016 + 0.256 n um and the reserved M7 tracks
 vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
 
 - The block blocks these tracks for its own routers at both levels, in the
-  same phase in every partition. The rule reports of the top's fifth route
-  and the partition's eighth route find no block shape on them among the
-  top's 439,782 M6 and M7 shapes and the partition's 38,657 M6 shapes.
+  same phase in every partition. The rule reports of the top's seventh
+  route and the partition's eighth route find no block shape on them among
+  the top's 440,508 M6 and M7 shapes and the partition's 38,657 M6 shapes.
 - The top's LEF abstract leaves each reserved track open from the wire of
   the block's track below it to that of the track above it, 0.096 um. In the
   hand-off trial every M6 and M7 shape of the top's GDS lay inside the
@@ -114,33 +113,36 @@ insertion and 100 ps of skew per domain through the hierarchy.
 
 Through the hierarchy, from the block's pins to every register and macro
 clock pin, flat timing of both final netlists gives these late arrivals
-with the 5% derate (flat clocks run, logs in ``build/hc10``). A
-partition's pin stands for the input of its clock port buffer, the first
-cell inside it. The insertion and skew at SS equal those of the top's
-fifth-route record.
+with the 5% derate. A partition's pin stands for the input of its clock
+port buffer, the first cell inside it. The logs of the flat clocks run give
+the arrivals at the registers at SS only, so the partitions' pins and the
+FF column stay those of the fifth routes' flat clocks run. The insertion
+and skew at SS equal those of the top's seventh-route record.
 
 ======================================  =====================  =====================
-Item (ps)                               SS                     FF
+Item (ps)                               SS                     FF, fifth routes
 ======================================  =====================  =====================
-``clk`` at the partitions' pins         268.0 to 276.6         202.8 to 210.0
-``clk`` at the top's registers          428.3 to 524.8         299.4 to 388.1
-``clk`` at the partitions' registers    459.5 to 501.8         328.4 to 367.0
-``clk`` insertion, skew                 524.8, 96.5            388.1, 88.8
-``mem_clk`` at the partitions' pins     244.7 to 268.2         181.2 to 202.2
-``mem_clk`` at their registers          445.9 to 515.2         317.5 to 370.4
-``mem_clk`` insertion, skew             515.2, 69.3            370.4, 52.9
+``clk`` at the partitions' pins         268.0 to 276.6 [1]_    202.8 to 210.0
+``clk`` at the top's registers          448.7 to 522.1         299.4 to 388.1
+``clk`` at the partitions' registers    468.5 to 523.6         328.4 to 367.0
+``clk`` insertion, skew                 523.6, 74.9            388.1, 88.8
+``mem_clk`` at the partitions' pins     244.7 to 268.2 [1]_    181.2 to 202.2
+``mem_clk`` at their registers          441.3 to 485.9         317.5 to 370.4
+``mem_clk`` insertion, skew             485.9, 44.6            370.4, 52.9
 ======================================  =====================  =====================
+
+.. [1] Fifth routes' flat clocks run.
 
 Mean arrival at the registers after the clock pin of each level, from the
 sign-off runs, is given below. The top's sign-off run times the top on the
-partition's views, and its arrivals at the top's registers lie 28 to 35 ps
-under those of flat timing at SS, so the flat figures are the ones to
-match.
+partition's views, and its arrivals at the top's registers lie 29.5 to
+35.4 ps under those of flat timing at SS, so the flat figures are the ones
+to match.
 
 ======================================  =====  =====  =====  ======================
 Item (ps)                               SS     TT     FF     Run
 ======================================  =====  =====  =====  ======================
-``clk`` at the top's registers          441.3  359.1  316.6  top fifth route
+``clk`` at the top's registers          449.7  366.5  323.5  top seventh route
 ``clk`` at a partition's registers      200.2  157.2  133.9  partition eighth route
 ``mem_clk`` at a partition's registers  218.4  172.2  146.9  partition eighth route
 ======================================  =====  =====  =====  ======================
@@ -163,9 +165,9 @@ Tree arc of the top (ps)        slow   typical  fast
 ==============================  =====  =======  =====
 
 Sign-off's port register skew check passes at every corner on the
-partition's eighth route and the top's fifth route. The top's port
-registers must stand within 45.5 ps of their mean. The top's clock pins
-at TT do not all meet their slew limit (Open items).
+partition's eighth route and the top's seventh route. The top's port
+registers must stand within 45.5 ps of their mean. Every clock pin of the
+top meets its slew limit.
 
 Port budgets
 ------------
@@ -239,8 +241,7 @@ together and in mid-traffic. The partition bench also lands a reset in each
 cycle of the dump's crossings and of the clearing handshake, and both benches
 sweep a memory reset around a trigger. Every such run passes at both levels
 at commit 1ceae1e (specification, section Reset tests). The sign-off runs of
-the partition's eighth route ran them, and that of the top's fifth route the
-earlier set.
+the partition's eighth route and the top's seventh route ran them.
 
 Scan
 ----
@@ -254,15 +255,15 @@ Chains                         Clock        Flops           Run
 =============================  ===========  ==============  ======================
 0 to 5 of each partition       ``clk``      1,052 or 1,053  partition eighth route
 6 and 7 of each partition      ``mem_clk``  1,098           partition eighth route
-64 to 71, the top              ``clk``      1,045 to 1,147  top fifth route
+64 to 71, the top              ``clk``      1,045 to 1,147  top seventh route
 =============================  ===========  ==============  ======================
 
 The longest chain takes 11.47 us to load at 100 MHz. ASAP7's scan flop has
 only an inverted output, and each flop takes its scan input from the
 previous flop's ``QN``, so a chain of L flops returns its pattern inverted L
 times. The scan shift simulation (``scripts/scan_shift_sim.sh``) passes on
-the partition's eight chains of its eighth route. It has not run on the
-top's fifth route, where it last passed on the third route's netlists.
+the partition's eight chains of its eighth route and on all 72 chains of
+the top's seventh route with it.
 
 ``scan_en`` stays constant while the chains shift and while the block
 captures. The chip changes it at a clock edge, counted like the port
@@ -283,7 +284,8 @@ shift edge the capture edge.
   setup arc of its view at ``scan_en``.
 - On the partition's eighth route the latest arrival is 561.8 ps after the
   partition's pin, with a worst slack of 8,876.3 ps against the 10 ns
-  period. The check has not run on a final layout of the top.
+  period. On the top's seventh route it passes, with the latest arrival
+  4,389.7 ps after the block's pin and a worst slack of 5,394.1 ps.
 
 Supply
 ------
@@ -304,17 +306,16 @@ The static drop limit of 2.5% per rail is shared as 1.0% inside a partition
 and 1.5% in the top, since the two levels' drops add. Sign-off's ir check
 reads these drops.
 
-============================  ======  ======  ============================================
+============================  ======  ======  =============================================
 Static drop                   VDD     VSS     Run
-============================  ======  ======  ============================================
+============================  ======  ======  =============================================
 partition                     0.84%   0.83%   partition eighth route
-top                           1.27%   1.47%   top fifth route
-both levels                   2.11%   2.30%   partition eighth route plus top fifth route
-============================  ======  ======  ============================================
+top                           1.27%   1.47%   top seventh route
+both levels                   2.11%   2.30%   partition eighth route plus top seventh route
+============================  ======  ======  =============================================
 
-The top's fifth route is the first routed on this grid. We added the two
-levels by hand, since ``scripts/ir_split.py`` reads a run's report and the
-top's sign-off run wrote none.
+We added the two levels by hand, since ``scripts/ir_split.py`` reads a
+run's report and the top's sign-off run has not written its report.
 
 Power
 -----
@@ -325,15 +326,15 @@ Sign-off's power check reads the activity of the testbench's workload run
 ======================  ========  ======================
 Item                    Power     Run
 ======================  ========  ======================
-block                   685.5 mW  top fifth route
-top's own cells         35.4 mW   top fifth route
+block                   687.0 mW  top seventh route
+top's own cells         35.5 mW   top seventh route
 one partition           81.4 mW   partition eighth route
 its memory macros       73.5 mW   partition eighth route
 ======================  ========  ======================
 
-The check counts each partition at the 81.26 mW of the partition's fifth
-route, and we added the block's figure from its instance table, since the
-top's run wrote no report. The activity comes from a simulation without
+The check counts each partition at the figure of the partition's eighth
+route. We added the block's figure from the top's instance table and that
+figure, since the top's run has not written its report. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macros' power rests on
 the kit's abstract SRAM views. Both figures are estimates.
 
@@ -395,29 +396,24 @@ Open items
 The items of the block stand in ``signoff/pending`` with their figures, and
 those of the views in the run record Hand-off views.
 
-- The top misses its memory channel outputs by 3.3 ps at SS in sign-off (8
-  of 2,079 endpoints, ``axi4_wdata[68]``), timed through the partition
-  view's clock-to-output arc, from views written at 8cdb0b8 (Timing views).
-  On the views written at cc346d4 the same endpoint meets with 8.5 ps, and
-  flat timing of both netlists meets setup at SS with 1.9 ps to spare (run
-  records Hand-off views and Top fifth route).
-- Hold misses by 9.8 ps at FF on seven lane-stage paths in the horizontal
-  channels in sign-off, and by 9.8 ps on one endpoint in flat timing (top
-  fifth route).
-- 43 pins of the top exceed the 320 ps slew limit at SS and 28 at TT and FF,
-  up to 404 ps, and 7 of its 8,726 clock pins exceed 60 ps at TT, up to
-  106.2 ps (top fifth route). The top's ECO round is written for these and
-  the two misses above (run record Top ECO stage).
-- DRC and mutants have not been judged on the top's fifth route.
+- Nine pins of the top exceed the 320 ps slew limit at SS in both modes,
+  up to 352.6 ps. Eight are the ``SE`` pins of the clock gate ``_35700_``
+  and its seven clones on ``net12041``, and the ninth is the input of
+  ``wire7364`` (top seventh route).
+- Flat timing of both netlists misses functional setup at SS by 1.7 ps on
+  3 endpoints, from ``dump_ready`` to ``u_dump_merge.read_copy[4]``. Every
+  other mode and corner passes, and the worst flat hold is +8.9 ps at FF
+  (flat clocks).
 - Clock trunk wire lies off its layers. The partition's eighth route has
-  100 violations on M2 to M4 in its rule report, and the top's fifth route
-  1,591.8 um below M6 in 356 violations, 859.8 um of it pin access
-  (Partition units note, section Trunk layers).
+  100 violations on M2 to M4 in its rule report, and the top's seventh
+  route 252, with 842.9 um of trunk and tree wire as pin access (Partition
+  units note, section Trunk layers).
 - The longest scan chain loads in 10.98 us in a partition and 11.47 us in
   the top, against the plan's aim of about 10 us.
 - The two levels' drops are added by hand, not by the split check.
-- The hand-off views of the fifth routes are not committed, since the top
-  is not signed off.
+- The hand-off views are those of the fifth routes and were not written
+  from the layouts of record. They are not committed, since the top is not
+  signed off.
 - The views hold the block's OCV as numbers, extrapolate beyond their slew
   tables and tell the early arcs apart by a mode value that only OpenSTA has
   been seen to keep (run record Hand-off views, section What the views

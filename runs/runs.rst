@@ -370,3 +370,13 @@ and area is the placed cell area in um2.
      - 0 router violations, 993 after the ECO round
      - \-
      - ``snapbuf_top_sixth_route.rst``
+   * - top seventh route, on the partition's eighth route
+     - top
+     - GDS, whole sign-off run, electrical failed
+     - 11.1
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 6,553
+     - ``snapbuf_top_seventh_route.rst``
