@@ -63,9 +63,10 @@ TOP_ROUTE_INPUTS = $(TOP_BUILD)/stages/cts.hash flow/snapbuf/routing.mk flow/sna
   flow/snapbuf/post_global_route.tcl flow/snapbuf/gcell_usage.tcl
 TOP_ECO_INPUTS = $(TOP_BUILD)/stages/route.hash flow/snapbuf/eco.tcl flow/common/eco.tcl \
   flow/snapbuf/clock_wire_rc.tcl flow/common/parasitics.tcl flow/common/padding.tcl flow/common/supply_connect.tcl
-# The final stage finishes the ECO round's database. TOP_FINAL_FROM=route finishes the route's.
-TOP_FINAL_FROM ?= eco
-TOP_FINAL_SOURCE = $(TOP_BUILD)/snapbuf.$(if $(filter eco,$(TOP_FINAL_FROM)),eco,routed).odb
+TOP_MEND_INPUTS = $(TOP_BUILD)/stages/eco.hash flow/snapbuf/mend.tcl flow/common/padding.tcl
+# The final stage finishes the mended database. TOP_FINAL_FROM=eco or route finishes that stage's.
+TOP_FINAL_FROM ?= mend
+TOP_FINAL_SOURCE = $(TOP_BUILD)/snapbuf.$(if $(filter route,$(TOP_FINAL_FROM)),routed,$(TOP_FINAL_FROM)).odb
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stages/$(TOP_FINAL_FROM).hash flow/snapbuf/supply_rc.tcl $(wildcard $(PART_GDS))
 
 # $(1) stage, $(2) inputs, $(3) result that must exist, $(4) commands that run the stage. The
@@ -84,7 +85,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-mend top-final
 
 top-views:
 	@test -f $(PART_VIEWS)/snapbuf_part.lef || { echo "no partition abstract in $(PART_VIEWS)"; exit 1; }
@@ -159,6 +160,14 @@ top-eco: top-route
 	      ECO_INPUT=$(TOP_BUILD)/snapbuf.eco_first.odb && \
 	    cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.eco.odb; \
 	  fi)
+
+# The mend changes named cells of the ECO round's database and routes again only the nets of those
+# that changed outline. The finish keeps the ECO round's 5_route.sdc.
+top-mend: top-eco
+	$(call top_stage,mend,$(TOP_MEND_INPUTS),$(TOP_BUILD)/snapbuf.mend.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapbuf/mend.tcl RUN_LOG_NAME_STEM=5_5_mend \
+	    MEND_INPUT=$(TOP_BUILD)/snapbuf.eco.odb && \
+	  cp $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/snapbuf.mend.odb)
 
 # The finish reads 5_route.odb, which an ECO round overwrites, so the chosen database is put there.
 top-final: top-$(TOP_FINAL_FROM)
