@@ -12,7 +12,7 @@ note.
 Status and runs
 ---------------
 
-The partition is signed off and the top is not. The figures below come from
+Both levels are signed off. The figures below come from
 the two layouts of record, their sign-off runs and the project's own checks
 on them, and each figure names its run from this table.
 
@@ -21,28 +21,27 @@ Run                        Layout     Commit    Folders                         
 =========================  =========  ========  ========================================  ======================
 partition eighth route     partition  f18c37c   ``build/snapbuf_part``,                   Partition eighth route
                                                 ``build/signoff/snapbuf_part_release``
-top seventh route          top        2bc8116   ``build/snapbuf``,                        Top seventh route
+top seventh route          top        beddc1d   ``build/snapbuf``,                        Top seventh route
                                                 ``build/signoff/snapbuf``
-flat clocks                both       2bc8116   ``build/lead/s16/own/flat_timing``        this note, Clocks
+flat clocks                both       beddc1d   ``build/lead/s17/own/flat_timing``        this note, Clocks
 flat clocks, fifth routes  both       cc346d4   ``build/hc10``                            this note, Clocks
-hand-off, fifth routes     both       cc346d4   ``build/ha10/run``,                       Hand-off views
-                                                ``build/hd10/handoff``
+hand-off                   both       beddc1d   ``build/handoff``,                        Top seventh route
+                                                ``build/handoff_check``
 =========================  =========  ========  ========================================  ======================
 
 - The partition's release run on the eighth route's final database ends in
   SIGNOFF PASS with 29 checks passed.
 - The top's seventh route is laid out on the partition's eighth-route views
-  and is the top's layout of record. The top's sign-off run fails electrical
-  on nine slew pins (run record Top seventh route). DRC and LVS pass.
+  and is the top's layout of record, with one ECO round and a mend of four
+  named cells. Its release run ends in SIGNOFF PASS with 30 checks passed.
 - The flat clocks run times both final netlists together at SS and FF with
   the project's flat timing script, among the own checks of the top's
   seventh route. The fifth routes' flat clocks run did the same on the
   fifth routes.
-- The hand-off views are those of the two fifth routes, and none were
-  written from the layouts of record. ``make handoff`` wrote them at
-  cc346d4, and ``make handoff-check`` passes on them, its timing part run
-  again at 0177f48 (``build/hd10/handoff``). They are not committed under
-  ``handoff/``, since the top is not signed off.
+- ``make handoff`` wrote the hand-off views from the two layouts of record,
+  and ``make handoff-check`` passes on them, its FF timing run again alone
+  (``build/lead/s17/handoff_check_ff``). The small views stand in
+  ``handoff/``.
 
 Outline and pins
 ----------------
@@ -91,14 +90,13 @@ vertically at x = 0.016 + 0.256 n um, 2,358 and 1,195 of them.
 - The block blocks these tracks for its own routers at both levels, in the
   same phase in every partition. The rule reports of the top's seventh
   route and the partition's eighth route find no block shape on them among
-  the top's 440,508 M6 and M7 shapes and the partition's 38,657 M6 shapes.
+  the top's 440,507 M6 and M7 shapes and the partition's 38,657 M6 shapes.
 - The top's LEF abstract leaves each reserved track open from the wire of
   the block's track below it to that of the track above it, 0.096 um. In the
   hand-off trial every M6 and M7 shape of the top's GDS lay inside the
   obstructions that remain. ``write_abstract_lef`` had obstructed M6 and M7
   over the whole outline, and ``make handoff`` cuts the reserved tracks out.
-  The abstract of the top's fifth route passes the same check (hand-off,
-  fifth routes).
+  The top's abstract of record passes the same check (hand-off).
 - M8 and M9 carry the block's supply grid and are obstructed over the whole
   outline. M1 to M5 are the block's own.
 
@@ -153,15 +151,15 @@ above after it reaches the block's clock pin. The top's Liberty views give
 that insertion on each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), from the earliest and the latest register of
 either level, without derates and at zero slew on the clock pin (hand-off,
-fifth routes, rising edge).
+rising edge).
 
 ==============================  =====  =======  =====
 Tree arc of the top (ps)        slow   typical  fast
 ==============================  =====  =======  =====
-``clk`` earliest                384.9  316.5    272.1
-``clk`` latest                  492.3  408.0    366.0
-``mem_clk`` earliest            402.1  328.2    289.1
-``mem_clk`` latest              479.2  391.9    347.3
+``clk`` earliest                403.7  329.6    285.2
+``clk`` latest                  489.7  405.6    363.9
+``mem_clk`` earliest            398.2  324.8    285.2
+``mem_clk`` latest              452.2  367.0    322.7
 ==============================  =====  =======  =====
 
 Sign-off's port register skew check passes at every corner on the
@@ -311,11 +309,11 @@ Static drop                   VDD     VSS     Run
 ============================  ======  ======  =============================================
 partition                     0.84%   0.83%   partition eighth route
 top                           1.27%   1.47%   top seventh route
-both levels                   2.11%   2.30%   partition eighth route plus top seventh route
+both levels                   2.11%   2.31%   partition eighth route plus top seventh route
 ============================  ======  ======  =============================================
 
-We added the two levels by hand, since ``scripts/ir_split.py`` reads a
-run's report and the top's sign-off run has not written its report.
+``scripts/ir_split.py`` adds the two levels from the two release runs'
+reports.
 
 Power
 -----
@@ -333,18 +331,15 @@ its memory macros       73.5 mW   partition eighth route
 ======================  ========  ======================
 
 The check counts each partition at the figure of the partition's eighth
-route. We added the block's figure from the top's instance table and that
-figure, since the top's run has not written its report. The activity comes from a simulation without
+route. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macros' power rests on
 the kit's abstract SRAM views. Both figures are estimates.
 
 Timing views
 ------------
 
-The views of the fifth routes were written at commit cc346d4. The
-partition views that the top's fifth route and its sign-off run read were
-written at 8cdb0b8, before the writers' last three changes (commits
-44c75d6, fb6f6c0 and 126368d).
+``make handoff`` wrote the views at commit beddc1d from the two layouts of
+record, with the netlists and parasitics of their sign-off runs.
 
 The Liberty views of both levels start from OpenSTA's ``write_timing_model``,
 one corner a session, and their arcs are then taken again in the same
@@ -366,23 +361,22 @@ session with the level's own constraints (``scripts/handoff_model.tcl``).
 
 Timed inside the top against flat timing of both netlists, with the top's
 hand-off SDC of the mode in both, the partition's views differ at its pins
-as below (hand-off, fifth routes, largest difference over the eight
-partitions, positive where the view claims slack that flat timing does not
-find).
+as below (hand-off, largest difference over the eight partitions, positive
+where the view claims slack that flat timing does not find).
 
 ==============================  ========  ========  ========  ========
 Port group, check (ps)          func SS   func FF   shift SS  shift FF
 ==============================  ========  ========  ========  ========
-memory channel inputs, setup    +0.8      +0.5      +0.8      +0.5
-memory channel inputs, hold     +1.0      +0.5      +1.0      +0.5
-memory channel outputs, setup   -1.0      -0.6      -1.0      -0.6
+memory channel inputs, setup    +0.7      +0.5      +0.7      +0.5
+memory channel inputs, hold     +0.7      +0.5      +0.7      +0.5
+memory channel outputs, setup   -0.9      -0.7      -0.9      -0.7
 memory channel outputs, hold    +1.4      +0.9      +1.4      +0.9
-lane inputs, setup              +0.9      +1.8      +0.9      +1.8
+lane inputs, setup              +2.2      +1.7      +2.2      +1.7
 lane inputs, hold               +3.5      +1.8      +3.5      +1.8
-dump ports, setup               +5.7      +5.4      +5.7      +5.4
-dump ports, hold                +0.8      +0.3      +0.8      +0.3
-scan ports, setup               -0.7      +0.9      -0.5      -0.4
-scan ports, hold                -0.7      +0.5      -0.6      +0.5
+dump ports, setup               +2.2      +2.5      +2.2      +2.5
+dump ports, hold                +0.6      -0.4      +0.6      -0.4
+scan ports, setup               -0.8      +1.0      -0.6      -0.5
+scan ports, hold                +1.3      +0.8      +1.3      +0.8
 ==============================  ========  ========  ========  ========
 
 Every port group is within 10 ps in both modes. The shift figures are those
@@ -396,24 +390,12 @@ Open items
 The items of the block stand in ``signoff/pending`` with their figures, and
 those of the views in the run record Hand-off views.
 
-- Nine pins of the top exceed the 320 ps slew limit at SS in both modes,
-  up to 352.6 ps. Eight are the ``SE`` pins of the clock gate ``_35700_``
-  and its seven clones on ``net12041``, and the ninth is the input of
-  ``wire7364`` (top seventh route).
-- Flat timing of both netlists misses functional setup at SS by 1.7 ps on
-  3 endpoints, from ``dump_ready`` to ``u_dump_merge.read_copy[4]``. Every
-  other mode and corner passes, and the worst flat hold is +8.9 ps at FF
-  (flat clocks).
 - Clock trunk wire lies off its layers. The partition's eighth route has
   100 violations on M2 to M4 in its rule report, and the top's seventh
   route 252, with 842.9 um of trunk and tree wire as pin access (Partition
   units note, section Trunk layers).
 - The longest scan chain loads in 10.98 us in a partition and 11.47 us in
   the top, against the plan's aim of about 10 us.
-- The two levels' drops are added by hand, not by the split check.
-- The hand-off views are those of the fifth routes and were not written
-  from the layouts of record. They are not committed, since the top is not
-  signed off.
 - The views hold the block's OCV as numbers, extrapolate beyond their slew
   tables and tell the early arcs apart by a mode value that only OpenSTA has
   been seen to keep (run record Hand-off views, section What the views

@@ -370,10 +370,10 @@ and area is the placed cell area in um2.
      - 0 router violations, 993 after the ECO round
      - \-
      - ``snapbuf_top_sixth_route.rst``
-   * - top seventh route, on the partition's eighth route
+   * - top seventh route, on the partition's eighth route, mended
      - top
-     - GDS, whole sign-off run, electrical failed
-     - 11.1
+     - GDS, release run, SIGNOFF PASS
+     - 11.7
      - 0
      - 4.0
      - 0
