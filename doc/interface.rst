@@ -311,15 +311,16 @@ stay high.
 
 - A core reset alone stops ingest until the geometry and an epoch arrive again.
   No ``awvalid`` or ``arvalid`` of a new address rises after the 7th
-  ``mem_clk`` edge after ``rst_n`` falls at the pin, and at most one further
-  read address follows the one then offered on AR. The memory side completes
-  any write burst it has started, collects every write response, drops read
-  data until no read is outstanding, and then acknowledges. Until the
-  acknowledge, ``trig_ready`` is low and the ring is stopped. An open dump is
-  lost without ``dump_last``, and the dump output is idle while ``rst_n`` is
-  low. The coefficients are kept, except a coefficient packet taken between a
-  trigger's arrival and the end of its start-time computation, which the reset
-  may lose.
+  ``mem_clk`` edge after ``rst_n`` falls at the pin, while the ``mem_clk``
+  period is at least 0.75 ``clk`` periods (true at the rated clocks and in scan
+  shift), and at most one further read address follows the one then offered on
+  AR. The memory side completes any write burst it has started, collects every
+  write response, drops read data until no read is outstanding, and then
+  acknowledges. Until the acknowledge, ``trig_ready`` is low and the ring is
+  stopped. An open dump is lost without ``dump_last``, and the dump output is
+  idle while ``rst_n`` is low. The coefficients are kept, except a coefficient
+  packet taken between a trigger's arrival and the end of its start-time
+  computation, which the reset may lose.
 - A memory reset alone ends an open dump with flagged zero beats and
   ``dump_last``. The partitions keep counting beats, drop the rows that cannot
   reach memory, and clear both sides of each crossing by the same acknowledge.
