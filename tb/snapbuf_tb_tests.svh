@@ -79,6 +79,14 @@ task automatic test_basic();
   trigger(48'h1234, 1'b0, 16'h0042);
   wait_dumps(3000);
 
+  // An epoch with no geometry since the reset starts no ring, whatever samples follow.
+  send(epoch_packet(48'h40));
+  wait_sent();
+  input_on = 1'b1;
+  wait_rows(2);
+  trigger(-1, 1'b1, 16'h0042);
+  wait_dumps(3000);
+
   // aligned starts at DM 1000
   for (int b = 0; b < 512; b++) begin
     delays[b] = 16 * longint'(2 + b % 3);
@@ -473,6 +481,13 @@ task automatic test_core_reset();
   wait_forwarded(1);
   wait_cycles(1000 + int'($urandom_range(0, 500)));
   reset_core_then_offer(16'd77);
+  wait_dumps(5000);
+
+  // The geometry from before the reset no longer counts, so an epoch alone starts no ring.
+  send(epoch_packet({in_time[47:4] + 44'd2, 4'd0}));
+  wait_sent();
+  wait_rows(1);
+  trigger(-1, 1'b1, 16'd1000);
   wait_dumps(5000);
 
   // ring again, then a checked dump
