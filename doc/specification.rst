@@ -345,6 +345,7 @@ outcomes in these logs.
 Log                                                      Commit    Outcome
 =======================================================  ========  =====================================
 ``tb/run.sh``, ``build/ha11/bench``                      1ceae1e   24 of 24 runs pass
+``tb/run.sh``, ``build/s19/bench``                       a537c56   24 of 24 runs pass
 ``trigger_race`` in both benches, ``build/ha11/bench``   1ceae1e   passes at both levels
 ``tests/power_up/run.sh``, ``build/ha11/power_up``       1ceae1e   36 of 36 runs pass
 CI run, ``build/ha11/ci_c8e088c``                        c8e088c   13 of 13 steps pass
@@ -373,7 +374,7 @@ covers all eight partitions.
      - Resets 1,000 to 1,500 cycles into a dump and, after a geometry
        restart, 100 to 600 cycles into traffic without one (review row N6).
        Each time the ring is restarted and a dump checked.
-     - passes at both levels, 5 dumps, no sample flagged
+     - passes at both levels, 6 dumps, no sample flagged
    * - Memory reset alone, mid-traffic
      - ``mem_reset``
      - Resets during a dump, during a dump held at the output, at a random
@@ -389,6 +390,14 @@ covers all eight partitions.
        header alone. The partition bench sends its trigger once
        ``part_ready`` is high, as the top does.
      - passes at both levels
+   * - Epoch before any geometry
+     - ``basic``, ``core_reset``
+     - An epoch packet with no geometry packet since the last core reset,
+       after power-up in ``basic`` and after the first core reset in
+       ``core_reset``. Two banks of beats follow in ``basic`` and one in
+       ``core_reset``, then a trigger, which is answered with the header
+       alone.
+     - passes at both levels at a537c56 (``build/s19/bench``)
    * - Access in the first cycle after a memory reset
      - ``mem_reset``
      - A trigger in the first ``clk`` cycle after ``mem_rst_n`` rises, while

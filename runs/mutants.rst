@@ -212,3 +212,33 @@ of 20, with the same survivors as above, and coverage is 100% of lines and
 branches at both levels (1,036 lines and 485 branches in the partition). At
 2a49e03, with ``mem_reset`` still on the reordering memory, the partition's
 coverage had missed the realigner's ``flush_zero`` branch.
+
+Epoch before any geometry
+-------------------------
+
+A fault that sets ``geometry_seen`` to 1 at a core reset in
+``rtl/part_ingest.sv`` passes all 24 runs of ``tb/run.sh`` with the benches
+of c044b65 (``build/s19/m41old``). No run sent an epoch packet before the
+first geometry packet after a reset, so a partition that takes any epoch as
+the start of its ring looked the same as the RTL.
+
+``basic`` now sends an epoch alone after power-up and ``core_reset`` one after
+its first core reset, each followed by beats and a trigger that must get the
+header alone (Specification, Reset tests). We placed the fault by hand in a
+copy of the RTL and ran all 24 runs of ``tb/run.sh`` at a537c56
+(``build/m41``). Both new cases fail at both levels, and the other 20 runs
+pass::
+
+   part_tb     +test=basic +memory=reorder        0.01 s  BENCH FAIL
+   part_tb     +test=core_reset                   0.05 s  BENCH FAIL
+   snapbuf_tb  +test=basic +memory=reorder        0.02 s  BENCH FAIL
+   snapbuf_tb  +test=core_reset                   0.13 s  BENCH FAIL
+
+The first error in the top's ``core_reset`` comes from the ring that the epoch
+starts with the ring length that the reset leaves::
+
+   ERROR 7162000: write to 10000000 on channel 0 is no ring slot of a recent bank
+
+The RTL passes all 24 runs (``build/s19/bench``). The sign-off draw picks its
+mutants at random, so the figures in the table above are not changed by this
+fault, which we ran by hand and not through the draw.
